@@ -1,0 +1,214 @@
+Babax-HN design review
+======================
+
+A review of the requirements and the plan found R1 to R14. A second review of
+the revised plan found S1 to S6, its cases 1 to 6. Every finding is fixed in
+the specification and the interface manual as stated below. Runs of the
+top-level testbench are named by their ``+test`` value, the two protocol
+models by their subject, and runs of the flow by what they measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 14 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - R1
+     - Core 0 reads line L and its FILL completes. Core 1 then reads L, hits
+       the directory and only joins the sharers, so it never gets the data.
+     - serious
+     - Every READ that cannot join an unstarted PFT entry allocates one and
+       reads L2, and ``rd_ok`` gates every READ.
+     - ``directed_reads``, message model
+     - not run yet
+   * - R2
+     - Two READs of one line two cycles apart both look the PFT up before the
+       first allocation is registered, so two entries and two L2 reads are
+       made and a later STORE merges into one only. A READ can also join an
+       entry that is already sending beats or about to free.
+     - serious
+     - The E-stage PFT change is forwarded into the next lookup, only
+       unstarted entries take waiters, and an entry neither starts nor frees
+       while a request that matched it is in R, T or E.
+     - ``directed_reads``, pipeline model
+     - not run yet
+   * - R3
+     - With threshold 2, core a reads L and core w stores to L twice during
+       the L2 round trip. Core a is invalidated before its FILL arrives,
+       installs the line anyway and then misses w's later stores.
+     - serious
+     - Waiters of a fill in flight stay sharers and get no INVALIDATE, and
+       the counter compares at or above the threshold. A STORE to a line
+       whose FILL has started is merged and sent as UPDATE, which the L1
+       applies to a partly filled line.
+     - ``switching``, both models
+     - not run yet
+   * - R4
+     - With one free PFT entry, READs accepted at edges 1 and 3 both see room
+       and the second finds the table full in E. A fifth READ miss to a set
+       whose four ways are pinned by fills finds no way.
+     - serious
+     - ``rd_ok`` counts the READs between X and E. A READ whose set is fully
+       pinned waits in the bank with ``req_ready`` low (see S2).
+     - ``resources``, pipeline model
+     - not run yet
+   * - R5
+     - With the 16 buffer heads on random banks, a bank finds no candidate in
+       about 12% of its slots and blocked losers hold their ports, so the
+       home takes about 3.3 requests a cycle instead of 4.
+     - serious
+     - 4 requests a cycle is the stated peak. The workload rotates each
+       core's stores so that every bank has two candidates in each slot and
+       must reach 4.0. Random-line throughput is recorded with no target.
+       Lookahead buffers were rejected, since four entries reach only about
+       3.8 and double the crossbar's multiplexer inputs.
+     - ``workload`` (``requests_per_cycle``), ``random``
+       (``random_requests_per_cycle``)
+     - not run yet
+   * - R6
+     - If the set index moved with the fold, line 0x008, tracked in bank 0 at
+       set 1, would be looked up at set 2 afterwards, so a STORE misses and
+       core 3 keeps a stale word. Lines that move between halves keep sharers
+       that nothing tracks.
+     - serious
+     - The set is ``line[10:3]`` in both mappings, with ``line[2]`` in the
+       tag. Fold and unfold are hardware sequences that hold the grants, wait
+       for idle, sweep the losing banks with INVALIDATE and then flip the
+       mapping.
+     - ``fold``
+     - not run yet
+   * - R7
+     - With isolation still set, ``init_done[7:4]`` reads its clamp value,
+       so software hangs or unfolds onto banks that are still clearing.
+       Isolation set before the banks are idle clamps an UPDATE in flight and
+       forces ``drained``, so a barrier completes early.
+     - serious
+     - Isolation is released only after power good and a completed bank
+       reset, an unfold waits for ``init_done[7:4]`` seen unclamped,
+       isolation is set only when folded and idle, and the rail is switched
+       off only when isolated.
+     - ``power``
+     - not run yet
+   * - R8
+     - A slice holds its credits for 40 cycles while core 0 stores every two
+       cycles, and the ninth store reaches E with no credit and no way to
+       stall.
+     - serious
+     - Acceptance needs a credit for every L2 request between X and E. The
+       port holds 16 credits, which sustain full rate for a credit return
+       within 23 cycles.
+     - ``credits``
+     - not run yet
+   * - R9
+     - Scan shift passes through the power controller. A 1 in the isolation
+       register clamps the chains of banks 4 to 7, and a 1 in ``pwr_sw_off``
+       switches their rail off during the test.
+     - serious
+     - The controller's registers are not scan flops, and in test its outputs
+       are forced to rail on, isolation off and no bank reset (by
+       ``scan_mode``, see S4).
+     - scan shift simulation through every chain (flow, planned), ``power``
+     - not run yet
+   * - R10
+     - If the controller reset to all banks on, a core reset alone while
+       folded with the rail off would clear isolation and fold before the
+       rail is good.
+     - moderate
+     - The reset state is folded and isolated, with the rail requested on
+       and banks 4 to 7 in reset, so boot runs the power-up sequence.
+     - ``power``
+     - not run yet
+   * - R11
+     - ``VDD_SW`` owns the straps over the south row, so the always-on south
+       strip gets ``VDD`` only along M8 from its ends, a drop near 4%
+       mid-strip.
+     - serious
+     - The south strip has its own ``VDD`` bumps on the 50 um pitch and its
+       own straps, and the edge strips hold only I/O buffers.
+     - IR run of the top with the bump map as sources (flow, planned)
+     - not run yet
+   * - R12
+     - About 2,500 horizontal wires pass beside the east banks, against about
+       1,450 tracks in a 40 um spine.
+     - moderate
+     - The L2 buses run on M6 over the bank rows, and the spine height is set
+       from the first global route.
+     - global-route congestion map of the top (flow, planned)
+     - not run yet
+   * - R13
+     - The top's flops, crossbar, counters and clamps come to about 17,000
+       logic cells, and repeaters on about 3,500 long wires add about 11,000,
+       so power and IR estimates made at 20,000 cells fall short.
+     - moderate
+     - The budget stays 20,000 logic cells at synthesis, and power and IR
+       estimates use about 35,000 placed.
+     - synthesis and placement cell counts (flow, planned)
+     - not run yet
+   * - R14
+     - After the scan flop's clock-to-output, OCV and uncertainty, only about
+       405 ps remain for core inputs and 380 ps for outputs, with the port
+       buffers in the spine.
+     - minor
+     - The budgets state those figures.
+     - placed timing at SS (flow, planned)
+     - not run yet
+   * - S1
+     - Cores a and b store to one shared word at once. Each applies its own
+       store at once and the other's UPDATE later, so their copies end with
+       different values.
+     - serious
+     - Every STORE's response also goes to its writer, which applies its own
+       store only from it. An INVALIDATE from a STORE carries the word and
+       the writer.
+     - ``switching``
+     - not run yet
+   * - S2
+     - Two READs two cycles apart, to two lines of one fully pinned set, both
+       park, but there is a single replay register.
+     - serious
+     - An ordered two-entry replay queue. ``req_ready`` falls from the park
+       decision in E, so no third READ follows.
+     - ``directed_reads``
+     - not run yet
+   * - S3
+     - A core that stores to a line every two cycles keeps a matching
+       request in R, T or E in every cycle, so the line's FILL never starts.
+     - serious
+     - Starvation guard: once an entry has been held back for 4 cycles, the
+       bank withholds one acceptance slot.
+     - ``resources``
+     - not run yet
+   * - S4
+     - Outputs forced by ``scan_en`` are released in capture, so the
+       controller's registers put banks 4 to 7 back into reset and isolation
+       and their chains capture clamp values.
+     - serious
+     - The static input ``scan_mode``, held at 1 through shift and capture,
+       forces rail on, isolation off and no bank reset, in place of
+       ``scan_en``.
+     - ``power``, scan shift simulation (flow, planned)
+     - not run yet
+   * - S5
+     - With threshold 2, a STORE that reaches the threshold while a FILL of
+       the line has started would have to invalidate the waiters and update
+       their partly filled line in one response.
+     - serious
+     - While a FILL of the line has started and its entry is not yet free,
+       a STORE sends UPDATE to all sharers, and the switch waits for a later
+       STORE.
+     - ``switching``
+     - not run yet
+   * - S6
+     - Fold and unfold change the bank of half the lines. If the L2 slice
+       followed the bank, those lines would reach another slice without
+       their data.
+     - serious
+     - Every line stays in slice ``line[2:0]``. While folded, bank b sends
+       the traffic of lines with ``line[2]`` = 1 through link b+4, with
+       credits counted for each slice.
+     - ``fold``
+     - not run yet

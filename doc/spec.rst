@@ -1,0 +1,933 @@
+Babax-HN specification
+======================
+
+.. |pft_entries| replace:: six
+
+Babax-HN is the coherence home of one 16-core DSP cluster. The L1 data caches
+are write-through and never hold dirty data, so every store reaches the home as
+a byte-masked update of one 32-bit word. The home keeps a sparse directory of
+the cores that share each line, sends each update to the sharers and to the
+writer, and writes the word through to L2. A line that one core keeps
+rewriting is switched to invalidation. Line data lives in L2, and the home
+holds a line only while its fill is in flight.
+
+The design has two levels. The bank partition ``hn_bank`` is hardened once and
+placed eight times, and the top ``babax_hn`` holds the core ports, the
+crossbar, the barrier tracker, the epoch counters, the register port, the power
+controller, the isolation clamps and the L2 links. Banks are interleaved by
+line address. Banks 4 to 7 form a power domain on their own rail (``VDD_SW``),
+which is switched off while the home is folded onto banks 0 to 3.
+
+The design is built in ASAP7 with the ``asap7sc7p5t`` library in RVT, LVT and
+SLVT, and with the platform's ``fakeram_256x64`` memories, four in each bank.
+SLVT cells are limited to 28% of the cells of each level and of the whole.
+
+The messages, ports, registers and ordering rules seen from outside are
+given in the interface manual.
+
+The design follows two reference documents. The barrier follows
+"Performance of Weak Consistency Schemes on the DEC Alpha", Section 4.1 (the
+hardware memory barrier). The epoch counters follow the article on coordinated
+management of last-level cache and memory bandwidth, Section 4 (the per-core
+resource monitor counted in epochs).
+
+Clocks and modes
+----------------
+
+``clk`` runs at 900 MHz (1.111 ns) and at 10 ns in scan shift. ``reg_clk``
+runs at 100 MHz (10 ns) and is asynchronous to ``clk``. Every register uses a
+synchronous reset, because the ASAP7 scan flops have no asynchronous reset.
+Scan chains stay within one clock and one power domain.
+
+=========  ==========================================================
+Mode       Conditions
+=========  ==========================================================
+``func``   all banks on, ``fold`` and isolation 0
+``fold``   banks 4 to 7 off, ``fold`` and isolation held at 1 by case
+           analysis on the power controller's outputs
+``shift``  ``scan_mode`` and ``scan_en`` 1, ``clk`` at 10 ns
+=========  ==========================================================
+
+Targets hold at the SS corner (0.63 V, 100 C) with 5% OCV, and hold also at
+FF. Clock uncertainty is 33 ps for setup and 8 ps for hold.
+
+Directory
+---------
+
+Address fields are defined in the interface manual, section Addresses and
+fields. Each bank holds a 4-way, 256-set sparse directory in four
+``fakeram_256x64`` memories, one per way, behind the ``hn_sram`` wrapper. The
+set index is ``line[10:3]`` in both mappings, so a line keeps its set when the
+home folds. The tag holds ``line[33:11]`` and, as its top bit, ``line[2]``,
+which tells apart the two lines that share a folded bank and set.
+
+==========  ============  ===================================================
+Bits        Field         Content
+==========  ============  ===================================================
+[23:0]      tag           ``line[33:11]`` in bits 22:0, ``line[2]`` in bit 23
+[25:24]     state         0 invalid, 1 valid, 2 and 3 never written
+[41:26]     sharers       bit c for core c
+[45:42]     last writer   core number of the last STORE
+[49:46]     counter       STOREs in a row by the last writer, up to 15
+[51:50]     parity        bit 50 is the XOR of bits 25:0, bit 51 the XOR of
+                          bits 49:26
+[63:52]     unused        written 0
+==========  ============  ===================================================
+
+Parity is even, so the all-zero word that the clear writes is an invalid entry
+with good parity. The line of a directory entry is rebuilt from the tag, the
+set index and the bank number (``line[1:0]``), which is what a victim
+INVALIDATE and a sweep send.
+
+Bank
+----
+
+The bank takes one request every two cycles from the crossbar, decides it
+against the directory and the pending-fill table (PFT), writes the directory
+back, and sends at most one response and one L2 request for it.
+
+Bank ports
+~~~~~~~~~~
+
+Every output comes from a register. Inputs enter registers with little logic in
+front.
+
+=========================================  ===  =======  ========================================
+Port                                       Dir  Width    Function
+=========================================  ===  =======  ========================================
+``clk``, ``rst_n``                         in   1, 1     clock, synchronized core reset
+``bank_id``                                in   2        ``line[1:0]`` of this bank, static
+``fold``                                   in   1        folded mapping, changes only while idle
+``threshold``                              in   4        switching threshold, quasi-static
+``req_valid``, ``req_data``                in   1, 84    request with its core number
+``req_ready``                              out  1        any request may be sent at the next edge
+``rd_ok``                                  out  1        a READ may be sent at the next edge
+``rsp_valid``, ``rsp_data``                out  1, 128   response output register
+``l2_req_valid``, ``l2_req_data``          out  1, 80    L2 request register
+``l2_req_credit``                          in   1        credit from the bank's own slice
+``l2_fill_valid``, ``l2_fill_data``        in   1, 70    fill beat from the bank's own slice
+``l2_hi_req_credit``                       in   1        while folded, credit from slice b+4
+``l2_hi_fill_valid``, ``l2_hi_fill_data``  in   1, 70    while folded, fill beat from slice b+4
+``drained``                                out  16       bit c: no STORE of core c in the bank
+``evt_valid``, ``evt_core``, ``evt_kind``  out  1, 4, 1  epoch event, writer, 1 for invalidation
+``idle``                                   out  1        nothing in flight, every credit home
+``init_done``                              out  1        the clear after reset has finished
+``sweep_start``, ``sweep_upper``           in   1, 1     start a sweep, of ``line[2]`` = 1 only
+``sweep_done``                             out  1        pulse at the end of a sweep
+``parity_err``                             out  1        pulse per word read with bad parity
+``scan_en``, ``scan_in``                   in   1, 4     scan enable, four chains
+``scan_out``                               out  4        four chains
+=========================================  ===  =======  ========================================
+
+Pipeline
+~~~~~~~~
+
+Each way is one single-port SRAM. A request reads the directory and writes it
+back later, so a bank accepts a request on every other edge. A phase register,
+cleared by reset, marks the acceptance edges, and the top sees the phase only
+through ``req_ready``. Edges are counted from the edge at which the request
+enters its port buffer.
+
+=====  =====  ================================================================
+Edge   Stage  Work in the cycle that ends at the edge
+=====  =====  ================================================================
+0      C      request taken into the core's port buffer (top)
+1      X      arbitration and crossbar, into the bank's input register
+2      R      set index presented to the four SRAMs, PFT lookup by line
+3      T      SRAM data out, tag compare and hit, registered
+4      E      decision, new directory word, response, L2 request and PFT
+               change, registered
+5      O      directory written back into one way, response into the response
+               queue or the output register
+=====  =====  ================================================================
+
+Directory reads are captured on even edges and write-backs on odd edges.
+Request i is accepted at edge 1 and request i+1 at edge 3 at the earliest.
+
+======  ===========  =============  ================================
+Edge    Request i    Request i+1    SRAM
+======  ===========  =============  ================================
+1       X
+2       R                           read for i
+3       T            X
+4       E            R              read for i+1, sees the old word
+5       O            T              write-back of i
+6                    E
+7                    O              write-back of i+1
+======  ===========  =============  ================================
+
+Request i+1 reads the directory at edge 4, one edge before the write-back of
+request i. Two bypasses cover this.
+
+- The E-stage directory word of request i, registered at edge 4, is forwarded
+  into the T stage of request i+1. Where both have the same set, the way that
+  i writes is taken from the forwarded word rather than the SRAM.
+- The E-stage PFT change of request i (allocate, attach, start, free) is
+  forwarded into the lookup result of request i+1 in its T stage, because i+1
+  looked the line up at R before the change was registered.
+
+Tag compare and hit finish in T, the cycle of the SRAM read. The SRAM
+clock-to-output takes a large part of that cycle at SS, so T holds only the
+compare and the values that E needs ready: the hit vector, the invalid ways,
+the ways pinned by fills, the sharers of the hit way, and the matching PFT
+entries with their flags.
+
+Acceptance and reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Resources are reserved when a request is accepted, so nothing stalls between X
+and O. ``req_ready`` and ``rd_ok`` are registers that allow a request at the
+next edge, and the top sends nothing else. ``req_ready`` is 1 only when all of
+these hold:
+
+- the next edge is an acceptance edge and ``init_done`` is 1,
+- no sweep is running,
+- the replay queue is empty and no READ in E is being parked,
+- the starvation guard is not withholding the slot,
+- for the bank's own L2 slice, the credits left exceed the READs and STOREs
+  between X and E, and while ``fold`` is 1 the same holds for the upper slice.
+
+``rd_ok`` is 1 only when the free PFT entries exceed the READs between X and
+E. A parked READ holds its entry, so it counts as used. The credit rule counts
+every READ, including one that will attach to an existing entry and send no L2
+request. The bank does not know at acceptance which slice a folded request
+needs, so it requires room on both counters.
+
+Decisions
+~~~~~~~~~
+
+The outcome of each request at the ports is specified in the interface
+manual, section Protocol. In E the bank finds M, the PFT entries whose line
+equals the request's line (at most one unstarted, any number started), U, the
+unstarted one if any, and D, the hit way if any.
+
+READ from core c
+  If U exists, c joins its waiters. If D also exists, c joins the sharers, and
+  if c is not the last writer the counter is cleared. With no U, the bank
+  allocates a free entry with c as its only waiter. If D exists, the entry
+  pins way D, c joins the sharers and an L2 READ is sent. With no D, the bank
+  takes the lowest invalid way, else a victim among the ways that no issued
+  entry pins, starting from the victim LFSR and rotating. The victim's sharers
+  get INVALIDATE with no writer. The new word holds the tag, state valid, the
+  entry's waiters as sharers, writer 0 and counter 0, and an L2 READ is sent.
+  If every way of the set is pinned, the entry is allocated parked, with no
+  way and no L2 READ, and the READ enters the replay queue.
+
+STORE from core w
+  An L2 WRITE is always sent. The bytes are merged into every entry of M. The
+  response goes to the sharers (if D) and to w, less the waiters of U. With D,
+  switching is applied as below. If the destination is empty there is no
+  response. The response is an UPDATE, or an INVALIDATE when switching
+  applies, and both carry the word, mask and writer.
+
+Switching
+  If w is the last writer the counter counts up to 15, else w becomes the last
+  writer and the counter restarts at 1. If ``threshold`` is not 0 and the
+  counter is at or above it, the response is INVALIDATE and the sharers shrink
+  to those that are w or waiters of U. A word with no sharers left becomes
+  invalid. While any entry of M has started its FILL (and is therefore not yet
+  free), the response stays UPDATE to every sharer and the switch waits for a
+  later STORE, because one response cannot both invalidate those waiters and
+  update their partly filled line.
+  Waiters of U stay sharers and get no INVALIDATE, so the first STORE at the
+  threshold after their FILL has ended removes them.
+
+EVICT from core c
+  If D exists and c is a sharer, c is removed. A word left with no sharers
+  becomes invalid unless an entry pins its way. Otherwise the EVICT is
+  ignored, since it may have crossed an INVALIDATE.
+
+The writer always receives its own STORE's response and applies the word only
+from it. Every L1 copy therefore takes the stores to one word in bank order,
+which two cores storing to one shared word at the same time would otherwise
+break. An INVALIDATE from a STORE carries the word and writer so that the
+writer applies it and keeps the line while the other addressees drop it.
+
+BARRIER and reserved opcodes never reach a bank, because the top keeps them
+out. A bank that receives one treats it as a request that does nothing.
+
+Pending-fill table
+~~~~~~~~~~~~~~~~~~
+
+The PFT holds |pft_entries| entries (the planned value; confirmed or changed at
+the first synthesis), set by the parameter ``PFT_ENTRIES``, which may be 5, 6
+or 7. The entry index travels with the L2 READ and comes back with each fill
+beat.
+
+==============  =====  =====================================================
+Field           Bits   Use
+==============  =====  =====================================================
+line            34     line address
+waiters         16     cores that receive the FILL
+beat mask       8      beats received from L2
+data            512    the line, from beats and merged STORE bytes
+merged mask     64     bytes written by STOREs, which beats never overwrite
+way             2      way pinned in the set
+flags           4      valid, parked, issued, started
+==============  =====  =====================================================
+
+An entry goes through these events:
+
+- Allocate, by a READ with no unstarted entry for its line. The entry is
+  issued with its way pinned and its L2 READ sent, or parked when the set is
+  fully pinned.
+- Attach, by a READ that matches the unstarted entry.
+- Merge, by a STORE that matches the entry, started or not. Merged bytes win
+  over a beat that writes the same bytes in the same cycle.
+- Beat, by a fill beat with the entry's index. The beat writes the bytes that
+  are not merged.
+- Start, when all eight beats are in and the response unit sends beat 0.
+- Free, when beat 7 leaves. The way is unpinned.
+
+An entry neither starts nor frees while a request that matched its line is in
+R, T or E. Without this rule a READ that matched an unstarted entry could
+attach after beat 0 has left, a STORE could exclude waiters that have already
+begun to receive their FILL, and an entry freed and allocated again could take
+a merge or a waiter meant for the line it held before.
+
+A steady stream of requests to one line, one every two cycles, keeps some
+request in R, T or E in every cycle. The starvation guard ends this. When an
+entry has been ready to start or to free and held back by the rule above for 4
+cycles, the bank withholds its next acceptance slot (``req_ready`` 0 for that
+slot). R, T and E are then empty for one cycle, and the entry starts or frees.
+In that cycle a waiting beat 0 takes the response register ahead of the
+response queue, so the start cannot be lost to an UPDATE. The guard costs one
+slot each time it fires, at most twice for each fill, and never fires in
+traffic without fills.
+
+Replay queue
+~~~~~~~~~~~~
+
+A READ that finds every way of its set pinned by issued entries keeps its
+parked entry and waits in the replay queue, an ordered queue of two entries.
+While the queue is not empty, ``req_ready`` is 0. The head re-enters the
+pipeline at R in the first acceptance slot after any entry of the bank has
+been freed since the head parked, and only one replay is in flight at a time.
+A replayed READ is decided again. If a way is free now, the entry takes it,
+its waiters become the sharers of the new word, and its L2 READ is sent, under
+the usual credit rule. If not, it stays at the head for the next free.
+Other READs of the line attach to the parked entry and STOREs merge into it.
+
+The queue needs two entries. The park decision is made in E at edge 4, and it
+feeds the next value of ``req_ready`` at that edge, which stops the
+acceptance at edge 5. The request accepted at edge 3 is already past X and
+cannot be stopped, and it may be a READ of another line of the same set, which
+also parks. No third READ can follow.
+
+Response arbiter
+~~~~~~~~~~~~~~~~
+
+UPDATE and INVALIDATE responses, including victim and sweep INVALIDATEs, wait
+in a two-entry queue in decision order. FILL beats come from one started entry
+at a time, in beat order. The queue has priority, but a ready FILL beat goes
+in any cycle after one in which the queue sent, so FILL beats get at least
+every other cycle. Requests produce at most one queued response every two
+cycles, so two entries never overflow and a queued response waits at most one
+cycle. A beat is built from the entry's data as it stands in the cycle it is
+loaded into the output register, so a beat never carries a word older than an
+UPDATE that left before it.
+
+L2 port
+~~~~~~~
+
+The L2 request register is loaded from E, with at most one request for each
+accepted request. The bank keeps two credit counters, each reset to 16. The
+own counter serves slice b for bank b. While ``fold`` is 1 the bank also holds
+the lines of slice b+4 (``line[2]`` = 1), and their requests count on the upper
+counter, while the top steers them through link b+4. A counter falls when a
+request for its slice is sent and rises on a registered credit pulse. Fill
+beats from ``l2_fill`` and ``l2_hi_fill`` are registered once at the boundary
+and written by entry index and beat number. The two ports never address one
+entry at once. While ``fold`` is 0 the upper counter stays at 16 and the upper
+ports are 0.
+
+Clear, sweep and parity
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After reset the bank writes the all-zero word into all four ways of each of
+the 256 sets, one set a cycle, and then raises ``init_done``, which stays 1
+until the next reset. ``req_ready`` is 0 during the clear.
+
+A sweep starts on ``sweep_start`` while the bank is idle. For each set the
+bank reads all ways. Each valid way whose line leaves the bank (every way when
+``sweep_upper`` is 0, else those with tag bit 23 set) sends one INVALIDATE
+with no writer to its sharers, if it has any, and is written invalid. The
+sweep is paced so that the response register takes at most one response a
+cycle, and it ends with a pulse on ``sweep_done``.
+
+A word read with bad parity, in any state, pulses ``parity_err`` and is used
+as read. The top records the bank in ``ERROR``. Every word written carries
+fresh parity.
+
+Victim choice
+~~~~~~~~~~~~~
+
+The victim LFSR is an 8-bit maximal-length Fibonacci register (taps 8, 6, 5
+and 4) with a non-zero reset value, stepping every cycle. Its two low bits
+give the first way tried, and the choice rotates from there to the first way
+that no issued entry pins.
+
+Drained, idle and events
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank counts, for each core, the STOREs taken into its input register whose
+response has not yet been loaded into the output register, or whose E stage
+has not passed when they have no response. ``drained[c]`` is 1 when core c's
+count is 0. The L2 WRITE is loaded at E, before the response can leave, so the
+count also covers it.
+
+``idle`` is 1 when nothing is in X to O, no response is queued or in the
+output register, no PFT entry is valid, the replay queue is empty, both credit
+counters are at 16, no clear or sweep is running and ``init_done`` is 1.
+
+An epoch event is given for each STORE whose response goes to a core other
+than the writer, with the writer's number and the kind (0 for UPDATE, 1 for
+INVALIDATE).
+
+Top
+---
+
+Port buffers
+~~~~~~~~~~~~
+
+Each core has a two-entry buffer in the spine. ``creqN_ready`` comes from a
+register and is 1 whenever the buffer can take a request at the next edge. A
+request with a reserved opcode is dropped on entry and sets the core's bit in
+``ERROR``. The bank targeted by a request is worked out when it enters, as a
+one-hot vector, from ``wa[6:4]`` unfolded or ``{0, wa[5:4]}`` folded. When the
+mapping flips, the vectors of the requests already waiting are worked out
+again in the next cycle. Grants stay held for two cycles after the flip, so no
+grant uses a vector from the old mapping.
+
+Crossbar
+~~~~~~~~
+
+Each bank has a round-robin arbiter over the 16 buffer heads and a 16-to-1
+multiplexer of the core number and request into its input register, placed in
+the spine under that bank. A head is a candidate for its bank when it is not a
+BARRIER, the bank's ``req_ready`` is 1, ``rd_ok`` is 1 for a READ, and the
+power controller is not holding grants. The pointer is a register and moves
+past the core last granted. A granted head leaves its buffer at the edge at
+which the bank takes it. Requests of one core therefore enter banks in the
+order of transfer.
+
+Barrier tracker
+~~~~~~~~~~~~~~~
+
+A BARRIER waits at the head of its core's buffer, so every earlier request of
+that core has already entered a bank. The tracker waits until two cycles have
+passed since the core's last grant, which covers the delay from a grant to
+the bank's ``drained`` register, and then until all eight banks show
+``drained[c]``, after the clamps. ``crsp_bar_ack[c]`` is then 1 for one cycle
+and the BARRIER leaves the buffer. The acknowledge therefore follows the
+response of each earlier STORE by at least one cycle.
+
+Epoch counters
+~~~~~~~~~~~~~~
+
+Each core has a 32-bit update counter and a 32-bit invalidation counter, which
+saturate, and a snapshot of each. Up to eight events arrive each cycle, one
+per bank after the clamps, and each counter adds the number that names its
+core and kind. An epoch ends every ``EPOCH_LENGTH`` cycles when that register
+is not 0, counted from reset or from the last write of ``EPOCH_LENGTH``. At an
+epoch end the snapshot takes the count including that cycle's events, the
+count restarts at 0 and ``EPOCH_COUNT`` counts up.
+
+Register port
+~~~~~~~~~~~~~
+
+The port is a 4-phase handshake in ``reg_clk``, and the register access is
+made in ``clk``. The ``reg_clk`` side captures ``reg_we``, ``reg_addr`` and
+``reg_wdata`` and raises a request level, which reaches ``clk`` through a
+two-stage synchronizer. On the rising edge of the synchronized level, found by
+an edge register cleared by reset, the ``clk`` side makes the access, holds
+the read data in a register and raises an acknowledge level. That level
+returns through a two-stage synchronizer in ``reg_clk`` and raises
+``reg_ack``, and ``reg_rdata`` is driven from the held data. When ``reg_req``
+falls, the request level falls, the ``clk`` side drops its acknowledge, and
+``reg_ack`` falls. The address, write data and read data are held stable while
+the level that qualifies them crosses, so they need no synchronizer. A
+transfer takes about 8 ``reg_clk`` cycles. After ``reg_rst_n`` the ``reg_clk``
+side takes a new request only once the synchronized acknowledge is 0.
+
+Power controller
+~~~~~~~~~~~~~~~~
+
+The power controller holds the state below in ``clk`` registers. It takes the
+commands of ``POWER_CMD`` with the interlocks of the interface manual, section
+Register port, and refuses the others.
+
+======================  ============  =======================================
+State                   After reset   Output
+======================  ============  =======================================
+folded                  1             ``fold`` to the banks and port buffers
+isolation               1             clamps on the outputs of banks 4 to 7
+rail off                0             ``pwr_sw_off``
+banks 4 to 7 in reset   1             reset of banks 4 to 7
+bank reset completed    0             enables ISO_CLEAR
+``init_done`` seen      0             enables UNFOLD
+sequence                none          grant hold, ``sweep_start``
+======================  ============  =======================================
+
+``pwr_sw_good`` passes a two-stage synchronizer. The reset of banks 4 to 7 is
+the core reset combined with the controller's own reset register. BANK_RESET
+holds banks 4 to 7 in reset for 16 cycles and then releases them. The bank
+reset completed bit is set when such a reset ends while the synchronized
+``pwr_sw_good`` is 1, and cleared while ``pwr_sw_good`` is 0 and by
+SW_OFF_SET, which also puts banks 4 to 7 back in reset. The ``init_done`` seen
+bit is set while isolation is off and ``init_done[7:4]`` are all 1, and cleared
+when isolation is set.
+
+The interlocks protect the following cases:
+
+- ISO_SET needs the folded mapping and ``idle[7:4]``. Isolation would
+  otherwise clamp a response in flight and force ``drained`` to 1, so a
+  barrier could complete early.
+- SW_OFF_SET needs isolation, so no output of an unpowered bank reaches the
+  top unclamped.
+- ISO_CLEAR needs power good and a bank reset completed since, so the outputs
+  released come from registers that were reset on a good rail.
+- UNFOLD needs ``init_done[7:4]`` seen with isolation off, because the clamp
+  forces ``init_done`` to 0 and the banks are still clearing after the reset.
+
+The ``fold`` and isolation outputs each pass one instantiated
+``BUFx2_ASAP7_75t_R``, ``u_fold_hold`` and ``u_isolation_hold`` in the
+instance ``u_power``, which give the ``fold`` mode a leaf pin for case
+analysis.
+
+The controller's registers are kept out of the scan chains. ``scan_mode`` is
+a static test input, held at 1 through shift and capture. While it is 1 the
+outputs read rail on, isolation off, banks 4 to 7 out of reset and grants not
+held, and ``fold`` keeps its last value. ``scan_en`` has no effect on these
+outputs, because it falls in capture, and the registers would then clamp and
+reset banks 4 to 7 and spoil their chains.
+
+Clamps
+~~~~~~
+
+Every output of banks 4 to 7 passes a clamp at the bank's spine edge, built
+from instantiated kit gates in ``hn_top_clamp``. A clamp to 0 is an
+``AND2x2_ASAP7_75t_R`` of the output and the inverted isolation, and a clamp
+to 1 is an ``OR2x2_ASAP7_75t_R`` of the output and isolation.
+
+==========  ===============================================================
+Clamp       Outputs
+==========  ===============================================================
+to 0        ``rsp_*``, ``l2_req_*``, ``req_ready``, ``rd_ok``,
+            ``init_done``, ``evt_*``, ``sweep_done``, ``parity_err``,
+            ``scan_out``
+to 1        ``drained``, ``idle``
+==========  ===============================================================
+
+Each bank has 242 output bits, so the clamps take 968 gates. The clamped
+response feeds both the north and the south copy.
+
+L2 links
+~~~~~~~~
+
+Each slice has a register stage each way in the east strip:
+``l2_B_req_valid`` and ``l2_B_req_data`` leave from registers, and
+``l2_B_fill_*`` and ``l2_B_req_credit`` enter registers. A line always lives
+in slice ``line[2:0]``, in both mappings. Unfolded, bank b uses link b. Folded,
+bank b (0 to 3) sends its requests for lines with ``line[2]`` = 1
+(``l2_req_data[43]``) to link b+4, and link b+4's fill beats and credits go to
+bank b's upper inputs. A fold starts only when banks 4 to 7 are idle with all
+credits home, and an unfold only when banks 0 to 3 are idle, so a link never
+carries two banks' traffic at once and each slice keeps its port in order.
+
+Response fan-out
+~~~~~~~~~~~~~~~~
+
+Each bank's response register, after the clamp for banks 4 to 7, drives both
+``crsp_nB_*`` and ``crsp_sB_*`` with no further register. The bank's output
+register is the last flop on the path.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asserted and released asynchronously by the
+environment, pass a two-stage synchronizer in their own clock, and then act as
+synchronous resets. The contract is in the interface manual, section Clocks
+and resets.
+
+The core reset clears every ``clk`` register of the top and of the banks,
+including the power controller, and drops every queued request, response and
+L2 credit. Its minimum is 8 ``clk`` cycles. Two cycles pass in the
+synchronizer and one more before the synchronized reset has cleared every
+register. The remaining cycles are margin to clear the bank's boundary
+registers and the L2 link registers after the last beat or credit taken
+before the reset was seen. The SRAMs are not reset. The clear writes them
+after the reset ends, and ``creqN_ready`` stays 0 until ``init_done`` of banks
+0 to 3, the banks of the folded mapping in which the home leaves reset, about
+270 cycles.
+
+The register port reset clears the ``reg_clk`` side of the register port and
+nothing else. Its minimum is 4 ``reg_clk`` cycles: two in the synchronizer,
+one to reach every register and one of margin.
+
+A reset of one domain alone behaves as follows.
+
+- A core reset alone clears the ``clk`` side of the register port, including
+  its synchronizers and edge register. A transfer in progress sees its request
+  level rise again once the reset ends, so the access is made and acknowledged
+  after the reset. An access already made before it is undone by the reset and
+  made again.
+- A register port reset alone drops the request level and ``reg_ack``. The
+  transfer is lost for the host. If its request level had already crossed, the
+  access was made in ``clk``, and the ``clk`` side then finishes its half of
+  the handshake on its own. The host repeats a transfer cut this way. A
+  repeated POWER_CMD is refused when its conditions no longer hold, which
+  ``POWER_STATUS[8]`` shows.
+
+No port accepts a transfer while the logic behind it is in reset.
+``creqN_ready`` is 0 during the core reset and the clear, ``reg_ack`` does not
+rise while the ``clk`` side is in reset, fill beats and credits that arrive in
+reset are dropped, and banks 4 to 7 in reset have their ``req_ready`` clamped
+or held at 0.
+
+Banks 4 to 7 have a reset of their own from the power controller. It holds
+them from the reset state and from SW_OFF_SET until BANK_RESET ends after 16
+cycles, which is longer than the 8 cycles that the core reset needs. Each bank
+then clears its directory and raises ``init_done``.
+
+Power and fold sequences
+------------------------
+
+The commands, their conditions and the status bits are in the interface
+manual, section Register port.
+
+Boot and power-up
+~~~~~~~~~~~~~~~~~
+
+The controller leaves reset folded and isolated, with the rail requested on
+and banks 4 to 7 in reset, so a boot is a power-up. A core reset while the
+rail is off therefore turns the rail on and leaves the home in a state from
+which the same sequence runs. Software waits for power good
+(``POWER_STATUS[3]``), writes BANK_RESET and waits for bit 5, writes
+ISO_CLEAR, waits for ``init_done[7:4]`` (bits 23:20), writes UNFOLD and waits
+for bit 6 to clear. For a power-up after a power-down, SW_OFF_CLEAR comes
+first.
+
+Power-down
+~~~~~~~~~~
+
+Software writes FOLD and waits for bit 6 to clear, then writes ISO_SET and
+SW_OFF_SET. After ISO_SET software reads ``idle[7:4]`` as 1 and
+``init_done[7:4]`` as 0 through the clamps. After SW_OFF_SET banks 4 to 7 are
+in reset (bit 4) and power good falls when the rail goes down.
+
+Fold and unfold
+~~~~~~~~~~~~~~~
+
+A FOLD or UNFOLD command runs a hardware sequence, shown by
+``POWER_STATUS[6]``.
+
+=====  ==========================================  ===========================
+Step   Action                                      Ends when
+=====  ==========================================  ===========================
+1      hold all grants                             4 cycles have passed
+2      keep holding                                every bank is idle, after
+                                                   the clamps
+3      pulse ``sweep_start`` on the losing banks   every ``sweep_done`` is seen
+4      flip ``fold``, recompute the port targets   2 cycles have passed
+5      release grants                              at once
+=====  ==========================================  ===========================
+
+The 4 cycles of step 1 let a request granted just before the hold reach its
+bank and clear its ``idle`` register. A fold sweeps every line of banks 4 to 7
+(``sweep_upper`` 0). An unfold sweeps the lines with ``line[2]`` = 1 in banks 0
+to 3 (``sweep_upper`` 1), which move back to banks 4 to 7. The set index does
+not change, so a line that stays in its bank stays tracked.
+
+During a sequence the cores see INVALIDATE with no writer for every swept
+line that has sharers. Their port buffers keep taking requests up to two
+entries, which wait and are granted in the new mapping. Requests accepted
+before the hold finish in the old mapping. No line changes its L2 slice, so L2
+data written before a fold is read back after it.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+Eight banks accept one request every two cycles each, so the home takes 4
+requests a cycle. The workload run reaches this rate by rotating each core's
+STOREs over the banks so that every bank has two candidates in each slot. On
+random lines a bank finds no candidate among the 16 heads in a slot with
+probability (7/8)^16 = 0.118, which caps the rate at 8 x 0.882 / 2 = 3.5 a
+cycle, and losers that block their buffers lower it further, to an estimated
+3.3. That figure is recorded with no target. Deeper buffers with lookahead would
+double the crossbar's multiplexer inputs for a small gain.
+
+Update latency
+~~~~~~~~~~~~~~
+
+An uncontended STORE enters its port buffer at edge 0 and its UPDATE is
+loaded into the response register at edge 5, so it leaves 5 cycles after it
+enters. The latency run counts the same way, from the transfer edge to the
+edge that loads the response register. A request that reaches the head of its buffer off the bank's phase
+waits 1 cycle, and a response that meets a FILL beat's turn waits 1 cycle in
+the queue. The worst case is 7 cycles, within the limit of 7.
+
+PFT entries
+~~~~~~~~~~~
+
+An entry is held from the E edge of its READ until beat 7 leaves. That takes
+two cycles out through the L2 request and link registers, the L2 round trip of
+L cycles from the slice taking the READ to its last beat, two register stages
+back to the entry, and at least eight cycles of beats, about L + 12 cycles in
+all. With N entries, a bank sustains one READ every (L + 12) / N cycles at
+best. ``rd_ok`` throttles READs when the table is full, so the entry count
+trades READ bandwidth against area, never correctness. An entry is about 640
+flip-flops with their byte-wise write multiplexers and the line comparator,
+about 2,000 cells, or 9% of the bank's 23,000. The count is set at the first
+synthesis to the value from 5 to 7 that comes nearest the bank's budget.
+
+L2 credits
+~~~~~~~~~~
+
+A credit is taken when a request is accepted and can serve another request
+once its return has reached ``req_ready``.
+
+=====================================================  =======
+Step                                                   Cycles
+=====================================================  =======
+acceptance (X) to the L2 request register (E)          3
+L2 request register to the link register               1
+link register to the slice                             1
+slice, from taking the request to its credit pulse     R
+credit into the link register                          1
+link register to the bank's boundary register          1
+boundary register to the credit counter                1
+credit counter to ``req_ready``                        1
+=====================================================  =======
+
+The loop is R + 9 cycles. In the update storm a bank sends one L2 WRITE every
+two cycles, so 16 credits cover 32 cycles, and the rate holds while
+R + 9 <= 32, that is while the slice returns each credit within 23 cycles.
+While folded, each slice keeps its own count of 16, so a bank can reach full
+rate on either slice.
+
+Replay queue depth
+~~~~~~~~~~~~~~~~~~
+
+Two entries hold the parked READ and the one READ accepted behind it before
+``req_ready`` falls, as shown under the bank's replay queue.
+
+Port budgets
+~~~~~~~~~~~~
+
+A core request arrives 610 ps into the 1,111 ps cycle, which leaves 501 ps.
+After 33 ps of uncertainty and about 60 ps for OCV on the clock path and the
+flip-flop's setup, about 405 ps remain from the edge pin to the port buffer.
+A response must be at the edge 555 ps before the next edge, which leaves
+556 ps. After 33 ps of uncertainty and about 140 ps for the scan flip-flop's
+clock-to-output and OCV, about 380 ps remain from the bank's response register
+to either edge. The path crosses the spine and one bank row, about 140 um
+(40 um of spine and 82 um of bank row plus a channel and strip). The port
+buffers sit in the spine and the response register at the bank's spine edge,
+so neither path passes a bank's logic. The L2 ports (450 ps each way) and the
+register port (4 ns) end on the link registers in the east strip and on the
+register port's registers at the west end.
+
+Crossbar reach
+~~~~~~~~~~~~~~
+
+A request goes from a port buffer head to any bank's input register in one
+cycle. The spine is about 570 um long, which bounds that path. The cycle holds
+the arbiter, the 16-to-1 multiplexer and the wire with its repeaters, so the
+target vector is worked out when the request enters the buffer and the round
+robin pointer is a register. The 16 request buses (1,312 bits with valid and
+ready) run along the spine on M4 and M6, against about 1,450 tracks in its
+40 um (833 on M4 at 48 nm and 625 on M6 at 64 nm).
+
+IR drop
+~~~~~~~
+
+The limit is 3% per rail at 1.25 times the power of an update storm across
+all banks. Drop scales with current, so it is 2.4% at storm power. The drops
+of the two levels add, so the budget is shared: 0.6% inside the bank from its
+M5 pins, and 1.8% in the top from the bumps to the bank pins. The bank is
+small and its straps dense, so it takes the smaller part. The 32 SRAMs are
+taken at 2.5 mW each, 80 mW in all, an estimate because the SRAM models are
+abstract. Logic power comes from the workload run's activity at the first
+placement.
+
+Cell budgets
+~~~~~~~~~~~~
+
+The bank is planned at 23,000 cells (ceiling 46,000), of which the PFT takes
+about 2,000 an entry. The top is planned at 20,000 logic cells at synthesis
+(ceiling 40,000), and about 35,000 placed with the repeaters of its long
+wires. The power and IR estimates use the placed figure. The top's main
+registers follow from the widths.
+
+=====================================  ===========================
+Unit                                   Flip-flops
+=====================================  ===========================
+port buffers                           16 x 2 x 80 = 2,560
+L2 links                               8 x (81 + 72) = 1,224
+epoch counters and snapshots           16 x 2 x 32 x 2 = 2,048
+=====================================  ===========================
+
+Measured counts come from the first synthesis and placement.
+
+Bank outline
+~~~~~~~~~~~~
+
+The bank's cells take about 3,000 um2 (23,000 cells) and its four SRAMs
+4 x 16.72 x 42 = 2,800 um2. At 54% utilization that gives about 10,700 um2,
+and a 1.6:1 rectangle of that area is about 132 x 82 um. The outline is set
+from the first synthesis.
+
+Top outline
+~~~~~~~~~~~
+
+Four banks in a row take 528 um, and the west and east strips with the
+channels between banks take about 54 um, for about 582 um. Two rows take
+164 um and the spine about 40 um, and the north and south strips with their
+channels take about 24 um, for about 228 um. Channels are 12 um or less. The
+spine height is set from the first global route.
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+The four SRAMs stand in one row along the bank's outer edge, in facing pairs,
+one of each pair mirrored (MY) and the other in R0, so that the pins of a pair
+face a shared channel, where that pair's tag compare sits. The PFT and the
+decision logic fill the middle, and the request, response, L2 and control pins
+lie on the spine edge, with the clock pin in its middle. Standard cell rows
+fill the rest of the outline. Signals route on M1 to M5. The supply pins are
+M5 straps for ``VDD`` and ``VSS``, which also cross the SRAMs' M4 supply pins.
+Each bank's four scan chains have their ports on the spine edge.
+
+Top
+~~~
+
+Banks 0 to 3 form the north row and banks 4 to 7 the south row, west to east.
+The south row is mirrored (MX), so both rows face the spine. The spine holds
+the port buffers, the crossbar with each bank's arbiter under that bank, the
+barrier tracker, the epoch counters and the clamps, and the register port and
+power controller at its west end. The east strip holds the L2 link registers.
+The other strips hold only each port's I/O buffer. The L2 buses, about 1,200
+bits, run east on M6 over the bank rows, and the eight response buses cross
+the spine. Signals route up to M7.
+
+=====  ======================================================================
+Edge   Ports
+=====  ======================================================================
+North  ``creq0`` to ``creq7``, ``crsp_n0`` to ``crsp_n7``,
+       ``crsp_bar_ack[7:0]``
+South  ``creq8`` to ``creq15``, ``crsp_s0`` to ``crsp_s7``,
+       ``crsp_bar_ack[15:8]``, ``clk`` at the west end
+East   ``l2_0`` to ``l2_7``
+West   ``reg_*``, ``pwr_*``, ``rst_n``, ``scan_*``
+=====  ======================================================================
+
+The grid of the top is a mesh on M8 and M9 that drops by via stacks onto the
+bank M5 pins and the top's own rails. ``VDD_SW`` owns the straps over the
+south row and ``VDD`` the rest. ``VSS`` is shared and joined in metal. Each
+rail has its own bumps on a 50 um pitch. Top cells are kept out of the south
+row's channels, so the ``VDD_SW`` region holds only banks 4 to 7. The south
+strip is always-on and lies beyond that region, so it has its own ``VDD``
+bumps along the strip on the same pitch and its own ``VDD`` straps. Without
+them ``VDD`` would reach the strip only along M8 from the ends, a drop near 4%
+mid-strip.
+
+Clocking
+--------
+
+The ``clk`` root is at the southwest corner, beside the cores. A trunk on M7
+and M6 with a double-width rule runs up the west strip into the spine. From
+there a fishbone balances the eight bank clock pins, in the middle of each
+bank's spine edge, and the top's register groups. The budget at SS is 350 ps
+from the root to a bank pin and 200 ps inside a bank, 550 ps within the cap of
+595 ps. Skew must stay within 100 ps, measured flat over every register of
+both levels, so the top's registers are matched to the bank's. The PFT's wide
+registers are clock-gated by entry through ``hn_clock_gate``. ``reg_clk`` has
+a small tree at the west end.
+
+Verification
+------------
+
+The self-checking top-level testbench is written from this specification and
+the interface manual, independently of the RTL. It drives the 16 core ports
+with bus-functional L1 models, the eight L2 slices with slice models, and the
+register port, and checks every response, L2 request and register read. A
+Python reference model gives the vectors of the reference run. Each run is
+selected by ``+test=NAME``. No run has been made on the RTL yet.
+
+=====================  =====================================================
+Run                    Content
+=====================  =====================================================
+``directed_reads``     second reader of a tracked line, READ, READ and STORE
+                       to one line at two-cycle spacing, two READs parked
+                       back to back
+``switching``          switching with waiters in flight, two cores storing
+                       to one shared word, a STORE at the threshold during a
+                       started FILL
+``resources``          ``rd_ok`` with one free entry, a fully pinned set,
+                       steady STOREs against a FILL
+``fold``               fold and unfold in mid-traffic with sharers in both
+                       halves, every line in slice ``line[2:0]``
+``power``              power sequences with each misordered command,
+                       ``scan_mode``, a core reset while folded with the rail
+                       off
+``credits``            a slice withholding credits mid-storm
+``resets``             each reset alone in mid-traffic and at its minimum
+                       length, both together from a random state, each reset
+                       in each cycle of a register transfer, an access in the
+                       first cycle after each reset
+``barrier_registers``  barrier acknowledge, epoch counters, every register,
+                       reserved opcodes
+``workload``           update storm, ``FIGURE requests_per_cycle``, and the
+                       activity for power
+``random``             the storm on random lines,
+                       ``FIGURE random_requests_per_cycle``
+``latency``            uncontended STOREs, ``FIGURE update_latency_cycles``
+``reference``          vectors from the reference model
+=====================  =====================================================
+
+=============================  ==========  =====================  ============
+Figure                         Target      Source                 Result
+=============================  ==========  =====================  ============
+``requests_per_cycle``         4.0         ``workload``           not run yet
+``random_requests_per_cycle``  recorded    ``random``             not run yet
+``update_latency_cycles``      7 at most   ``latency``            not run yet
+=============================  ==========  =====================  ============
+
+Two Murphi models, one of the messages and one of the bank pipeline cycle by
+cycle, are checked before the RTL, with ``make model``. Their size,
+properties, run time and findings are given in the chapter on the protocol
+models. Each counterexample they find becomes a testbench case.
+
+Sign-off is the installed ``signoff`` command, configured for ``hn_bank`` and
+for ``babax_hn`` with the locked limits of each level, and run on the bank
+first and then on the top. CI runs the design and bench checks and the early
+check of each level. The project's own scripts cover what the command does
+not measure. None of them exists yet, and each is planned.
+
+===========================  =================================================
+Script                       Check
+===========================  =================================================
+scan shift simulation        shifts through every chain of both levels with
+                             ``scan_mode`` at 1, and checks the power
+                             controller's outputs
+four-state reset simulation  Icarus simulation of the netlist from unknown
+                             state, in which no control output is unknown
+                             after reset
+flat timing                  both levels' final netlists and parasitics timed
+                             together, with insertion delay and skew over
+                             every register
+power-off simulation         four-state simulation of the final netlist in
+                             which banks 4 to 7 drive unknowns mid-run, and no
+                             unknown passes the clamps
+IR                           both rails of the top with the bump map as
+                             sources, the south strip's ``VDD`` included
+clock slew                   slew at every pin of the clock tree at each
+                             corner and mode, where the constraints limit it
+===========================  =================================================
