@@ -1,3 +1,5 @@
+// every unit imports the whole field map but reads only part of it
+/* verilator lint_off UNUSEDPARAM */
 package hn_pkg;
 
   // core request opcodes
@@ -94,3 +96,4 @@ package hn_pkg;
   localparam logic [1:0] DIR_VALID = 2'd1;
 
 endpackage
+/* verilator lint_on UNUSEDPARAM */
