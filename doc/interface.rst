@@ -190,7 +190,9 @@ credits that arrive while ``rst_n`` is asserted are dropped.
 
 A register transfer that meets a core reset is acknowledged only after the
 reset ends, and then takes effect. A register transfer cut by ``reg_rst_n``
-is lost, and the ``clk`` side finishes its half of the handshake on its own.
+is not acknowledged. It takes effect if its request had already reached the
+``clk`` side, and the ``clk`` side finishes its half of the handshake on its
+own, so the host repeats the transfer after the reset.
 
 Core request port
 -----------------
@@ -342,7 +344,7 @@ Bit    ``POWER_CMD``       Taken only when
 0      FOLD                unfolded and no sequence running
 1      UNFOLD              folded, isolation off, ``init_done[7:4]`` seen
                            since isolation was released, no sequence running
-2      ISO_SET             folded and ``idle[7:4]``
+2      ISO_SET             folded, ``idle[7:4]`` and no sequence running
 3      ISO_CLEAR           power good and a bank reset completed since
 4      SW_OFF_SET          isolation on
 5      SW_OFF_CLEAR        always
@@ -350,7 +352,7 @@ Bit    ``POWER_CMD``       Taken only when
                            to 7 in reset for 16 cycles, then releases them
 =====  ==================  ==================================================
 
-A write with other than exactly one bit set, or a command that is not taken,
+A write with other than exactly one of bits 6:0 set, or a command that is not taken,
 changes nothing and sets ``POWER_STATUS[8]``, which the next command that is
 taken clears. ``SW_OFF_SET`` also puts banks 4 to 7 back in reset.
 
@@ -401,7 +403,8 @@ The home keeps per core a 32-bit update count and a 32-bit invalidation
 count, which saturate. When ``EPOCH_LENGTH`` is not 0, every ``EPOCH_LENGTH``
 cycles the counts are copied to ``UPDATES_c`` and ``INVALIDATES_c``, the
 counts are cleared and ``EPOCH_COUNT`` counts up. A write of
-``EPOCH_LENGTH`` restarts the epoch.
+``EPOCH_LENGTH`` restarts the epoch and clears the counts. Events of the
+cycle in which an epoch ends count in the next epoch. ``EPOCH_COUNT`` wraps.
 
 Scan and test
 -------------

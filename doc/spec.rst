@@ -430,8 +430,9 @@ saturate, and a snapshot of each. Up to eight events arrive each cycle, one
 per bank after the clamps, and each counter adds the number that names its
 core and kind. An epoch ends every ``EPOCH_LENGTH`` cycles when that register
 is not 0, counted from reset or from the last write of ``EPOCH_LENGTH``. At an
-epoch end the snapshot takes the count including that cycle's events, the
-count restarts at 0 and ``EPOCH_COUNT`` counts up.
+epoch end the snapshot takes the count, the count restarts with that cycle's
+events and ``EPOCH_COUNT`` counts up, wrapping. A write of ``EPOCH_LENGTH``
+also clears the counts.
 
 Register port
 ~~~~~~~~~~~~~

@@ -1,0 +1,140 @@
+module hn_top_port_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        open,
+  input  logic        fold,
+  input  logic        in_valid,
+  input  logic [79:0] in_data,
+  output logic        in_ready,
+  output logic [79:0] head_data,
+  output logic [7:0]  head_target,
+  output logic        head_read,
+  output logic        head_barrier,
+  input  logic        pop,
+  output logic        reserved_error
+);
+
+  import hn_pkg::*;
+
+  logic        head_valid;
+  logic        tail_valid;
+  logic [79:0] tail_data;
+  logic        accept;
+  logic        legal;
+  logic        push;
+  logic        head_load;
+  logic        tail_load;
+  logic        head_valid_next;
+  logic        tail_valid_next;
+  logic [79:0] head_source;
+  logic        stay_valid;
+  logic [3:0]  stay_opcode;
+  logic [2:0]  stay_bank;
+  logic [7:0]  stay_target;
+  logic        stay_read;
+  logic        stay_barrier;
+  logic        moved_valid;
+  logic [3:0]  moved_opcode;
+  logic [2:0]  moved_bank;
+  logic [7:0]  moved_target;
+  logic        moved_read;
+  logic        moved_barrier;
+  logic        head_clk;
+  logic        tail_clk;
+
+  // entry filter
+  assign accept = in_valid & in_ready;
+  assign legal = (in_data[REQ_OP_HI:REQ_OP_LO] == OP_READ)
+               | (in_data[REQ_OP_HI:REQ_OP_LO] == OP_STORE)
+               | (in_data[REQ_OP_HI:REQ_OP_LO] == OP_EVICT)
+               | (in_data[REQ_OP_HI:REQ_OP_LO] == OP_BARRIER);
+  assign push = accept & legal;
+
+  // entry moves
+  assign head_load = (~head_valid & push)
+                   | (head_valid & ~tail_valid & pop & push)
+                   | (tail_valid & pop);
+  assign tail_load = head_valid & ~tail_valid & ~pop & push;
+  assign head_valid_next = tail_valid | (head_valid & ~pop) | push;
+  assign tail_valid_next = head_valid & ~pop & (tail_valid | push);
+
+  // the head takes the tail only when both are full, so the source select is a register
+  assign head_source = tail_valid ? tail_data : in_data;
+
+  // entry data
+  hn_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  hn_clock_gate u_tail_gate (
+    .clk(clk),
+    .enable(tail_load),
+    .test_enable(scan_en),
+    .gated_clk(tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= head_source;
+  end
+
+  always_ff @(posedge tail_clk) begin
+    tail_data <= in_data;
+  end
+
+  // head flags for both outcomes of pop, so that the late grant only selects at the end
+  function automatic logic [7:0] target_of(input logic valid, input logic [3:0] opcode, input logic [2:0] bank, input logic folded);
+    target_of = '0;
+    if (folded) begin
+      target_of[{1'b0, bank[1:0]}] = 1'b1;
+    end else begin
+      target_of[bank] = 1'b1;
+    end
+    if (!valid || opcode == OP_BARRIER) begin
+      target_of = '0;
+    end
+  endfunction
+
+  assign stay_valid = head_valid | push;
+  assign stay_opcode = head_valid ? head_data[REQ_OP_HI:REQ_OP_LO] : in_data[REQ_OP_HI:REQ_OP_LO];
+  assign stay_bank = head_valid ? head_data[REQ_WA_LO+6:REQ_WA_LO+4] : in_data[REQ_WA_LO+6:REQ_WA_LO+4];
+  assign moved_valid = tail_valid | push;
+  assign moved_opcode = head_source[REQ_OP_HI:REQ_OP_LO];
+  assign moved_bank = head_source[REQ_WA_LO+6:REQ_WA_LO+4];
+
+  assign stay_target = target_of(stay_valid, stay_opcode, stay_bank, fold);
+  assign moved_target = target_of(moved_valid, moved_opcode, moved_bank, fold);
+  assign stay_read = stay_valid & (stay_opcode == OP_READ);
+  assign moved_read = moved_valid & (moved_opcode == OP_READ);
+  assign stay_barrier = stay_valid & (stay_opcode == OP_BARRIER);
+  assign moved_barrier = moved_valid & (moved_opcode == OP_BARRIER);
+
+  // control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+      in_ready <= 1'b0;
+      head_target <= '0;
+      head_read <= 1'b0;
+      head_barrier <= 1'b0;
+      reserved_error <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      tail_valid <= tail_valid_next;
+      in_ready <= open & ~tail_valid_next;
+      head_target <= pop ? moved_target : stay_target;
+      head_read <= pop ? moved_read : stay_read;
+      head_barrier <= pop ? moved_barrier : stay_barrier;
+      reserved_error <= accept & ~legal;
+    end
+  end
+
+  // checks
+  no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n) !(push && tail_valid));
+  no_pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+
+endmodule

@@ -1,0 +1,99 @@
+module hn_top_reg_port (
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        access,
+  output logic        access_write,
+  output logic [7:0]  access_address,
+  output logic [31:0] access_write_data,
+  input  logic [31:0] access_read_data
+);
+
+  logic        request_level;
+  logic        ack_synced;
+  logic        start;
+  logic        request_synced;
+  logic        request_seen;
+  logic        ack_level;
+  logic [31:0] read_hold;
+
+  // reg_clk side
+  assign start = reg_req & ~request_level & ~reg_ack & ~ack_synced;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      request_level <= 1'b0;
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      if (start) begin
+        request_level <= 1'b1;
+      end else if (reg_ack && !reg_req) begin
+        request_level <= 1'b0;
+      end
+      // once raised, the acknowledge holds until the host has dropped its request, even if a core reset drops the clk side
+      if (reg_ack) begin
+        reg_ack <= request_level | ack_synced;
+      end else begin
+        reg_ack <= request_level & ack_synced;
+      end
+      if (ack_synced && request_level && !reg_ack) begin
+        reg_rdata <= read_hold;
+      end
+    end
+  end
+
+  // held from the start of a transfer until its acknowledge, so the clk side reads them as static
+  always_ff @(posedge reg_clk) begin
+    if (start) begin
+      access_write <= reg_we;
+      access_address <= reg_addr;
+      access_write_data <= reg_wdata;
+    end
+  end
+
+  hn_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b0)
+  ) u_ack_sync (
+    .clk(reg_clk),
+    .rst_n(reg_rst_n),
+    .d(ack_level),
+    .q(ack_synced)
+  );
+
+  // clk side
+  hn_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b0)
+  ) u_request_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(request_level),
+    .q(request_synced)
+  );
+
+  assign access = request_synced & ~request_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_seen <= 1'b0;
+      ack_level <= 1'b0;
+      read_hold <= '0;
+    end else begin
+      request_seen <= request_synced;
+      ack_level <= request_synced & (ack_level | ~request_seen);
+      if (access) begin
+        read_hold <= access_read_data;
+      end
+    end
+  end
+
+endmodule
