@@ -188,8 +188,10 @@ accepted in the first cycle in which ``creqN_ready`` is 1. L2 is reset with
 the home: every slice starts with 16 credits for its port, and fill beats or
 credits that arrive while ``rst_n`` is asserted are dropped.
 
-A register transfer that meets a core reset is acknowledged only after the
-reset ends, and then takes effect. A register transfer cut by ``reg_rst_n``
+A register transfer whose access had not been made in ``clk`` when a core
+reset began is acknowledged only after the reset ends, and then takes effect.
+One whose access had been made is acknowledged with the data it read, and the
+reset then clears what it wrote. A register transfer cut by ``reg_rst_n``
 is not acknowledged. It takes effect if its request had already reached the
 ``clk`` side, and the ``clk`` side finishes its half of the handshake on its
 own, so the host repeats the transfer after the reset.
@@ -207,7 +209,10 @@ Responses
 
 Each bank drives one response a cycle at most, with no backpressure. A bank
 sends UPDATE and INVALIDATE ahead of FILL beats, and FILL beats still get at
-least every other cycle. UPDATE and INVALIDATE leave in the order in which the
+least every other cycle. The one exception is beat 7, which waits while a
+request to the same line is in the bank, for at most 16 cycles (the entry is
+freed as beat 7 leaves, and the bank then stops taking requests for one slot
+to let it go). UPDATE and INVALIDATE leave in the order in which the
 bank decides them, and the beats of one FILL leave in order. A FILL has
 started when its beat 0 has left. A beat carries the entry's data as it stands
 in the cycle the beat leaves, so a beat never carries a word older than an
@@ -234,7 +239,7 @@ READ
 STORE
   Every STORE from core w writes the word to L2 and gets one response, which
   is sent to the sharers and to w itself, less the waiters of an entry whose
-  FILL has not started. The writer's L1 changes its own copy only when that
+  FILL has not started. Where that leaves no core, no response is sent. The writer's L1 changes its own copy only when that
   response arrives, so every copy takes the stores to one word in the order
   of the bank. An L1 that does not hold the line ignores the response. Where
   a FILL is in flight, the bytes are merged into the entry, and beats from L2
@@ -245,7 +250,8 @@ Switching
   the last writer becomes w and the counter restarts at 1. When the counter
   is at or above ``THRESHOLD`` (0 disables switching), the response is
   INVALIDATE instead of UPDATE and every sharer except w and the waiters of an
-  unstarted FILL is removed. While a FILL of the line has started and its
+  unstarted FILL is removed, and a line left with no sharers is untracked
+  unless a fill of it is in flight. While a FILL of the line has started and its
   entry is not yet free, the response stays UPDATE to all sharers and the
   switch waits for a later STORE.
 
@@ -322,7 +328,8 @@ drops ``reg_req``, and ``reg_ack`` falls. A transfer takes about 8 cycles of
 Index   Name                Access  Reset       Contents
 ======  ==================  ======  ==========  ==================================
 0x00    ``ID``              R       0x48420100  fixed value
-0x01    ``THRESHOLD``       RW      0           [3:0] switching threshold
+0x01    ``THRESHOLD``       RW      0           [3:0] switching threshold,
+                                                [31:4] read 0
 0x02    ``EPOCH_LENGTH``    RW      0           [31:0] epoch in ``clk`` cycles,
                                                 0 for no epoch ends
 0x03    ``POWER_CMD``       W                   one command bit, see below
@@ -355,6 +362,9 @@ Bit    ``POWER_CMD``       Taken only when
 A write with other than exactly one of bits 6:0 set, or a command that is not taken,
 changes nothing and sets ``POWER_STATUS[8]``, which the next command that is
 taken clears. ``SW_OFF_SET`` also puts banks 4 to 7 back in reset.
+
+``POWER_STATUS`` shows the controller's registers, not the outputs that
+``scan_mode`` forces.
 
 =======  ========================================================
 Bit      ``POWER_STATUS``

@@ -86,13 +86,16 @@ module hn_top_reg_port (
     if (!rst_n) begin
       request_seen <= 1'b0;
       ack_level <= 1'b0;
-      read_hold <= '0;
     end else begin
       request_seen <= request_synced;
       ack_level <= request_synced & (ack_level | ~request_seen);
-      if (access) begin
-        read_hold <= access_read_data;
-      end
+    end
+  end
+
+  // no reset: an acknowledge already in the synchronizer when a core reset starts still returns the data read
+  always_ff @(posedge clk) begin
+    if (access) begin
+      read_hold <= access_read_data;
     end
   end
 
