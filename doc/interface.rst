@@ -216,7 +216,9 @@ to let it go). UPDATE and INVALIDATE leave in the order in which the
 bank decides them, and the beats of one FILL leave in order. A FILL has
 started when its beat 0 has left. A beat carries the entry's data as it stands
 in the cycle the beat leaves, so a beat never carries a word older than an
-UPDATE that left before it.
+UPDATE that left before it, and a beat passes no waiting UPDATE or INVALIDATE
+but the ones that will arrive right behind it with a word at least as new.
+An L1 therefore never sees a word of a line go back to an older value.
 
 Protocol
 --------
@@ -256,7 +258,8 @@ Switching
   switch waits for a later STORE.
 
 EVICT
-  Removes the core from the line's sharers. An EVICT that matches no tracked
+  Removes the core from the line's sharers. An L1 sends EVICT only for a line
+  it holds whose FILL is complete. An EVICT that matches no tracked
   line, or comes from a core that is not a sharer, is ignored. A line with no
   sharers left is untracked.
 

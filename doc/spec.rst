@@ -370,10 +370,12 @@ that no issued entry pins.
 Drained, idle and events
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bank counts, for each core, the STOREs taken into its input register whose
-response has not yet been loaded into the output register, or whose E stage
-has not passed when they have no response. ``drained[c]`` is 1 when core c's
-count is 0. The L2 WRITE is loaded at E, before the response can leave, so the
+The bank counts, for each core, the STOREs in its pipeline whose response has
+not yet been loaded into the output register, or whose E stage has not passed
+when they have no response. A STORE is counted from the edge after it enters
+the input register, to keep the counters off the path from the request pins,
+so ``drained[c]`` falls one edge after the grant. ``drained[c]`` is 1 when
+core c's count is 0. The L2 WRITE is loaded at E, before the response can leave, so the
 count also covers it.
 
 ``idle`` is 1 when nothing is in X to O, no response is queued or in the

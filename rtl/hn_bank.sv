@@ -752,7 +752,6 @@ module hn_bank #(
     .entry_waiters(entry_waiters),
     .entry_data(entry_data),
     .fill_blocked(fill_blocked),
-    .starving(starving),
     .fill_active(fill_active),
     .fill_select(fill_select),
     .fill_line(fill_line),
@@ -817,8 +816,8 @@ module hn_bank #(
   hn_bank_drain u_drain (
     .clk(clk),
     .rst_n(rst_n),
-    .taken(req_valid && req_data[REQ_OP_HI:REQ_OP_LO] == OP_STORE),
-    .taken_core(req_data[BREQ_CORE_HI:BREQ_CORE_LO]),
+    .taken(x_store),
+    .taken_core(x_core),
     .decided(store_silent),
     .decided_core(t_core),
     .sent(store_sent),

@@ -19,7 +19,6 @@ module hn_bank_rsp #(
   input  logic [PFT_ENTRIES-1:0][15:0]      entry_waiters,
   input  logic [PFT_ENTRIES-1:0][511:0]     entry_data,
   input  logic                              fill_blocked,
-  input  logic                              starving,
   output logic                              fill_active,
   output logic [PFT_ENTRIES-1:0]            fill_select,
   output logic [33:0]                       fill_line,
@@ -121,7 +120,8 @@ module hn_bank_rsp #(
   assign fill_waiting = fill_active && edge_beat && fill_blocked;
 
   // update and invalidate first, a beat after every queue send
-  assign send_fill = fill_go && (queue_empty || last_from_queue || starving);
+  // a starving beat still waits behind the queue: going first it could carry a word newer than a queued update of its line
+  assign send_fill = fill_go && (queue_empty || last_from_queue);
   assign send_queue = !queue_empty && !send_fill;
 
   always_ff @(posedge clk) begin
