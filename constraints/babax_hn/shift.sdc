@@ -1,0 +1,9 @@
+set clock_period 10000
+source constraints/babax_hn/clocks.sdc
+
+# shift: scan test mode on and every flop takes its scan input
+set_case_analysis 1 [get_ports scan_mode]
+# shift: every flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/babax_hn/ports.sdc

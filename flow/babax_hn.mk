@@ -1,0 +1,62 @@
+# top level babax_hn: bank views, bump map, congestion and a snapshot; make <target> LEVEL=babax_hn
+
+TOP_BUILD := build/babax_hn
+TOP_SCRATCH := build/work/flow_top
+BANK_VIEWS := build/hn_bank/views
+BANK_PLACED := $(lastword $(wildcard build/hn_bank/3_place.odb build/hn_bank/4_cts.odb build/hn_bank/6_final.odb))
+
+# the bank's views once it is placed, else a stand-in outline without timing
+ifeq ($(LEVEL),babax_hn)
+ifneq ($(wildcard $(BANK_VIEWS)/hn_bank.lef),)
+FLOW_LEFS += $(BANK_VIEWS)/hn_bank.lef
+FLOW_SS_LIBS += $(BANK_VIEWS)/hn_bank_SS.lib
+FLOW_FF_LIBS += $(BANK_VIEWS)/hn_bank_FF.lib
+else
+FLOW_LEFS += $(TOP_BUILD)/hn_bank_stub.lef
+endif
+$(TOP_BUILD)/1_synth.key: $(TOP_BUILD)/hn_bank_stub.lef
+endif
+
+$(TOP_BUILD)/hn_bank_stub.lef: scripts/top_bank_stub.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/top_bank_stub.py --verilog $(TOP_BUILD)/hn_bank_stub.sv $@
+
+# bank views, one corner a session; new views restart the top from its floorplan
+VIEW_LIBS_SS := $(call cell_libs,SS,$(VT_ALL)) $(LIB_DIR)/fakeram_256x64.lib
+VIEW_LIBS_FF := $(call cell_libs,FF,$(VT_ALL)) $(LIB_DIR)/fakeram_256x64.lib
+VIEW_LIBS_TT := $(call cell_libs,TT,$(VT_ALL)) $(LIB_DIR)/fakeram_256x64.lib
+
+$(BANK_VIEWS)/hn_bank.lef: $(BANK_PLACED) flow/babax_hn/bank_views.tcl constraints/hn_bank/clock.sdc
+	@test -n "$(BANK_PLACED)" || { echo "no placed bank in build/hn_bank"; exit 1; }
+	@mkdir -p $(@D) $(TOP_SCRATCH)
+	VIEW_CORNER=SS VIEW_DIR=$(BANK_VIEWS) VIEW_ODB=$(BANK_PLACED) VIEW_LIBS="$(VIEW_LIBS_SS)" \
+	  $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(TOP_SCRATCH)/views_SS.log flow/babax_hn/bank_views.tcl > /dev/null
+	VIEW_CORNER=FF VIEW_DIR=$(BANK_VIEWS) VIEW_ODB=$(BANK_PLACED) VIEW_LIBS="$(VIEW_LIBS_FF)" \
+	  $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(TOP_SCRATCH)/views_FF.log flow/babax_hn/bank_views.tcl > /dev/null
+	VIEW_CORNER=TT VIEW_DIR=$(BANK_VIEWS) VIEW_ODB=$(BANK_PLACED) VIEW_LIBS="$(VIEW_LIBS_TT)" \
+	  $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(TOP_SCRATCH)/views_TT.log flow/babax_hn/bank_views.tcl > /dev/null
+	rm -f $(TOP_BUILD)/2_floorplan.key
+
+top_views: $(BANK_VIEWS)/hn_bank.lef
+
+# bump map for sign-off's power sources
+flow/babax_hn/bumps.toml: $(TOP_BUILD)/2_floorplan.odb scripts/top_bumps.py
+	$(OPENROAD) -python -no_splash -exit scripts/top_bumps.py $< $@
+
+top_bumps: flow/babax_hn/bumps.toml
+
+# congestion of the global route, by layer and place
+top_congestion: $(REPORTS)/3_groute.rpt
+	$(OPENROAD) -python -no_splash -exit scripts/top_congestion.py $(TOP_BUILD)/3_place.odb \
+	  $(LOGS)/3_groute.log $(REPORTS)/3_groute_congestion.rpt
+
+# placed top as a small picture
+runs/babax_hn_place.png: $(TOP_BUILD)/3_place.odb scripts/top_snapshot.py
+	@mkdir -p $(TOP_SCRATCH)
+	echo 'read_db $<; write_def $(TOP_SCRATCH)/3_place.def' | $(OPENROAD) -no_init -no_splash -exit > /dev/null
+	$(PYTHON) scripts/top_snapshot.py --layers none $(foreach lef,$(TECH_LEF) $(FLOW_LEFS),--lef $(lef)) \
+	  $(TOP_SCRATCH)/3_place.def $@
+
+top_snapshot: runs/babax_hn_place.png
+
+.PHONY: top_views top_bumps top_congestion top_snapshot

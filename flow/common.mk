@@ -1,0 +1,156 @@
+# shared flow rules; a level's own settings are in flow/$(LEVEL)/config.mk
+
+LEVEL ?= hn_bank
+NUM_THREADS ?= 8
+SHELL := /bin/bash
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+BUILD := build/$(LEVEL)
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+
+# kit views
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+vt_tag = $(patsubst %VT,%,$(1))
+cell_libs = $(foreach vt,$(2),$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group)))
+VT_ALL := RVT LVT SLVT
+SS_LIBS := $(call cell_libs,SS,$(VT_ALL))
+FF_LIBS := $(call cell_libs,FF,$(VT_ALL))
+CELL_LEFS := $(foreach vt,$(VT_ALL),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+# typical-only macro views serve both corners, the fast one under its own library name
+MACRO_FF_LIBS := $(foreach macro,$(MACROS),$(BUILD)/views/$(macro)_ff.lib)
+
+# never used: tiny drives and flops without a scan twin; scan flops come in by the swap
+# after placement, so synthesis never maps them and repair may then size them
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+SYNTH_ONLY_DONT_USE := SDF*
+
+export FLOW_LEVEL := $(LEVEL)
+export FLOW_BUILD := $(BUILD)
+export FLOW_REPORTS := $(REPORTS)
+export FLOW_PLATFORM := $(PLATFORM_DIR)
+export FLOW_TECH_LEF := $(TECH_LEF)
+export FLOW_LEFS := $(CELL_LEFS) $(MACRO_LEFS)
+export FLOW_SS_LIBS := $(SS_LIBS) $(MACRO_LIBS)
+export FLOW_FF_LIBS := $(FF_LIBS) $(MACRO_FF_LIBS)
+export FLOW_DONT_USE := $(DONT_USE)
+export FLOW_SDC := $(FLOW_SDC_FILE)
+
+# a stage is keyed by the hash of its inputs' content and settings; the key file
+# is rewritten only when the hash changes, so dates never trigger a rerun
+define stage_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)); echo '$(strip $(2))'; } | sha256sum | cut -c1-16 > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+define run_openroad
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(2) > $(LOGS)/$(1).log 2>&1 \
+	  || { grep -v "STA-1111" $(LOGS)/$(1).log | tail -30; echo "$(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
+endef
+
+LEVEL_TCL := $(wildcard $(foreach part,setup floorplan pdn place,flow/$(LEVEL)/$(part).tcl))
+SDC_FILES := $(wildcard constraints/$(LEVEL)/*.sdc)
+
+# synthesis
+export SYNTH_TOP := $(LEVEL)
+export SYNTH_FILES := $(RTL_FILES)
+export SYNTH_PACKAGES := $(RTL_PACKAGES)
+export SYNTH_BLACKBOXES := $(BLACKBOXES)
+export SYNTH_BLACKBOX_FILES := $(BLACKBOX_FILES)
+export SYNTH_MAP_LIBS := $(call cell_libs,SS,$(SYNTH_VT))
+export SYNTH_FLOP_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(SYNTH_VT))_SS_nldm_220123.lib
+export SYNTH_CELL_LIBS := $(SS_LIBS) $(MACRO_LIBS)
+export SYNTH_DONT_USE := $(DONT_USE) $(SYNTH_ONLY_DONT_USE)
+export SYNTH_PERIOD_PS := $(CLOCK_PERIOD_PS)
+export SYNTH_CLOCK_GATE := $(CLOCK_GATE_CELL)
+export SYNTH_CLOCK_GATE_MIN := $(CLOCK_GATE_MIN)
+export SYNTH_TIEHI := TIEHIx1_ASAP7_75t_$(call vt_tag,$(firstword $(SYNTH_VT))) H
+export SYNTH_TIELO := TIELOx1_ASAP7_75t_$(call vt_tag,$(firstword $(SYNTH_VT))) L
+export SYNTH_BUFFER := BUFx2_ASAP7_75t_$(call vt_tag,$(firstword $(SYNTH_VT))) A Y
+export SYNTH_NETLIST := $(BUILD)/1_synth.v
+export SYNTH_STAT := $(REPORTS)/1_synth.stat
+
+$(BUILD)/1_synth.key: FORCE
+	$(call stage_key,$(RTL_PACKAGES) $(RTL_FILES) $(BLACKBOX_FILES) flow/synth/synth.tcl scripts/cell_count.py flow/$(LEVEL)/config.mk,\
+	  $(SYNTH_MAP_LIBS) $(SYNTH_FLOP_LIB) $(SYNTH_CELL_LIBS) $(SYNTH_PERIOD_PS) $(SYNTH_CLOCK_GATE) $(SYNTH_CLOCK_GATE_MIN) $(SYNTH_BLACKBOXES) $(SYNTH_DONT_USE))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.key
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(YOSYS) -q -l $(LOGS)/1_synth.log -c flow/synth/synth.tcl > /dev/null \
+	  || { tail -30 $(LOGS)/1_synth.log; exit 1; }
+	@$(PYTHON) scripts/cell_count.py $(REPORTS)/1_synth.stat | tee $(REPORTS)/1_synth.cells
+
+# floorplan, power grid and placement stages, each saved as a database
+STAGE_INPUTS := flow/lib/flow.tcl $(LEVEL_TCL) $(SDC_FILES) flow/$(LEVEL)/config.mk
+
+define stage
+$(BUILD)/$(1).key: $(BUILD)/$(2).key FORCE
+	$$(call stage_key,$$< flow/lib/$(3).tcl $(STAGE_INPUTS),$(FLOW_DONT_USE) $(MACROS) $(FLOW_SDC_FILE) $(NUM_THREADS))
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).key $(BUILD)/$(2).$(if $(filter 1_synth,$(2)),v,odb) $(MACRO_FF_LIBS)
+	$$(call run_openroad,$(1),flow/lib/$(3).tcl)
+endef
+
+$(BUILD)/views/%_ff.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed 's/^library *( *$*)/library ($*_ff)/' $< > $@
+
+$(eval $(call stage,2_floorplan,1_synth,floorplan))
+$(eval $(call stage,3_1_global_place,2_floorplan,global_place))
+$(eval $(call stage,3_2_resize,3_1_global_place,resize))
+$(eval $(call stage,3_3_detail_place,3_2_resize,detail_place))
+$(eval $(call stage,3_4_scan,3_3_detail_place,scan))
+$(eval $(call stage,3_place,3_4_scan,repair_timing))
+
+# congestion on the placed database, and a picture of it
+$(REPORTS)/3_groute.rpt: $(BUILD)/3_place.odb flow/lib/global_route.tcl scripts/groute_summary.py
+	$(call run_openroad,3_groute,flow/lib/global_route.tcl)
+	$(PYTHON) scripts/groute_summary.py $(LOGS)/3_groute.log | tee $(REPORTS)/3_groute.congestion
+
+PLACE_IMAGE := runs/$(LEVEL)_place.png
+$(PLACE_IMAGE): $(BUILD)/3_place.odb scripts/plot_placement.py
+	$(OPENROAD) -python scripts/plot_placement.py $< $@ 2>&1 | grep -v "^\[WARNING ORD-0039\]"; exit $${PIPESTATUS[0]}
+
+# the sign-off tool's early checks on the placed database, in a folder of their own
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
+signoff-early: $(BUILD)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff_early
+
+# the quick gate for every change: through scan swap, with each mode's constraints
+CI_STAGE := 3_4_scan
+ci-place: $(BUILD)/$(CI_STAGE).odb
+	@for mode in $(MODES); do \
+	  echo "checks in mode $$mode"; \
+	  FLOW_SDC=constraints/$(LEVEL)/$$mode.sdc FLOW_CHECK_STAGE=$(CI_STAGE) \
+	    $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/lib/ci_checks.tcl > $(LOGS)/ci_$$mode.log 2>&1 \
+	    || { grep -v STA-1111 $(LOGS)/ci_$$mode.log | tail -20; exit 1; }; \
+	done
+	$(OPENROAD) -python scripts/check_floorplan.py $(LEVEL) $(BUILD)/$(CI_STAGE).odb 2>&1 | grep -v "^\[WARNING ORD-0039\]"; \
+	  exit $${PIPESTATUS[0]}
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+global_place: $(BUILD)/3_1_global_place.odb
+place: $(BUILD)/3_place.odb
+groute: $(REPORTS)/3_groute.rpt
+image: $(PLACE_IMAGE)
+
+clean_level:
+	rm -rf $(BUILD)
+
+.PHONY: FORCE ci-place signoff-early synth floorplan global_place place groute image clean_level
+.SECONDARY:
+FORCE:

@@ -1,0 +1,94 @@
+# outline from the synthesized area, at the set utilization and aspect ratio
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set site_width 54
+set row_height 270
+set core_area [expr {[flow::cell_area] / $::env(FLOOR_UTILIZATION) * $dbu * $dbu}]
+set core_width [expr {int(ceil(sqrt($core_area * $::env(FLOOR_ASPECT)) / $site_width)) * $site_width}]
+set core_height [expr {int(ceil($core_width / $::env(FLOOR_ASPECT) / $row_height)) * $row_height}]
+set margin [expr {round($flow::core_margin * $dbu)}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$die_width / double($dbu)}] [expr {$die_height / double($dbu)}]] \
+  -core_area [list [expr {$margin / double($dbu)}] [expr {$margin / double($dbu)}] \
+    [expr {($margin + $core_width) / double($dbu)}] [expr {($margin + $core_height) / double($dbu)}]]
+source $flow::platform/openRoad/make_tracks.tcl
+flow::set_layers
+
+# SRAMs in facing pairs along the north edge, pins toward the pair's channel, each pair
+# in a corner so that no narrow strip of logic is cut off beside the row; the origins sit
+# on the site grid and on the M4 track grid (48 nm), so that the pins are on track
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $flow::sram_master} {
+    lappend srams [list [$inst getName] $inst]
+  }
+}
+set srams [lsort -index 0 $srams]
+if {[llength $srams] != 4} {
+  utl::error FLW 10 "expected 4 instances of $flow::sram_master, found [llength $srams]"
+}
+set master [[lindex $srams 0 1] getMaster]
+set sram_width [$master getWidth]
+set sram_height [$master getHeight]
+set channel [expr {round($flow::sram_channel * $dbu)}]
+set sram_y [expr {($margin + $core_height - $sram_height) / 48 * 48}]
+set step [expr {($sram_width + $channel + $site_width - 1) / $site_width * $site_width}]
+set last [expr {$margin + ($core_width - $sram_width) / $site_width * $site_width}]
+foreach sram $srams x [list $margin [expr {$margin + $step}] [expr {$last - $step}] $last] orient {MY R0 MY R0} {
+  place_macro -macro_name [lindex $sram 0] -orientation $orient \
+    -location [list [expr {$x / double($dbu)}] [expr {$sram_y / double($dbu)}]]
+}
+
+# rows stop at the halo; taps on every row segment
+set halo $flow::sram_halo
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo
+
+# pins on M5 along the south edge, clk at the middle, west half then east half
+set pin_pitch 48
+set pin_offset 12
+proc place_group_pins {names first last} {
+  set step [expr {double(($last - $first) / $::pin_pitch) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set x [expr {$first + int($step * ($index + 0.5)) * $::pin_pitch}]
+    place_pin -pin_name $name -layer M5 -location [list [expr {$x / 1000.0}] 0.096] \
+      -pin_size {0.024 0.192} -force_to_die_boundary
+    incr index
+  }
+}
+
+set west {}
+set east {}
+set grouped [list $flow::clock_pin]
+foreach {group patterns} $flow::pin_groups {
+  set names {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach term [$block getBTerms] {
+      if {[string match $pattern [$term getName]]} {
+        lappend matched [$term getName]
+      }
+    }
+    lappend names {*}[lsort -dictionary $matched]
+  }
+  if {$group in $flow::west_groups} {
+    lappend west {*}$names
+  } else {
+    lappend east {*}$names
+  }
+  lappend grouped {*}$names
+}
+foreach term [$block getBTerms] {
+  if {[$term getName] ni $grouped} {
+    utl::error FLW 11 "pin [$term getName] is in no pin group"
+  }
+}
+
+set middle [expr {$pin_offset + ($die_width / 2 - $pin_offset) / $pin_pitch * $pin_pitch}]
+place_pin -pin_name $flow::clock_pin -layer M5 -location [list [expr {$middle / 1000.0}] 0.096] \
+  -pin_size {0.024 0.192} -force_to_die_boundary
+place_group_pins $west [expr {$margin + $pin_offset}] [expr {$middle - 4 * $pin_pitch}]
+place_group_pins $east [expr {$middle + 4 * $pin_pitch}] [expr {$die_width - $margin}]

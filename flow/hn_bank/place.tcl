@@ -1,0 +1,7 @@
+set ::flow::place_density 0.62
+set ::flow::port_buffer BUFx4_ASAP7_75t_R
+set ::flow::tie_low {TIELOx1_ASAP7_75t_L L}
+set ::flow::tie_high {TIEHIx1_ASAP7_75t_L H}
+set ::flow::setup_margin 0
+set ::flow::max_utilization 70
+set ::flow::routing_adjustment 0.3

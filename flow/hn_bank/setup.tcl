@@ -1,0 +1,22 @@
+# bank settings shared by every stage
+
+set ::flow::signal_layers M2-M5
+set ::flow::sram_master fakeram_256x64
+
+# SRAM keep-out, channel between the two SRAMs of a pair, core margin (um)
+set ::flow::sram_halo 2.0
+set ::flow::sram_channel 12.0
+set ::flow::core_margin 1.08
+
+# pins on the south edge, west to east, with clk at the middle
+set ::flow::pin_groups {
+  requests {req_valid req_data* req_ready rd_ok}
+  responses {rsp_valid rsp_data*}
+  l2 {l2_req_valid l2_req_data* l2_req_credit l2_fill_valid l2_fill_data* l2_hi_req_credit l2_hi_fill_valid l2_hi_fill_data*}
+  status {rst_n bank_id* fold threshold* drained* evt_valid evt_core* evt_kind idle init_done sweep_start sweep_upper sweep_done parity_err}
+  scan {scan_en scan_in* scan_out*}
+}
+set ::flow::west_groups {requests responses}
+set ::flow::clock_pin clk
+
+set ::flow::scan_exclude {}

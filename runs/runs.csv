@@ -1,0 +1,15 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
+first_synthesis,1_synth,,,,,,6220.2,23379,uncommitted
+scan_enable_free,3_place,-316.2,-84819.0,6.5,,,6916.2,25685,uncommitted
+scan_enable_unbuffered,3_4_scan,-54144.1,-249981211.8,2.1,,,6847.0,25342,uncommitted
+scan_enable_unbuffered,3_place,-1822.2,-9382461.1,2.1,,,6864.5,25391,uncommitted
+scan_enable_buffered,3_4_scan,-457.9,-49799.7,2.1,,,6847.8,25350,uncommitted
+scan_enable_buffered,3_place,-302.3,-27132.5,2.1,,,6852.0,25379,uncommitted
+port_registers_pulled,3_place,-338.9,-32341.8,,,,,,uncommitted
+srams_at_quarters,3_place,-300.3,-27598.3,3.1,,,6851.6,25387,uncommitted
+srams_at_quarters,3_groute,-729.2,-206268.9,4.6,4534,,6851.6,25387,uncommitted
+srams_in_corners,1_synth,,,,,,6214.9,23263,uncommitted
+srams_in_corners,3_place,-283.3,-23397.9,7.7,,,6841.9,25264,uncommitted
+srams_in_corners,3_groute,-285.4,-41487.1,8.9,4,,6841.9,25264,uncommitted
+top_first_place,1_synth,,,,,,4363.7,30678,uncommitted
+top_first_place,3_place,-21673.4,-25959772.9,7.3,,,103806.1,46296,uncommitted
