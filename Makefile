@@ -14,3 +14,13 @@ model:
 -include flow/babax_hn.mk
 
 .PHONY: all model
+
+# negative tests of the project's own layout checks
+check-faults: build/hn_bank/3_4_scan.odb
+	bash scripts/check_faults.sh
+
+# the continuous-integration gate, as the README states it
+ci:
+	bash scripts/ci.sh
+
+.PHONY: check-faults ci

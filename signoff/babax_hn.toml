@@ -33,3 +33,41 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched in the layout; the RTL ties the top's chain outputs low"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# scan and power control: the scan ports have the response budget, and shift mode keeps the functional budgets of the other ports
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "pwr_sw_off"
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "creq*"
+modes = ["shift"]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "crsp*"
+modes = ["shift"]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "l2_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
