@@ -107,6 +107,11 @@ module hn_bank #(
   logic                               sweep_push;
   logic [15:0]                        sweep_dest;
   logic [37:0]                        sweep_wa;
+  logic                               cleared;
+
+  // quasi-static controls, registered at the boundary
+  logic                               folded;
+  logic [3:0]                         switch_threshold;
 
   // acceptance
   logic                               phase;
@@ -274,6 +279,12 @@ module hn_bank #(
   assign scan_out = 4'd0;
   assign unused_inputs = ^{scan_in, req_data[33:32]};
 
+  // fold and threshold change only while the bank is idle or between register writes
+  always_ff @(posedge clk) begin
+    folded <= fold;
+    switch_threshold <= threshold;
+  end
+
   // acceptance phase and victim lfsr
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -296,15 +307,14 @@ module hn_bank #(
     end
   end
 
+  // loaded every cycle: only x_valid tells a request, and req_valid would otherwise enable every bit
   always_ff @(posedge clk) begin
-    if (req_valid || replay_go) begin
-      x_op <= replay_go ? OP_READ : req_data[REQ_OP_HI:REQ_OP_LO];
-      x_core <= req_data[BREQ_CORE_HI:BREQ_CORE_LO];
-      x_wa <= replay_go ? {entry_line[replay_index[0]], 4'd0} : req_data[REQ_WA_HI:REQ_WA_LO];
-      x_mask <= req_data[REQ_MASK_HI:REQ_MASK_LO];
-      x_data <= req_data[REQ_DATA_HI:REQ_DATA_LO];
-      x_replay_index <= replay_index[0];
-    end
+    x_op <= replay_go ? OP_READ : req_data[REQ_OP_HI:REQ_OP_LO];
+    x_core <= req_data[BREQ_CORE_HI:BREQ_CORE_LO];
+    x_wa <= replay_go ? {entry_line[replay_index[0]], 4'd0} : req_data[REQ_WA_HI:REQ_WA_LO];
+    x_mask <= req_data[REQ_MASK_HI:REQ_MASK_LO];
+    x_data <= req_data[REQ_DATA_HI:REQ_DATA_LO];
+    x_replay_index <= replay_index[0];
   end
 
   // r: directory read and pft lookup
@@ -536,7 +546,7 @@ module hn_bank #(
   // e: store switching
   assign store_dest = ((hit_any ? hit_sharers : 16'd0) | core_bit) & ~unstarted_mask;
   assign store_count = (hit_writer != t_core) ? 4'd1 : ((hit_count == 4'hf) ? 4'hf : hit_count + 4'd1);
-  assign store_switch = hit_any && threshold != 4'd0 && store_count >= threshold && !t_started_any;
+  assign store_switch = hit_any && switch_threshold != 4'd0 && store_count >= switch_threshold && !t_started_any;
   assign store_kept = hit_sharers & (core_bit | unstarted_mask);
 
   // e: decision
@@ -736,6 +746,7 @@ module hn_bank #(
   ) u_rsp (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(pipe_push || sweep_push),
     .push_dest(sweep_busy ? sweep_dest : pipe_dest),
     .push_invalidate(sweep_busy || pipe_invalidate),
@@ -770,8 +781,9 @@ module hn_bank #(
   ) u_l2 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .send(send),
-    .send_upper(fold && t_wa[6]),
+    .send_upper(folded && t_wa[6]),
     .send_data(send_data),
     .l2_req_valid(l2_req_valid),
     .l2_req_data(l2_req_data),
@@ -801,6 +813,7 @@ module hn_bank #(
     .way_sharers(t_sharers),
     .queue_full(queue_full),
     .init_done(init_done),
+    .cleared(cleared),
     .busy(sweep_busy),
     .sweep_done(sweep_done),
     .sram_enable(sweep_enable),
@@ -910,8 +923,8 @@ module hn_bank #(
     end
   end
 
-  assign credit_ok = own_credits > 5'(l2_inflight) && (!fold || upper_credits > 5'(l2_inflight));
-  assign slot_ok = !phase && init_done && !sweep_busy && !sweep_start && !starving && credit_ok && !park;
+  assign credit_ok = own_credits > 5'(l2_inflight) && (!folded || upper_credits > 5'(l2_inflight));
+  assign slot_ok = !phase && cleared && !sweep_busy && !sweep_start && !starving && credit_ok && !park;
   assign ready_next = slot_ok && replay_count == 2'd0;
 
   always_ff @(posedge clk) begin
@@ -931,7 +944,7 @@ module hn_bank #(
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= init_done && !sweep_busy && !sweep_start && !x_valid && !r_valid && !t_valid && !e_write && queue_empty && !rsp_valid && !fill_active && entry_valid == '0 && replay_count == 2'd0 && own_credits == 5'd16 && upper_credits == 5'd16;
+      idle <= cleared && !sweep_busy && !sweep_start && !x_valid && !r_valid && !t_valid && !e_write && queue_empty && !rsp_valid && !fill_active && entry_valid == '0 && replay_count == 2'd0 && own_credits == 5'd16 && upper_credits == 5'd16;
     end
   end
 

@@ -3,6 +3,7 @@ module hn_bank_l2 #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         send,
   input  logic         send_upper,
   input  logic [79:0]  send_data,
@@ -28,6 +29,7 @@ module hn_bank_l2 #(
   logic upper_credit_return;
   logic own_send;
   logic upper_send;
+  logic request_clk;
 
   // request register
   always_ff @(posedge clk) begin
@@ -38,10 +40,16 @@ module hn_bank_l2 #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      l2_req_data <= send_data;
-    end
+  // the data register holds by its clock gate, so that its outputs drive the port alone
+  hn_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(send),
+    .test_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    l2_req_data <= send_data;
   end
 
   // boundary registers, cleared in reset so that beats and credits are dropped
@@ -68,16 +76,10 @@ module hn_bank_l2 #(
     end
   end
 
+  // beats are loaded every cycle and used only where an entry select is set
   always_ff @(posedge clk) begin
-    if (l2_fill_valid) begin
-      fill_data <= l2_fill_data[L2F_BEAT_HI:L2F_DATA_LO];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (l2_hi_fill_valid) begin
-      upper_fill_data <= l2_hi_fill_data[L2F_BEAT_HI:L2F_DATA_LO];
-    end
+    fill_data <= l2_fill_data[L2F_BEAT_HI:L2F_DATA_LO];
+    upper_fill_data <= l2_hi_fill_data[L2F_BEAT_HI:L2F_DATA_LO];
   end
 
   // credit counters

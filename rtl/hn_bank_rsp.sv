@@ -3,6 +3,7 @@ module hn_bank_rsp #(
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
   input  logic                              push,
   input  logic [15:0]                       push_dest,
   input  logic                              push_invalidate,
@@ -52,6 +53,8 @@ module hn_bank_rsp #(
   logic [15:0]             fill_dest;
   logic [127:0]            queue_message;
   logic [127:0]            fill_message;
+  logic                    send_any;
+  logic                    rsp_clk;
 
   // response queue
   assign push_entry = {push_store, push_dest, push_invalidate, push_wa, push_mask, push_writer_valid, push_writer, push_data};
@@ -173,22 +176,28 @@ module hn_bank_rsp #(
   assign fill_message = {fill_dest, RSP_FILL, fill_line, fill_beat, 1'b0, 4'hf, 2'b00, beat_data};
 
   // output register
+  assign send_any = send_fill || send_queue;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
       last_from_queue <= 1'b0;
     end else begin
-      rsp_valid <= send_fill || send_queue;
+      rsp_valid <= send_any;
       last_from_queue <= send_queue;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send_fill) begin
-      rsp_data <= fill_message;
-    end else if (send_queue) begin
-      rsp_data <= queue_message;
-    end
+  // the data register holds by its clock gate, so that its outputs drive the port alone
+  hn_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(send_any),
+    .test_enable(scan_en),
+    .gated_clk(rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
+    rsp_data <= send_fill ? fill_message : queue_message;
   end
 
   assign store_sent = send_queue && head[96];

@@ -9,6 +9,7 @@ module hn_bank_sweep (
   input  logic [3:0][15:0] way_sharers,
   input  logic            queue_full,
   output logic            init_done,
+  output logic            cleared,
   output logic            busy,
   output logic            sweep_done,
   output logic [3:0]      sram_enable,
@@ -135,6 +136,9 @@ module hn_bank_sweep (
       endcase
     end
   end
+
+  // the same as init_done, decoded apart so that the port's register drives only the port
+  assign cleared = state != CLEAR;
 
   // directory port while clearing or sweeping
   assign busy = state != READY;

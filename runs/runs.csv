@@ -13,3 +13,9 @@ srams_in_corners,3_place,-283.3,-23397.9,7.7,,,6841.9,25264,uncommitted
 srams_in_corners,3_groute,-285.4,-41487.1,8.9,4,,6841.9,25264,uncommitted
 top_first_place,1_synth,,,,,,4363.7,30678,uncommitted
 top_first_place,3_place,-21673.4,-25959772.9,7.3,,,103806.1,46296,uncommitted
+port_registers_rtl,1_synth,,,,,,6151.6,22698,uncommitted
+port_registers_rtl,3_4_scan,-64.5,-305.2,,,,,,uncommitted
+port_registers_rtl,3_place,0.1,0.0,6.7,,,6796.2,24876,uncommitted
+port_registers_rtl,3_groute,-295.3,-4061.9,6.8,0,,6796.2,24876,uncommitted
+route_repair,3_place,0.2,0.0,6.7,,,6839.2,25053,uncommitted
+route_repair,3_groute,-53.4,-307.5,6.8,0,,6839.2,25053,uncommitted

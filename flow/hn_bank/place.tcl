@@ -5,3 +5,5 @@ set ::flow::tie_high {TIEHIx1_ASAP7_75t_L H}
 set ::flow::setup_margin 0
 set ::flow::max_utilization 70
 set ::flow::routing_adjustment 0.3
+# nets between the SRAM channels and the middle detour around the SRAMs below M5
+set ::flow::route_repair 1

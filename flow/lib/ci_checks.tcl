@@ -24,6 +24,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
     if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       dict set gated [string map {\\ {}} [$inst getName]]/D 1
+      # an output port that such a register drives through buffers and inverters is untimed too
+      set nets [list [[$inst findITerm QN] getNet]]
+      while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
+        foreach term [$net getBTerms] {
+          dict set gated [$term getName] 1
+        }
+        foreach sink [$net getITerms] {
+          set master [[$sink getInst] getMaster]
+          if {[$sink isInputSignal] && [regexp {^(BUF|INV)} [$master getName]]} {
+            lappend nets [[[$sink getInst] findITerm Y] getNet]
+          }
+        }
+      }
     }
   }
 }

@@ -5,6 +5,14 @@ namespace eval flow {
   variable build $::env(FLOW_BUILD)
   variable reports $::env(FLOW_REPORTS)
   variable platform $::env(FLOW_PLATFORM)
+
+  # scan enable tree, which repair leaves alone while case analysis holds the net
+  variable scan_enable_fanout 24
+  variable scan_enable_leaf BUFx4_ASAP7_75t_R
+  variable scan_enable_trunk BUFx8_ASAP7_75t_R
+
+  # a second timing repair on global-route parasitics, for levels whose nets detour around macros
+  variable route_repair 0
 }
 
 proc flow::read_libraries {} {
@@ -117,3 +125,55 @@ proc flow::report {stage {paths 0}} {
   puts [exec head -12 $file]
 }
 
+
+# split {pin x y} loads at the median of the longer side until each group fits
+proc flow::split_loads {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set side [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $side $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [flow::split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [flow::split_loads [lrange $sorted $half end] $limit]]
+}
+
+# a buffer tree on a net, built from the loads up, one buffer for each group of nearby loads
+proc flow::buffer_tree {net_name prefix} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set limit $flow::scan_enable_fanout
+  set cell $flow::scan_enable_leaf
+  set level 0
+  set added 0
+  while {1} {
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $net_name]] {
+      if {[get_property $pin direction] ne "input"} continue
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $loads] <= $limit} break
+    set index 0
+    foreach group [flow::split_loads $loads $limit] {
+      set x 0.0
+      set y 0.0
+      foreach load $group {
+        set x [expr {$x + [lindex $load 1]}]
+        set y [expr {$y + [lindex $load 2]}]
+      }
+      set count [llength $group]
+      set name ${prefix}_${level}_$index
+      insert_buffer -buffer_cell $cell -net $net_name -load_pins [lmap load $group {lindex $load 0}] \
+        -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
+        -buffer_name $name -net_name $name
+      incr index
+      incr added
+    }
+    utl::info FLW 21 "$net_name: level $level, [llength $loads] loads in $index groups"
+    set cell $flow::scan_enable_trunk
+    incr level
+  }
+  return $added
+}

@@ -84,6 +84,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# func holds scan_en by case analysis, so repair never buffers it; it still switches in shift
+set tree [flow::buffer_tree [$scan_net getName] scan_enable]
+utl::info FLW 22 "scan: $tree buffers on [$scan_net getName]"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
