@@ -27,7 +27,7 @@ step() {
 function_checks() {
   for level in babax_hn hn_bank; do
     signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "build/ci/$level.function" \
-      > "$logs/function_$level.log" 2>&1
+      > "$logs/signoff_$level.log" 2>&1
     echo $? > "$logs/function_$level.status"
   done
 }
@@ -45,7 +45,7 @@ step top_early signoff run signoff/babax_hn.toml --early build/babax_hn/1_synth.
 
 wait "$background"
 for level in babax_hn hn_bank; do
-  step "function_$level" bash -c "cat $logs/function_$level.log; test \"\$(cat $logs/function_$level.status 2>/dev/null)\" = 0"
+  step "function_$level" bash -c "cat $logs/signoff_$level.log; test \"\$(cat $logs/function_$level.status 2>/dev/null)\" = 0"
 done
 
 if [ "$failed" -ne 0 ]; then
