@@ -15,13 +15,17 @@ else
 FLOW_LEFS += $(TOP_BUILD)/hn_bank_stub.lef
 endif
 $(TOP_BUILD)/1_synth.key: $(TOP_BUILD)/hn_bank_stub.lef
+
+# the views are hashed into the synthesis key, and so into every later stage's, so new views rerun
+# the top; synthesis itself still reads the stub, whose file list was exported before this line
+BLACKBOX_FILES += $(wildcard $(BANK_VIEWS)/hn_bank.lef $(BANK_VIEWS)/hn_bank_SS.lib $(BANK_VIEWS)/hn_bank_FF.lib)
 endif
 
 $(TOP_BUILD)/hn_bank_stub.lef: scripts/top_bank_stub.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/top_bank_stub.py --verilog $(TOP_BUILD)/hn_bank_stub.sv $@
 
-# bank views, one corner a session; new views restart the top from its floorplan
+# bank views, one corner a session
 VIEW_LIBS_SS := $(call cell_libs,SS,$(VT_ALL)) $(LIB_DIR)/fakeram_256x64.lib
 VIEW_LIBS_FF := $(call cell_libs,FF,$(VT_ALL)) $(LIB_DIR)/fakeram_256x64.lib
 VIEW_LIBS_TT := $(call cell_libs,TT,$(VT_ALL)) $(LIB_DIR)/fakeram_256x64.lib
@@ -35,7 +39,6 @@ $(BANK_VIEWS)/hn_bank.lef: $(BANK_PLACED) flow/babax_hn/bank_views.tcl constrain
 	  $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(TOP_SCRATCH)/views_FF.log flow/babax_hn/bank_views.tcl > /dev/null
 	VIEW_CORNER=TT VIEW_DIR=$(BANK_VIEWS) VIEW_ODB=$(BANK_PLACED) VIEW_LIBS="$(VIEW_LIBS_TT)" \
 	  $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(TOP_SCRATCH)/views_TT.log flow/babax_hn/bank_views.tcl > /dev/null
-	rm -f $(TOP_BUILD)/2_floorplan.key
 
 top_views: $(BANK_VIEWS)/hn_bank.lef
 
@@ -45,10 +48,17 @@ flow/babax_hn/bumps.toml: $(TOP_BUILD)/2_floorplan.odb scripts/top_bumps.py
 
 top_bumps: flow/babax_hn/bumps.toml
 
-# congestion of the global route, by layer and place
-top_congestion: $(REPORTS)/3_groute.rpt
+# global route of the placed top, then overflow by layer and by part of the floorplan
+TOP_GROUTE := $(REPORTS)/3_top_groute
+$(TOP_GROUTE).congestion: export FLOW_GROUTE_OUT := $(TOP_GROUTE)
+$(TOP_GROUTE).congestion: $(TOP_BUILD)/3_place.odb flow/babax_hn/global_route.tcl scripts/top_congestion.py
+	$(call run_openroad,3_top_groute,flow/babax_hn/global_route.tcl)
 	$(OPENROAD) -python -no_splash -exit scripts/top_congestion.py $(TOP_BUILD)/3_place.odb \
-	  $(LOGS)/3_groute.log $(REPORTS)/3_groute_congestion.rpt
+	  $(LOGS)/3_top_groute.log $(TOP_GROUTE)_congestion.rpt > $@.new 2>&1 || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+top_congestion: $(TOP_GROUTE).congestion
 
 # placed top as a small picture
 runs/babax_hn_place.png: $(TOP_BUILD)/3_place.odb scripts/top_snapshot.py

@@ -225,9 +225,9 @@ module babax_hn (
 
   // power controller
   logic                fold;
-  logic                isolation;
+  logic [3:0]          upper_isolation;
   logic                bank_reset;
-  logic                hold;
+  logic [7:0]          hold;
   logic [7:0]          sweep_start;
   logic                sweep_upper;
   logic [8:0]          power_state;
@@ -457,7 +457,7 @@ module babax_hn (
       .head_data(head_data),
       .bank_ready(bank_req_ready[b]),
       .bank_rd_ok(bank_rd_ok[b]),
-      .hold(hold),
+      .hold(hold[b]),
       .grant(grant[b]),
       .req_valid(bank_req_valid[b]),
       .req_data(bank_req_data[b])
@@ -549,7 +549,7 @@ module babax_hn (
         .WIDTH(225),
         .CLAMP_HIGH(1'b0)
       ) u_clamp_low (
-        .isolation(isolation),
+        .isolation(upper_isolation[b-4]),
         .data(low_in),
         .clamped(low_out)
       );
@@ -576,7 +576,7 @@ module babax_hn (
         .WIDTH(17),
         .CLAMP_HIGH(1'b1)
       ) u_clamp_high (
-        .isolation(isolation),
+        .isolation(upper_isolation[b-4]),
         .data(high_in),
         .clamped(high_out)
       );
@@ -641,7 +641,7 @@ module babax_hn (
     .sweep_start(sweep_start),
     .sweep_upper(sweep_upper),
     .fold(fold),
-    .isolation(isolation),
+    .upper_isolation(upper_isolation),
     .bank_reset(bank_reset),
     .hold(hold),
     .status(power_state)

@@ -14,34 +14,63 @@ module hn_top_arbiter (
 
   logic        accept_any;
   logic        accept_read;
-  logic [15:0] candidate;
-  logic [15:0] masked;
-  logic [15:0] first_masked;
-  logic [15:0] first_any;
+  logic [15:0] write_target;
+  logic [15:0] grant_all;
+  logic [15:0] grant_write;
   logic [15:0] priority_mask;
   logic [3:0]  grant_core;
   logic [79:0] grant_data;
 
-  // candidates
+  // round robin: lowest candidate above the last grant, else lowest candidate. Each bit looks at
+  // the OR of the bits below it, which maps to shallow trees where a borrow chain would ripple.
+  function automatic logic [15:0] lowest(input logic [15:0] vector);
+    for (int c = 0; c < 16; c++) begin
+      lowest[c] = vector[c] & ~|(vector & ((16'd1 << c) - 16'd1));
+    end
+  endfunction
+
+  function automatic logic [15:0] round_robin(input logic [15:0] candidate, input logic [15:0] mask);
+    logic [15:0] masked;
+    masked = candidate & mask;
+    if (masked != '0) begin
+      round_robin = lowest(masked);
+    end else begin
+      round_robin = lowest(candidate);
+    end
+  endfunction
+
+  // the bits above a one-hot grant
+  function automatic logic [15:0] mask_above(input logic [15:0] one_hot);
+    for (int c = 0; c < 16; c++) begin
+      mask_above[c] = |(one_hot & ((16'd1 << c) - 16'd1));
+    end
+  endfunction
+
+  // ready, rd_ok and hold come late, so both outcomes are arbitrated first and they only select
   assign accept_any = bank_ready & ~hold;
   assign accept_read = accept_any & bank_rd_ok;
+  assign write_target = head_target & ~head_read;
+  assign grant_all = round_robin(head_target, priority_mask);
+  assign grant_write = round_robin(write_target, priority_mask);
 
-  for (genvar c = 0; c < 16; c++) begin : g_candidate
-    assign candidate[c] = head_target[c] & (head_read[c] ? accept_read : accept_any);
+  always_comb begin
+    if (accept_read) begin
+      grant = grant_all;
+      req_valid = head_target != '0;
+    end else if (accept_any) begin
+      grant = grant_write;
+      req_valid = write_target != '0;
+    end else begin
+      grant = '0;
+      req_valid = 1'b0;
+    end
   end
-
-  // round robin: lowest candidate above the last grant, else lowest candidate
-  assign masked = candidate & priority_mask;
-  assign first_masked = masked & (~masked + 16'd1);
-  assign first_any = candidate & (~candidate + 16'd1);
-  assign grant = (masked != '0) ? first_masked : first_any;
-  assign req_valid = candidate != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       priority_mask <= '0;
     end else if (req_valid) begin
-      priority_mask <= ~(grant | (grant - 16'd1));
+      priority_mask <= mask_above(grant);
     end
   end
 

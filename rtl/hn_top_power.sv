@@ -12,9 +12,9 @@ module hn_top_power (
   output logic [7:0]  sweep_start,
   output logic        sweep_upper,
   output logic        fold,
-  output logic        isolation,
+  output logic [3:0]  upper_isolation,
   output logic        bank_reset,
-  output logic        hold,
+  output logic [7:0]  hold,
   output logic [8:0]  status
 );
 
@@ -37,7 +37,9 @@ module hn_top_power (
   logic        reset_done;
   logic        init_seen;
   logic        refused;
-  logic        hold_q;
+  logic        hold_set;
+  logic        hold_clear;
+  logic [7:0]  hold_copy;
   logic        unfolding;
   logic [7:0]  sweep_start_q;
   logic [3:0]  sweep_seen;
@@ -55,6 +57,8 @@ module hn_top_power (
   logic        take_bank_reset;
   logic        taken;
   logic        isolation_gated;
+  logic        isolation;
+  logic [3:0]  isolation_copy;
 
   hn_sync #(
     .WIDTH(1),
@@ -149,7 +153,6 @@ module hn_top_power (
       state <= SEQ_IDLE;
       wait_count <= '0;
       fold_q <= 1'b1;
-      hold_q <= 1'b0;
       unfolding <= 1'b0;
       sweep_start_q <= '0;
       sweep_seen <= '0;
@@ -160,7 +163,6 @@ module hn_top_power (
           if (take_fold || take_unfold) begin
             state <= SEQ_SETTLE;
             wait_count <= 2'd3;
-            hold_q <= 1'b1;
             unfolding <= take_unfold;
             sweep_seen <= '0;
           end
@@ -189,37 +191,63 @@ module hn_top_power (
         SEQ_RELEASE: begin
           if (wait_count == '0) begin
             state <= SEQ_IDLE;
-            hold_q <= 1'b0;
           end else begin
             wait_count <= wait_count - 2'd1;
           end
         end
         default: begin
           state <= SEQ_IDLE;
-          hold_q <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // grant hold from the first sequence edge to the end of the release
+  assign hold_set = (state == SEQ_IDLE) & (take_fold | take_unfold);
+  assign hold_clear = ((state == SEQ_RELEASE) & (wait_count == '0)) | (state > SEQ_RELEASE);
+
+  // one copy for each arbiter, so that the hold reaches each from nearby; keep stops synthesis merging them
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_copy <= '0;
+    end else if (hold_set) begin
+      hold_copy <= '1;
+    end else if (hold_clear) begin
+      hold_copy <= '0;
     end
   end
 
   // outputs, forced to the test state in scan mode
   assign pwr_sw_off = sw_off_q & ~scan_mode;
   assign bank_reset = bank_reset_q & ~scan_mode;
-  assign hold = hold_q & ~scan_mode;
+  assign hold = hold_copy & {8{~scan_mode}};
   assign sweep_start = sweep_start_q & {8{~scan_mode}};
   assign sweep_upper = unfolding;
   assign isolation_gated = isolation_q & ~scan_mode;
 
   // case-analysis points for the fold mode constraints
-  BUFx2_ASAP7_75t_R u_fold_hold (
+  (* keep *) BUFx2_ASAP7_75t_R u_fold_hold (
     .A(fold_q),
     .Y(fold)
   );
 
-  BUFx2_ASAP7_75t_R u_isolation_hold (
+  (* keep *) BUFx2_ASAP7_75t_R u_isolation_hold (
     .A(isolation_gated),
     .Y(isolation)
   );
+
+  // a copy of the isolation enable for each switched bank, placed at its clamps. Isolation
+  // changes only while banks 4 to 7 are idle and powered, so the copies may follow a cycle late.
+  for (genvar b = 0; b < 4; b++) begin : g_isolation_copy
+    (* keep *) always_ff @(posedge clk) begin
+      isolation_copy[b] <= isolation;
+    end
+  end
+
+  assign upper_isolation = isolation_copy;
+
+  // checks
+  hold_copies_agree: assert property (@(posedge clk) disable iff (!rst_n) hold_copy == {8{hold_copy[0]}});
 
   assign status = {refused, init_seen, running, reset_done, bank_reset_q, power_good, sw_off_q, isolation_q, fold_q};
 

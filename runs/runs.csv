@@ -19,3 +19,7 @@ port_registers_rtl,3_place,0.1,0.0,6.7,,,6796.2,24876,uncommitted
 port_registers_rtl,3_groute,-295.3,-4061.9,6.8,0,,6796.2,24876,uncommitted
 route_repair,3_place,0.2,0.0,6.7,,,6839.2,25053,uncommitted
 route_repair,3_groute,-53.4,-307.5,6.8,0,,6839.2,25053,uncommitted
+top_timing,1_synth,,,,,,4413.5,31220,uncommitted
+top_timing,3_3_detail_place,-326.7,-146830.9,1.6,,,103249.4,48859,uncommitted
+top_timing,3_4_scan,-327.8,-159439.0,7.5,,,103797.3,49407,uncommitted
+top_timing,3_place,-69.3,-138.9,7.5,,,103808.9,49417,uncommitted

@@ -1,104 +1,111 @@
-"""Global-route congestion of the top by layer and floorplan zone.
+"""Global-route overflow of the top by layer and by part of the floorplan.
 
-openroad -python top_congestion.py DB GROUTE_LOG CONGESTION_REPORT
-
-Reads the router's final per-layer table from its log and the congested
-g-cells from its congestion report, and sums overflow by layer and by zone
-(strips, bank rows, channels, spine). The zones come from the banks in DB.
+Run under 'openroad -python scripts/top_congestion.py DATABASE ROUTE_LOG CONGESTION_REPORT'.
+The layer table is the router's final congestion report; the parts come from the
+congested tiles in its report file, placed by their centres against the banks.
 """
 import re
 import sys
 
-from openroad import Design, Tech
+import odb
 
-TABLE_ROW = re.compile(r"^(M\d+|Total)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)")
-BBOX = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\)\s*on Layer (\w+)")
-OVERFLOW = re.compile(r"capacity:\s*(\d+)\s+usage:\s*(\d+)\s+overflow:\s*(\d+)")
+MARKER = re.compile(
+    r"violation type: (Horizontal|Vertical) congestion.*?"
+    r"(?:comment|congestion information): capacity:(\d+) usage:(\d+) overflow:(\d+).*?"
+    r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)",
+    re.S)
+LAYER_ROW = re.compile(r"\s*(M\d+|Total)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)")
 
 
-def zones(block):
+def layer_table(log_path):
+    with open(log_path) as log:
+        text = log.read()
+    start = text.rfind("Final congestion report")
+    if start < 0:
+        sys.exit(f"{log_path}: no final congestion report")
+    rows = []
+    for line in text[start:].splitlines()[1:]:
+        match = LAYER_ROW.match(line)
+        if match:
+            rows.append((match.group(1), float(match.group(4)), int(match.group(5)),
+                         int(match.group(6)), int(match.group(7))))
+            if match.group(1) == "Total":
+                return rows
+    sys.exit(f"{log_path}: congestion table not parsed")
+
+
+def floorplan(db_path):
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, db_path) is None:
+        sys.exit(f"{db_path}: not read")
+    block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
-    banks = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == "hn_bank"]
-    if len(banks) != 8:
-        sys.exit(f"expected 8 banks, found {len(banks)}")
-    boxes = [(b.xMin() / dbu, b.yMin() / dbu, b.xMax() / dbu, b.yMax() / dbu) for b in banks]
-    west = min(b[0] for b in boxes)
-    east = max(b[2] for b in boxes)
-    south_top = min(b[3] for b in boxes)
-    north_bottom = max(b[1] for b in boxes)
-    bottom = min(b[1] for b in boxes)
-    top = max(b[3] for b in boxes)
-
-    def zone(x, y):
-        if x < west:
-            return "west strip"
-        if x > east:
-            return "east strip"
-        if y < bottom:
-            return "south strip"
-        if y > top:
-            return "north strip"
-        if south_top <= y <= north_bottom:
-            return "spine"
-        row = "south" if y < south_top else "north"
-        inside = any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in boxes)
-        return f"{row} row, over banks" if inside else f"{row} row, channels"
-
-    return zone, north_bottom - south_top
+    banks = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() == "hn_bank":
+            index = int(re.search(r"\[(\d+)\\?\]", inst.getName()).group(1))
+            box = inst.getBBox()
+            banks[index] = (box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
+    if sorted(banks) != list(range(8)):
+        sys.exit(f"{db_path}: expected banks 0 to 7, found {sorted(banks)}")
+    die = block.getDieArea()
+    return banks, (die.xMax() / dbu, die.yMax() / dbu)
 
 
-def main():
+def part_of(x, y, banks, die):
+    south_top = max(banks[b][3] for b in range(4, 8))
+    north_bottom = min(banks[b][1] for b in range(4))
+    west = min(box[0] for box in banks.values())
+    east = max(box[2] for box in banks.values())
+    if x < west:
+        return "west strip"
+    if x > east:
+        return "east strip"
+    if south_top <= y <= north_bottom:
+        column = next((b for b in range(4) if x <= banks[b][2]), 3)
+        return f"spine, column {column}"
+    if y > max(box[3] for box in banks.values()):
+        return "north strip"
+    if y < min(box[1] for box in banks.values()):
+        return "south strip"
+    row = range(4) if y > north_bottom else range(4, 8)
+    for bank in row:
+        x_low, y_low, x_high, y_high = banks[bank]
+        if x_low <= x <= x_high and y_low <= y <= y_high:
+            return f"over bank {bank}"
+    return "north channels" if y > north_bottom else "south channels"
+
+
+def main(db_path, log_path, report_path):
+    rows = layer_table(log_path)
+    banks, die = floorplan(db_path)
+    with open(report_path) as report:
+        text = report.read()
+    markers = MARKER.findall(text)
+    if text.strip() and not markers:
+        sys.exit(f"{report_path}: no congested tile parsed")
+    parts = {}
+    for direction, _capacity, _usage, overflow, x1, y1, x2, y2 in markers:
+        x = (float(x1) + float(x2)) / 2
+        y = (float(y1) + float(y2)) / 2
+        entry = parts.setdefault(part_of(x, y, banks, die), {"Horizontal": [0, 0], "Vertical": [0, 0]})
+        entry[direction][0] += 1
+        entry[direction][1] += int(overflow)
+
+    print(f"{'layer':<8}{'usage_pct':>10}{'max_h':>8}{'max_v':>8}{'overflow':>10}")
+    for name, usage, max_h, max_v, total in rows:
+        print(f"{name.lower():<8}{usage:>10.1f}{max_h:>8}{max_v:>8}{total:>10}")
+    print()
+    print(f"{'part':<20}{'h_tiles':>9}{'h_overflow':>12}{'v_tiles':>9}{'v_overflow':>12}")
+    for name in sorted(parts):
+        entry = parts[name]
+        print(f"{name:<20}{entry['Horizontal'][0]:>9}{entry['Horizontal'][1]:>12}"
+              f"{entry['Vertical'][0]:>9}{entry['Vertical'][1]:>12}")
+    if not parts:
+        print("no congested tile")
+
+
+if __name__ == "__main__":
     if len(sys.argv) != 4:
-        sys.exit("usage: openroad -python top_congestion.py DB GROUTE_LOG CONGESTION_REPORT")
-    database, log, report = sys.argv[1:]
-    tech = Tech()
-    design = Design(tech)
-    design.readDb(database)
-    zone, spine = zones(design.getBlock())
-
-    table = {}
-    with open(log) as lines:
-        final = False
-        for line in lines:
-            if "Final congestion report" in line:
-                final = True
-                table = {}
-            match = TABLE_ROW.match(line.strip()) if final else None
-            if match:
-                table[match.group(1)] = [int(match.group(2)), int(match.group(3)), float(match.group(4)),
-                                         int(match.group(5)), int(match.group(6)), int(match.group(7))]
-    if "Total" not in table:
-        sys.exit(f"{log}: no final congestion table")
-
-    by_zone = {}
-    by_layer = {}
-    cells = 0
-    with open(report) as lines:
-        pending = None
-        for line in lines:
-            match = OVERFLOW.search(line)
-            if match:
-                pending = int(match.group(3))
-                continue
-            match = BBOX.search(line)
-            if match:
-                if pending is None:
-                    sys.exit(f"{report}: g-cell without overflow figure: {line.strip()}")
-                x = (float(match.group(1)) + float(match.group(3))) / 2
-                y = (float(match.group(2)) + float(match.group(4))) / 2
-                key = (zone(x, y), match.group(5))
-                by_zone[key] = by_zone.get(key, 0) + pending
-                by_layer[match.group(5)] = by_layer.get(match.group(5), 0) + pending
-                cells += 1
-                pending = None
-
-    print(f"spine height {spine:.2f} um")
-    print(f"{'layer':6} {'resource':>9} {'demand':>9} {'usage':>7} {'overflow':>9}")
-    for layer, (resource, demand, usage, _, _, overflow) in table.items():
-        print(f"{layer:6} {resource:9} {demand:9} {usage:6.1f}% {overflow:9}")
-    print(f"\ncongested g-cells {cells}")
-    for (name, layer), overflow in sorted(by_zone.items(), key=lambda item: -item[1]):
-        print(f"{name:26} {layer:4} {overflow:7}")
-
-
-main()
+        sys.exit("usage: top_congestion.py DATABASE ROUTE_LOG CONGESTION_REPORT")
+    main(*sys.argv[1:])

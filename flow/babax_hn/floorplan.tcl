@@ -195,7 +195,7 @@ proc place_clamps {halo} {
   set block [ord::get_db_block]
   set wanted {}
   foreach inst [$block getInsts] {
-    if {![string match *u_clamp* [$inst getName]]} continue
+    if {![regexp {u_clamp.*\.u_(and|or)$} [$inst getName]]} continue
     set bank_pin ""
     foreach iterm [[[$inst findITerm A] getNet] getITerms] {
       if {[[[$iterm getInst] getMaster] getName] eq "hn_bank"} { set bank_pin $iterm }
@@ -215,7 +215,7 @@ proc place_clamps {halo} {
 # a buffer for each run of neighbouring clamps on one enable, placed over the run
 proc split_clamp_enables {group_size halo} {
   set block [ord::get_db_block]
-  set clamps [get_cells -quiet *u_clamp*]
+  set clamps [get_cells -quiet {*u_clamp*.u_and *u_clamp*.u_or}]
   unset_dont_touch $clamps
   set enables {}
   foreach pin [get_pins -of_objects $clamps -filter "name == B"] {

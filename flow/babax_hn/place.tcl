@@ -5,3 +5,119 @@ set ::flow::tie_high {TIEHIx1_ASAP7_75t_L H}
 set ::flow::setup_margin 0
 set ::flow::max_utilization 70
 set ::flow::routing_adjustment 0.3
+
+# crossbar: the fan-in cone of each bank's request pins, back to the registers, is moved into the
+# half of the spine beside that bank once global placement is done; cells that several cones share
+# stay free. The global placer diverged with the cones as regions (GPL-0305), and the detailed
+# placer took over ten minutes with them as groups, so the cone's spread is scaled into the area
+# under the bank and the legalizer keeps it there.
+proc request_cone {bank} {
+  set pending {}
+  foreach iterm [$bank getITerms] {
+    if {[regexp {^req_(valid|data)} [[$iterm getMTerm] getName]]} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  set seen {}
+  set cone {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      # the power controller's copy of hold for this arbiter goes with it
+      if {[string match *hold_copy* [$inst getName]]} {
+        lappend cone $inst
+        continue
+      }
+      if {[$inst isFixed] || [$master isBlock] || [regexp {^(DFF|SDF|ICG|TIE)} [$master getName]]} continue
+      lappend cone $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+proc keep_crossbar_under_banks {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "hn_bank" && [regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+      dict set banks $index $inst
+    }
+  }
+  set owners {}
+  set cells {}
+  dict for {index inst} $banks {
+    foreach cell [request_cone $inst] {
+      dict lappend owners [$cell getName] $index
+      dict set cells [$cell getName] $cell
+    }
+  }
+  set spine_low [[[dict get $banks 4] getBBox] yMax]
+  set spine_high [[[dict get $banks 0] getBBox] yMin]
+  set spine_split [expr {($spine_low + $spine_high) / 2}]
+  set margin [expr {round(2.0 * $dbu)}]
+  dict for {index inst} $banks {
+    set members {}
+    dict for {name banks_of_cell} $owners {
+      if {[lsort -unique $banks_of_cell] eq $index} {
+        lappend members [dict get $cells $name]
+      }
+    }
+    if {[llength $members] == 0} {
+      error "no crossbar cells found for bank $index"
+    }
+    set box [$inst getBBox]
+    set x_low [expr {[$box xMin] + $margin}]
+    set x_high [expr {[$box xMax] - $margin}]
+    if {$index < 4} {
+      set y_low [expr {$spine_split + $margin}]
+      set y_high [expr {$spine_high - $margin}]
+    } else {
+      set y_low [expr {$spine_low + 3 * $margin}]
+      set y_high [expr {$spine_split - $margin}]
+    }
+    set xs [lmap cell $members {lindex [$cell getLocation] 0}]
+    set ys [lmap cell $members {lindex [$cell getLocation] 1}]
+    set from_x [tcl::mathfunc::min {*}$xs]
+    set from_y [tcl::mathfunc::min {*}$ys]
+    set span_x [expr {max(1, [tcl::mathfunc::max {*}$xs] - $from_x)}]
+    set span_y [expr {max(1, [tcl::mathfunc::max {*}$ys] - $from_y)}]
+    set scale_x [expr {min(1.0, double($x_high - $x_low) / $span_x)}]
+    set scale_y [expr {min(1.0, double($y_high - $y_low) / $span_y)}]
+    set centre_x [expr {($x_low + $x_high) / 2}]
+    set centre_y [expr {($y_low + $y_high) / 2}]
+    foreach cell $members {
+      lassign [$cell getLocation] x y
+      set new_x [expr {round($centre_x + ($x - $from_x - $span_x / 2.0) * $scale_x)}]
+      set new_y [expr {round($centre_y + ($y - $from_y - $span_y / 2.0) * $scale_y)}]
+      $cell setLocation $new_x $new_y
+    }
+    puts [format "babax_hn: crossbar %d, %d cells moved under the bank from a spread of %.0f x %.0f um" \
+      $index [llength $members] [expr {$span_x / double($dbu)}] [expr {$span_y / double($dbu)}]]
+  }
+  odb::dbBoolProperty_create $block crossbar_under_banks 1
+}
+
+set sample [lindex [get_cells -quiet *hold_copy*] 0]
+if {$sample ne "" && [[sta::sta_to_db_inst $sample] getPlacementStatus] eq "PLACED"
+    && [odb::dbBoolProperty_find [ord::get_db_block] crossbar_under_banks] eq "NULL"} {
+  keep_crossbar_under_banks
+}
+
+# the clamp enables are buffered by hand at the floorplan, and repair stops (ODB-0370) when it tries
+# to rebuffer a net whose loads are dont_touch
+set clamp_enables [get_nets -quiet -of_objects [get_pins -quiet -of_objects [get_cells -quiet {*u_clamp*.u_and *u_clamp*.u_or}] -filter "name == B"]]
+if {[llength $clamp_enables] > 0} {
+  set_dont_touch $clamp_enables
+}

@@ -3,15 +3,18 @@
 set ::flow::signal_layers M2-M7
 set ::flow::clock_pin clk
 
-# the power controller's registers are not on scan chains
-set ::flow::scan_exclude {u_power.*}
+# the power controller's registers and its copies of isolation at the clamps are not on scan chains
+set ::flow::scan_exclude {u_power.* *u_clamp_high.isolation_reg}
 
 # M8 and M9 carry only the supply mesh; the platform gives them no resistance
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
+# the top's nets are mostly long and go up to M4 to M7; the platform's average suits block nets
+set_wire_rc -signal -layers {M4 M5 M6 M7}
+
 # clamp gates and the power controller's hold buffers are instantiated cells and stay as they are
-set held [get_cells -quiet {*u_clamp* u_power.u_fold_hold u_power.u_isolation_hold}]
+set held [get_cells -quiet {*u_clamp*.u_and *u_clamp*.u_or u_power.u_fold_hold u_power.u_isolation_hold}]
 if {[llength $held] > 0} {
   set_dont_touch $held
 }
