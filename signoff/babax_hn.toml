@@ -39,11 +39,19 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# scan and power control: the scan ports have the response budget, and shift mode keeps the functional budgets of the other ports
+# scan ports carry data only in shift, where the tester has the response budget; the rail request is a register output
+# shift mode keeps the functional budgets of the other ports
 [[timing.port]]
 name = "scan_*"
+modes = ["shift"]
 input_ns = [0.0, 0.555]
 output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "fold"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = "pwr_sw_off"

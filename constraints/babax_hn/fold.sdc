@@ -10,4 +10,6 @@ set_case_analysis 0 [get_pins {g_bank*.g_clamp.u_clamp_high.isolation_reg/QN}]
 # operation: no shift, whose timing is the shift mode's
 set_case_analysis 0 [get_ports scan_en]
 
+# scan ports carry no data in operation, so the tester budget of shift applies only there
+set scan_delay 100
 source constraints/babax_hn/ports.sdc

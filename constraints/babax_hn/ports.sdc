@@ -47,14 +47,15 @@ for {set chain 0} {$chain < 40} {incr chain} {
   lappend clk_scan_out "scan_out\[$chain\]"
 }
 set scan_inputs [get_ports [concat scan_en $clk_scan_in]]
-set_input_delay {*}$outside -max 555 $scan_inputs
+set_input_delay {*}$outside -max $scan_delay $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set register_scan_input [get_ports {scan_in[40]}]
 set_input_delay {*}$register_outside -max 4000 $register_scan_input
 set_input_delay {*}$register_outside -min 0 $register_scan_input
-set static_outputs [get_ports [concat pwr_sw_off $clk_scan_out]]
-set_output_delay {*}$outside -max 555 $static_outputs
-set_output_delay {*}$outside -min 0 $static_outputs
+set_output_delay {*}$outside -max 555 [get_ports pwr_sw_off]
+set_output_delay {*}$outside -min 0 [get_ports pwr_sw_off]
+set_output_delay {*}$outside -max $scan_delay [get_ports $clk_scan_out]
+set_output_delay {*}$outside -min 0 [get_ports $clk_scan_out]
 set register_scan_output [get_ports {scan_out[40]}]
 set_output_delay {*}$register_outside -max 4000 $register_scan_output
 set_output_delay {*}$register_outside -min 0 $register_scan_output

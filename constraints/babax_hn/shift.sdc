@@ -6,4 +6,6 @@ set_case_analysis 1 [get_ports scan_mode]
 # shift: every flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 
+# the tester drives and samples the chains with the response budget
+set scan_delay 555
 source constraints/babax_hn/ports.sdc
