@@ -5,7 +5,9 @@ A review of the requirements and the plan found R1 to R14. A second review of
 the revised plan found S1 to S6, its cases 1 to 6. Every finding is fixed in
 the specification and the interface manual as stated below. Runs of the
 top-level testbench are named by their ``+test`` value, the two protocol
-models by their subject, and runs of the flow by what they measure.
+models by their subject, and runs of the flow by what they measure. Outcomes
+are those of the testbench and the models at the commit that the README names,
+and of the flow runs recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +26,7 @@ models by their subject, and runs of the flow by what they measure.
      - Every READ that cannot join an unstarted PFT entry allocates one and
        reads L2, and ``rd_ok`` gates every READ.
      - ``directed_reads``, message model
-     - not run yet
+     - passes
    * - R2
      - Two READs of one line two cycles apart both look the PFT up before the
        first allocation is registered, so two entries and two L2 reads are
@@ -35,7 +37,7 @@ models by their subject, and runs of the flow by what they measure.
        unstarted entries take waiters, and an entry neither starts nor frees
        while a request that matched it is in R, T or E.
      - ``directed_reads``, pipeline model
-     - not run yet
+     - passes; pipeline model passes
    * - R3
      - With threshold 2, core a reads L and core w stores to L twice during
        the L2 round trip. Core a is invalidated before its FILL arrives,
@@ -46,7 +48,7 @@ models by their subject, and runs of the flow by what they measure.
        whose FILL has started is merged and sent as UPDATE, which the L1
        applies to a partly filled line.
      - ``switching``, both models
-     - not run yet
+     - passes; both models pass
    * - R4
      - With one free PFT entry, READs accepted at edges 1 and 3 both see room
        and the second finds the table full in E. A fifth READ miss to a set
@@ -55,7 +57,7 @@ models by their subject, and runs of the flow by what they measure.
      - ``rd_ok`` counts the READs between X and E. A READ whose set is fully
        pinned waits in the bank with ``req_ready`` low (see S2).
      - ``resources``, pipeline model
-     - not run yet
+     - passes; pipeline model passes
    * - R5
      - With the 16 buffer heads on random banks, a bank finds no candidate in
        about 12% of its slots and blocked losers hold their ports, so the
@@ -68,7 +70,7 @@ models by their subject, and runs of the flow by what they measure.
        3.8 and double the crossbar's multiplexer inputs.
      - ``workload`` (``requests_per_cycle``), ``random``
        (``random_requests_per_cycle``)
-     - not run yet
+     - passes: 4.000 requests a cycle; random lines 3.03
    * - R6
      - If the set index moved with the fold, line 0x008, tracked in bank 0 at
        set 1, would be looked up at set 2 afterwards, so a STORE misses and
@@ -80,7 +82,7 @@ models by their subject, and runs of the flow by what they measure.
        for idle, sweep the losing banks with INVALIDATE and then flip the
        mapping.
      - ``fold``
-     - not run yet
+     - passes
    * - R7
      - With isolation still set, ``init_done[7:4]`` reads its clamp value,
        so software hangs or unfolds onto banks that are still clearing.
@@ -92,7 +94,7 @@ models by their subject, and runs of the flow by what they measure.
        isolation is set only when folded and idle, and the rail is switched
        off only when isolated.
      - ``power``
-     - not run yet
+     - passes
    * - R8
      - A slice holds its credits for 40 cycles while core 0 stores every two
        cycles, and the ninth store reaches E with no credit and no way to
@@ -102,7 +104,7 @@ models by their subject, and runs of the flow by what they measure.
        port holds 16 credits, which sustain full rate for a credit return
        within 23 cycles.
      - ``credits``
-     - not run yet
+     - passes
    * - R9
      - Scan shift passes through the power controller. A 1 in the isolation
        register clamps the chains of banks 4 to 7, and a 1 in ``pwr_sw_off``
@@ -112,7 +114,7 @@ models by their subject, and runs of the flow by what they measure.
        are forced to rail on, isolation off and no bank reset (by
        ``scan_mode``, see S4).
      - scan shift simulation through every chain (flow, planned), ``power``
-     - not run yet
+     - ``power`` passes; the scan shift simulation is not built yet
    * - R10
      - If the controller reset to all banks on, a core reset alone while
        folded with the rail off would clear isolation and fold before the
@@ -121,7 +123,7 @@ models by their subject, and runs of the flow by what they measure.
      - The reset state is folded and isolated, with the rail requested on
        and banks 4 to 7 in reset, so boot runs the power-up sequence.
      - ``power``
-     - not run yet
+     - passes
    * - R11
      - ``VDD_SW`` owns the straps over the south row, so the always-on south
        strip gets ``VDD`` only along M8 from its ends, a drop near 4%
@@ -138,7 +140,7 @@ models by their subject, and runs of the flow by what they measure.
      - The L2 buses run on M6 over the bank rows, and the spine height is set
        from the first global route.
      - global-route congestion map of the top (flow, planned)
-     - not run yet
+     - @R12@
    * - R13
      - The top's flops, crossbar, counters and clamps come to about 17,000
        logic cells, and repeaters on about 3,500 long wires add about 11,000,
@@ -147,7 +149,7 @@ models by their subject, and runs of the flow by what they measure.
      - The budget stays 20,000 logic cells at synthesis, and power and IR
        estimates use about 35,000 placed.
      - synthesis and placement cell counts (flow, planned)
-     - not run yet
+     - @R13@
    * - R14
      - After the scan flop's clock-to-output, OCV and uncertainty, only about
        405 ps remain for core inputs and 380 ps for outputs, with the port
@@ -155,7 +157,7 @@ models by their subject, and runs of the flow by what they measure.
      - minor
      - The budgets state those figures.
      - placed timing at SS (flow, planned)
-     - not run yet
+     - @R14@
    * - S1
      - Cores a and b store to one shared word at once. Each applies its own
        store at once and the other's UPDATE later, so their copies end with
@@ -165,7 +167,7 @@ models by their subject, and runs of the flow by what they measure.
        store only from it. An INVALIDATE from a STORE carries the word and
        the writer.
      - ``switching``
-     - not run yet
+     - passes; message model passes
    * - S2
      - Two READs two cycles apart, to two lines of one fully pinned set, both
        park, but there is a single replay register.
@@ -173,7 +175,7 @@ models by their subject, and runs of the flow by what they measure.
      - An ordered two-entry replay queue. ``req_ready`` falls from the park
        decision in E, so no third READ follows.
      - ``directed_reads``
-     - not run yet
+     - passes
    * - S3
      - A core that stores to a line every two cycles keeps a matching
        request in R, T or E in every cycle, so the line's FILL never starts.
@@ -181,7 +183,7 @@ models by their subject, and runs of the flow by what they measure.
      - Starvation guard: once an entry has been held back for 4 cycles, the
        bank withholds one acceptance slot.
      - ``resources``
-     - not run yet
+     - passes; pipeline model passes
    * - S4
      - Outputs forced by ``scan_en`` are released in capture, so the
        controller's registers put banks 4 to 7 back into reset and isolation
@@ -191,7 +193,7 @@ models by their subject, and runs of the flow by what they measure.
        forces rail on, isolation off and no bank reset, in place of
        ``scan_en``.
      - ``power``, scan shift simulation (flow, planned)
-     - not run yet
+     - ``power`` passes; capture is not simulated yet
    * - S5
      - With threshold 2, a STORE that reaches the threshold while a FILL of
        the line has started would have to invalidate the waiters and update
@@ -201,7 +203,7 @@ models by their subject, and runs of the flow by what they measure.
        a STORE sends UPDATE to all sharers, and the switch waits for a later
        STORE.
      - ``switching``
-     - not run yet
+     - passes; message model passes
    * - S6
      - Fold and unfold change the bank of half the lines. If the L2 slice
        followed the bank, those lines would reach another slice without
@@ -211,4 +213,4 @@ models by their subject, and runs of the flow by what they measure.
        the traffic of lines with ``line[2]`` = 1 through link b+4, with
        credits counted for each slice.
      - ``fold``
-     - not run yet
+     - passes

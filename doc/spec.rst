@@ -249,9 +249,9 @@ out. A bank that receives one treats it as a request that does nothing.
 Pending-fill table
 ~~~~~~~~~~~~~~~~~~
 
-The PFT holds |pft_entries| entries (the planned value; confirmed or changed at
-the first synthesis), set by the parameter ``PFT_ENTRIES``, which may be 5, 6
-or 7. The entry index travels with the L2 READ and comes back with each fill
+The PFT holds |pft_entries| entries, set by the parameter ``PFT_ENTRIES``,
+which may be 5, 6 or 7. Six came nearest the 23,000 cells planned for a bank
+at the first synthesis (table under Cell budgets). The entry index travels with the L2 READ and comes back with each fill
 beat.
 
 ==============  =====  =====================================================
@@ -774,7 +774,24 @@ L2 links                               8 x (81 + 72) = 1,224
 epoch counters and snapshots           16 x 2 x 32 x 2 = 2,048
 =====================================  ===========================
 
-Measured counts come from the first synthesis and placement.
+The first syntheses gave the counts below (Yosys with ASAP7 cells at SS,
+the run records in ``runs/`` give each run). The PFT entry costs about 2,800
+cells, not the 2,000 planned, because each of its 576 data and mask bits
+needs a flop and a merge multiplexer.
+
+=============================  ===========  ==================================
+Level                          Cells        Run
+=============================  ===========  ==================================
+bank, five PFT entries         20,872       unit synthesis of the bank RTL
+bank, six PFT entries          23,703       unit synthesis of the bank RTL
+bank, seven PFT entries        26,284       unit synthesis of the bank RTL
+bank in the flow, six entries  23,263       flow synthesis, ``first_synthesis``
+top, banks as black boxes      30,678       flow synthesis, ``top_first_place``
+=============================  ===========  ==================================
+
+The top exceeds its planned 20,000 cells but stays within the ceiling. The
+epoch counters take about 9,400 cells and the crossbar about 7,300, and ASAP7
+has no 2:1 multiplexer cell, so every multiplexer bit costs two cells.
 
 Bank outline
 ~~~~~~~~~~~~

@@ -60,13 +60,9 @@ $(TOP_GROUTE).congestion: $(TOP_BUILD)/3_place.odb flow/babax_hn/global_route.tc
 
 top_congestion: $(TOP_GROUTE).congestion
 
-# placed top as a small picture
-runs/babax_hn_place.png: $(TOP_BUILD)/3_place.odb scripts/top_snapshot.py
-	@mkdir -p $(TOP_SCRATCH)
-	echo 'read_db $<; write_def $(TOP_SCRATCH)/3_place.def' | $(OPENROAD) -no_init -no_splash -exit > /dev/null
-	$(PYTHON) scripts/top_snapshot.py --layers none $(foreach lef,$(TECH_LEF) $(FLOW_LEFS),--lef $(lef)) \
-	  $(TOP_SCRATCH)/3_place.def $@
+# placed top as a small picture, drawn like the bank's
+top_snapshot: $(TOP_BUILD)/3_place.odb scripts/plot_placement.py
+	$(OPENROAD) -python scripts/plot_placement.py $< runs/babax_hn_place.png 2>&1 | grep -v "^\[WARNING ORD-0039\]"; exit $${PIPESTATUS[0]}
 
-top_snapshot: runs/babax_hn_place.png
 
 .PHONY: top_views top_bumps top_congestion top_snapshot

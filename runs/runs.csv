@@ -23,3 +23,4 @@ top_timing,1_synth,,,,,,4413.5,31220,uncommitted
 top_timing,3_3_detail_place,-326.7,-146830.9,1.6,,,103249.4,48859,uncommitted
 top_timing,3_4_scan,-327.8,-159439.0,7.5,,,103797.3,49407,uncommitted
 top_timing,3_place,-69.3,-138.9,7.5,,,103808.9,49417,uncommitted
+top_make_run,3_place,-2.9,-14.3,7.3,,,103794.3,49358,0ce9324
