@@ -140,7 +140,7 @@ and of the flow runs recorded in ``runs/``.
      - The L2 buses run on M6 over the bank rows, and the spine height is set
        from the first global route.
      - global-route congestion map of the top (flow, planned)
-     - @R12@
+     - open: the top's global route has not finished, so the spine stays at 40 um
    * - R13
      - The top's flops, crossbar, counters and clamps come to about 17,000
        logic cells, and repeaters on about 3,500 long wires add about 11,000,
@@ -149,7 +149,7 @@ and of the flow runs recorded in ``runs/``.
      - The budget stays 20,000 logic cells at synthesis, and power and IR
        estimates use about 35,000 placed.
      - synthesis and placement cell counts (flow, planned)
-     - @R13@
+     - top 31,220 cells at synthesis (over the 20,000 planned, under the 40,000 ceiling), 49,358 placed
    * - R14
      - After the scan flop's clock-to-output, OCV and uncertainty, only about
        405 ps remain for core inputs and 380 ps for outputs, with the port
@@ -157,7 +157,7 @@ and of the flow runs recorded in ``runs/``.
      - minor
      - The budgets state those figures.
      - placed timing at SS (flow, planned)
-     - @R14@
+     - bank placed at SS +0.2 ps, top -2.9 ps (func, before the clock tree)
    * - S1
      - Cores a and b store to one shared word at once. Each applies its own
        store at once and the other's UPDATE later, so their copies end with
