@@ -12,17 +12,17 @@ Addresses and fields
 Byte addresses are 40 bits, lines are 64 bytes and words are 32 bits. Messages
 carry the 38-bit word address ``wa = addr[39:2]``.
 
-======================  ==================  ===========================================
-Field                   Bits of ``wa``      Use
-======================  ==================  ===========================================
-word in line            ``wa[3:0]``         selects one of 16 words
-line address            ``wa[37:4]``        ``line = addr[39:6]``, 34 bits
-bank, unfolded          ``wa[6:4]``         ``line[2:0]``
-bank, folded            ``wa[5:4]``         ``line[1:0]``, banks 0 to 3 only
-L2 slice                ``wa[6:4]``         ``line[2:0]`` in both mappings
-set index               ``wa[14:7]``        ``line[10:3]`` in both mappings
-tag                     ``wa[37:15], wa[6]`` ``line[33:11]`` with ``line[2]`` as bit 23
-======================  ==================  ===========================================
+======================  ======================  =============================================
+Field                   Bits of ``wa``          Use
+======================  ======================  =============================================
+word in line            ``wa[3:0]``             selects one of 16 words
+line address            ``wa[37:4]``            ``line = addr[39:6]``, 34 bits
+bank, unfolded          ``wa[6:4]``             ``line[2:0]``
+bank, folded            ``wa[5:4]``             ``line[1:0]``, banks 0 to 3 only
+L2 slice                ``wa[6:4]``             ``line[2:0]`` in both mappings
+set index               ``wa[14:7]``            ``line[10:3]`` in both mappings
+tag                     ``wa[37:15], wa[6]``    ``line[33:11]`` with ``line[2]`` as bit 23
+======================  ======================  =============================================
 
 All multi-bit fields are given most significant field first. Bit 0 is the
 least significant bit of every bus.
@@ -149,18 +149,21 @@ Electrical budgets
 Inputs are driven and outputs loaded as below in every mode. Delays count from
 the mean clock arrival at the home's registers.
 
-==========================  ===========  ==========  ==================
-Ports                       Input delay  Output      Driver and load
-                            (max)        delay (max)
-==========================  ===========  ==========  ==================
-``creq*``                   610 ps       555 ps      BUFx2, 4 fF
-``crsp*``                                555 ps      4 fF
-``l2_*``                    450 ps       450 ps      BUFx2, 4 fF
-``reg_*``                   4 ns         4 ns        BUFx2, 4 fF
-``pwr_*``, ``scan_*``       static or asynchronous   BUFx2, 4 fF
-==========================  ===========  ==========  ==================
+==========================  ============  =============  ==================
+Ports                       Input delay   Output delay   Driver and load
+==========================  ============  =============  ==================
+``creq*``                   610 ps        555 ps         BUFx2, 4 fF
+``crsp*``                                 555 ps         4 fF
+``l2_*``                    450 ps        450 ps         BUFx2, 4 fF
+``reg_*``                   4 ns          4 ns           BUFx2, 4 fF
+``scan_*`` in shift         555 ps        555 ps         BUFx2, 4 fF
+``scan_*`` in operation     100 ps        100 ps         BUFx2, 4 fF
+``pwr_sw_off``                            555 ps         4 fF
+``pwr_sw_good``, resets     asynchronous                 BUFx2
+==========================  ============  =============  ==================
 
-Minimum input and output delays are 0. ``pwr_sw_good`` is asynchronous and
+Delays are maximum values, and minimum input and output delays are 0. Chain
+40 of the scan ports is timed against ``reg_clk`` with the register port's 4 ns. ``pwr_sw_good`` is asynchronous and
 passes a two-stage synchronizer.
 
 Clocks and resets

@@ -45,17 +45,17 @@ The flow's report reads -21.7 ns. That figure comes from the bank's view: its
 5,155 SE pins. With the bank's ``scan_en`` pins and the top's ``scan_en``
 taken out of the analysis, functional paths read as below.
 
-==========================================  ==========  ==========  =========
-Endpoints                                   Worst       TNS         Failing
-==========================================  ==========  ==========  =========
-bank ``req_valid``, ``req_data`` (crossbar)  -755 ps     -250.6 ns   664
-``crsp_n*``, ``crsp_s*`` outputs             -531 ps     -239.8 ns   1,024
-port buffer head and grant registers        -611 ps     -72.3 ns    160
-``creqN_ready`` registers                   -515 ps     -6.4 ns     16
-arbiter priority masks                      -378 ps     -12.8 ns    60
-epoch counters (reg_clk to clk bound)       -66 ps      -1.0 ns     41
-all functional                              -755 ps     -632 ns
-==========================================  ==========  ==========  =========
+================================================  ==========  ==========  =========
+Endpoints                                         Worst       TNS         Failing
+================================================  ==========  ==========  =========
+bank ``req_valid``, ``req_data`` (crossbar)       -755 ps     -250.6 ns   664
+``crsp_n*``, ``crsp_s*`` outputs                   -531 ps     -239.8 ns   1,024
+port buffer head and grant registers              -611 ps     -72.3 ns    160
+``creqN_ready`` registers                         -515 ps     -6.4 ns     16
+arbiter priority masks                            -378 ps     -12.8 ns    60
+epoch counters (reg_clk to clk bound)             -66 ps      -1.0 ns     41
+all functional                                    -755 ps     -632 ns
+================================================  ==========  ==========  =========
 
 The crossbar path starts at the power controller's isolation register, passes
 an enable buffer and the clamp on a bank's ``req_ready``, the arbiter and the

@@ -62,21 +62,21 @@ dont_touch. The enables are now dont_touch nets in ``place.tcl``, and the
 repair stage was run once more from the make-built ``3_4_scan`` database in a
 session of its own with that file. A full make run with the fix is pending.
 
-======================================  ==========  =========  ==========  =========
-Endpoints                               First       After      After       Failing
-                                        placement   placement  repair      after
-======================================  ==========  =========  ==========  =========
-bank ``req_valid``, ``req_data``        -755 ps     -315 ps    -0.8 ps     2
-``crsp_n*``, ``crsp_s*``                -531 ps     -33 ps     +11.7 ps    0
-port buffer head and target registers   -611 ps     -236 ps    -2.5 ps     5
-``creqN_ready`` registers               -515 ps     -196 ps    +37.3 ps    0
-arbiter priority masks                  -378 ps     -138 ps    +5.8 ps     0
-epoch counters, register crossing       -66 ps      -23 ps     +22.1 ps    0
-L2 into the banks (``l2_hi_fill_*``)                -327 ps    +8.2 ps     0
-``scan_out[30:31]`` (banks 7, west pins)            -186 ps    -69.3 ps    2
-all, WNS / TNS                          -755 ps,    -327 ps,   -69.3 ps,
-                                        -632 ns     -147 ns    -0.14 ns
-======================================  ==========  =========  ==========  =========
+============================================  ==========  =========  ==========  =========
+Endpoints                                     First       After      After       Failing
+                                              placement   placement  repair      after
+============================================  ==========  =========  ==========  =========
+bank ``req_valid``, ``req_data``              -755 ps     -315 ps    -0.8 ps     2
+``crsp_n*``, ``crsp_s*``                      -531 ps     -33 ps     +11.7 ps    0
+port buffer head and target registers         -611 ps     -236 ps    -2.5 ps     5
+``creqN_ready`` registers                     -515 ps     -196 ps    +37.3 ps    0
+arbiter priority masks                        -378 ps     -138 ps    +5.8 ps     0
+epoch counters, register crossing             -66 ps      -23 ps     +22.1 ps    0
+L2 into the banks (``l2_hi_fill_*``)                      -327 ps    +8.2 ps     0
+``scan_out[30:31]`` (banks 7, west pins)                  -186 ps    -69.3 ps    2
+all, WNS / TNS                                -755 ps,    -327 ps,   -69.3 ps,
+                                              -632 ns     -147 ns    -0.14 ns
+============================================  ==========  =========  ==========  =========
 
 Hold after repair is +7.5 ps over both corners. The first column has the bank's
 and the top's ``scan_en`` taken out of the analysis; the others are the flow's
