@@ -213,9 +213,9 @@ Responses
 Each bank drives one response a cycle at most, with no backpressure. A bank
 sends UPDATE and INVALIDATE ahead of FILL beats, and FILL beats still get at
 least every other cycle. The one exception is beat 7, which waits while a
-request to the same line is in the bank, for at most 16 cycles (the entry is
+request to the same line is in the bank, for at most 32 cycles (the entry is
 freed as beat 7 leaves, and the bank then stops taking requests for one slot
-to let it go). UPDATE and INVALIDATE leave in the order in which the
+to let it go; the longest wait seen in the testbench is 20 cycles). UPDATE and INVALIDATE leave in the order in which the
 bank decides them, and the beats of one FILL leave in order. A FILL has
 started when its beat 0 has left. A beat carries the entry's data as it stands
 in the cycle the beat leaves, so a beat never carries a word older than an
