@@ -70,7 +70,7 @@ and of the flow runs recorded in ``runs/``.
        3.8 and double the crossbar's multiplexer inputs.
      - ``workload`` (``requests_per_cycle``), ``random``
        (``random_requests_per_cycle``)
-     - passes: 4.000 requests a cycle; random lines 3.03
+     - passes: 4.000 requests a cycle; random lines 3.21
    * - R6
      - If the set index moved with the fold, line 0x008, tracked in bank 0 at
        set 1, would be looked up at set 2 afterwards, so a STORE misses and

@@ -12,14 +12,14 @@ and protocol contract [doc/interface.rst](doc/interface.rst).
 
 ## Targets and measured results
 
-Figures come from commit `@COMMIT@` unless a row names another run. Nothing
+Figures come from commit `699797d` (testbench figures from its CI run: `signoff run --only lock,design,bench,mutants` at both levels) unless a row names another run. Nothing
 is signed off yet: the design has been placed, not routed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained requests in the update storm | 4.0 a cycle | 4.000 | testbench `workload` |
-| Update latency, uncontended | 7 cycles at most | 7 | testbench `latency` |
-| Requests on random lines | recorded | 3.03 a cycle | testbench `random` |
+| Update latency, uncontended | 7 cycles at most | 6 | testbench `latency` |
+| Requests on random lines | recorded | 3.21 a cycle | testbench `random` |
 | Bank cells at synthesis | 23,000 planned, 46,000 ceiling | 22,698 (six PFT entries) | `make synth` |
 | Top logic cells at synthesis | 20,000 planned, 40,000 ceiling | 31,220 | `make synth LEVEL=babax_hn` |
 | Bank outline | 1.6:1 at 54% | 137.8 x 86.9 um die, 1.60:1 core, 54.0% at floorplan, 59.5% placed | `make place`, run `route_repair` |
@@ -44,7 +44,7 @@ outcome of each finding, both Murphi models (no error found, about 3 minutes
 with `make model`), the RTL of both levels at full size, the self-checking
 testbench with twelve runs passing at both levels, the reference model, the
 bank's and the top's placement with scan flops swapped in, and CI (`make ci`,
-about 15 minutes).
+about 11 minutes).
 
 Open, each with its figure above or in `signoff/pending`:
 
