@@ -19,8 +19,12 @@ model:
 check-faults: build/hn_bank/3_4_scan.odb
 	bash scripts/check_faults.sh
 
+# every level to GDS, the sign-off command on each, and the project's own checks; hours
+signoff:
+	bash scripts/signoff_all.sh
+
 # the continuous-integration gate, as the README states it
 ci:
 	bash scripts/ci.sh
 
-.PHONY: check-faults ci
+.PHONY: check-faults ci signoff

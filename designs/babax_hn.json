@@ -8,7 +8,7 @@
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": true}],
   "bench": {
     "top": "babax_hn_tb",
-    "files": ["tb/babax_hn_tb.sv", "tb/hn_tb_*.sv"],
+    "files": ["tb/babax_hn_tb.sv", "tb/hn_tb_rail.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": ["+test=directed_reads", "+test=switching", "+test=resources", "+test=fold",

@@ -6,7 +6,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "babax_hn_tb",
-    "files": ["rtl/hn_top_*.sv", "rtl/babax_hn.sv", "tb/babax_hn_tb.sv", "tb/hn_tb_*.sv"],
+    "files": ["rtl/hn_top_*.sv", "rtl/babax_hn.sv", "tb/babax_hn_tb.sv", "tb/hn_tb_rail.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.g_bank[0].u_bank",

@@ -908,7 +908,8 @@ Run                    Content
                        activity for power
 ``random``             the storm on random lines,
                        ``FIGURE random_requests_per_cycle``
-``latency``            uncontended STOREs, ``FIGURE update_latency_cycles``
+``latency``            uncontended STOREs,
+                       ``FIGURE max_update_latency_cycles``
 ``reference``          vectors from the reference model
 =====================  =====================================================
 
@@ -917,7 +918,7 @@ Figure                         Target      Source                 Result
 =============================  ==========  =====================  ============
 ``requests_per_cycle``         4.0         ``workload``           not run yet
 ``random_requests_per_cycle``  recorded    ``random``             not run yet
-``update_latency_cycles``      7 at most   ``latency``            not run yet
+``max_update_latency_cycles``  7 at most   ``latency``            not run yet
 =============================  ==========  =====================  ============
 
 Two Murphi models, one of the messages and one of the bank pipeline cycle by

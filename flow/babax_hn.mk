@@ -4,6 +4,7 @@ TOP_BUILD := build/babax_hn
 TOP_SCRATCH := build/work/flow_top
 BANK_VIEWS := build/hn_bank/views
 BANK_PLACED := $(lastword $(wildcard build/hn_bank/3_place.odb build/hn_bank/4_cts.odb build/hn_bank/6_final.odb))
+BANK_SPEF := $(if $(filter %6_final.odb,$(BANK_PLACED)),build/hn_bank/6_final.spef)
 
 # the bank's views once it is placed, else a stand-in outline without timing
 ifeq ($(LEVEL),babax_hn)
@@ -33,11 +34,11 @@ VIEW_LIBS_TT := $(call cell_libs,TT,$(VT_ALL)) $(LIB_DIR)/fakeram_256x64.lib
 $(BANK_VIEWS)/hn_bank.lef: $(BANK_PLACED) flow/babax_hn/bank_views.tcl constraints/hn_bank/clock.sdc
 	@test -n "$(BANK_PLACED)" || { echo "no placed bank in build/hn_bank"; exit 1; }
 	@mkdir -p $(@D) $(TOP_SCRATCH)
-	VIEW_CORNER=SS VIEW_DIR=$(BANK_VIEWS) VIEW_ODB=$(BANK_PLACED) VIEW_LIBS="$(VIEW_LIBS_SS)" \
+	VIEW_CORNER=SS VIEW_DIR=$(BANK_VIEWS) VIEW_ODB=$(BANK_PLACED) VIEW_SPEF=$(BANK_SPEF) VIEW_LIBS="$(VIEW_LIBS_SS)" \
 	  $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(TOP_SCRATCH)/views_SS.log flow/babax_hn/bank_views.tcl > /dev/null
-	VIEW_CORNER=FF VIEW_DIR=$(BANK_VIEWS) VIEW_ODB=$(BANK_PLACED) VIEW_LIBS="$(VIEW_LIBS_FF)" \
+	VIEW_CORNER=FF VIEW_DIR=$(BANK_VIEWS) VIEW_ODB=$(BANK_PLACED) VIEW_SPEF=$(BANK_SPEF) VIEW_LIBS="$(VIEW_LIBS_FF)" \
 	  $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(TOP_SCRATCH)/views_FF.log flow/babax_hn/bank_views.tcl > /dev/null
-	VIEW_CORNER=TT VIEW_DIR=$(BANK_VIEWS) VIEW_ODB=$(BANK_PLACED) VIEW_LIBS="$(VIEW_LIBS_TT)" \
+	VIEW_CORNER=TT VIEW_DIR=$(BANK_VIEWS) VIEW_ODB=$(BANK_PLACED) VIEW_SPEF=$(BANK_SPEF) VIEW_LIBS="$(VIEW_LIBS_TT)" \
 	  $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(TOP_SCRATCH)/views_TT.log flow/babax_hn/bank_views.tcl > /dev/null
 
 top_views: $(BANK_VIEWS)/hn_bank.lef

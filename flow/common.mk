@@ -2,6 +2,7 @@
 
 LEVEL ?= hn_bank
 NUM_THREADS ?= 8
+CTS_FROM ?= 4_1_stitch
 SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -100,6 +101,7 @@ define stage
 $(BUILD)/$(1).key: $(BUILD)/$(2).key FORCE
 	$$(call stage_key,$$< flow/lib/$(3).tcl $(STAGE_INPUTS),$(FLOW_DONT_USE) $(MACROS) $(FLOW_SDC_FILE) $(NUM_THREADS))
 
+$(BUILD)/$(1).odb: export FLOW_PREVIOUS := $(2)
 $(BUILD)/$(1).odb: $(BUILD)/$(1).key $(BUILD)/$(2).$(if $(filter 1_synth,$(2)),v,odb) $(MACRO_FF_LIBS)
 	$$(call run_openroad,$(1),flow/lib/$(3).tcl)
 endef
@@ -114,6 +116,31 @@ $(eval $(call stage,3_2_resize,3_1_global_place,resize))
 $(eval $(call stage,3_3_detail_place,3_2_resize,detail_place))
 $(eval $(call stage,3_4_scan,3_3_detail_place,scan))
 $(eval $(call stage,3_place,3_4_scan,repair_timing))
+$(eval $(call stage,4_1_stitch,3_place,stitch))
+$(eval $(call stage,4_cts,$(CTS_FROM),cts))
+$(eval $(call stage,5_1_grt,4_cts,grt))
+$(eval $(call stage,5_2_route,5_1_grt,route))
+$(eval $(call stage,6_final,5_2_route,final))
+
+# GDS: the routed DEF streamed with the cells' and macros' layouts by the platform's merge script
+KLAYOUT_LYT := $(BUILD)/klayout.lyt
+$(KLAYOUT_LYT): $(BUILD)/6_final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(TECH_LEF) $(FLOW_LEFS) --reference-dir $(abspath $(BUILD)) \
+	  --map-files $(wildcard $(PLATFORM_DIR)/*map)
+
+CELL_GDS := $(foreach vt,$(VT_ALL),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+$(BUILD)/6_final.gds: $(KLAYOUT_LYT) $(BUILD)/6_final.odb
+	cd $(BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=6_final.def \
+	  -rd in_files="$(CELL_GDS) $(LEVEL_GDS)" -rd seal_file="" -rd out_file=6_final.gds \
+	  -rd tech_file=klayout.lyt -rd layer_map=$(wildcard $(PLATFORM_DIR)/*map) \
+	  -r $(FLOW_HOME)/util/def2stream.py > logs/6_gds.log 2>&1 || { tail -20 logs/6_gds.log; exit 1; }
+
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 # congestion on the placed database, and a picture of it
 $(REPORTS)/3_groute.rpt: $(BUILD)/3_place.odb flow/lib/global_route.tcl scripts/groute_summary.py
@@ -151,6 +178,13 @@ image: $(PLACE_IMAGE)
 clean_level:
 	rm -rf $(BUILD)
 
+.PHONY: cts grt route final gds
 .PHONY: FORCE ci-place signoff-early synth floorplan global_place place groute image clean_level
 .SECONDARY:
 FORCE:
+
+# any script in the flow's environment, for a look at a saved stage: make run-tcl TCL=file
+run-tcl:
+	$(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(TCL)
+
+.PHONY: run-tcl

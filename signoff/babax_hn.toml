@@ -79,3 +79,38 @@ name = "reg_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_sw_good"]
+to = ["u_power.u_good_sync.stage1_reg"]
+reason = "the external power switch reports good asynchronously; two stages in clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.ack_level_reg", "u_reg_port.request_level_reg"]
+reason = "four-phase handshake of the register port: each level crosses through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.stage1_reg"]
+reason = "asserted asynchronously, released through the reg_clk reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1_reg"]
+reason = "asserted asynchronously, released through the clk reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_address[*]_reg", "access_write_data[*]_reg", "access_write_reg"]
+reason = "the register access is held in reg_clk from the request level until the acknowledge returns; clk reads it only once the synchronised request level has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_hold[*]_reg"]
+to = ["reg_rdata[*]_reg"]
+reason = "read data is held in clk before the acknowledge level rises; reg_clk loads it only from the synchronised acknowledge"

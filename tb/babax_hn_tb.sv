@@ -2362,13 +2362,15 @@ module babax_hn_tb;
     $display("case 6: every line stayed in slice line[2:0], and data written while folded read back after unfold");
 
     // a quiet fold and unfold invalidate only the lines that leave their bank, with every
-    // way of a set in use on both sides
+    // way of a set in use on both sides and lines in the last set of each bank
     pool.delete();
     for (int b = 0; b < n_banks / 2; b++) begin
       for (int k = 0; k < 4; k++) begin
         pool.push_back(make_line(b, 170 + 2 * b, 152 + k));
         pool.push_back(make_line(b + 4, 171 + 2 * b, 152 + k));
       end
+      pool.push_back(make_line(b, 255, 156));
+      pool.push_back(make_line(b + 4, 255, 156));
     end
     share_pool(pool, 16'h0505);
     power_cmd(CMD_FOLD, 1'b1, "FOLD");
@@ -3008,7 +3010,7 @@ module babax_hn_tb;
     end
     measure_latency = 1'b0;
     drain();
-    $display("FIGURE update_latency_cycles %0d", update_latency_max);
+    $display("FIGURE max_update_latency_cycles %0d", update_latency_max);
   endtask
 
   // replay of the reference model's vectors

@@ -8,18 +8,19 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_ODB)
 
-# clock and derates of the bank; drivers on data inputs only, since the top's tree drives clk
+# clock and derates of the bank, no driving cells: write_timing_model would count a clock
+# driver into every arc, and the top times its own drivers into these pins
 set clock_period 1111
 source constraints/hn_bank/clock.sdc
 set_load 4 [all_outputs]
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ne "clk"} { lappend data_inputs $port }
-}
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_propagated_clock [all_clocks]
 
-source $::env(FLOW_PLATFORM)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  source $::env(FLOW_PLATFORM)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name hn_bank_$corner -cell_name hn_bank $views/hn_bank_$corner.lib
 if {$corner eq "SS"} {

@@ -1,7 +1,7 @@
 # sizes in um; the bank outline comes from its abstract
 set edge_strip 12.0
 set channel 10.0
-set spine_height 40.0
+set spine_height 80.0
 set core_margin 1.08
 
 set block [ord::get_db_block]

@@ -1,4 +1,7 @@
-set ::flow::place_density 0.55
+# the epoch counters and arbiters packed into the spine's western half at 0.55 and overflowed
+# horizontally there at global route; spread over the whole spine, with congestion-driven inflation
+set ::flow::place_density 0.40
+set ::flow::place_options {-routability_driven}
 set ::flow::port_buffer BUFx4_ASAP7_75t_R
 set ::flow::tie_low {TIELOx1_ASAP7_75t_L L}
 set ::flow::tie_high {TIEHIx1_ASAP7_75t_L H}

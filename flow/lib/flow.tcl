@@ -11,6 +11,24 @@ namespace eval flow {
   variable scan_enable_leaf BUFx4_ASAP7_75t_R
   variable scan_enable_trunk BUFx8_ASAP7_75t_R
 
+  # global placement
+  variable place_options {}
+
+  # clock tree
+  variable clock_layer M5
+  variable clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  variable clock_root_buffer BUFx12f_ASAP7_75t_L
+  variable scan_controls {scan_en}
+  variable hold_margin 5
+  variable late_clock_masters {}
+  variable late_clock_pin clk
+  variable clock_cluster_size 20
+  variable clock_cluster_diameter 50
+
+  # physical-only cells, left out of the netlist
+  variable filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+  variable physical_cells {TAPCELL_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
   # a second timing repair on global-route parasitics, for levels whose nets detour around macros
   variable route_repair 0
 }
@@ -45,16 +63,32 @@ proc flow::read_constraints {} {
   }
 }
 
-proc flow::load {stage} {
+proc flow::load {stage {clocked 0}} {
   flow::read_libraries
   read_db $flow::build/$stage.odb
+  set ::clock_tree_built $clocked
   flow::setup
+  if {$clocked} {
+    flow::clock_tree_built
+  }
+}
+
+# after the tree: port budgets follow its mean arrival, and the scan enables switch, so that
+# repair sees the shift paths (their hold) and the enable tree in one pass
+proc flow::clock_tree_built {} {
+  set ::clock_tree_built 1
+  flow::read_constraints
+  set_propagated_clock [all_clocks]
+  foreach port $flow::scan_controls {
+    unset_case_analysis [get_ports $port]
+  }
 }
 
 # everything a stage needs after the design is in
 proc flow::setup {} {
   flow::read_constraints
   source $flow::platform/setRC.tcl
+  set_wire_rc -clock -layer $flow::clock_layer
   set_dont_use $::env(FLOW_DONT_USE)
   source flow/$flow::level/setup.tcl
   if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {

@@ -1,0 +1,58 @@
+source flow/lib/flow.tcl
+flow::load $::env(FLOW_PREVIOUS)
+source flow/$flow::level/place.tcl
+estimate_parasitics -placement
+
+# SRAM clock pins come off the root before the tree is built and go onto the nearest leaf after:
+# on a macro tree of their own they were clocked 100 ps apart from the registers
+set block [ord::get_db_block]
+set detached {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $flow::late_clock_masters} continue
+  set pin [$inst findITerm $flow::late_clock_pin]
+  lappend detached [list $pin [[$pin getNet] getName]]
+  $pin disconnect
+}
+
+repair_clock_inverters
+clock_tree_synthesis -root_buf $flow::clock_root_buffer -buf_list $flow::clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $flow::clock_cluster_size \
+  -sink_clustering_max_diameter $flow::clock_cluster_diameter
+repair_clock_nets
+
+foreach entry $detached {
+  lassign $entry pin net_name
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach inst [$block getInsts] {
+    if {![string match "clkbuf_leaf_*_${net_name}_regs" [$inst getName]]} continue
+    set leaf [$inst getBBox]
+    set distance [expr {abs(([$leaf xMin] + [$leaf xMax]) / 2 - $x) + abs(([$leaf yMin] + [$leaf yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
+    }
+  }
+  set leaf [lindex $best 1]
+  $pin connect [[$leaf findITerm Y] getNet]
+  utl::info FLW 31 "[[$pin getInst] getName] clocked from [$leaf getName], [expr {[lindex $best 0] / 1000.0}] um away"
+}
+detailed_placement
+
+flow::clock_tree_built
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $flow::reports/4_cts_skew.rpt
+report_clock_latency -digits 1 > $flow::reports/4_cts_latency.rpt
+
+repair_design
+repair_timing -setup -setup_margin $flow::setup_margin -max_utilization $flow::max_utilization
+# without leave to touch setup, hold repair inserted nothing on input paths that had 100 ps of setup slack
+repair_timing -hold -hold_margin $flow::hold_margin -allow_setup_violations -max_utilization $flow::max_utilization
+repair_timing -setup -setup_margin $flow::setup_margin -max_utilization $flow::max_utilization -skip_buffer_removal
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+flow::save 4_cts
+flow::report 4_cts 20

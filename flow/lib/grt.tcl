@@ -1,0 +1,24 @@
+source flow/lib/flow.tcl
+flow::load 4_cts 1
+source flow/$flow::level/place.tcl
+
+set_global_routing_layer_adjustment $flow::signal_layers $flow::routing_adjustment
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $flow::reports/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+flow::report 5_1_grt_before_repair
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $flow::setup_margin -max_utilization $flow::max_utilization
+repair_timing -hold -hold_margin $flow::hold_margin -allow_setup_violations -max_utilization $flow::max_utilization
+repair_timing -setup -setup_margin $flow::setup_margin -max_utilization $flow::max_utilization -skip_buffer_removal
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow::reports/5_1_grt_congestion_repair.rpt
+
+repair_antennas -iterations 3 -ratio_margin 20
+check_placement -verbose
+
+estimate_parasitics -global_routing
+flow::save 5_1_grt
+flow::report 5_1_grt 20

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# every level from its sources to GDS, the sign-off command on each, then the project's own checks
+set -uo pipefail
+
+out=build/signoff
+mkdir -p "$out"
+summary=$out/own_checks.txt
+: > "$summary"
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)" | tee -a "$summary"
+  else
+    echo "FAIL $name ($((SECONDS - start)) s), log $out/$name.log" | tee -a "$summary"
+    tail -15 "$out/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# layouts: the bank first, whose views the top reads
+step bank_gds make gds LEVEL=hn_bank
+step bank_views make top_views LEVEL=babax_hn
+step top_gds make gds LEVEL=babax_hn
+
+# the sign-off command, each level in its own folder
+step signoff_hn_bank signoff run signoff/hn_bank.toml
+step signoff_babax_hn signoff run signoff/babax_hn.toml
+grep -h "^SIGNOFF" "$out/signoff_hn_bank.log" "$out/signoff_babax_hn.log" | tee -a "$summary"
+
+# the project's own checks
+step scan_shift_hn_bank bash scripts/scan_shift.sh hn_bank
+step scan_shift_babax_hn bash scripts/scan_shift.sh babax_hn
+step xcheck_reset bash scripts/xcheck_reset.sh
+step xcheck_power bash scripts/xcheck_power.sh
+step flat_timing bash scripts/flat_timing.sh
+step layout_targets openroad -python scripts/layout_targets.py
+
+echo "own checks: $failed failed" | tee -a "$summary"
+test "$failed" -eq 0
