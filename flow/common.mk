@@ -188,3 +188,10 @@ run-tcl:
 	$(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(TCL)
 
 .PHONY: run-tcl
+
+# scan shift through every chain of the final netlist; the top takes the bank's final netlist
+SCAN_SHIFT_BANK := $(if $(filter babax_hn,$(LEVEL)),--bank-netlist build/hn_bank/6_final.v --bank-report build/hn_bank/reports/scan_chains.rpt)
+scan-shift: $(BUILD)/6_final.odb
+	bash scripts/scan_shift.sh $(LEVEL) $(BUILD)/6_final.v $(REPORTS)/scan_chains.rpt $(SCAN_SHIFT_BANK)
+
+.PHONY: scan-shift

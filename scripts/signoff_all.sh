@@ -32,8 +32,8 @@ step signoff_babax_hn signoff run signoff/babax_hn.toml
 grep -h "^SIGNOFF" "$out/signoff_hn_bank.log" "$out/signoff_babax_hn.log" | tee -a "$summary"
 
 # the project's own checks
-step scan_shift_hn_bank bash scripts/scan_shift.sh hn_bank
-step scan_shift_babax_hn bash scripts/scan_shift.sh babax_hn
+step scan_shift_hn_bank make scan-shift LEVEL=hn_bank
+step scan_shift_babax_hn make scan-shift LEVEL=babax_hn
 step xcheck_reset bash scripts/xcheck_reset.sh
 step xcheck_power bash scripts/xcheck_power.sh
 step flat_timing bash scripts/flat_timing.sh
