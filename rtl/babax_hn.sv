@@ -651,6 +651,7 @@ module babax_hn (
   hn_top_reg_port u_reg_port (
     .reg_clk(reg_clk),
     .reg_rst_n(reg_port_rst_n),
+    .reg_rst_in_n(reg_rst_n),
     .reg_req(reg_req),
     .reg_we(reg_we),
     .reg_addr(reg_addr),

@@ -1,6 +1,7 @@
 module hn_top_reg_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        reg_rst_in_n,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [7:0]  reg_addr,
@@ -23,6 +24,7 @@ module hn_top_reg_port (
   logic        request_seen;
   logic        ack_level;
   logic [31:0] read_hold;
+  logic        port_ready;
 
   // reg_clk side
   assign start = reg_req & ~request_level & ~reg_ack & ~ack_synced;
@@ -80,7 +82,19 @@ module hn_top_reg_port (
     .q(request_synced)
   );
 
-  assign access = request_synced & ~request_seen;
+  // requests count only while reg_rst_n, as it arrives at the pin, is high: at power-up the
+  // request level is unknown until reg_clk has run under reset, which can end after rst_n does
+  hn_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b0)
+  ) u_ready_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(reg_rst_in_n),
+    .q(port_ready)
+  );
+
+  assign access = request_synced & ~request_seen & port_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,7 +102,7 @@ module hn_top_reg_port (
       ack_level <= 1'b0;
     end else begin
       request_seen <= request_synced;
-      ack_level <= request_synced & (ack_level | ~request_seen);
+      ack_level <= request_synced & (ack_level | (~request_seen & port_ready));
     end
   end
 

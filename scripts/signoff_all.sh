@@ -35,9 +35,9 @@ grep -h "^SIGNOFF" "$out/signoff_hn_bank.log" "$out/signoff_babax_hn.log" | tee 
 step scan_shift_hn_bank make scan-shift LEVEL=hn_bank
 step scan_shift_babax_hn make scan-shift LEVEL=babax_hn
 step xcheck_reset bash scripts/xcheck_reset.sh
-step xcheck_power bash scripts/xcheck_power.sh
+step xcheck_power bash scripts/xcheck_power.sh --netlist build/babax_hn/6_final.v
 step flat_timing bash scripts/flat_timing.sh
-step layout_targets openroad -python scripts/layout_targets.py
+step layout_targets openroad -python scripts/layout_targets.py --bank build/hn_bank/6_final.odb --top build/babax_hn/6_final.odb
 
 echo "own checks: $failed failed" | tee -a "$summary"
 test "$failed" -eq 0

@@ -1,4 +1,4 @@
-include = "signoff/babax_hn.limits.toml"
+include = ["signoff/babax_hn.limits.toml", "flow/babax_hn/bumps.toml"]
 design = "designs/babax_hn.json"
 
 [files]
@@ -114,3 +114,9 @@ scheme = "qualified"
 from = ["u_reg_port.read_hold[*]_reg"]
 to = ["reg_rdata[*]_reg"]
 reason = "read data is held in clk before the acknowledge level rises; reg_clk loads it only from the synchronised acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_rst_n"]
+to = ["u_reg_port.u_ready_sync.stage1_reg"]
+reason = "the register port's clk side takes requests only once reg_rst_n, as it arrives, has been seen high through two stages"

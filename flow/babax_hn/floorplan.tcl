@@ -1,5 +1,6 @@
 # sizes in um; the bank outline comes from its abstract
-set edge_strip 12.0
+# 11.5 um, so that the strips stay within the 12 um channel limit once snapped to the site grid
+set edge_strip 11.5
 set channel 10.0
 set spine_height 80.0
 set core_margin 1.08

@@ -18,3 +18,12 @@ set held [get_cells -quiet {*u_clamp*.u_and *u_clamp*.u_or u_power.u_fold_hold u
 if {[llength $held] > 0} {
   set_dont_touch $held
 }
+
+# scan chains by clock port: chain N runs from scan_in[N] to scan_out[N]; the banks' chains 0 to 31 are in the RTL
+set ::flow::scan_chains {clk {32 33 34 35 36 37 38 39} reg_clk {40}}
+
+# the clock trunk and its branches run on M6 and M7, above the banks' M5 straps
+set ::flow::clock_layers M6-M7
+
+# the first full pass goes on to detailed routing with whatever overflow global routing leaves
+set ::flow::route_options {-allow_congestion}

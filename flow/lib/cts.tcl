@@ -20,6 +20,7 @@ clock_tree_synthesis -root_buf $flow::clock_root_buffer -buf_list $flow::clock_b
   -sink_clustering_max_diameter $flow::clock_cluster_diameter
 repair_clock_nets
 
+set index 0
 foreach entry $detached {
   lassign $entry pin net_name
   set box [$pin getBBox]
@@ -34,9 +35,19 @@ foreach entry $detached {
       set best [list $distance $inst]
     }
   }
+
+  # a leaf buffer of its own beside the pin, fed from the nearest leaf's input
   set leaf [lindex $best 1]
-  $pin connect [[$leaf findITerm Y] getNet]
-  utl::info FLW 31 "[[$pin getInst] getName] clocked from [$leaf getName], [expr {[lindex $best 0] / 1000.0}] um away"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow::late_clock_buffer] clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 31 "[[$pin getInst] getName] clocked by [$buffer getName] from the input of [$leaf getName]"
+  incr index
 }
 detailed_placement
 

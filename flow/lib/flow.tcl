@@ -14,14 +14,18 @@ namespace eval flow {
   # global placement
   variable place_options {}
 
+  # global route
+  variable route_options {}
+
   # clock tree
-  variable clock_layer M5
+  variable clock_layers M4-M5
   variable clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
   variable clock_root_buffer BUFx12f_ASAP7_75t_L
   variable scan_controls {scan_en}
   variable hold_margin 5
   variable late_clock_masters {}
   variable late_clock_pin clk
+  variable late_clock_buffer BUFx8_ASAP7_75t_L
   variable clock_cluster_size 20
   variable clock_cluster_diameter 50
 
@@ -88,16 +92,17 @@ proc flow::clock_tree_built {} {
 proc flow::setup {} {
   flow::read_constraints
   source $flow::platform/setRC.tcl
-  set_wire_rc -clock -layer $flow::clock_layer
   set_dont_use $::env(FLOW_DONT_USE)
   source flow/$flow::level/setup.tcl
+  lassign [split $flow::clock_layers -] low high
+  set_wire_rc -clock -layers [list $low $high]
   if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     flow::set_layers
   }
 }
 
 proc flow::set_layers {} {
-  set_routing_layers -signal $flow::signal_layers -clock $flow::signal_layers
+  set_routing_layers -signal $flow::signal_layers -clock $flow::clock_layers
 }
 
 # cells added since the last stage get their supply pins here
