@@ -568,6 +568,14 @@ The register port reset clears the ``reg_clk`` side of the register port and
 nothing else. Its minimum is 4 ``reg_clk`` cycles: two in the synchronizer,
 one to reach every register and one of margin.
 
+At power-up the two resets can end in either order. The request level is
+unknown until ``reg_clk`` has run under reset, which takes longer than the
+core reset's minimum, so the ``clk`` side could take a random level as a
+request. The ``clk`` side therefore also passes ``reg_rst_n``, as it arrives
+at the pin, through a two-stage synchronizer of its own, and makes no access
+and raises no acknowledge while that copy is 0. A register port reset alone
+blocks new accesses the same way until it ends.
+
 A reset of one domain alone behaves as follows.
 
 - A core reset alone clears the ``clk`` side of the register port, including
@@ -578,7 +586,8 @@ A reset of one domain alone behaves as follows.
 - A register port reset alone drops the request level and ``reg_ack``. The
   transfer is lost for the host. If its request level had already crossed, the
   access was made in ``clk``, and the ``clk`` side then finishes its half of
-  the handshake on its own. The host repeats a transfer cut this way. A
+  the handshake on its own, unless the reset was seen before the access,
+  which is then not made. The host repeats a transfer cut this way. A
   repeated POWER_CMD is refused when its conditions no longer hold, which
   ``POWER_STATUS[8]`` shows.
 

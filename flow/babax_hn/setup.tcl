@@ -27,3 +27,7 @@ set ::flow::clock_layers M6-M7
 
 # the first full pass goes on to detailed routing with whatever overflow global routing leaves
 set ::flow::route_options {-allow_congestion}
+
+# setup repair after the tree ran over 30 minutes on clock-gate enable checks without progress,
+# so the first full pass repairs hold only from there on
+set ::flow::repair_setup 0

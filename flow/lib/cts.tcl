@@ -57,10 +57,14 @@ report_clock_skew -digits 1 > $flow::reports/4_cts_skew.rpt
 report_clock_latency -digits 1 > $flow::reports/4_cts_latency.rpt
 
 repair_design
-repair_timing -setup -setup_margin $flow::setup_margin -max_utilization $flow::max_utilization
+if {$flow::repair_setup} {
+  repair_timing -setup -setup_margin $flow::setup_margin -max_utilization $flow::max_utilization
+}
 # without leave to touch setup, hold repair inserted nothing on input paths that had 100 ps of setup slack
 repair_timing -hold -hold_margin $flow::hold_margin -allow_setup_violations -max_utilization $flow::max_utilization
-repair_timing -setup -setup_margin $flow::setup_margin -max_utilization $flow::max_utilization -skip_buffer_removal
+if {$flow::repair_setup} {
+  repair_timing -setup -setup_margin $flow::setup_margin -max_utilization $flow::max_utilization -skip_buffer_removal
+}
 detailed_placement
 check_placement -verbose
 

@@ -23,6 +23,7 @@ namespace eval flow {
   variable clock_root_buffer BUFx12f_ASAP7_75t_L
   variable scan_controls {scan_en}
   variable hold_margin 5
+  variable repair_setup 1
   variable late_clock_masters {}
   variable late_clock_pin clk
   variable late_clock_buffer BUFx8_ASAP7_75t_L
@@ -85,6 +86,9 @@ proc flow::clock_tree_built {} {
   set_propagated_clock [all_clocks]
   foreach port $flow::scan_controls {
     unset_case_analysis [get_ports $port]
+    # the enable switches only in shift, at 10 ns, whose own timing judges its setup: here it is
+    # left out of setup repair, and its hold stays
+    set_false_path -setup -from [get_ports $port]
   }
 }
 

@@ -11,9 +11,13 @@ flow::report 5_1_grt_before_repair
 # repair on the first route's parasitics, then route again from scratch: the incremental
 # route stopped in hold repair with an edge usage of 65535 (GRT-0228)
 repair_design
-repair_timing -setup -setup_margin $flow::setup_margin -max_utilization $flow::max_utilization
+if {$flow::repair_setup} {
+  repair_timing -setup -setup_margin $flow::setup_margin -max_utilization $flow::max_utilization
+}
 repair_timing -hold -hold_margin $flow::hold_margin -allow_setup_violations -max_utilization $flow::max_utilization
-repair_timing -setup -setup_margin $flow::setup_margin -max_utilization $flow::max_utilization -skip_buffer_removal
+if {$flow::repair_setup} {
+  repair_timing -setup -setup_margin $flow::setup_margin -max_utilization $flow::max_utilization -skip_buffer_removal
+}
 detailed_placement
 check_placement -verbose
 
