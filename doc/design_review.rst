@@ -113,8 +113,10 @@ and of the flow runs recorded in ``runs/``.
      - The controller's registers are not scan flops, and in test its outputs
        are forced to rail on, isolation off and no bank reset (by
        ``scan_mode``, see S4).
-     - scan shift simulation through every chain (flow, planned), ``power``
-     - ``power`` passes; the scan shift simulation is not built yet
+     - scan shift simulation through every chain (``make scan-shift``), ``power``
+     - ``power`` passes; the scan shift simulation passes on all 41 chains of
+       the stitched placement (bank netlist and top), with the controller's
+       outputs held throughout; not yet run on a routed top
    * - R10
      - If the controller reset to all banks on, a core reset alone while
        folded with the rail off would clear isolation and fold before the
@@ -131,16 +133,18 @@ and of the flow runs recorded in ``runs/``.
      - serious
      - The south strip has its own ``VDD`` bumps on the 50 um pitch and its
        own straps, and the edge strips hold only I/O buffers.
-     - IR run of the top with the bump map as sources (flow, planned)
-     - not run yet
+     - IR run of the top with the bump map as sources (``signoff run``, ir)
+     - not run yet: the top has no routed database
    * - R12
      - About 2,500 horizontal wires pass beside the east banks, against about
        1,450 tracks in a 40 um spine.
      - moderate
      - The L2 buses run on M6 over the bank rows, and the spine height is set
        from the first global route.
-     - global-route congestion map of the top (flow, planned)
-     - open: the top's global route has not finished, so the spine stays at 40 um
+     - global-route congestion map of the top (run ``top_spine``)
+     - the 40 um spine overflowed horizontally in its middle columns; the
+       spine is 80 um, and the top's global route still leaves overflow
+       (run ``first_full_pass``), so the item stays open
    * - R13
      - The top's flops, crossbar, counters and clamps come to about 17,000
        logic cells, and repeaters on about 3,500 long wires add about 11,000,
@@ -148,7 +152,7 @@ and of the flow runs recorded in ``runs/``.
      - moderate
      - The budget stays 20,000 logic cells at synthesis, and power and IR
        estimates use about 35,000 placed.
-     - synthesis and placement cell counts (flow, planned)
+     - synthesis and placement cell counts (``make synth``, ``make place``)
      - top 31,220 cells at synthesis (over the 20,000 planned, under the 40,000 ceiling), 49,358 placed
    * - R14
      - After the scan flop's clock-to-output, OCV and uncertainty, only about
@@ -156,8 +160,9 @@ and of the flow runs recorded in ``runs/``.
        buffers in the spine.
      - minor
      - The budgets state those figures.
-     - placed timing at SS (flow, planned)
-     - bank placed at SS +0.2 ps, top -2.9 ps (func, before the clock tree)
+     - placed and routed timing at SS (runs ``top_spine``, ``first_full_pass``)
+     - bank placed at SS +0.2 ps, top -0.2 ps (func, before the clock tree);
+       the bank misses by hundreds of ps once routed, so the item is open
    * - S1
      - Cores a and b store to one shared word at once. Each applies its own
        store at once and the other's UPDATE later, so their copies end with
@@ -192,8 +197,9 @@ and of the flow runs recorded in ``runs/``.
      - The static input ``scan_mode``, held at 1 through shift and capture,
        forces rail on, isolation off and no bank reset, in place of
        ``scan_en``.
-     - ``power``, scan shift simulation (flow, planned)
-     - ``power`` passes; capture is not simulated yet
+     - ``power``, scan shift simulation with one capture cycle (``make scan-shift``)
+     - both pass; the capture cycle is checked for the controller's outputs
+       only, in two-state simulation
    * - S5
      - With threshold 2, a STORE that reaches the threshold while a FILL of
        the line has started would have to invalidate the waiters and update

@@ -24,3 +24,11 @@ top_timing,3_3_detail_place,-326.7,-146830.9,1.6,,,103249.4,48859,uncommitted
 top_timing,3_4_scan,-327.8,-159439.0,7.5,,,103797.3,49407,uncommitted
 top_timing,3_place,-69.3,-138.9,7.5,,,103808.9,49417,uncommitted
 top_make_run,3_place,-2.9,-14.3,7.3,,,103794.3,49358,0ce9324
+top_spine,3_groute,,,,495590,,,,5b14a27
+top_spine,3_place,-0.2,-0.4,-23.4,,,103856.3,48837,013b3d5
+top_spine,3_groute,,,,92568,,,,013b3d5
+bank_first_pass,4_1_stitch,0.5,0.0,3.2,,,6839.3,25053,013b3d5
+bank_first_pass,4_cts,-16.3,-642.0,-5.7,,,7043.0,27018,013b3d5
+bank_first_pass,5_1_grt,-364.9,-52397.6,-191.3,0,,7228.0,29166,013b3d5
+top_first_pass,4_1_stitch,0.1,0.0,-23.4,,,103861.7,48907,de4a5f5
+top_first_pass,4_cts,-265.1,-90862.0,0.4,,,105215.0,65514,de4a5f5

@@ -26,7 +26,7 @@ step() {
 # function checks run in the background, since the flow needs few of their cores
 function_checks() {
   for level in babax_hn hn_bank; do
-    signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "build/ci/$level.function" \
+    signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants --out "build/ci/$level.function" \
       > "$logs/signoff_$level.log" 2>&1
     echo $? > "$logs/function_$level.status"
   done
@@ -36,6 +36,7 @@ function_checks &
 background=$!
 
 step reference_model python3 model/hn_ref.py --selftest
+step reset_xcheck bash scripts/xcheck_reset.sh
 step bank_place make ci-place LEVEL=hn_bank NUM_THREADS=8
 step bank_macros_supply openroad -python scripts/check_macros_supply.py build/hn_bank/3_4_scan.odb
 step layout_check_faults make check-faults LEVEL=hn_bank

@@ -19,15 +19,25 @@ if {[llength $held] > 0} {
   set_dont_touch $held
 }
 
+# a switched bank's output goes straight into its clamp: a buffer between them would take a
+# floating input while the rail is off
+set clamped [get_nets -quiet -of_objects [get_pins -quiet {*u_clamp*.u_and/A *u_clamp*.u_or/A}]]
+if {[llength $clamped] > 0} {
+  set_dont_touch $clamped
+}
+
 # scan chains by clock port: chain N runs from scan_in[N] to scan_out[N]; the banks' chains 0 to 31 are in the RTL
 set ::flow::scan_chains {clk {32 33 34 35 36 37 38 39} reg_clk {40}}
 
 # the clock trunk and its branches run on M6 and M7, above the banks' M5 straps
 set ::flow::clock_layers M6-M7
 
-# the first full pass goes on to detailed routing with whatever overflow global routing leaves
+# the first full pass goes on to detailed routing with whatever overflow ten rounds of global
+# routing leave: each round took over two minutes
 set ::flow::route_options {-allow_congestion}
+set ::flow::route_iterations 10
 
 # setup repair after the tree ran over 30 minutes on clock-gate enable checks without progress,
-# so the first full pass repairs hold only from there on
+# so the first full pass repairs hold only after the tree, and not again at global route
 set ::flow::repair_setup 0
+set ::flow::grt_repair 0

@@ -16,6 +16,8 @@ namespace eval flow {
 
   # global route
   variable route_options {}
+  variable grt_repair 1
+  variable route_iterations 50
 
   # clock tree
   variable clock_layers M4-M5
@@ -31,8 +33,15 @@ namespace eval flow {
   variable clock_cluster_diameter 50
 
   # physical-only cells, left out of the netlist
-  variable filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
-  variable physical_cells {TAPCELL_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+  variable filler_cells {}
+  variable physical_cells {}
+  foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend filler_cells ${cell}_ASAP7_75t_$vt
+    }
+    lappend physical_cells TAPCELL_ASAP7_75t_$vt
+  }
+  set physical_cells [concat $physical_cells $filler_cells]
 
   # a second timing repair on global-route parasitics, for levels whose nets detour around macros
   variable route_repair 0

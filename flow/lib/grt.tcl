@@ -3,26 +3,28 @@ flow::load 4_cts 1
 source flow/$flow::level/place.tcl
 
 set_global_routing_layer_adjustment $flow::signal_layers $flow::routing_adjustment
-global_route -congestion_iterations 50 -verbose {*}$flow::route_options \
+global_route -congestion_iterations $flow::route_iterations -verbose {*}$flow::route_options \
   -congestion_report_file $flow::reports/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 flow::report 5_1_grt_before_repair
 
 # repair on the first route's parasitics, then route again from scratch: the incremental
 # route stopped in hold repair with an edge usage of 65535 (GRT-0228)
-repair_design
-if {$flow::repair_setup} {
-  repair_timing -setup -setup_margin $flow::setup_margin -max_utilization $flow::max_utilization
-}
-repair_timing -hold -hold_margin $flow::hold_margin -allow_setup_violations -max_utilization $flow::max_utilization
-if {$flow::repair_setup} {
-  repair_timing -setup -setup_margin $flow::setup_margin -max_utilization $flow::max_utilization -skip_buffer_removal
-}
-detailed_placement
-check_placement -verbose
+if {$flow::grt_repair} {
+  repair_design
+  if {$flow::repair_setup} {
+    repair_timing -setup -setup_margin $flow::setup_margin -max_utilization $flow::max_utilization
+  }
+  repair_timing -hold -hold_margin $flow::hold_margin -allow_setup_violations -max_utilization $flow::max_utilization
+  if {$flow::repair_setup} {
+    repair_timing -setup -setup_margin $flow::setup_margin -max_utilization $flow::max_utilization -skip_buffer_removal
+  }
+  detailed_placement
+  check_placement -verbose
 
-global_route -congestion_iterations 50 -verbose {*}$flow::route_options \
-  -congestion_report_file $flow::reports/5_1_grt_congestion_repair.rpt
+  global_route -congestion_iterations $flow::route_iterations -verbose {*}$flow::route_options \
+    -congestion_report_file $flow::reports/5_1_grt_congestion_repair.rpt
+}
 repair_antennas -iterations 3 -ratio_margin 20
 check_placement -verbose
 
