@@ -219,7 +219,7 @@ proc flow::buffer_tree {net_name prefix} {
       set name ${prefix}_${level}_$index
       insert_buffer -buffer_cell $cell -net $net_name -load_pins [lmap load $group {lindex $load 0}] \
         -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
-        -buffer_name $name -net_name $name
+        -buffer_name $name -net_name ${name}_net
       incr index
       incr added
     }
