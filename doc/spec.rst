@@ -925,9 +925,9 @@ Run                    Content
 =============================  ==========  =====================  ============
 Figure                         Target      Source                 Result
 =============================  ==========  =====================  ============
-``requests_per_cycle``         4.0         ``workload``           not run yet
-``random_requests_per_cycle``  recorded    ``random``             not run yet
-``max_update_latency_cycles``  7 at most   ``latency``            not run yet
+``requests_per_cycle``         4.0         ``workload``           4.000
+``random_requests_per_cycle``  recorded    ``random``             3.21
+``max_update_latency_cycles``  7 at most   ``latency``            6
 =============================  ==========  =====================  ============
 
 Two Murphi models, one of the messages and one of the bank pipeline cycle by
@@ -937,27 +937,45 @@ models. Each counterexample they find becomes a testbench case.
 
 Sign-off is the installed ``signoff`` command, configured for ``hn_bank`` and
 for ``babax_hn`` with the locked limits of each level, and run on the bank
-first and then on the top. CI runs the design and bench checks and the early
-check of each level. The project's own scripts cover what the command does
-not measure. None of them exists yet, and each is planned.
+first and then on the top. CI runs the design, bench, coverage and mutant
+checks, the four-state reset check and the early check of each level.
+``make signoff`` builds both levels and runs the command and the project's own
+scripts below, which cover what the command does not measure. Misses stand in
+``signoff/pending``.
 
 ===========================  =================================================
 Script                       Check
 ===========================  =================================================
-scan shift simulation        shifts through every chain of both levels with
-                             ``scan_mode`` at 1, and checks the power
-                             controller's outputs
-four-state reset simulation  Icarus simulation of the netlist from unknown
-                             state, in which no control output is unknown
-                             after reset
-flat timing                  both levels' final netlists and parasitics timed
-                             together, with insertion delay and skew over
-                             every register
-power-off simulation         four-state simulation of the final netlist in
-                             which banks 4 to 7 drive unknowns mid-run, and no
-                             unknown passes the clamps
-IR                           both rails of the top with the bump map as
-                             sources, the south strip's ``VDD`` included
-clock slew                   slew at every pin of the clock tree at each
-                             corner and mode, where the constraints limit it
+scan shift simulation        ``make scan-shift``: shifts a pattern through
+                             every chain of the final netlist with
+                             ``scan_mode`` at 1, one capture cycle, and the
+                             power controller's outputs held throughout
+four-state reset simulation  ``scripts/xcheck_reset.sh``: Icarus simulation
+                             of the RTL from unknown state, in which no
+                             control output is unknown after each reset,
+                             both resets together included
+flat timing                  ``scripts/flat_timing.sh``: both levels' final
+                             netlists and parasitics timed together in every
+                             mode at SS and FF, with insertion delay and skew
+                             over every register of the home
+power-off simulation         ``scripts/xcheck_power.sh``: four-state
+                             simulation of the top's netlist in which banks 4
+                             to 7 drive unknowns mid-run, and no unknown
+                             passes the clamps
+layout targets               ``scripts/layout_targets.py``: SLVT share, bank
+                             utilization and aspect, channel widths, routing
+                             and pin layers
 ===========================  =================================================
+
+IR drop on each rail, with the bump map as the top's sources, and clock-pin
+slew are judged by the command itself.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``20ab2c0``, after the register port's power-up
+guard that the four-state reset check called for and the hold-copy
+assertion's guard that gate simulation called for. Line and branch coverage
+then stood at 99.3% and 99.0% for the top and 99.3% and 98.8% for the bank,
+with no exclusion. A later RTL change needs a reason from a report, a review or
+a failing test, recorded in ``runs/``.

@@ -75,6 +75,46 @@ found no LVT filler (DPL-0050) and the stage saved nothing. The stage now
 saves the routed database before the fillers, and the filler list holds all
 three thresholds.
 
+Bank sign-off
+-------------
+
+The first whole ``signoff run signoff/hn_bank.toml`` failed routing (15,456
+M2 minimum-area and 6,051 corner-spacing markers), DRC and LVS (6 M2 wires
+missing from the GDS). The final stage had saved the database after
+``extract_parasitics``, which drops the router's patches. It also failed the
+netlist checks: the scan-enable buffers that the scan stage inserts were
+named like their nets, and Yosys refused the netlist (``Cannot add cell
+scan_enable_0_04193``). The final stage now saves the database and DEF before
+extraction and renames the 270 nets, and the scan stage names its nets apart.
+The structure check then listed the reserved response and request bits, now
+under ``[[allow]]`` with their reason. Gate simulation fails on the top's RTL
+assertions, which fire from the random start before the synchronised reset
+arrives; one was given a guard, the port buffer's still fire.
+
+.. code-block:: text
+
+   OPEN  slack        37 of 54 items passed
+         fail setup/func/SS: -0.27621 ns, t_hit[1]_reg/QN to u_rsp.head[73]_reg/D; 449 of 10551 endpoints miss
+         fail hold/func/FF: -0.13259 ns, e_sharers[10]_reg/QN to g_entry[1].u_entry.waiters[11]_reg/SI
+   OPEN  clocks       port_skew/func/SS/clk: 0.10248 ns (at most 0.05555); slew/func/TT: 498.27 ps (at most 60)
+   PASS  ir           drop/VDD 0.56057 % (at most 0.6)
+   SIGNOFF OPEN hn_bank (not signed off): 23 passed; open: gatesim, slack, clocks, electrical
+
+==============================  ===============  ===============
+Check                           first run        after the fixes
+==============================  ===============  ===============
+routing, DRC, LVS               fail             pass
+equiv, rtl, crossings           error            pass
+power, IR                       error            pass (23.2 mW)
+structure                       error            pass
+verdict                         FAIL (13 pass)   OPEN (23 pass)
+==============================  ===============  ===============
+
+The bank's databases were built stage by stage across several runs of the
+session, with stage keys renewed by hand where only later stages' scripts
+had changed. A clean ``make gds`` of the committed files has not yet run end
+to end.
+
 Top
 ---
 

@@ -96,3 +96,14 @@ output_ns = [0.0, 0.900]
 name = "scan_*"
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.900]
+
+# netlist structure
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[64]", "rsp_data[65]", "rsp_data[110]", "rsp_data[111]", "l2_req_data[32]"]
+reason = "reserved bits of the response and L2 request formats, and the upper two bits of the response opcode, whose codes 1 to 3 leave them 0; the interface manual fixes all of them"
+
+[[allow]]
+what = "unread_input"
+names = ["req_data[32]", "req_data[33]"]
+reason = "reserved request bits, written as 0 by the cores and ignored by the bank"
