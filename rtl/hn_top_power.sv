@@ -247,8 +247,7 @@ module hn_top_power (
   assign upper_isolation = isolation_copy;
 
   // checks
-  // judged after a set or clear, so that a random start before reset does not count
-  hold_copies_agree: assert property (@(posedge clk) disable iff (!rst_n) (hold_set || hold_clear) |=> hold_copy == {8{hold_copy[0]}});
+  hold_copies_agree: assert property (@(posedge clk) disable iff (!rst_n) hold_copy == {8{hold_copy[0]}});
 
   assign status = {refused, init_seen, running, reset_done, bank_reset_q, power_good, sw_off_q, isolation_q, fold_q};
 
