@@ -973,9 +973,8 @@ slew are judged by the command itself.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``20ab2c0``, after the register port's power-up
-guard that the four-state reset check called for and the hold-copy
-assertion's guard that gate simulation called for. Line and branch coverage
+The RTL is frozen at commit ``0645199``, after the register port's power-up
+guard that the four-state reset check called for. Line and branch coverage
 then stood at 99.3% and 99.0% for the top and 99.3% and 98.8% for the bank,
 with no exclusion. A later RTL change needs a reason from a report, a review or
 a failing test, recorded in ``runs/``.

@@ -89,7 +89,9 @@ extraction and renames the 270 nets, and the scan stage names its nets apart.
 The structure check then listed the reserved response and request bits, now
 under ``[[allow]]`` with their reason. Gate simulation fails on the top's RTL
 assertions, which fire from the random start before the synchronised reset
-arrives; one was given a guard, the port buffer's still fire.
+arrives. A guard by a next-cycle implication fixed the hold-copy assertion in
+simulation, but synthesis (``read_slang``) refused it, so it was taken back;
+the assertions need a qualifier from the raw reset.
 
 .. code-block:: text
 

@@ -12,7 +12,8 @@ and protocol contract [doc/interface.rst](doc/interface.rst).
 
 ## Targets and measured results
 
-Layout figures come from the flow and RTL of commit `20ab2c0`, built stage by
+Layout figures come from the flow and RTL of commit `20ab2c0` (the RTL
+differs from the frozen one only in an assertion), built stage by
 stage in one session (a clean `make gds` from the committed files has not yet
 run end to end), and the bank's sign-off figures from its whole run with the
 configuration committed beside this README. Other figures come from the runs
@@ -48,7 +49,7 @@ that includes them is an estimate.
 
 ## Status
 
-The RTL is frozen at commit `20ab2c0`. A later RTL change needs a reason from a
+The RTL is frozen at commit `0645199`. A later RTL change needs a reason from a
 report, a review or a failing test, recorded in `runs/`.
 
 Closed: the specification and interface manual, the review table, both Murphi
