@@ -126,7 +126,11 @@ routability-driven placement. After the tree, setup repair ran over 30
 minutes on clock-gate enable checks (``g_port[10].u_buffer.u_tail_gate``,
 -220 ps) without progress, so the top repairs hold only after the tree (7,967
 hold buffers, hold +0.4 ps, WNS -265 ps), and global routing stops after ten
-rounds of rip-up, each over two minutes.
+rounds of rip-up, each over two minutes. The router still had overflow after
+those ten rounds and began new ones after taking the non-default rule off the
+clock trunk nets (GRT-0273); it was stopped in its fourth set of ten, after
+about 95 minutes, with no routed database saved. The top therefore has no
+detailed route, GDS or sign-off run yet.
 
 Not checked
 -----------

@@ -33,3 +33,4 @@ bank_first_pass,5_1_grt,-364.9,-52397.6,-191.3,0,,7228.0,29166,013b3d5
 top_first_pass,4_1_stitch,0.1,0.0,-23.4,,,103861.7,48907,de4a5f5
 top_first_pass,4_cts,-265.1,-90862.0,0.4,,,105215.0,65514,de4a5f5
 bank_first_pass,6_final,-276.2,-27727.2,-132.7,0,0,7228.0,29166,20ab2c0
+top_first_pass,5_1_grt,,,,stopped,,,,de4a5f5
