@@ -870,14 +870,20 @@ mid-strip.
 Clocking
 --------
 
-The ``clk`` root is at the southwest corner, beside the cores. A trunk on M7
-and M6 with a double-width rule runs up the west strip into the spine. From
-there a fishbone balances the eight bank clock pins, in the middle of each
-bank's spine edge, and the top's register groups. The budget at SS is 350 ps
-from the root to a bank pin and 200 ps inside a bank, 550 ps within the cap of
-595 ps. Skew must stay within 100 ps, measured flat over every register of
-both levels, so the top's registers are matched to the bank's. The PFT's wide
-registers are clock-gated by entry through ``hn_clock_gate``. ``reg_clk`` has
+The ``clk`` root is at the southwest corner, beside the cores. A trunk of
+BUFx12f buffers, about 150 um apart, runs up the west strip to the spine's
+middle line and along it to the die's centre. From there an H over the four
+bank columns reaches a tap in the middle of each column. Each tap drives the
+two bank clock pins of its column, in the middle of each bank's spine edge,
+through a buffer of its own, and the column's top registers through the tree
+builder's clustered tree. The trunk carries no double-width rule, because the
+global router's handling of such rules stalled the top's route. The budget at
+SS is 350 ps from the root to a bank pin and 200 ps inside a bank, 550 ps
+within the cap of 595 ps. Skew must stay within 100 ps, measured flat over
+every register of both levels, so the top's registers are matched to the
+bank's. Column 3 has the fewest registers, so its tree gets two delay buffers
+ahead of it. The PFT's wide registers are clock-gated by entry through
+``hn_clock_gate``. ``reg_clk`` has
 a small tree at the west end.
 
 Verification
@@ -888,7 +894,7 @@ the interface manual, independently of the RTL. It drives the 16 core ports
 with bus-functional L1 models, the eight L2 slices with slice models, and the
 register port, and checks every response, L2 request and register read. A
 Python reference model gives the vectors of the reference run. Each run is
-selected by ``+test=NAME``. No run has been made on the RTL yet.
+selected by ``+test=NAME``.
 
 =====================  =====================================================
 Run                    Content

@@ -62,7 +62,7 @@ define run_openroad
 	  || { grep -v "STA-1111" $(LOGS)/$(1).log | tail -30; echo "$(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
 endef
 
-LEVEL_TCL := $(wildcard $(foreach part,setup floorplan pdn place,flow/$(LEVEL)/$(part).tcl))
+LEVEL_TCL := $(wildcard $(foreach part,setup floorplan pdn place clock_trunk,flow/$(LEVEL)/$(part).tcl))
 SDC_FILES := $(wildcard constraints/$(LEVEL)/*.sdc)
 
 # synthesis

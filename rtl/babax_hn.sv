@@ -411,6 +411,7 @@ module babax_hn (
     hn_top_port_buffer u_buffer (
       .clk(clk),
       .rst_n(core_rst_n),
+      .rst_in_n(rst_n),
       .scan_en(scan_en),
       .open(ports_open),
       .fold(fold),
@@ -444,7 +445,7 @@ module babax_hn (
       .ack(crsp_bar_ack[c])
     );
 
-    one_grant_per_head: assert property (@(posedge clk) disable iff (!core_rst_n) (core_grant & (core_grant - 8'd1)) == '0);
+    one_grant_per_head: assert property (@(posedge clk) disable iff (!core_rst_n || !rst_n) (core_grant & (core_grant - 8'd1)) == '0);
   end
 
   // crossbar
@@ -452,6 +453,7 @@ module babax_hn (
     hn_top_arbiter u_arbiter (
       .clk(clk),
       .rst_n(core_rst_n),
+      .rst_in_n(rst_n),
       .head_target(bank_target[b]),
       .head_read(head_read),
       .head_data(head_data),
@@ -630,6 +632,7 @@ module babax_hn (
   hn_top_power u_power (
     .clk(clk),
     .rst_n(core_rst_n),
+    .rst_in_n(rst_n),
     .scan_mode(scan_mode),
     .pwr_sw_good(pwr_sw_good),
     .pwr_sw_off(pwr_sw_off),

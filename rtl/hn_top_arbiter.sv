@@ -1,6 +1,8 @@
 module hn_top_arbiter (
   input  logic              clk,
   input  logic              rst_n,
+  // the unsynchronized reset, read only by the checks, which must not judge the random state before rst_n has acted
+  input  logic              rst_in_n,
   input  logic [15:0]       head_target,
   input  logic [15:0]       head_read,
   input  logic [15:0][79:0] head_data,
@@ -87,6 +89,6 @@ module hn_top_arbiter (
   assign req_data = {grant_core, grant_data};
 
   // checks
-  valid_only_when_ready: assert property (@(posedge clk) disable iff (!rst_n) !(req_valid && !bank_ready));
+  valid_only_when_ready: assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n) !(req_valid && !bank_ready));
 
 endmodule

@@ -1,6 +1,8 @@
 module hn_top_port_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  // the unsynchronized reset, read only by the checks, which must not judge the random state before rst_n has acted
+  input  logic        rst_in_n,
   input  logic        scan_en,
   input  logic        open,
   input  logic        fold,
@@ -134,7 +136,7 @@ module hn_top_port_buffer (
   end
 
   // checks
-  no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n) !(push && tail_valid));
-  no_pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+  no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n) !(push && tail_valid));
+  no_pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n) !(pop && !head_valid));
 
 endmodule

@@ -1,6 +1,8 @@
 module hn_top_power (
   input  logic        clk,
   input  logic        rst_n,
+  // the unsynchronized reset, read only by the checks, which must not judge the random state before rst_n has acted
+  input  logic        rst_in_n,
   input  logic        scan_mode,
   input  logic        pwr_sw_good,
   output logic        pwr_sw_off,
@@ -247,7 +249,7 @@ module hn_top_power (
   assign upper_isolation = isolation_copy;
 
   // checks
-  hold_copies_agree: assert property (@(posedge clk) disable iff (!rst_n) hold_copy == {8{hold_copy[0]}});
+  hold_copies_agree: assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n) hold_copy == {8{hold_copy[0]}});
 
   assign status = {refused, init_seen, running, reset_done, bank_reset_q, power_good, sw_off_q, isolation_q, fold_q};
 

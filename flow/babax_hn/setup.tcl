@@ -32,6 +32,13 @@ set ::flow::scan_chains {clk {32 33 34 35 36 37 38 39} reg_clk {40}}
 # the clock trunk and its branches run on M6 and M7, above the banks' M5 straps
 set ::flow::clock_layers M6-M7
 
+# clock trunk; column 3 has the fewest registers, and two delay buffers ahead of its shallower
+# tree bring it level with the other columns
+set ::flow::trunk_delay_cell BUFx4_ASAP7_75t_L
+set ::flow::trunk_delay_stages {0 0 0 2}
+set ::flow::clock_gate_masters {ICG*}
+set ::flow::other_clock_pins {reg_clk}
+
 # the first full pass goes on to detailed routing with whatever overflow ten rounds of global
 # routing leave: each round took over two minutes
 set ::flow::route_options {-allow_congestion}

@@ -14,10 +14,16 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# a level's own trunk, if it has one, leaves the tree builder only the nets below its taps
+set clock_tree_options {}
+if {[file exists flow/$flow::level/clock_trunk.tcl]} {
+  source flow/$flow::level/clock_trunk.tcl
+}
+
 repair_clock_inverters
 clock_tree_synthesis -root_buf $flow::clock_root_buffer -buf_list $flow::clock_buffers \
   -sink_clustering_enable -sink_clustering_size $flow::clock_cluster_size \
-  -sink_clustering_max_diameter $flow::clock_cluster_diameter
+  -sink_clustering_max_diameter $flow::clock_cluster_diameter {*}$clock_tree_options
 repair_clock_nets
 
 set index 0
@@ -55,6 +61,11 @@ flow::clock_tree_built
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $flow::reports/4_cts_skew.rpt
 report_clock_latency -digits 1 > $flow::reports/4_cts_latency.rpt
+if {[info procs clock_trunk_report] ne ""} {
+  set report [open $flow::reports/4_cts_trunk.rpt w]
+  puts $report [clock_trunk_report $columns]
+  close $report
+}
 
 repair_design
 if {$flow::repair_setup} {
