@@ -38,6 +38,7 @@ step xcheck_reset bash scripts/xcheck_reset.sh
 step xcheck_power bash scripts/xcheck_power.sh --netlist build/babax_hn/6_final.v
 step flat_timing bash scripts/flat_timing.sh
 step layout_targets openroad -python scripts/layout_targets.py --bank build/hn_bank/6_final.odb --top build/babax_hn/6_final.odb
+step ir_regions openroad -python scripts/ir_regions.py build/babax_hn/6_final.odb build/signoff/babax_hn --limit 1.8
 
 echo "own checks: $failed failed" | tee -a "$summary"
 test "$failed" -eq 0

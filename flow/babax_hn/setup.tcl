@@ -44,6 +44,10 @@ set ::flow::other_clock_pins {reg_clk}
 set ::flow::route_options {-allow_congestion}
 set ::flow::route_iterations 10
 
+# M6 and M7 keep their whole capacity, as in the placed route that converged: their wide pitch
+# leaves the detailed router room, and the 30% reserve there left 11,036 of overflow
+set ::flow::upper_routing_adjustment {M6-M7 0}
+
 # setup repair after the tree ran over 30 minutes on clock-gate enable checks without progress,
 # so the first full pass repairs hold only after the tree, and not again at global route
 set ::flow::repair_setup 0

@@ -3,6 +3,9 @@ flow::load 4_cts 1
 source flow/$flow::level/place.tcl
 
 set_global_routing_layer_adjustment $flow::signal_layers $flow::routing_adjustment
+if {[info exists flow::upper_routing_adjustment]} {
+  set_global_routing_layer_adjustment {*}$flow::upper_routing_adjustment
+}
 global_route -congestion_iterations $flow::route_iterations -verbose {*}$flow::route_options \
   -congestion_report_file $flow::reports/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
@@ -25,7 +28,8 @@ if {$flow::grt_repair} {
   global_route -congestion_iterations $flow::route_iterations -verbose {*}$flow::route_options \
     -congestion_report_file $flow::reports/5_1_grt_congestion_repair.rpt
 }
-repair_antennas -iterations 3 -ratio_margin 20
+# the kit has no antenna rules and no diode cell; on a congested route the repair also left the
+# router without routes, so that the estimate below stopped (EST-0005)
 check_placement -verbose
 
 estimate_parasitics -global_routing
