@@ -6,23 +6,29 @@ BANK_VIEWS := build/hn_bank/views
 BANK_PLACED := $(lastword $(wildcard build/hn_bank/3_place.odb build/hn_bank/4_cts.odb build/hn_bank/6_final.odb))
 BANK_SPEF := $(if $(filter %6_final.odb,$(BANK_PLACED)),build/hn_bank/6_final.spef)
 
-# the bank's views once it is placed, else a stand-in outline without timing
+# the bank's views once it is placed, else a stand-in outline without timing; the outline stays out
+# of the top's own folder, since the GDS merge reads every LEF beside the DEF
+BANK_STUB_LEF := $(TOP_BUILD)/stub/hn_bank_stub.lef
 ifeq ($(LEVEL),babax_hn)
 ifneq ($(wildcard $(BANK_VIEWS)/hn_bank.lef),)
 FLOW_LEFS += $(BANK_VIEWS)/hn_bank.lef
 FLOW_SS_LIBS += $(BANK_VIEWS)/hn_bank_SS.lib
 FLOW_FF_LIBS += $(BANK_VIEWS)/hn_bank_FF.lib
 else
-FLOW_LEFS += $(TOP_BUILD)/hn_bank_stub.lef
+FLOW_LEFS += $(BANK_STUB_LEF)
 endif
-$(TOP_BUILD)/1_synth.key: $(TOP_BUILD)/hn_bank_stub.lef
+$(TOP_BUILD)/1_synth.key: $(BANK_STUB_LEF)
+
+# the GDS merge takes the banks' layout from the routed bank
+LEVEL_GDS := $(abspath build/hn_bank/6_final.gds)
+$(TOP_BUILD)/6_final.gds: $(LEVEL_GDS)
 
 # the views are hashed into the synthesis key, and so into every later stage's, so new views rerun
 # the top; synthesis itself still reads the stub, whose file list was exported before this line
 BLACKBOX_FILES += $(wildcard $(BANK_VIEWS)/hn_bank.lef $(BANK_VIEWS)/hn_bank_SS.lib $(BANK_VIEWS)/hn_bank_FF.lib)
 endif
 
-$(TOP_BUILD)/hn_bank_stub.lef: scripts/top_bank_stub.py
+$(BANK_STUB_LEF): scripts/top_bank_stub.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/top_bank_stub.py --verilog $(TOP_BUILD)/hn_bank_stub.sv $@
 

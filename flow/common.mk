@@ -3,6 +3,7 @@
 LEVEL ?= hn_bank
 NUM_THREADS ?= 8
 CTS_FROM ?= 4_1_stitch
+FINAL_FROM ?= 5_2_route
 SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -120,7 +121,8 @@ $(eval $(call stage,4_1_stitch,3_place,stitch))
 $(eval $(call stage,4_cts,$(CTS_FROM),cts))
 $(eval $(call stage,5_1_grt,4_cts,grt))
 $(eval $(call stage,5_2_route,5_1_grt,route))
-$(eval $(call stage,6_final,5_2_route,final))
+$(if $(filter 5_3_eco,$(FINAL_FROM)),$(eval $(call stage,5_3_eco,5_2_route,eco)))
+$(eval $(call stage,6_final,$(FINAL_FROM),final))
 
 # GDS: the routed DEF streamed with the cells' and macros' layouts by the platform's merge script
 KLAYOUT_LYT := $(BUILD)/klayout.lyt
@@ -139,6 +141,7 @@ $(BUILD)/6_final.gds: $(KLAYOUT_LYT) $(BUILD)/6_final.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -168,19 +171,25 @@ ci-place: $(BUILD)/$(CI_STAGE).odb
 	$(OPENROAD) -python scripts/check_floorplan.py $(LEVEL) $(BUILD)/$(CI_STAGE).odb 2>&1 | grep -v "^\[WARNING ORD-0039\]"; \
 	  exit $${PIPESTATUS[0]}
 
+ROUTE_IMAGE := runs/$(LEVEL)_route.png
+$(ROUTE_IMAGE): $(BUILD)/6_final.odb scripts/plot_placement.py
+	$(OPENROAD) -python scripts/plot_placement.py $< $@ 2>&1 | grep -v "^\[WARNING ORD-0039\]"; exit $${PIPESTATUS[0]}
+
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 global_place: $(BUILD)/3_1_global_place.odb
 place: $(BUILD)/3_place.odb
 groute: $(REPORTS)/3_groute.rpt
 image: $(PLACE_IMAGE)
+route_image: $(ROUTE_IMAGE)
 
 clean_level:
 	rm -rf $(BUILD)
 
-.PHONY: cts grt route final gds
-.PHONY: FORCE ci-place signoff-early synth floorplan global_place place groute image clean_level
+.PHONY: cts grt route eco final gds
+.PHONY: FORCE ci-place signoff-early synth floorplan global_place place groute image route_image clean_level
 .SECONDARY:
+.DELETE_ON_ERROR:
 FORCE:
 
 # any script in the flow's environment, for a look at a saved stage: make run-tcl TCL=file

@@ -28,6 +28,8 @@ def kind(master):
         return "sram"
     if master.getType() == "CORE_WELLTAP":
         return "tap"
+    if master.getType() == "CORE_SPACER" or name.startswith(("FILLER", "DECAP")):
+        return "fill"
     if name.startswith(("SDF", "DFF")):
         return "flop"
     if name.startswith("ICG"):

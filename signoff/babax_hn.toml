@@ -120,3 +120,8 @@ scheme = "synchroniser"
 from = ["reg_rst_n"]
 to = ["u_reg_port.u_ready_sync.stage1_reg"]
 reason = "the register port's clk side takes requests only once reg_rst_n, as it arrives, has been seen high through two stages"
+
+[[crossing]]
+scheme = "static"
+from = ["g_bank[*].u_bank.rsp_data", "g_bank[*].u_bank.l2_req_data"]
+reason = "only the reserved bits that the bank ties to 0 appear here (rsp_data 64, 65, 110 and 111, l2_req_data 32, allowed as constant outputs in the bank's configuration): the bank's timing model has no arc from clk to a constant pin, so they read as asynchronous"

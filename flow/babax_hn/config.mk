@@ -12,3 +12,7 @@ CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L
 CLOCK_GATE_MIN := 8
 
 FLOW_SDC_FILE := constraints/babax_hn/func.sdc
+
+# the routed top goes through an ECO stage before extraction: the floorplan fixed the clamps in R0
+# on flipped rows, and the stage flips them and routes their nets again
+FINAL_FROM := 5_3_eco

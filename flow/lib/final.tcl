@@ -1,5 +1,5 @@
 source flow/lib/flow.tcl
-flow::load 5_2_route 1
+flow::load $::env(FLOW_PREVIOUS) 1
 
 # the tree builder's scan-enable buffers share their names with their nets, which a netlist
 # reader refuses and a SPEF reader mixes up
