@@ -983,4 +983,7 @@ The RTL is frozen at commit ``0645199``, after the register port's power-up
 guard that the four-state reset check called for. Line and branch coverage
 then stood at 99.3% and 99.0% for the top and 99.3% and 98.8% for the bank,
 with no exclusion. A later RTL change needs a reason from a report, a review or
-a failing test, recorded in ``runs/``.
+a failing test, recorded in ``runs/``. One such change has been made: commit
+``04c9425`` also disables the top's assertions while the ``rst_n`` pin is low,
+because the bank's gate simulation failed on them from random starts (run
+``rtl_assertion_guard``).

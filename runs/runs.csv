@@ -34,3 +34,10 @@ top_first_pass,4_1_stitch,0.1,0.0,-23.4,,,103861.7,48907,de4a5f5
 top_first_pass,4_cts,-265.1,-90862.0,0.4,,,105215.0,65514,de4a5f5
 bank_first_pass,6_final,-276.2,-27727.2,-132.7,0,0,7228.0,29166,20ab2c0
 top_first_pass,5_1_grt,,,,stopped,,,,de4a5f5
+top_congestion_80um,3_place,-2.2,-8.4,,0,,,,ebaa085
+top_to_gds,3_place,-0.3,-0.6,-25.2,,,103890.9,49935,8268f0c
+top_to_gds,4_cts,-166.2,-19140.3,4.5,,,104571.9,57660,8268f0c
+top_to_gds,5_1_grt,-609.5,-282249.0,-75.8,297,,104571.9,57660,8268f0c
+top_to_gds,5_2_route,,,,,0,104571.9,57660,8268f0c
+top_to_gds,5_3_eco,,,,,0,104571.9,57660,8268f0c
+top_to_gds,6_final,-611.2,-306156.3,-107.4,,0,104571.9,57660,8268f0c

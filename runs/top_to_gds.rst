@@ -113,3 +113,57 @@ router). It flipped 852 cells and routed 1,728 nets again, in 33 minutes, with
 that a rebuild from the committed files reproduces this database; the
 floorplan's fix and the removal of the stage belong to the next full rebuild
 of the top.
+
+Sign-off
+--------
+
+Two whole runs of ``signoff run signoff/babax_hn.toml`` were made, in all
+three modes. The first, before the ECO, ended SIGNOFF FAIL with 17 checks
+passed. Besides the clamp faults it found 76 crossings from the bank's
+constant reserved bits (the bank's timing model has no arc to a constant pin),
+now listed as a static crossing. The second, on the database after the ECO,
+ended:
+
+.. code-block:: text
+
+   PASS  crossings    12 of 12 items passed
+   PASS  grid         9 of 9 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 342 of the die's 1708 windows; --seed draws others
+   OPEN  slack        27 of 45 items passed
+           fail setup/func/SS: -0.61124 ns (at least 0), g_port[14].u_buffer.head_read_reg/QN to g_port[8].u_buffer.u_head_gate.u_icg/ENA; 1431 of 15112 endpoints miss
+   OPEN  ir           0 of 3 items passed
+           fail drop/VDD: 3.0283 % (at most 1.8), 21.2 mV at g_bank[1].u_bank (228.48, 221.94)
+   SIGNOFF OPEN babax_hn (not signed off): 22 passed; open: gatesim, ir, slack, clocks, electrical, constrained, levels
+
+===========================  ==================  ==================
+Check                        before the ECO      after the ECO
+===========================  ==================  ==================
+routing (M1 shorts)          1 short             pass
+LVS                          2 shorts, 2 opens   pass
+grid, cut-off supply pins    996 a rail          pass
+DRC (WELL.W.1)               41 markers          pass
+crossings                    76 unlisted         pass
+verdict                      FAIL, 17 passed     OPEN, 22 passed
+===========================  ==================  ==================
+
+The project's own checks on the final layouts: the scan shift simulation
+passes on all 41 chains of the top's final netlist, and the power-off
+simulation on it completes 2,006 requests, 978 of them with the rail off,
+with no unknown past the clamps. Flat timing over both final layouts gives
+-611 ps of setup at SS and -133 ps of hold at FF. The ``clk`` registers of the
+home arrive between 539 and 944 ps at SS (310 ps of skew), the bank's last.
+By part of the top, the south strip drops 0.10% on ``VDD``, and the banks'
+supply pins 2.1 to 3.0%.
+
+``scripts/ir_regions.py`` was seen to fail on the inputs in
+``tests/cases/ir_regions``: on ``bad`` (a voltage that is not a number) it
+stops with ``IR REGIONS FAIL ... not parsed``, on ``good`` with ``--limit 0.8``
+it flags the south strip's 1.0%, and on a missing folder it fails. It needs the
+top's floorplan database, so CI does not run it.
+
+Not done in this pass: timing repair of the top after its tree, the
+floorplan's fix for the clamps' orientation, and a clean ``make signoff`` from
+the committed files.
