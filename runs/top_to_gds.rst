@@ -155,6 +155,10 @@ simulation on it completes 2,006 requests, 978 of them with the rail off,
 with no unknown past the clamps. Flat timing over both final layouts gives
 -611 ps of setup at SS and -133 ps of hold at FF. The ``clk`` registers of the
 home arrive between 539 and 944 ps at SS (310 ps of skew), the bank's last.
+Flat and extracted, the trunk reaches the banks' first clock buffers at 460
+to 490 ps at SS, about 110 ps later than the estimate after the tree and
+over the 350 ps budget (``scripts/bank_clock_pins.tcl``, which passes with a
+budget of 600 ps and fails with 350).
 By part of the top, the south strip drops 0.10% on ``VDD``, and the banks'
 supply pins 2.1 to 3.0%.
 

@@ -37,6 +37,10 @@ step scan_shift_babax_hn make scan-shift LEVEL=babax_hn
 step xcheck_reset bash scripts/xcheck_reset.sh
 step xcheck_power bash scripts/xcheck_power.sh --netlist build/babax_hn/6_final.v
 step flat_timing bash scripts/flat_timing.sh
+step bank_clock_pins env FLAT_TOP_NETLIST=build/signoff/babax_hn/layout/final.v \
+  FLAT_BANK_NETLIST=build/signoff/hn_bank/layout/final.v FLAT_TOP_SPEF=build/signoff/babax_hn/parasitics/SS.spef \
+  FLAT_BANK_SPEF=build/signoff/hn_bank/parasitics/SS.spef FLAT_OUT=build/babax_hn/reports \
+  sta -no_init -no_splash -exit scripts/bank_clock_pins.tcl
 step layout_targets openroad -python scripts/layout_targets.py --bank build/hn_bank/6_final.odb --top build/babax_hn/6_final.odb
 step ir_regions openroad -python scripts/ir_regions.py build/babax_hn/6_final.odb build/signoff/babax_hn --limit 1.8
 

@@ -39,7 +39,7 @@ run end to end. Sign-off figures come from the whole runs of those databases
 | Routing, DRC, LVS | clean, layers to M5 (bank) and M7 (top) | both levels: 0 router violations, routing, DRC and LVS pass (the command's DRC ran on 36 of the bank's 126 windows and 342 of the top's 1,708) | `bank_first_pass`, `top_to_gds` |
 | Setup at SS | slack 0 or more, every mode | bank -276 ps (449 endpoints); top -611 ps (1,431 endpoints), both in `func` and `fold`; `shift` passes at both levels | sign-off runs |
 | Hold | slack 0 or more, every mode | bank -133 ps at FF on scan-in paths; top -68 ps at SS and -80 ps at FF on core request inputs | sign-off runs |
-| Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank registers 254 to 343 ps at SS; top's bank pins 370 to 375 ps and top registers 505 to 652 ps after the tree (estimated parasitics); flat figure below | `bank_first_pass`, `top_to_gds` |
+| Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank registers 254 to 343 ps at SS in the bank; bank pins 460 to 490 ps at the top, flat and extracted (370 to 375 ps estimated after the tree); home registers 539 to 944 ps, skew 310 ps | `bank_first_pass`, `top_to_gds` |
 | SLVT share | 28% of cells at most | bank 5.3%, top 2.4%, home 4.7% (routed) | `scripts/layout_targets.py` |
 | IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.56% `VDD`, 0.55% `VSS`; top `VDD` 3.03%, `VSS` 2.46%, `VDD_SW` 2.23% | sign-off runs |
 | Power at storm activity | recorded | bank 23.2 mW, home 194.4 mW (TT) | sign-off runs |
@@ -80,6 +80,7 @@ The project's own checks, run on the final layouts:
 | power-off, no unknown past the clamps | `bash scripts/xcheck_power.sh --netlist build/babax_hn/6_final.v` | XPOWER PASS on the top's final netlist (2,006 requests, 978 with the rail off) |
 | flat timing across the hierarchy, SS and FF, every mode | `bash scripts/flat_timing.sh` | FAIL: setup -611 ps at SS (`func`, `fold`), -128 ps in `shift`; hold -133 ps at FF |
 | insertion delay and skew over every register | part of `scripts/flat_timing.sh` | FAIL: `clk` 539 to 944 ps at SS (cap 595), skew 310 ps (cap 100); `reg_clk` 96 to 117 ps |
+| root to bank clock pin, flat and extracted | `scripts/bank_clock_pins.tcl` (in `make signoff`) | FAIL: 460 to 490 ps at SS against 350 ps |
 | SLVT, utilization, aspect, channels, layers | `scripts/layout_targets.py` | PASS (11 checks): SLVT bank 5.3%, top 2.4%, home 4.7%; bank 54.0% and 1.600:1; widest channel 11.66 um; signal layers to M5 and M7 |
 | IR drop by part of the top | `scripts/ir_regions.py` | FAIL: every bank's supply pins over 1.8% (`VDD` 2.92 to 3.03%, `VDD_SW` 2.11 to 2.23%, `VSS` up to 2.46%); south strip 0.10% `VDD`, 0.23% `VSS`; spine 0.64% |
 
@@ -94,7 +95,8 @@ Open:
   enable, misses by 611 ps at SS. Hold misses at the top lie on core request
   inputs.
 - Clocks. The bank's tree is 254 to 343 ps at SS against its 200 ps share,
-  and the top's trunk reaches the bank pins at 370 to 375 ps against 350 ps,
+  and the top's trunk reaches the bank pins at 460 to 490 ps (flat, extracted)
+  against 350 ps,
   so the bank's registers are clocked after the home's 595 ps cap. Port
   registers of both levels spread beyond the 55.5 ps port skew.
 - IR drop at the top: every rail is over 1.8%, worst at the supply pins of
