@@ -41,3 +41,5 @@ top_to_gds,5_1_grt,-609.5,-282249.0,-75.8,297,,104571.9,57660,8268f0c
 top_to_gds,5_2_route,,,,,0,104571.9,57660,8268f0c
 top_to_gds,5_3_eco,,,,,0,104571.9,57660,8268f0c
 top_to_gds,6_final,-611.2,-306156.3,-107.4,,0,104571.9,57660,8268f0c
+bank_clean_rebuild,4_cts,-16.3,-643.0,-5.7,,,7043.0,27017,623260f
+bank_clean_rebuild,5_1_grt,-495.3,-44588.3,-163.1,stopped,,,27017,623260f

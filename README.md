@@ -20,8 +20,10 @@ miss listed in `signoff/pending`. Layout figures come from the flow of commit
 also disabled by the reset pin, see `rtl_assertion_guard`). The databases were
 built stage by stage in the sessions that wrote the flow, and a stage's key was
 renewed by hand where only a later script or a setting that the stage does not
-read had changed; a clean `make signoff` from the committed files has not yet
-run end to end. Sign-off figures come from the whole runs of those databases
+read had changed. A clean `make gds LEVEL=hn_bank` from the committed files
+does not give them back: its clock tree already differs by one cell, and its
+global route stops after repair with GRT-0232 (`bank_clean_rebuild`). A clean
+`make signoff` has not run end to end. Sign-off figures come from the whole runs of those databases
 (`runs/signoff.csv`), other figures from the runs named in the last column
 (rows of `runs/runs.csv`, records in `runs/`).
 
@@ -86,6 +88,10 @@ The project's own checks, run on the final layouts:
 
 Open:
 
+- Rebuild from the committed files. The recorded bank databases were built
+  with an earlier flow and their stage keys renewed by hand; a clean rebuild
+  of the bank stops at global route (`bank_clean_rebuild`), so both levels
+  must be rebuilt, and signed off again, from the committed flow.
 - Timing at both levels. The bank's tag compare in the SRAM channels reaches
   the registers east of them only round the SRAM row (about 400 ps of detours
   at global route). The top is not repaired after its tree or at global
