@@ -44,3 +44,20 @@ does not rebuild, and the top's layout rests on that bank. The bank's route
 has no leave to go on with overflow, as the top's has. Both levels have to be
 rebuilt from the committed files, and sign-off run on the result, before any
 figure can be taken as the flow's.
+
+The same global route was run again on the clean tree with
+``-allow_congestion`` for the bank, in a scratch session outside the stage
+keys. The route after repair then ended with no overflow after its extra
+rounds (357,917 um), so the stop came from the router's congestion state
+during those rounds rather than from overflow that stayed:
+
+.. code-block:: text
+
+   Total           917315        485574           52.93%             0 /  0 /  0
+   stage 5_1_grt
+   wns_ps -521.6
+   hold_ps -252.2
+
+That is worse than the recorded stage (-364.9 ps setup, -191.3 ps hold). The
+setting is not yet in the committed flow, and the detailed route of this
+database had not finished when this record was written.

@@ -43,3 +43,4 @@ top_to_gds,5_3_eco,,,,,0,104571.9,57660,8268f0c
 top_to_gds,6_final,-611.2,-306156.3,-107.4,,0,104571.9,57660,8268f0c
 bank_clean_rebuild,4_cts,-16.3,-643.0,-5.7,,,7043.0,27017,623260f
 bank_clean_rebuild,5_1_grt,-495.3,-44588.3,-163.1,stopped,,,27017,623260f
+bank_clean_rebuild_allow,5_1_grt,-521.6,-44998.6,-252.2,0,,7262.5,,ebf955e
