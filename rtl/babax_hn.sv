@@ -401,6 +401,18 @@ module babax_hn (
   for (genvar c = 0; c < 16; c++) begin : g_port
     logic [7:0] core_drained;
     logic [7:0] core_taken;
+    logic       fold_copy;
+    logic       port_fold;
+
+    // fold copy beside the buffer, a cycle behind the controller's register
+    (* keep *) always_ff @(posedge clk) begin
+      fold_copy <= fold;
+    end
+
+    (* keep *) BUFx2_ASAP7_75t_R u_fold_hold (
+      .A(fold_copy),
+      .Y(port_fold)
+    );
 
     hn_top_port_buffer u_buffer (
       .clk(clk),
@@ -408,7 +420,7 @@ module babax_hn (
       .rst_in_n(rst_n),
       .scan_en(scan_en),
       .open(ports_open),
-      .fold(fold),
+      .fold(port_fold),
       .in_valid(creq_valid[c]),
       .in_data(creq_data[c]),
       .in_ready(creq_ready[c]),
@@ -439,6 +451,7 @@ module babax_hn (
       .ack(crsp_bar_ack[c])
     );
 
+    port_fold_held: assert property (@(posedge clk) disable iff (!core_rst_n || !rst_n || scan_mode) ((fold_copy != fold) || $past(fold_copy != fold)) |-> (&hold));
     one_grant_per_head: assert property (@(posedge clk) disable iff (!core_rst_n || !rst_n) (core_taken & (core_taken - 8'd1)) == '0);
   end
 
@@ -462,6 +475,19 @@ module babax_hn (
 
   // banks
   for (genvar b = 0; b < 8; b++) begin : g_bank
+    logic fold_copy;
+    logic bank_fold;
+
+    // fold copy beside the bank, in the always-on top for banks 4 to 7 too
+    (* keep *) always_ff @(posedge clk) begin
+      fold_copy <= fold;
+    end
+
+    (* keep *) BUFx2_ASAP7_75t_R u_fold_hold (
+      .A(fold_copy),
+      .Y(bank_fold)
+    );
+
     if (b < 4) begin : g_always_on
       assign bank_rst_n[b] = core_rst_n;
     end else begin : g_switched
@@ -472,7 +498,7 @@ module babax_hn (
       .clk(clk),
       .rst_n(bank_rst_n[b]),
       .bank_id(2'(b)),
-      .fold(fold),
+      .fold(bank_fold),
       .threshold(threshold),
       .req_valid(bank_req_valid[b]),
       .req_data(bank_req_data[b]),
@@ -587,10 +613,23 @@ module babax_hn (
 
   // L2 links, one per pair of slices b and b+4
   for (genvar b = 0; b < 4; b++) begin : g_link
+    logic fold_copy;
+    logic link_fold;
+
+    // fold copy beside the link's registers in the east strip
+    (* keep *) always_ff @(posedge clk) begin
+      fold_copy <= fold;
+    end
+
+    (* keep *) BUFx2_ASAP7_75t_R u_fold_hold (
+      .A(fold_copy),
+      .Y(link_fold)
+    );
+
     hn_top_l2_link u_link (
       .clk(clk),
       .rst_n(core_rst_n),
-      .fold(fold),
+      .fold(link_fold),
       .low_req_valid(bank_l2_req_valid[b]),
       .low_req_data(bank_l2_req_data[b]),
       .high_req_valid(bank_l2_req_valid[b+4]),
@@ -615,6 +654,8 @@ module babax_hn (
       .high_fill_data(bank_fill_data[b+4]),
       .high_req_credit(bank_req_credit[b+4])
     );
+
+    link_fold_quiet: assert property (@(posedge clk) disable iff (!core_rst_n || !rst_n || scan_mode) (fold_copy != fold) |-> !bank_l2_req_valid[b] && !bank_l2_req_valid[b+4] && !bank_hi_fill_valid[b] && !bank_fill_valid[b+4] && !bank_hi_req_credit[b] && !bank_req_credit[b+4]);
 
     // banks 4 to 7 never take the upper half of another bank
     assign bank_hi_fill_valid[b+4] = 1'b0;

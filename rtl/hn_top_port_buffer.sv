@@ -25,8 +25,8 @@ module hn_top_port_buffer (
   logic        accept;
   logic        legal;
   logic        push;
-  logic        head_load;
-  logic        tail_load;
+  logic        head_open;
+  logic        tail_open;
   logic        head_valid_next;
   logic        tail_valid_next;
   logic [79:0] head_source;
@@ -54,27 +54,28 @@ module hn_top_port_buffer (
   assign push = accept & legal;
 
   // entry moves
-  assign head_load = (~head_valid & push)
-                   | (head_valid & ~tail_valid & pop & push)
-                   | (tail_valid & pop);
-  assign tail_load = head_valid & ~tail_valid & ~pop & push;
   assign head_valid_next = tail_valid | (head_valid & ~pop) | push;
   assign tail_valid_next = head_valid & ~pop & (tail_valid | push);
 
   // the head takes the tail only when both are full, so the source select is a register
   assign head_source = tail_valid ? tail_data : in_data;
 
-  // entry data
+  // entry data: the gates open on the buffer's own state, never on a request input, whose path
+  // would end at the gate's early clock. An entry may then load a cycle's input without a push,
+  // and stays invalid
+  assign head_open = ~head_valid | pop;
+  assign tail_open = head_valid & ~tail_valid;
+
   hn_clock_gate u_head_gate (
     .clk(clk),
-    .enable(head_load),
+    .enable(head_open),
     .test_enable(scan_en),
     .gated_clk(head_clk)
   );
 
   hn_clock_gate u_tail_gate (
     .clk(clk),
-    .enable(tail_load),
+    .enable(tail_open),
     .test_enable(scan_en),
     .gated_clk(tail_clk)
   );

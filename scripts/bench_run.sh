@@ -21,7 +21,7 @@ design = json.load(open("designs/babax_hn.json"))
 names = []
 for pattern in design["files"] + design["bench"]["files"]:
     names += sorted(glob.glob(pattern))
-names += ["tb/fakeram_256x64.sv", "tb/AND2x2_ASAP7_75t_R.sv", "tb/BUFx2_ASAP7_75t_R.sv", "tb/ICGx1_ASAP7_75t_R.sv", "tb/OR2x2_ASAP7_75t_R.sv"]
+names += ["tb/fakeram_256x64.sv", "tb/AND2x2_ASAP7_75t_R.sv", "tb/BUFx2_ASAP7_75t_R.sv", "tb/DFFASRHQNx1_ASAP7_75t_R.sv", "tb/ICGx1_ASAP7_75t_R.sv", "tb/OR2x2_ASAP7_75t_R.sv"]
 print(" ".join(dict.fromkeys(names)))
 ') || { echo "BENCH RUN FAIL: designs/babax_hn.json not read"; exit 1; }
 

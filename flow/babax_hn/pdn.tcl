@@ -1,5 +1,5 @@
 # supplies: banks 4 to 7 on the switched rail; global_connect skips dont_touch cells such as the clamps
-set held [get_cells -quiet {*u_clamp*.u_and *u_clamp*.u_or u_power.u_fold_hold u_power.u_isolation_hold}]
+set held [get_cells -quiet {*u_clamp*.u_and *u_clamp*.u_or *u_fold_hold u_power.u_isolation_hold}]
 if {[llength $held] > 0} {
   unset_dont_touch $held
 }

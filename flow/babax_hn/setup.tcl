@@ -13,8 +13,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 # the top's nets are mostly long and go up to M4 to M7; the platform's average suits block nets
 set_wire_rc -signal -layers {M4 M5 M6 M7}
 
-# clamp gates and the power controller's hold buffers are instantiated cells and stay as they are
-set held [get_cells -quiet {*u_clamp*.u_and *u_clamp*.u_or u_power.u_fold_hold u_power.u_isolation_hold}]
+# clamp gates and the case-analysis buffers of fold and isolation are instantiated and stay as they are
+set held [get_cells -quiet {*u_clamp*.u_and *u_clamp*.u_or *u_fold_hold u_power.u_isolation_hold}]
 if {[llength $held] > 0} {
   set_dont_touch $held
 }
@@ -54,15 +54,6 @@ set ::flow::route_iterations 10
 # M6 and M7 keep their whole capacity, as in the placed route that converged: their wide pitch
 # leaves the detailed router room, and the 30% reserve there left 11,036 of overflow
 set ::flow::upper_routing_adjustment {M6-M7 0}
-
-# setup repair leaves the port buffers' clock-gate enables alone: before the arbiters registered
-# their grants such a path crossed the spine and lost the gate's subtree insertion, and repair ran
-# over 30 minutes without progress on it. Their timing is reported with everything else
-set ::flow::repair_setup_skip {*u_tail_gate.u_icg/ENA *u_head_gate.u_icg/ENA}
-
-# no repair at global route: its first setup pass ran over 5 minutes on 1,387 endpoints without
-# progress and its hold pass never started (top_closure), so the route is repaired after the tree only
-set ::flow::grt_repair 0
 
 # scan_mode is held at 0 by the functional constraints, so that repair left its buffered net to
 # hundreds of loads untouched (2.7 ns of slew at sign-off); after the tree it is freed like scan_en
