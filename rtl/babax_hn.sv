@@ -451,7 +451,7 @@ module babax_hn (
       .ack(crsp_bar_ack[c])
     );
 
-    port_fold_held: assert property (@(posedge clk) disable iff (!core_rst_n || !rst_n || scan_mode) ((fold_copy != fold) || $past(fold_copy != fold)) |-> (&hold));
+    port_fold_held: assert property (@(posedge clk) disable iff (!core_rst_n || !rst_n || scan_mode) !((fold_copy != fold) || $past(fold_copy != fold)) || (&hold));
     one_grant_per_head: assert property (@(posedge clk) disable iff (!core_rst_n || !rst_n) (core_taken & (core_taken - 8'd1)) == '0);
   end
 
@@ -655,7 +655,7 @@ module babax_hn (
       .high_req_credit(bank_req_credit[b+4])
     );
 
-    link_fold_quiet: assert property (@(posedge clk) disable iff (!core_rst_n || !rst_n || scan_mode) (fold_copy != fold) |-> !bank_l2_req_valid[b] && !bank_l2_req_valid[b+4] && !bank_hi_fill_valid[b] && !bank_fill_valid[b+4] && !bank_hi_req_credit[b] && !bank_req_credit[b+4]);
+    link_fold_quiet: assert property (@(posedge clk) disable iff (!core_rst_n || !rst_n || scan_mode) (fold_copy == fold) || !(bank_l2_req_valid[b] || bank_l2_req_valid[b+4] || bank_hi_fill_valid[b] || bank_fill_valid[b+4] || bank_hi_req_credit[b] || bank_req_credit[b+4]));
 
     // banks 4 to 7 never take the upper half of another bank
     assign bank_hi_fill_valid[b+4] = 1'b0;
