@@ -267,6 +267,19 @@ specification, on its databases up to global route (run ``hn_bank_stacks``).
        ``top_reset_sync``
      - bench and four-state reset check pass; gate simulation passes on the
        synthesized netlist; the final netlist waits for the next layout
+   * - C4
+     - One register drove ``fold`` to 16 port buffers, 8 banks and the L2
+       links' 150 multiplexer selects across the spine and both rows. Its
+       buffered net took the L2 link registers to -622 ps at SS at global
+       route, and the port buffers' clock-gate enables, fed from request
+       inputs through the entry filter, read -210 ps after the tree.
+     - serious
+     - A copy register of ``fold`` beside each port buffer, bank and link,
+       one edge behind, with the grant hold covering the lag (assertions
+       ``port_fold_held`` and ``link_fold_quiet``, each seen to fire on a
+       planted fault). The buffers' gates open on the buffer's own state.
+     - ``fold``, ``power``, every bench run, run ``top_fold_copies``
+     - see run ``top_fold_copies``
    * - V1
      - The second entry of a bank's response queue, and the sweep's wait for
        room in it, are reached in no run, so a fault there would go unseen.

@@ -431,10 +431,18 @@ Each core has a two-entry buffer in the spine. ``creqN_ready`` comes from a
 register and is 1 whenever the buffer can take a request at the next edge. A
 request with a reserved opcode is dropped on entry and sets the core's bit in
 ``ERROR``. The bank targeted by a request is worked out when it enters, as a
-one-hot vector, from ``wa[6:4]`` unfolded or ``{0, wa[5:4]}`` folded. When the
-mapping flips, the vectors of the requests already waiting are worked out
-again in the next cycle. Grants stay held for two cycles after the flip, so no
-grant uses a vector from the old mapping.
+one-hot vector, from ``wa[6:4]`` unfolded or ``{0, wa[5:4]}`` folded. Each
+buffer reads ``fold`` from a copy register beside it, one edge behind the power
+controller's register. When the mapping flips, the vectors of the requests
+already waiting are therefore worked out again at the second edge after the
+flip. Grants stay held for two cycles after the flip, so no grant uses a
+vector from the old mapping (assertion ``port_fold_held``).
+
+The head and tail registers are clock-gated. The head's gate opens while the
+head is empty or is being popped, and the tail's while the head alone is full.
+Neither enable depends on a request input, whose path would end at the gate's
+early clock. An entry may then load a cycle's input without a push, and it
+stays invalid.
 
 Crossbar
 ~~~~~~~~
@@ -543,7 +551,10 @@ The interlocks protect the following cases:
 The ``fold`` and isolation outputs each pass one instantiated
 ``BUFx2_ASAP7_75t_R``, ``u_fold_hold`` and ``u_isolation_hold`` in the
 instance ``u_power``, which give the ``fold`` mode a leaf pin for case
-analysis.
+analysis. ``fold`` then goes to a copy register beside each port buffer, each
+bank and each L2 link (28 in all), each followed by its own ``u_fold_hold``
+for the same purpose. A single register drove every consumer across the
+spine and both rows, and its buffered net needed more than the cycle at SS.
 
 The controller's registers are kept out of the scan chains. ``scan_mode`` is
 a static test input, held at 1 through shift and capture. While it is 1 the
@@ -584,6 +595,9 @@ bank b (0 to 3) sends its requests for lines with ``line[2]`` = 1
 bank b's upper inputs. A fold starts only when banks 4 to 7 are idle with all
 credits home, and an unfold only when banks 0 to 3 are idle, so a link never
 carries two banks' traffic at once and each slice keeps its port in order.
+Each link reads ``fold`` from its own copy register, and no request, fill
+beat or credit passes the link while the copy differs from the controller's
+register (assertion ``link_fold_quiet``).
 
 Response fan-out
 ~~~~~~~~~~~~~~~~
@@ -1156,3 +1170,8 @@ a failing test, recorded in ``runs/``. These changes have been made:
 - The reset synchronizers assert asynchronously, because the banks saw no
   reset for the first two edges after power-up, and their assertions failed
   in the top's gate simulation (run ``top_reset_sync``).
+- ``fold`` reaches the port buffers, banks and L2 links through copy
+  registers, and the port buffers' clock gates open on the buffer's own
+  state, because the top's global route read -622 ps at SS from the fold
+  register to the L2 link registers and the tree stage -210 ps from request
+  inputs to the buffers' clock-gate enables (run ``top_fold_copies``).
