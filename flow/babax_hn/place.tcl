@@ -6,7 +6,9 @@ set ::flow::port_buffer BUFx4_ASAP7_75t_R
 set ::flow::output_buffer BUFx4_ASAP7_75t_R
 set ::flow::tie_low {TIELOx1_ASAP7_75t_L L}
 set ::flow::tie_high {TIEHIx1_ASAP7_75t_L H}
-set ::flow::setup_margin 0
+# the global route read the crossbar and the register port's crossings 100 to 250 ps worse than the
+# placement estimate after the tree (top_fold_copies), and setup is not repaired on the route
+set ::flow::setup_margin 100
 set ::flow::max_utilization 70
 set ::flow::routing_adjustment 0.3
 

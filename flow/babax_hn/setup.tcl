@@ -55,6 +55,11 @@ set ::flow::route_iterations 10
 # leaves the detailed router room, and the 30% reserve there left 11,036 of overflow
 set ::flow::upper_routing_adjustment {M6-M7 0}
 
+# setup repair on the global route's parasitics reroutes every net it touches, and on the top
+# it made no step in 11 minutes on 1,329 endpoints (top_fold_copies); setup is repaired after the
+# tree with margin, and global route repairs slew, capacitance and hold
+set ::flow::grt_repair_setup 0
+
 # scan_mode is held at 0 by the functional constraints, so that repair left its buffered net to
 # hundreds of loads untouched (2.7 ns of slew at sign-off); after the tree it is freed like scan_en
 set ::flow::scan_controls {scan_en scan_mode}

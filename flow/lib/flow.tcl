@@ -17,6 +17,7 @@ namespace eval flow {
   # global route
   variable route_options {}
   variable grt_repair 1
+  variable grt_repair_setup 1
   variable route_iterations 50
 
   # clock tree

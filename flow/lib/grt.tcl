@@ -34,11 +34,11 @@ close $boxes
 # route stopped in hold repair with an edge usage of 65535 (GRT-0228)
 if {$flow::grt_repair} {
   repair_design
-  if {$flow::repair_setup} {
+  if {$flow::repair_setup && $flow::grt_repair_setup} {
     flow::repair_setup_paths
   }
   flow::repair_hold_paths
-  if {$flow::repair_setup} {
+  if {$flow::repair_setup && $flow::grt_repair_setup} {
     flow::repair_setup_paths -skip_buffer_removal
   }
   detailed_placement
