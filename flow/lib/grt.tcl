@@ -37,6 +37,12 @@ if {$flow::grt_repair} {
   if {$flow::repair_setup && $flow::grt_repair_setup} {
     flow::repair_setup_paths
   }
+  # without setup repair on the route, hold is repaired on the placement estimate as well: on the
+  # route's parasitics repair reroutes every net it touches, and on the top it made no step in
+  # 8 minutes on 1,361 endpoints
+  if {!$flow::grt_repair_setup} {
+    estimate_parasitics -placement
+  }
   flow::repair_hold_paths
   if {$flow::repair_setup && $flow::grt_repair_setup} {
     flow::repair_setup_paths -skip_buffer_removal
