@@ -61,7 +61,7 @@ if {$flow::grt_repair} {
   repair_design -slew_margin 25 -cap_margin 20
   detailed_placement
   check_placement -verbose
-  global_route -end_incremental -congestion_report_file $flow::reports/5_1_grt_congestion_final.rpt
+  global_route -end_incremental {*}$flow::route_options -congestion_report_file $flow::reports/5_1_grt_congestion_final.rpt
 }
 # the kit has no antenna rules and no diode cell; on a congested route the repair also left the
 # router without routes, so that the estimate below stopped (EST-0005)
