@@ -38,15 +38,18 @@ VIEW_LIBS_SS := $(call cell_libs,SS,$(VT_ALL)) $(LIB_DIR)/fakeram_256x64.lib
 VIEW_LIBS_FF := $(call cell_libs,FF,$(VT_ALL)) $(LIB_DIR)/fakeram_256x64.lib
 VIEW_LIBS_TT := $(call cell_libs,TT,$(VT_ALL)) $(LIB_DIR)/fakeram_256x64.lib
 
-$(BANK_VIEWS)/hn_bank.lef: $(BANK_PLACED) flow/babax_hn/bank_views.tcl constraints/hn_bank/clock.sdc
+BANK_VIEW_ENV = VIEW_DIR=$(BANK_VIEWS) VIEW_CELL=hn_bank VIEW_CLOCKS=constraints/hn_bank/clock.sdc \
+  VIEW_ODB=$(BANK_PLACED) VIEW_SPEF=$(BANK_SPEF)
+
+$(BANK_VIEWS)/hn_bank.lef: $(BANK_PLACED) flow/lib/views.tcl constraints/hn_bank/clock.sdc
 	@test -n "$(BANK_PLACED)" || { echo "no placed bank in build/hn_bank"; exit 1; }
 	@mkdir -p $(@D) $(TOP_SCRATCH)
-	VIEW_CORNER=SS VIEW_DIR=$(BANK_VIEWS) VIEW_ODB=$(BANK_PLACED) VIEW_SPEF=$(BANK_SPEF) VIEW_LIBS="$(VIEW_LIBS_SS)" \
-	  $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(TOP_SCRATCH)/views_SS.log flow/babax_hn/bank_views.tcl > /dev/null
-	VIEW_CORNER=FF VIEW_DIR=$(BANK_VIEWS) VIEW_ODB=$(BANK_PLACED) VIEW_SPEF=$(BANK_SPEF) VIEW_LIBS="$(VIEW_LIBS_FF)" \
-	  $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(TOP_SCRATCH)/views_FF.log flow/babax_hn/bank_views.tcl > /dev/null
-	VIEW_CORNER=TT VIEW_DIR=$(BANK_VIEWS) VIEW_ODB=$(BANK_PLACED) VIEW_SPEF=$(BANK_SPEF) VIEW_LIBS="$(VIEW_LIBS_TT)" \
-	  $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(TOP_SCRATCH)/views_TT.log flow/babax_hn/bank_views.tcl > /dev/null
+	VIEW_CORNER=SS VIEW_LIBS="$(VIEW_LIBS_SS)" $(BANK_VIEW_ENV) \
+	  $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(TOP_SCRATCH)/views_SS.log flow/lib/views.tcl > /dev/null
+	VIEW_CORNER=FF VIEW_LIBS="$(VIEW_LIBS_FF)" $(BANK_VIEW_ENV) \
+	  $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(TOP_SCRATCH)/views_FF.log flow/lib/views.tcl > /dev/null
+	VIEW_CORNER=TT VIEW_LIBS="$(VIEW_LIBS_TT)" $(BANK_VIEW_ENV) \
+	  $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(TOP_SCRATCH)/views_TT.log flow/lib/views.tcl > /dev/null
 
 top_views: $(BANK_VIEWS)/hn_bank.lef
 

@@ -1,6 +1,7 @@
 # one corner a session: with several loaded, the fast view takes the slow clock-to-output
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
+set cell $::env(VIEW_CELL)
 
 source $::env(FLOW_PLATFORM)/liberty_suppressions.tcl
 foreach lib $::env(VIEW_LIBS) {
@@ -8,10 +9,10 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_ODB)
 
-# clock and derates of the bank, no driving cells: write_timing_model would count a clock
-# driver into every arc, and the top times its own drivers into these pins
+# clocks and derates of the level, no driving cells: write_timing_model would count a clock
+# driver into every arc, and the level above times its own drivers into these pins
 set clock_period 1111
-source constraints/hn_bank/clock.sdc
+source $::env(VIEW_CLOCKS)
 set_load 4 [all_outputs]
 set_propagated_clock [all_clocks]
 
@@ -22,7 +23,7 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name hn_bank_$corner -cell_name hn_bank $views/hn_bank_$corner.lib
+write_timing_model -library_name ${cell}_$corner -cell_name $cell $views/${cell}_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/hn_bank.lef
+  write_abstract_lef -bloat_occupied_layers $views/$cell.lef
 }
