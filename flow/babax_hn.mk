@@ -27,6 +27,9 @@ $(TOP_BUILD)/6_final.gds: $(LEVEL_GDS)
 # the views are hashed into the synthesis key, and so into every later stage's, so new views rerun
 # the top; synthesis itself still reads the stub, whose file list was exported before this line
 BLACKBOX_FILES += $(wildcard $(BANK_VIEWS)/hn_bank.lef $(BANK_VIEWS)/hn_bank_SS.lib $(BANK_VIEWS)/hn_bank_FF.lib)
+
+# the hand-off views time the banks by their own views, one corner a session
+HANDOFF_BLOCK_LIBS := $(BANK_VIEWS)/hn_bank_%.lib
 endif
 
 $(BANK_STUB_LEF): scripts/top_bank_stub.py

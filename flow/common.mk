@@ -224,3 +224,46 @@ scan-shift: $(BUILD)/6_final.odb
 	bash scripts/scan_shift.sh $(LEVEL) $(BUILD)/6_final.v $(REPORTS)/scan_chains.rpt $(SCAN_SHIFT_BANK)
 
 .PHONY: scan-shift
+
+# hand-off views of the final layout: make views LEVEL=...
+# every call writes them again from the final database as build/ holds it and never runs the flow,
+# so that the views are those of the signed-off layout; a missing or empty input stops it
+HANDOFF := $(BUILD)/handoff
+VIEW_CORNERS := SS TT FF
+HANDOFF_CLOCKS := $(firstword $(wildcard constraints/$(LEVEL)/clock.sdc constraints/$(LEVEL)/clocks.sdc))
+handoff_libs = $(call cell_libs,$(1),$(VT_ALL)) $(MACRO_LIBS) $(subst %,$(1),$(HANDOFF_BLOCK_LIBS))
+HANDOFF_INPUTS = $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(foreach corner,$(VIEW_CORNERS),$(call handoff_libs,$(corner)))
+HANDOFF_FILES = $(addprefix $(HANDOFF)/$(LEVEL),.gds .lef .v \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(MODES),_$(mode).sdc))
+
+define handoff_session
+	@echo "views: $(1), log in $(LOGS)/handoff_$(1).log"
+	@$(2) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(3) > $(LOGS)/handoff_$(1).log 2>&1 \
+	  || { grep -v STA-1111 $(LOGS)/handoff_$(1).log | tail -20; echo "views: $(1) failed, log in $(LOGS)/handoff_$(1).log"; exit 1; }
+
+endef
+
+# the Liberty and the modes' port budgets are timed on the hand-off's own extraction
+views: export HANDOFF_DIR := $(HANDOFF)
+views: export VIEW_DIR := $(HANDOFF)
+views: export VIEW_CELL := $(LEVEL)
+views: export VIEW_CLOCKS := $(HANDOFF_CLOCKS)
+views: export VIEW_ODB := $(BUILD)/6_final.odb
+views: export VIEW_SPEF := $(HANDOFF)/$(LEVEL)_SS.spef
+views:
+	@for file in $(HANDOFF_INPUTS); do \
+	  test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; \
+	done
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF) $(LOGS) $(REPORTS)
+	cp $(BUILD)/6_final.gds $(HANDOFF)/$(LEVEL).gds
+	$(call handoff_session,netlist,,flow/lib/handoff.tcl)
+	$(foreach corner,$(VIEW_CORNERS),$(call handoff_session,$(corner),VIEW_CORNER=$(corner) VIEW_LIBS="$(call handoff_libs,$(corner))",flow/lib/views.tcl))
+	$(foreach mode,$(MODES),$(call handoff_session,$(mode),FLOW_SDC=constraints/$(LEVEL)/$(mode).sdc,flow/lib/handoff_sdc.tcl))
+	@for file in $(HANDOFF_FILES); do \
+	  test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; \
+	done
+	$(OPENROAD) -no_init -no_splash -exit scripts/check_views.tcl 2>&1 | tee $(REPORTS)/views.rpt; \
+	  exit $${PIPESTATUS[0]}
+
+.PHONY: views
