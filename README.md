@@ -7,6 +7,7 @@ ports, a 16-to-8 crossbar, barrier tracking, per-core epoch counters, a
 register port and the power controller of banks 4 to 7, which sit on a
 switchable rail. The specification is [doc/spec.rst](doc/spec.rst), the port
 and protocol contract [doc/interface.rst](doc/interface.rst).
+The integration notes for placing the home in a cluster are [doc/integration.rst](doc/integration.rst).
 
 ![routed top](runs/babax_hn_route.png)
 
