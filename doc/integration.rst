@@ -121,7 +121,7 @@ ps from the pin to a bank's clock pin and 200 ps inside the bank, with 100 ps
 of skew. The trunk is derived in the specification, section Clocking.
 
 =========================================  =========  ========================  ========================
-Figure at SS                               Limit      Measured                  Run
+Figure, SS unless stated                   Limit      Measured                  Run
 =========================================  =========  ========================  ========================
 ``clk`` insertion, flat, every register    595 ps     534 to 910 ps             ``clean_rebuild``
 ``clk`` skew, flat                         100 ps     282 ps                    ``clean_rebuild``
