@@ -36,8 +36,17 @@ exceptions:
 exceptions-faults:
 	bash scripts/check_exceptions.sh
 
+# the power intent against the top's final layout
+upf:
+	openroad -python -no_splash -exit scripts/check_upf.py power/babax_hn.upf build/babax_hn/6_final.odb 2>&1 \
+	  | grep -v "^\[WARNING ORD-0039\]"; exit $${PIPESTATUS[0]}
+
+# planted faults that each must fail the UPF check
+upf-faults:
+	bash scripts/check_power_faults.sh upf
+
 # the continuous-integration gate, as the README states it
 ci:
 	bash scripts/ci.sh
 
-.PHONY: check-faults ci signoff exceptions exceptions-faults
+.PHONY: check-faults ci signoff exceptions exceptions-faults upf upf-faults

@@ -1,5 +1,3 @@
-# power intent of babax_hn: the always-on top and banks 0 to 3 on VDD, banks 4 to 7 on the
-# switched rail VDD_SW, which an external switch drives under pwr_sw_off
 upf_version 2.1
 set_design_top babax_hn
 
@@ -8,6 +6,8 @@ create_power_domain PD_TOP -include_scope
 create_power_domain PD_SW -elements {g_bank[4].u_bank g_bank[5].u_bank g_bank[6].u_bank g_bank[7].u_bank}
 
 # supplies
+# the switch of VDD_SW is not in the home and belongs in the parent's UPF: it opens while
+# pwr_sw_off is 1 and reports a good rail on pwr_sw_good
 create_supply_port VDD -direction in
 create_supply_port VDD_SW -direction in
 create_supply_port VSS -direction in
@@ -22,21 +22,22 @@ create_supply_set SS_SW -function {power VDD_SW} -function {ground VSS}
 associate_supply_set SS_TOP -handle PD_TOP.primary
 associate_supply_set SS_SW -handle PD_SW.primary
 
-# isolation: the clamps are instantiated in the RTL (hn_top_clamp) on the always-on side, one
-# isolation copy per bank, so the strategies describe them and no tool inserts cells; drained and
-# idle clamp high, every other output low
+# isolation
+# the clamps are plain AND2 and OR2 gates already in the netlist (hn_top_clamp), so these strategies
+# describe them and no tool may insert isolation cells. Each bank's enable is a register beside its
+# clamps that follows the power controller one cycle late, and it is low whenever scan_mode is 1.
 foreach bank {4 5 6 7} {
-  set copy [expr {$bank - 4}]
   set_isolation iso_low_$bank -domain PD_SW -applies_to outputs -clamp_value 0 \
     -elements [list g_bank\[$bank\].u_bank] -isolation_supply_set SS_TOP -location parent \
-    -isolation_signal u_power/upper_isolation\[$copy\] -isolation_sense high
+    -isolation_signal g_bank\[$bank\].g_clamp.u_clamp_high/isolation -isolation_sense high
   set_isolation iso_high_$bank -domain PD_SW -applies_to outputs -clamp_value 1 \
     -elements [list g_bank\[$bank\].u_bank/drained g_bank\[$bank\].u_bank/idle] \
     -isolation_supply_set SS_TOP -location parent \
-    -isolation_signal u_power/upper_isolation\[$copy\] -isolation_sense high
+    -isolation_signal g_bank\[$bank\].g_clamp.u_clamp_high/isolation -isolation_sense high
 }
 
-# both rails are 0.7 V; inputs of the switched banks come from VDD, so no level shifters
+# switch control
+# both rails are at the same voltage, so no level shifters
 set_port_attributes -ports {pwr_sw_off pwr_sw_good} -receiver_supply SS_TOP -driver_supply SS_TOP
 
 # power states

@@ -35,6 +35,49 @@ elif kind == "open_supply":
     else:
         sys.exit("the flop has no supply pin")
 
+# one clamp of a switched macro's output taken out, the output wired straight to the clamp's loads
+elif kind == "missing_clamp":
+    switched = [macro for macro in macros
+                if any(iterm.getSigType() == "POWER" and iterm.getNet() and iterm.getNet().getName() != "VDD" for iterm in macro.getITerms())]
+    for macro in switched:
+        outputs = [iterm.getNet() for iterm in macro.getITerms() if iterm.isOutputSignal() and iterm.getNet()]
+        clamps = [load.getInst() for net in outputs for load in net.getITerms()
+                  if load.isInputSignal() and load.getInst().getMaster().getName().startswith("AND2")]
+        clamps = [clamp for clamp in clamps if not any(pin.getNet() and pin.getNet().getBTerms()
+                                                      for pin in clamp.getITerms() if pin.isOutputSignal())]
+        if clamps:
+            break
+    else:
+        sys.exit("no clamp on a macro output")
+    clamp = clamps[0]
+    source = next(pin.getNet() for pin in clamp.getITerms()
+                  if pin.isInputSignal() and pin.getNet() and any(iterm.getInst().getMaster().isBlock() for iterm in pin.getNet().getITerms()))
+    output = next(pin.getNet() for pin in clamp.getITerms() if pin.isOutputSignal())
+    clamp.setDoNotTouch(False)
+    for pin in clamp.getITerms():
+        if pin.getNet():
+            pin.getNet().setDoNotTouch(False)
+    for load in list(output.getITerms()):
+        if load.getInst() != clamp:
+            load.disconnect()
+            load.connect(source)
+    print(f"removed {clamp.getName()}")
+    odb.dbInst.destroy(clamp)
+
+# the first macro on the always-on supply moved to the other power net
+elif kind == "switched_member":
+    supplies = [net for net in block.getNets() if net.getSigType() == "POWER"]
+    for macro in macros:
+        pin = next(iterm for iterm in macro.getITerms() if iterm.getSigType() == "POWER")
+        others = [net for net in supplies if net != pin.getNet()]
+        if pin.getNet() and pin.getNet().getName() == "VDD" and others:
+            pin.disconnect()
+            pin.connect(others[0])
+            print(f"{macro.getName()} {pin.getMTerm().getName()} on {others[0].getName()}")
+            break
+    else:
+        sys.exit("no macro on VDD with another power net to move to")
+
 else:
     sys.exit(f"unknown fault {kind}")
 
