@@ -36,17 +36,26 @@ exceptions:
 exceptions-faults:
 	bash scripts/check_exceptions.sh
 
-# the power intent against the top's final layout
+# the power intent against the top's final layout, and the power-off simulation of the top's final
+# netlist with the bank's inside
 upf:
 	openroad -python -no_splash -exit scripts/check_upf.py power/babax_hn.upf build/babax_hn/6_final.odb 2>&1 \
 	  | grep -v "^\[WARNING ORD-0039\]"; exit $${PIPESTATUS[0]}
 
-# planted faults that each must fail the UPF check
+power-off:
+	bash scripts/xcheck_power.sh --netlist build/babax_hn/6_final.v --bank-netlist build/hn_bank/6_final.v
+
+power: upf power-off
+
+# planted faults that each must fail the UPF check or the power-off simulation
 upf-faults:
 	bash scripts/check_power_faults.sh upf
+
+power-faults:
+	bash scripts/check_power_faults.sh upf power-off
 
 # the continuous-integration gate, as the README states it
 ci:
 	bash scripts/ci.sh
 
-.PHONY: check-faults ci signoff exceptions exceptions-faults upf upf-faults
+.PHONY: check-faults ci signoff exceptions exceptions-faults upf power-off power upf-faults power-faults

@@ -50,7 +50,7 @@ join
 # the top's sign-off, and beside it the checks that read only the top's layout
 background signoff_babax_hn signoff run --record signoff/babax_hn.toml
 background scan_shift_babax_hn make scan-shift LEVEL=babax_hn
-background xcheck_power bash scripts/xcheck_power.sh --netlist build/babax_hn/6_final.v
+background xcheck_power bash scripts/xcheck_power.sh --netlist build/babax_hn/6_final.v --bank-netlist build/hn_bank/6_final.v
 background upf openroad -python -no_splash -exit scripts/check_upf.py power/babax_hn.upf build/babax_hn/6_final.odb
 background exceptions_babax_hn make exceptions LEVEL=babax_hn
 background layout_targets openroad -python scripts/layout_targets.py --bank build/hn_bank/6_final.odb --top build/babax_hn/6_final.odb

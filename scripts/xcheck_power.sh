@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# four-state power-off simulation of the top's gate netlist in Icarus, the banks bound to their RTL:
-# banks 4 to 7 go unknown while their rail is off, and no unknown may pass the clamps
-# usage: scripts/xcheck_power.sh [--netlist FILE] [--fault rsp_valid|evt_valid]
+# four-state power-off simulation in Icarus of the top's gate netlist with the bank's gate netlist in
+# every bank: banks 4 to 7 go unknown while their rail is off, and no unknown may pass the clamps
+# usage: scripts/xcheck_power.sh [--netlist FILE] [--bank-netlist FILE] [--fault rsp_valid|evt_valid]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-work=build/work/xsim
 netlist=""
+bank_netlist=build/hn_bank/6_final.v
 fault=""
 
 finish() {
@@ -21,12 +21,16 @@ while [ $# -gt 0 ]; do
       netlist=${2:-}
       shift 2
       ;;
+    --bank-netlist)
+      bank_netlist=${2:-}
+      shift 2
+      ;;
     --fault)
       fault=${2:-}
       shift 2
       ;;
     *)
-      echo "usage: scripts/xcheck_power.sh [--netlist FILE] [--fault rsp_valid|evt_valid]"
+      echo "usage: scripts/xcheck_power.sh [--netlist FILE] [--bank-netlist FILE] [--fault rsp_valid|evt_valid]"
       finish FAIL
       ;;
   esac
@@ -43,6 +47,9 @@ case $fault in
     finish FAIL
     ;;
 esac
+
+# a folder per fault, so that the runs can go side by side
+work=build/work/xpower${fault:+_$fault}
 
 for tool in yosys iverilog vvp python3 timeout; do
   if ! command -v "$tool" > /dev/null; then
@@ -80,33 +87,36 @@ if [ ! -f "$netlist" ]; then
   echo "no netlist of babax_hn: $netlist"
   finish FAIL
 fi
-echo "netlist: $netlist${plant:+, with $plant planted as a buffer}"
-
-# cell models, bank RTL, and the netlist bound to the bench's bank wrapper
-own_cells="AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R BUFx2_ASAP7_75t_R ICGx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R"
-python3 scripts/xcheck_cells.py "$work/cells.v" "$work/lib" --skip $own_cells --netlist "$netlist" || finish FAIL
-if ! scripts/xcheck_rtl.sh hn_bank "$work/hn_bank_rtl.v"; then
-  echo "bank conversion failed, log $work/hn_bank_rtl.log"
+if [ ! -f "$bank_netlist" ] || ! grep -q "^module hn_bank " "$bank_netlist"; then
+  echo "no netlist of hn_bank: $bank_netlist"
   finish FAIL
 fi
+echo "netlist: $netlist${plant:+, with $plant planted as a buffer}"
+echo "bank netlist: $bank_netlist"
+
+# cell models, and the top netlist bound to the bench's bank wrapper
+own_cells="AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R BUFx2_ASAP7_75t_R ICGx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R"
+python3 scripts/xcheck_cells.py "$work/cells.v" "$work/lib" --skip $own_cells --netlist "$netlist" "$bank_netlist" || finish FAIL
 
 # data registers, each qualified by a valid register that stays checked: the L2 link's request and
 # fill data, and the epoch counters' copy of each bank's event core and kind
 python3 scripts/xcheck_netlist.py "$netlist" "$work/xpower_netlist.v" "$work/xpower_flops.v" \
   --wrapper hn_tb_xbank --switched 'g_bank[4].u_bank' 'g_bank[5].u_bank' 'g_bank[6].u_bank' 'g_bank[7].u_bank' \
+  --bank-netlist "$bank_netlist" --bank-state "$work/xpower_bank_state.svh" \
+  --models "$work/cells.v" tb/ICGx1_ASAP7_75t_R.sv tb/DFFASRHQNx1_ASAP7_75t_R.sv \
   ${plant:+--plant "$plant"} \
   --data 'l2_?_req_data*' 'g_link*.u_link.*fill_data*' 'u_epoch.core_q*' 'u_epoch.kind_q*' || finish FAIL
 
-if ! iverilog -g2012 -o "$work/xpower.vvp" -s hn_tb_xpower -s hn_tb_xflops \
+if ! iverilog -g2012 -I "$work" -o "$work/xpower.vvp" -s hn_tb_xpower -s hn_tb_xflops \
     tb/hn_tb_xpower.sv tb/hn_tb_rail.sv tb/fakeram_256x64.sv tb/AND2x2_ASAP7_75t_R.sv tb/OR2x2_ASAP7_75t_R.sv \
-    tb/BUFx2_ASAP7_75t_R.sv tb/ICGx1_ASAP7_75t_R.sv tb/DFFASRHQNx1_ASAP7_75t_R.sv "$work/cells.v" "$work/hn_bank_rtl.v" \
+    tb/BUFx2_ASAP7_75t_R.sv tb/ICGx1_ASAP7_75t_R.sv tb/DFFASRHQNx1_ASAP7_75t_R.sv "$work/cells.v" "$bank_netlist" \
     "$work/xpower_netlist.v" "$work/xpower_flops.v" > "$work/xpower.compile.log" 2>&1; then
   cat "$work/xpower.compile.log"
   echo "compilation failed"
   finish FAIL
 fi
 
-log=$work/xpower${fault:+_$fault}.log
+log=$work/xpower.log
 timeout 3600 vvp -n "$work/xpower.vvp" > "$log" 2>&1
 status=$?
 grep -vE "^(XPOWER|.*\\\$finish)" "$log" | head -60

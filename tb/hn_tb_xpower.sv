@@ -159,7 +159,7 @@ module hn_tb_xpower;
       $display("ERROR cycle %0d (%s): %s", cycle, phase, message);
     end
     if (errors == 400) begin
-      $display("stopped after %0d errors", errors);
+      $display("stopped after %0d errors, cycle %0d (%s)", errors, cycle, phase);
       $display("XPOWER FAIL");
       $finish;
     end
@@ -643,6 +643,34 @@ module hn_tb_xpower;
     end
   end
 
+  // every cell behind a switched bank's output: never unknown, whatever the bank drives
+  localparam int CLAMPS_MAX = 1024;
+
+  logic [CLAMPS_MAX-1:0] clamp_now;
+  int                    clamp_count = 0;
+  int                    clamp_cycles = 0;
+
+  initial begin
+    clamp_count = hn_tb_xflops.CLAMPS;
+    if (clamp_count > CLAMPS_MAX || clamp_count == 0) begin
+      fail($sformatf("%0d clamps, this bench watches 1 to %0d", clamp_count, CLAMPS_MAX));
+    end
+  end
+
+  always @(negedge clk) begin
+    if (checking) begin
+      clamp_cycles++;
+      clamp_now = hn_tb_xflops.clamp_out;
+      if (^clamp_now === 1'bx) begin
+        for (int i = 0; i < clamp_count; i++) begin
+          if (clamp_now[i] !== 1'b0 && clamp_now[i] !== 1'b1) begin
+            fail($sformatf("clamp %s drives %b", hn_tb_xflops.clamp_name(i), clamp_now[i]));
+          end
+        end
+      end
+    end
+  end
+
   // register port host
   task automatic reg_transfer(input bit write, input logic [7:0] address, input logic [31:0] value, output logic [31:0] read);
     int n;
@@ -696,6 +724,7 @@ module hn_tb_xpower;
     for (int n = 0; n < 400; n++) begin
       reg_read(REG_POWER_STATUS, status);
       if ((status & mask) === value) begin
+        $display("cycle %0d: %s, POWER_STATUS %h", cycle, what, status);
         return;
       end
     end
@@ -734,6 +763,7 @@ module hn_tb_xpower;
     $display("checked every reg_clk cycle: reg_ack, and reg_rdata while reg_ack");
     $display("checked at every bank's pins: the inputs from the top (reset, fold, threshold, arbiter request and data, L2 credits and beats, sweep, scan_en), and a powered bank's outputs");
     $display("checked every clk cycle: every top flop that has been known, the L2 link data and epoch event copies aside");
+    $display("checked every clk cycle: the output of each of the %0d cells that take a switched bank's outputs", hn_tb_xflops.CLAMPS);
 
     // resets from an unknown start, released asynchronously. The core reset ends after the register
     // port's, because the clk side would otherwise sample a request level that no reset has cleared yet.
@@ -804,6 +834,13 @@ module hn_tb_xpower;
     watch_known();
     $display("top flops known at the end and watched since they became known: %0d of %0d, %0d data registers left out, %0d became unknown",
              ones(flop_watch), flop_count, flops_data, flops_lost);
+    $display("clamp outputs checked in %0d cycles; cycles with the outputs of banks 4 to 7 unknown: %0d %0d %0d %0d",
+             clamp_cycles, dut.\g_bank[4].u_bank .unknown_cycles, dut.\g_bank[5].u_bank .unknown_cycles,
+             dut.\g_bank[6].u_bank .unknown_cycles, dut.\g_bank[7].u_bank .unknown_cycles);
+    if (dut.\g_bank[4].u_bank .unknown_cycles == 0 || dut.\g_bank[5].u_bank .unknown_cycles == 0
+        || dut.\g_bank[6].u_bank .unknown_cycles == 0 || dut.\g_bank[7].u_bank .unknown_cycles == 0) begin
+      fail("a switched bank never drove unknowns");
+    end
     if (completed_off < MIN_OFF_REQUESTS) begin
       fail($sformatf("only %0d requests completed with the rail off", completed_off));
     end
@@ -821,7 +858,7 @@ module hn_tb_xpower;
 
 endmodule
 
-// stands in for each hn_bank macro of the netlist: the bank's RTL, with unknowns while its rail is off.
+// stands in for each hn_bank macro of the top netlist: the bank's own netlist, with unknowns while its rail is off.
 // The netlist copy sets SWITCHED on banks 4 to 7.
 module hn_tb_xbank #(
   parameter bit SWITCHED = 1'b0
@@ -861,7 +898,9 @@ module hn_tb_xbank #(
 );
 
   logic         powered;
+  logic         driving;
   logic         reset_seen = 1'b0;
+  bit           scrambled = 1'b0;
   logic         core_req_ready;
   logic         core_rd_ok;
   logic         core_rsp_valid;
@@ -879,6 +918,20 @@ module hn_tb_xbank #(
   logic [3:0]   core_scan_out;
 
   assign powered = !SWITCHED || hn_tb_xpower.upper_rail_on;
+  assign driving = powered && reset_seen;
+
+  // each flop and latch holds 0 or 1 when the reset comes. Unknowns would stay, because reset and
+  // state reconverge in the netlist's logic (the clear's set counter, for one) where the RTL resets exactly.
+  `include "xpower_bank_state.svh"
+
+  always @(negedge clk) begin
+    if (!powered) begin
+      scrambled = 1'b0;
+    end else if (!scrambled && rst_n === 1'b0) begin
+      scramble_state();
+      scrambled = 1'b1;
+    end
+  end
 
   // unpowered, every input is unknown, so each register the clock reaches becomes unknown
   hn_bank u_core (
@@ -916,22 +969,22 @@ module hn_tb_xbank #(
     .scan_out(core_scan_out)
   );
 
-  // and every output is unknown
-  assign req_ready = powered ? core_req_ready : 1'bx;
-  assign rd_ok = powered ? core_rd_ok : 1'bx;
-  assign rsp_valid = powered ? core_rsp_valid : 1'bx;
-  assign rsp_data = powered ? core_rsp_data : 128'bx;
-  assign l2_req_valid = powered ? core_l2_req_valid : 1'bx;
-  assign l2_req_data = powered ? core_l2_req_data : 80'bx;
-  assign drained = powered ? core_drained : 16'bx;
-  assign evt_valid = powered ? core_evt_valid : 1'bx;
-  assign evt_core = powered ? core_evt_core : 4'bx;
-  assign evt_kind = powered ? core_evt_kind : 1'bx;
-  assign idle = powered ? core_idle : 1'bx;
-  assign init_done = powered ? core_init_done : 1'bx;
-  assign sweep_done = powered ? core_sweep_done : 1'bx;
-  assign parity_err = powered ? core_parity_err : 1'bx;
-  assign scan_out = powered ? core_scan_out : 4'bx;
+  // and every output is unknown, as it is after power-up until the bank's reset has acted
+  assign req_ready = driving ? core_req_ready : 1'bx;
+  assign rd_ok = driving ? core_rd_ok : 1'bx;
+  assign rsp_valid = driving ? core_rsp_valid : 1'bx;
+  assign rsp_data = driving ? core_rsp_data : 128'bx;
+  assign l2_req_valid = driving ? core_l2_req_valid : 1'bx;
+  assign l2_req_data = driving ? core_l2_req_data : 80'bx;
+  assign drained = driving ? core_drained : 16'bx;
+  assign evt_valid = driving ? core_evt_valid : 1'bx;
+  assign evt_core = driving ? core_evt_core : 4'bx;
+  assign evt_kind = driving ? core_evt_kind : 1'bx;
+  assign idle = driving ? core_idle : 1'bx;
+  assign init_done = driving ? core_init_done : 1'bx;
+  assign sweep_done = driving ? core_sweep_done : 1'bx;
+  assign parity_err = driving ? core_parity_err : 1'bx;
+  assign scan_out = driving ? core_scan_out : 4'bx;
 
   // the directory SRAMs lose their contents
   always @(negedge powered) begin
@@ -945,6 +998,14 @@ module hn_tb_xbank #(
     u_core.\g_way[1].u_sram.u_ram .rd_out = 'x;
     u_core.\g_way[2].u_sram.u_ram .rd_out = 'x;
     u_core.\g_way[3].u_sram.u_ram .rd_out = 'x;
+  end
+
+  int unknown_cycles = 0;
+
+  always @(posedge clk) begin
+    if (hn_tb_xpower.checking && hn_tb_xpower.unknown({req_ready, rd_ok, rsp_valid, l2_req_valid, drained, evt_valid, idle, init_done})) begin
+      unknown_cycles++;
+    end
   end
 
   always @(posedge clk) begin
