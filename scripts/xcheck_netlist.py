@@ -49,6 +49,9 @@ def state_variables(models):
         text = open(path).read()
         for match in re.finditer(r"^module\s+(\w+)(.*?)^endmodule", text, re.M | re.S):
             name, body = match.groups()
+            # an asynchronous set or reset already decides the state while the reset is on
+            if re.search(r"@\s*\([^)]*edge[^)]*(,|\bor\b)[^)]*edge", body):
+                continue
             found = set(re.findall(r"^\s*reg\s+(?:\[[^]]*\]\s*)?(\w+)\s*;", body, re.M))
             for block in re.findall(r"always_(?:ff|latch)\b(.*?)\bend\b\s*$", body, re.M | re.S):
                 found |= set(re.findall(r"(\w+)\s*<?=(?!=)", block))
@@ -97,13 +100,14 @@ def main():
     parser.add_argument("--bank-netlist", help="the bank's gate netlist, which the wrapper instantiates")
     parser.add_argument("--bank-state", help="include file for the wrapper with the task scramble_state")
     parser.add_argument("--models", nargs="*", default=[], help="cell models, to find the state of each cell")
+    parser.add_argument("--clamp-data", nargs="*", default=[], help="bank outputs that hold data qualified by a valid")
     args = parser.parse_args()
     if bool(args.bank_netlist) != bool(args.bank_state):
         fail("--bank-netlist and --bank-state go together")
 
     text = open(args.netlist).read()
     outputs = bank_outputs(args.bank_netlist) if args.bank_netlist else set()
-    switched_nets = set()
+    switched_nets = {}
     gates = []
     banks = 0
     planted = 0
@@ -122,7 +126,8 @@ def main():
                 switched.add(plain)
                 for pin, net in pins(connections).items():
                     if pin in outputs:
-                        switched_nets.update(bits(net))
+                        for bit in bits(net):
+                            switched_nets[bit] = pin
                 return f"{indent}{args.wrapper} #(.SWITCHED(1'b1)){gap}{name}{space}({connections});"
             return f"{indent}{args.wrapper}{gap}{name}{space}({connections});"
         gates.append((name, plain, cell, connections))
@@ -155,11 +160,15 @@ def main():
     # every cell that takes a switched bank's output: the clamps, and a planted buffer
     clamps = []
     for name, plain, cell, connections in gates:
-        ports = pins(connections)
-        if any(" ".join(value.split()) in switched_nets for pin, value in ports.items() if pin != "Y"):
-            if "Y" not in ports:
-                fail(f"{plain} ({cell}) takes a switched bank's output but has no Y")
-            clamps.append((name, plain))
+        ports = {pin: " ".join(value.split()) for pin, value in pins(connections).items()}
+        data = [pin for pin, value in ports.items() if pin != "Y" and value in switched_nets]
+        if not data:
+            continue
+        enable = [value for pin, value in ports.items() if pin not in ("Y", data[0])]
+        if "Y" not in ports or len(data) != 1 or len(enable) != 1:
+            fail(f"{plain} ({cell}) takes a switched bank's output but is no two-input gate")
+        high = cell.startswith("OR")
+        clamps.append((name, plain, enable[0], high, switched_nets[ports[data[0]]] in args.clamp_data))
     if outputs and len(clamps) < len(switched_nets):
         fail(f"{len(clamps)} cells take the {len(switched_nets)} output bits of the switched banks")
 
@@ -187,13 +196,21 @@ def main():
     lines.append("      default: name = \"?\";")
     lines.append("    endcase")
     lines.append("  endfunction")
+    width = max(len(clamps), 1)
+    high = sum(1 << index for index, clamp in enumerate(clamps) if clamp[3])
+    qualified = sum(1 << index for index, clamp in enumerate(clamps) if clamp[4])
     lines.append(f"  localparam int CLAMPS = {len(clamps)};")
-    lines.append(f"  wire [{max(len(clamps), 1) - 1}:0] clamp_out;")
-    for index, (name, _) in enumerate(clamps):
+    lines.append(f"  localparam logic [{width - 1}:0] CLAMP_HIGH = {width}'h{high:x};")
+    lines.append(f"  localparam logic [{width - 1}:0] CLAMP_DATA = {width}'h{qualified:x};")
+    lines.append(f"  wire [{width - 1}:0] clamp_out;")
+    lines.append(f"  wire [{width - 1}:0] clamp_enable;")
+    for index, (name, _, enable, _, _) in enumerate(clamps):
+        reference = enable + " " if enable.startswith("\\") and " " not in enable else enable
         lines.append(f"  assign clamp_out[{index}] = {args.root}.{name} .Y;")
+        lines.append(f"  assign clamp_enable[{index}] = {args.root}.{reference};")
     lines.append("  function automatic string clamp_name(input int index);")
     lines.append("    case (index)")
-    for index, (_, plain) in enumerate(clamps):
+    for index, (_, plain, _, _, _) in enumerate(clamps):
         lines.append(f"      {index}: clamp_name = \"{plain}\";")
     lines.append("      default: clamp_name = \"?\";")
     lines.append("    endcase")

@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
 # four-state power-off simulation in Icarus of the top's gate netlist with the bank's gate netlist in
 # every bank: banks 4 to 7 go unknown while their rail is off, and no unknown may pass the clamps
-# usage: scripts/xcheck_power.sh [--netlist FILE] [--bank-netlist FILE] [--fault rsp_valid|evt_valid]
+# usage: scripts/xcheck_power.sh [--netlist FILE] [--bank-netlist FILE] [--fault rsp_valid|evt_valid] [--work DIR]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 netlist=""
 bank_netlist=build/hn_bank/6_final.v
 fault=""
+work=""
 
 finish() {
   echo "XPOWER $1"
@@ -29,8 +30,12 @@ while [ $# -gt 0 ]; do
       fault=${2:-}
       shift 2
       ;;
+    --work)
+      work=${2:-}
+      shift 2
+      ;;
     *)
-      echo "usage: scripts/xcheck_power.sh [--netlist FILE] [--bank-netlist FILE] [--fault rsp_valid|evt_valid]"
+      echo "usage: scripts/xcheck_power.sh [--netlist FILE] [--bank-netlist FILE] [--fault rsp_valid|evt_valid] [--work DIR]"
       finish FAIL
       ;;
   esac
@@ -49,7 +54,7 @@ case $fault in
 esac
 
 # a folder per fault, so that the runs can go side by side
-work=build/work/xpower${fault:+_$fault}
+work=${work:-build/work/xpower${fault:+_$fault}}
 
 for tool in yosys iverilog vvp python3 timeout; do
   if ! command -v "$tool" > /dev/null; then
@@ -104,6 +109,7 @@ python3 scripts/xcheck_netlist.py "$netlist" "$work/xpower_netlist.v" "$work/xpo
   --wrapper hn_tb_xbank --switched 'g_bank[4].u_bank' 'g_bank[5].u_bank' 'g_bank[6].u_bank' 'g_bank[7].u_bank' \
   --bank-netlist "$bank_netlist" --bank-state "$work/xpower_bank_state.svh" \
   --models "$work/cells.v" tb/ICGx1_ASAP7_75t_R.sv tb/DFFASRHQNx1_ASAP7_75t_R.sv \
+  --clamp-data rsp_data l2_req_data evt_core evt_kind \
   ${plant:+--plant "$plant"} \
   --data 'l2_?_req_data*' 'g_link*.u_link.*fill_data*' 'u_epoch.core_q*' 'u_epoch.kind_q*' || finish FAIL
 

@@ -643,12 +643,15 @@ module hn_tb_xpower;
     end
   end
 
-  // every cell behind a switched bank's output: never unknown, whatever the bank drives
+  // every cell on a switched bank's output: never unknown while it clamps, and once released unknown
+  // only on a data bit, which its valid qualifies
   localparam int CLAMPS_MAX = 1024;
 
   logic [CLAMPS_MAX-1:0] clamp_now;
+  logic [CLAMPS_MAX-1:0] clamp_enable_now;
   int                    clamp_count = 0;
   int                    clamp_cycles = 0;
+  int                    clamp_released_unknown = 0;
 
   initial begin
     clamp_count = hn_tb_xflops.CLAMPS;
@@ -661,10 +664,15 @@ module hn_tb_xpower;
     if (checking) begin
       clamp_cycles++;
       clamp_now = hn_tb_xflops.clamp_out;
+      clamp_enable_now = hn_tb_xflops.clamp_enable;
       if (^clamp_now === 1'bx) begin
         for (int i = 0; i < clamp_count; i++) begin
           if (clamp_now[i] !== 1'b0 && clamp_now[i] !== 1'b1) begin
-            fail($sformatf("clamp %s drives %b", hn_tb_xflops.clamp_name(i), clamp_now[i]));
+            if (hn_tb_xflops.CLAMP_DATA[i] && clamp_enable_now[i] === !hn_tb_xflops.CLAMP_HIGH[i]) begin
+              clamp_released_unknown++;
+            end else begin
+              fail($sformatf("clamp %s drives %b, enable %b", hn_tb_xflops.clamp_name(i), clamp_now[i], clamp_enable_now[i]));
+            end
           end
         end
       end
@@ -763,7 +771,7 @@ module hn_tb_xpower;
     $display("checked every reg_clk cycle: reg_ack, and reg_rdata while reg_ack");
     $display("checked at every bank's pins: the inputs from the top (reset, fold, threshold, arbiter request and data, L2 credits and beats, sweep, scan_en), and a powered bank's outputs");
     $display("checked every clk cycle: every top flop that has been known, the L2 link data and epoch event copies aside");
-    $display("checked every clk cycle: the output of each of the %0d cells that take a switched bank's outputs", hn_tb_xflops.CLAMPS);
+    $display("checked every clk cycle: the output of each of the %0d cells that take a switched bank's outputs, a released one on a data bit aside", hn_tb_xflops.CLAMPS);
 
     // resets from an unknown start, released asynchronously. The core reset ends after the register
     // port's, because the clk side would otherwise sample a request level that no reset has cleared yet.
@@ -834,8 +842,8 @@ module hn_tb_xpower;
     watch_known();
     $display("top flops known at the end and watched since they became known: %0d of %0d, %0d data registers left out, %0d became unknown",
              ones(flop_watch), flop_count, flops_data, flops_lost);
-    $display("clamp outputs checked in %0d cycles; cycles with the outputs of banks 4 to 7 unknown: %0d %0d %0d %0d",
-             clamp_cycles, dut.\g_bank[4].u_bank .unknown_cycles, dut.\g_bank[5].u_bank .unknown_cycles,
+    $display("clamp outputs checked in %0d cycles, %0d unknown data bits past released clamps; cycles with the outputs of banks 4 to 7 unknown: %0d %0d %0d %0d",
+             clamp_cycles, clamp_released_unknown, dut.\g_bank[4].u_bank .unknown_cycles, dut.\g_bank[5].u_bank .unknown_cycles,
              dut.\g_bank[6].u_bank .unknown_cycles, dut.\g_bank[7].u_bank .unknown_cycles);
     if (dut.\g_bank[4].u_bank .unknown_cycles == 0 || dut.\g_bank[5].u_bank .unknown_cycles == 0
         || dut.\g_bank[6].u_bank .unknown_cycles == 0 || dut.\g_bank[7].u_bank .unknown_cycles == 0) begin
