@@ -87,7 +87,7 @@ The project's own checks, run on the final layouts of the clean rebuild
 |---|---|---|
 | scan shift through every chain | `make scan-shift LEVEL=...` | SCAN SHIFT PASS on the bank's final netlist (4 chains of 1,287) and on the top's final netlist with the bank's (41 chains, power controller held at rail on, isolation off, no bank reset) |
 | four-state reset, no control output unknown | `bash scripts/xcheck_reset.sh` | XRESET PASS (bank, top, both resets together), also on the RTL with the reset stage and the new synchronizers |
-| power-off, no unknown past the clamps | `bash scripts/xcheck_power.sh --netlist build/babax_hn/6_final.v` | XPOWER PASS on the top's final netlist (2,006 requests, 978 with the rail off) |
+| power-off, no unknown past the clamps | `make power-off` | XPOWER PASS on the top's final netlist with the bank's final netlist in every bank (2,006 requests, 978 with the rail off, no unknown out of the 968 clamps in 10,501 cycles) |
 | flat timing across the hierarchy, SS and FF, every mode | `bash scripts/flat_timing.sh` | FAIL: setup -556 ps at SS in `func`, -545 ps in `fold`, -85 ps in `shift`; hold -142 ps at FF |
 | insertion delay and skew over every register | part of `scripts/flat_timing.sh` | FAIL: `clk` 534 to 910 ps at SS (cap 595), skew 282 ps (cap 100); `reg_clk` 93 to 114 ps |
 | root to bank clock pin, flat and extracted | `scripts/bank_clock_pins.tcl` | FAIL: 471 to 484 ps at SS against 350 ps |
@@ -95,11 +95,14 @@ The project's own checks, run on the final layouts of the clean rebuild
 | timing exceptions by endpoint, each a crossing between `clk` and `reg_clk` or an asynchronous input into a synchronizer | `make exceptions LEVEL=...` | PASS on the final netlists of `clean_rebuild`: top 17 (8 path exceptions, 9 constants), 7,494 excepted endpoints over the three modes, none unproven; bank 4 constants and no path exception |
 | IR drop by part of the top | `scripts/ir_regions.py` | FAIL: every bank's supply pins over 1.8% (`VDD` 2.93 to 3.03%, `VDD_SW` 2.12 to 2.24%, `VSS` 1.63 to 2.46%); south strip 0.11% `VDD`, 0.23% `VSS`; spine 0.68% |
 | FILL beat 7 under STOREs to its line every four cycles | `bash scripts/bench_run.sh fill_tail_stream` | PASS on the RTL with the starvation guard's change: 7 cycles (63 before, against 32) |
+| UPF against the top's final layout | `make upf` | UPF CHECK PASS: supply nets and ports, domain members, 968 clamps of the stated value and enable, isolation and switch signals from the power controller |
 
 The first eight ran inside `make signoff` (`build/signoff/own_checks.txt`) on
 the clean rebuild's layouts; the exceptions list and `fill_tail_stream` are
 steps of `make signoff` too, and their figures above come from running them
-alone. None of these has run on the bank's new layout inside the top.
+alone. The power-off and UPF rows come from running them alone on the same
+layouts, the power-off simulation now with the bank's final netlist inside
+(`power_off`). None of these has run on the bank's new layout inside the top.
 
 Open:
 
