@@ -1119,10 +1119,17 @@ flat timing                  ``scripts/flat_timing.sh``: both levels' final
                              netlists and parasitics timed together in every
                              mode at SS and FF, with insertion delay and skew
                              over every register of the home
-power-off simulation         ``scripts/xcheck_power.sh``: four-state
-                             simulation of the top's netlist in which banks 4
-                             to 7 drive unknowns mid-run, and no unknown
+power-off simulation         ``make power-off``: four-state simulation of
+                             the top's final netlist with the bank's final
+                             netlist in every bank, in which banks 4 to 7
+                             drive unknowns through a power-down and
+                             power-up from the register port, and no unknown
                              passes the clamps
+power intent                 ``make upf``: the UPF against the top's final
+                             database, with its supplies, domain members, a
+                             clamp of the stated value and enable on every
+                             output of banks 4 to 7, and the isolation and
+                             switch signals from the power controller
 layout targets               ``scripts/layout_targets.py``: SLVT share, bank
                              utilization and aspect, channel widths, routing
                              and pin layers

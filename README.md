@@ -166,6 +166,7 @@ it from committed files.
 | `make gds`, `make gds LEVEL=babax_hn` | scan stitching, clock tree, global and detailed route, extraction, GDS; the top adds the ECO stage `5_3_eco`, which flips any cell standing against its row's orientation (none since the floorplan places the clamps in their row's orientation) |
 | `make signoff` | every level to GDS, `signoff run --record` on each, and the project's own checks (about 4.5 hours from an empty build at 8 threads); commit `runs/signoff.csv` with its results |
 | `make exceptions`, `make exceptions LEVEL=babax_hn` | every timing exception of the level with the endpoints that it covers in each mode and its verdict, in `runs/hn_bank_exceptions.rst` and `runs/top_exceptions.rst` (under a minute) |
+| `make power`, `make power-faults` | the UPF against the top's final database and the power-off simulation of the top's and the bank's final netlists (about 8 minutes); then the nine planted faults that each must fail one of them (about 5 minutes) |
 | `make groute`, `make image`, `make route_image` | congestion of the placed level, and pictures of the placed and routed level |
 | `make model` | both Murphi models (about 3 minutes, outside CI) |
 | `signoff run signoff/hn_bank.toml --only lock,design,bench --out build/so/bank` | sign-off checks, a folder for each run |
