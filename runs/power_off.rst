@@ -213,6 +213,13 @@ rail off, 0 unknown data bits past released clamps, the same sequence within
 9 cycles, 470 s. This pairing is no design the home will have, so its figures
 stand only for the scripts.
 
+The current RTL's top, synthesized in this tree (``build/babax_hn/1_synth.v``,
+6,860 flops), with the bank's current netlist inside, passes as well: 1,993
+requests, 964 with the rail off, 0 unknown data bits past released clamps,
+424 s. With ``--fault rsp_valid`` it fails from cycle 60 as below. Yosys writes
+the bank's outputs as part selects, which ``scripts/xcheck_netlist.py`` now
+expands to bits.
+
 ``scripts/check_power_faults.sh power-off`` (part of ``make power-faults``)
 replaces one clamp AND by a buffer in a copy of the netlist. Both runs fail:
 

@@ -25,20 +25,35 @@ def pins(connections):
     return dict(re.findall(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", connections.strip(), re.S))
 
 
-def bits(net):
-    """The single-bit nets of a connection, which may be a concatenation."""
+def bits(net, width=1):
+    """The single-bit nets of a connection: a net, a bit, a part select or a concatenation of them."""
     net = net.strip()
     if net.startswith("{") and net.endswith("}"):
         net = net[1:-1]
-    return {" ".join(part.split()) for part in net.split(",") if part.strip()}
+    result = []
+    for part in (" ".join(part.split()) for part in net.split(",") if part.strip()):
+        select = re.fullmatch(r"(.*?) ?\[(\d+):(\d+)\]", part)
+        if select:
+            name, high, low = select.group(1), int(select.group(2)), int(select.group(3))
+            step = -1 if high >= low else 1
+            result += [f"{name} [{index}]" for index in range(high, low + step, step)]
+        elif width > 1 and not part.endswith("]") and net == part:
+            result += [f"{part} [{index}]" for index in range(width - 1, -1, -1)]
+        else:
+            result.append(part)
+    return result
 
 
 def bank_outputs(netlist):
+    """Output ports of the bank and their widths."""
     text = open(netlist).read()
     module = re.search(r"^module hn_bank\b(.*?);(.*?)^endmodule", text, re.M | re.S)
     if not module:
         fail(f"no module hn_bank in {netlist}")
-    return set(re.findall(r"^\s*output\s+(?:\[[^]]*\]\s*)?(\w+)\s*;", module.group(2), re.M))
+    outputs = {}
+    for high, low, name in re.findall(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", module.group(2), re.M):
+        outputs[name] = abs(int(high) - int(low)) + 1 if high else 1
+    return outputs
 
 
 def state_variables(models):
@@ -106,7 +121,7 @@ def main():
         fail("--bank-netlist and --bank-state go together")
 
     text = open(args.netlist).read()
-    outputs = bank_outputs(args.bank_netlist) if args.bank_netlist else set()
+    outputs = bank_outputs(args.bank_netlist) if args.bank_netlist else {}
     switched_nets = {}
     gates = []
     banks = 0
@@ -126,7 +141,7 @@ def main():
                 switched.add(plain)
                 for pin, net in pins(connections).items():
                     if pin in outputs:
-                        for bit in bits(net):
+                        for bit in bits(net, outputs[pin]):
                             switched_nets[bit] = pin
                 return f"{indent}{args.wrapper} #(.SWITCHED(1'b1)){gap}{name}{space}({connections});"
             return f"{indent}{args.wrapper}{gap}{name}{space}({connections});"
