@@ -73,3 +73,10 @@ stacks_third,6_final,-18.5,-269.4,-6.4,,0,11095.3,63143,e6f9c0e
 top_merged,3_place,-42.3,-132.4,-0.3,,,103859.9,49093,0009bda
 top_merged,4_cts,-210.2,-6555.7,-8.3,,,104466.7,55505,0009bda
 top_merged,5_1_grt,-621.9,-318840.4,-42.0,57,,104466.7,55505,0009bda
+top_fold_copies_1,3_place,-21.1,-29.4,-0.5,,,103808.0,48583,53bcc48
+top_fold_copies_1,4_cts,-110.0,-3308.7,-26.9,,,104395.7,54758,53bcc48
+top_fold_copies_1,5_1_grt,-274.6,-135013.4,-26.8,0,,104395.7,54758,53bcc48
+top_fold_copies_2,3_place,-4.1,-10.3,-0.5,,,103816.7,48606,f6defde
+top_fold_copies_2,4_1_stitch,-1.3,-1.3,-0.5,,,103843.4,48787,f6defde
+top_fold_copies_2,4_cts,-94.4,-3028.7,-21.3,,,104431.0,54914,f6defde
+top_fold_copies_2,5_1_grt,-288.5,-100516.8,-38.2,29,,104431.0,54914,f6defde

@@ -1,0 +1,163 @@
+Top: fold copies, port-buffer clock gates, and repair without the route's parasitics
+===================================================================================
+
+The merged top (run ``top_merged``, commit ``0009bda``) was taken to global
+route with the new bank. Two paths classes there had causes in the RTL.
+
+.. code-block:: text
+
+   Startpoint: u_power.fold_q_reg (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: l2_7_req_data[2]_reg (rising edge-triggered flip-flop clocked by clk)
+     16   56.6  126.4  105.6  729.2 ^ fold_tree_1_026583/Y (BUFx8_ASAP7_75t_R)
+     21   66.4  270.0  175.7  904.9 ^ fold_tree_0_726558/Y (BUFx4_ASAP7_75t_R)
+     20   75.0  174.6  219.8 1124.7 v _23304_/Y (INVx8_ASAP7_75t_SL)
+     18   23.4  128.7  581.6 1706.3 v place18328/Y (BUFx2_ASAP7_75t_L)
+                            -621.9   slack (VIOLATED)
+
+   Startpoint: creq1_data[77] (input port clocked by clk)
+   Endpoint: g_port[1].u_buffer.u_tail_gate.u_icg
+          (rising clock gating-check end-point clocked by clk)
+                      610.0 1156.9 ^ input external delay
+               141.4    6.4 1580.4 ^ g_port[1].u_buffer.u_tail_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
+                      381.4 1492.4   clock network delay (propagated)
+                            -210.2   slack (VIOLATED)
+
+The power controller's single ``fold`` register drove the 16 port buffers,
+the 8 banks and about 150 multiplexer selects in the four L2 links, across the
+spine and both bank rows. Its net, buffered by location, still needed 1.6 ns
+at SS. The port buffers' clock-gate enables were decoded from the request
+input's opcode (the entry filter), and a gate's clock arrives about 165 ps
+before its registers', so an input with the port's 610 ps budget could not
+reach the enable in time.
+
+Fix
+---
+
+RTL (commits ``3344787`` and ``53bcc48``): each port buffer, bank and L2 link
+reads ``fold`` from a copy register beside it, one edge behind the power
+controller's register, each followed by an instantiated buffer that the
+``fold`` mode holds by case analysis. The grant hold lasts two cycles after
+the flip, so the copies' lag is covered. Two assertions state it:
+``port_fold_held`` (while a copy differs, and one cycle after, grants are
+held) and ``link_fold_quiet`` (while a link's copy differs, no request, fill
+beat or credit passes that link). The head register's clock gate opens while
+the head is empty or popping, the tail's while the head alone is full, so no
+request input reaches an enable.
+
+Each assertion was seen to fire on a planted fault in a scratch copy of the
+RTL, with ``scripts/bench_run.sh fold``:
+
+=========================================================  ======================
+Planted fault                                              Assertion that fired
+=========================================================  ======================
+release wait after the flip cut from 1 to 0 cycles         ``port_fold_held``
+``fold`` flipped at the start of the sequence, before the  ``link_fold_quiet``
+drain
+=========================================================  ======================
+
+A third assertion, that no request reaches a bank while its copy differs,
+was dropped: the arbiter's ``req_valid`` already needs the hold to be off, so
+``port_fold_held`` covers it, and with the hold removed the ``fold`` run sent
+no request in the window, so it could not be seen to fire.
+
+On this RTL the sign-off command's ``bench`` (all twelve runs), ``coverage``
+(lines 99.35%, branches 98.73%) and ``mutants`` (30 of 30, control 20 of 20)
+pass, and the four-state reset check passes. Synthesis gives 31,329 cells
+(31,255 before), 28 more flops.
+
+First run: repair on the global route stalls
+--------------------------------------------
+
+The first run of this RTL (commit ``53bcc48``, eight threads) gave:
+
+=======================  ==========  ==========  =========
+Stage                    Setup, SS   Hold        Overflow
+=======================  ==========  ==========  =========
+``3_place``              -21.1 ps    -0.5 ps
+``4_cts``                -110.0 ps   -26.9 ps
+``5_1_grt``, first route -274.6 ps   -26.8 ps    0
+=======================  ==========  ==========  =========
+
+The first route had no overflow (57 in ``top_merged``). Its repair fixed 359
+slew violations with 498 buffers and then started setup repair on 1,329
+endpoints, which printed its first line and nothing more for 11 minutes. It
+was stopped. Setup repair on the route's parasitics reroutes each net it
+touches, which is slow on a top of this size.
+
+On the saved tree database, routed again in a scratch session with the same
+settings, the worst endpoints by class were:
+
+====================================================  =========  =========
+Endpoint class (first 400 endpoints at SS)            Endpoints  Worst
+====================================================  =========  =========
+bank request pins (``req_data``), through an arbiter  330        -274.6 ps
+arbiter pointers (``priority_mask``)                  48         -241.2 ps
+arbiter grant registers (``taken``)                   8          -204.1 ps
+port buffers' target vectors, from request inputs     13         -161.7 ps
+grant hold copies, from the register port             6          -153.3 ps
+====================================================  =========  =========
+
+The worst path runs from a head register through the round robin (five
+levels), a grant net to 35 loads and the 16-to-1 multiplexer to the bank pin.
+Two drivers on it were left small for their wires by the tree stage's repair
+(a NAND2x1 at 253 ps, and the last NAND2x1 at 147 ps with a 371 ps slew into
+the bank pin). These are repairs that the route's wires call for and the
+placement estimate did not show.
+
+Fix (commit f6defde): setup is repaired
+with 100 ps of margin on the placement estimate, at placement, after the scan
+chains are stitched and after the tree, and not on the global route. The
+global route still repairs slew, capacitance and hold, and routes again from
+scratch after the repair.
+
+Second run: margin after the tree, repair on the route without its parasitics
+-----------------------------------------------------------------------------
+
+With 100 ps of setup margin (commit ``f6defde``) the flow read, before global
+route:
+
+=======================  ==========  ==========
+Stage                    Setup, SS   Hold
+=======================  ==========  ==========
+``3_place``              -4.1 ps     -0.5 ps
+``4_1_stitch``           -1.3 ps     -0.5 ps
+``4_cts``                -94.4 ps    -21.3 ps
+=======================  ==========  ==========
+
+After the tree the worst class is the request input into a port buffer's
+target vector (``creq9_data[77]`` to ``g_port[9].u_buffer.head_target[3]_reg``,
+-94.4 ps): the port budget leaves the home 501 ps from the mean clock arrival,
+the capture register's early clock at SS is 107 ps under that mean (about 40
+ps of it its place in the tree, the rest the 5% derate on a 500 ps tree that
+an input does not share), and the path from the pin through the entry filter,
+the bank decode and the pop select takes 433 ps. Repair cannot shorten it
+further. The port registers themselves lie within 55.5 ps of the mean arrival
+(537.8 ps on the placement estimate) except 19 gated head and tail data
+registers at up to 598.9 ps; this was read on the tree database with a
+scratch script, not at sign-off.
+
+The first global route of this run had 29 of overflow and -288.5 ps of setup
+(-100.5 ns total, against -135.0 ns in the first run). The hold pass on the
+route's parasitics (1,361 endpoints, -38.2 ps) then stalled as setup had, for
+8 minutes, and was stopped. Hold repair there now runs on the placement
+estimate (commit ``40c9afb``): 68 endpoints and 75 buffers in 16 seconds. The
+incremental route after the last slew repair (1,198 pins with the 25% margin,
+1,596 buffers) then stopped the stage with GRT-0116, since it did not take
+the full routes' ``-allow_congestion``; it does now.
+
+=============================  ==========  ===========  ==========  =========
+Run and stage                  Setup, SS   Total, SS    Hold        Overflow
+=============================  ==========  ===========  ==========  =========
+``top_merged``, ``4_cts``      -210.2 ps   -6.6 ns      -8.3 ps
+``top_merged``, ``5_1_grt``    -621.9 ps   -318.8 ns    -42.0 ps    57
+first run, ``4_cts``           -110.0 ps   -3.3 ns      -26.9 ps
+first run, first route         -274.6 ps   -135.0 ns    -26.8 ps    0
+second run, ``4_cts``          -94.4 ps    -3.0 ns      -21.3 ps
+second run, first route        -288.5 ps   -100.5 ns    -38.2 ps    29
+=============================  ==========  ===========  ==========  =========
+
+Not done at the commit of this record: no run of this RTL has finished the
+global-route stage, so there is no detailed route, sign-off, gate simulation
+or own-script figure of the top on it. The crossbar's request path and the
+request inputs into the target vectors still miss setup on the estimates,
+and the route keeps some overflow (29 cells in the spine on M6 and M7).

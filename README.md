@@ -63,7 +63,8 @@ report or failing test that called for them, in `runs/` and in the review
 table's C and V rows: the top's assertion guard (`rtl_assertion_guard`), the
 top's grant registers (`top_gate_enable`), the top's asynchronously asserted
 reset synchronizers (`top_reset_sync`), the bank's reset stage and its
-starvation guard (`hn_bank_stacks`).
+starvation guard (`hn_bank_stacks`), the top's copies of `fold` beside each
+consumer and the port buffers' clock-gate enables (`top_fold_copies`).
 
 Closed: the specification and interface manual, the review table, both Murphi
 models, the RTL of both levels, the testbench (twelve runs, coverage above 90%
@@ -111,12 +112,16 @@ Open:
   bank, its new RTL and its new floorplan, grid and trunk, so its sign-off
   figures, gate simulation on the final netlist and the own scripts above
   stand at the clean rebuild's. The merged top reached global route with 57
-  overflow (M6 and M7) and setup -622 ps at SS, from `fold` through the fold
-  multiplexers to the L2 link registers; after the tree the worst paths end at
-  the port buffers' clock-gate enables from the request inputs (-210 ps), and
-  the trunk reaches the bank pins at 371 to 381 ps on estimates
-  (`top_merged`). Repair at global route stays off at the top: its setup pass
-  ran over 5 minutes without progress (`top_closure`).
+  overflow and setup -622 ps at SS, from `fold` to the L2 link registers, and
+  -210 ps after the tree at the port buffers' clock-gate enables
+  (`top_merged`). Both causes were fixed in the RTL (review row C4); on that
+  RTL the tree stage reads -94 ps and the first global route -289 ps with 29
+  overflow (`top_fold_copies`). The crossbar's request path to the bank pins
+  and the request inputs into the port buffers' target vectors miss on the
+  route's estimate, and setup and hold repair on the route's parasitics made
+  no step in 8 to 11 minutes, so global route now repairs hold on the
+  placement estimate and setup only after the tree, with 100 ps of margin.
+  The trunk reaches the bank pins at 371 to 381 ps on estimates.
 - Bank setup, -20 ps at SS on 54 L2 fill inputs and -8.5 ps on 8 response
   outputs, and hold -5.6 ps at FF on 70 scan-in paths. The input paths carry
   hold buffers against the early clock of the budget's reference register,
