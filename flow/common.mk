@@ -3,7 +3,7 @@
 LEVEL ?= hn_bank
 NUM_THREADS ?= 8
 CTS_FROM ?= 4_1_stitch
-FINAL_FROM ?= 5_2_route
+FINAL_FROM ?= 5_3_eco
 SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -100,7 +100,7 @@ STAGE_INPUTS := flow/lib/flow.tcl $(LEVEL_TCL) $(SDC_FILES) flow/$(LEVEL)/config
 
 define stage
 $(BUILD)/$(1).key: $(BUILD)/$(2).key FORCE
-	$$(call stage_key,$$< flow/lib/$(3).tcl $(STAGE_INPUTS),$(FLOW_DONT_USE) $(MACROS) $(FLOW_SDC_FILE) $(NUM_THREADS))
+	$$(call stage_key,$$< flow/lib/$(3).tcl $(4) $(STAGE_INPUTS),$(FLOW_DONT_USE) $(MACROS) $(FLOW_SDC_FILE) $(NUM_THREADS))
 
 $(BUILD)/$(1).odb: export FLOW_PREVIOUS := $(2)
 $(BUILD)/$(1).odb: $(BUILD)/$(1).key $(BUILD)/$(2).$(if $(filter 1_synth,$(2)),v,odb) $(MACRO_FF_LIBS)
@@ -121,7 +121,9 @@ $(eval $(call stage,4_1_stitch,3_place,stitch))
 $(eval $(call stage,4_cts,$(CTS_FROM),cts))
 $(eval $(call stage,5_1_grt,4_cts,grt))
 $(eval $(call stage,5_2_route,5_1_grt,route))
-$(if $(filter 5_3_eco,$(FINAL_FROM)),$(eval $(call stage,5_3_eco,5_2_route,eco)))
+# the routed database's ECO stage; a level with flow/<level>/eco.tcl also gets a timing round there
+ECO_INPUTS := flow/lib/eco_timing.tcl $(wildcard flow/$(LEVEL)/eco.tcl)
+$(if $(filter 5_3_eco,$(FINAL_FROM)),$(eval $(call stage,5_3_eco,5_2_route,eco,$(ECO_INPUTS))))
 $(eval $(call stage,6_final,$(FINAL_FROM),final))
 
 # GDS: the routed DEF streamed with the cells' and macros' layouts by the platform's merge script

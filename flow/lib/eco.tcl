@@ -57,4 +57,10 @@ if {[llength $flipped] > 0} {
   utl::info FLW 71 "[dict size $nets] nets routed again"
   detailed_route -output_drc $flow::reports/5_3_eco_drc.rpt -verbose 1 -droute_end_iter 64
 }
+
+# a level with margins in flow/<level>/eco.tcl also gets a timing round
+if {[file exists flow/$flow::level/eco.tcl]} {
+  source flow/$flow::level/eco.tcl
+  source flow/lib/eco_timing.tcl
+}
 flow::save 5_3_eco

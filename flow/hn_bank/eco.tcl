@@ -1,0 +1,5 @@
+# the bank's timing round on its routed database: setup at SS, hold at FF
+set ::flow::eco_setup_margin 3
+
+# flat timing at the top reads a block's hold 4 to 6 ps worse than the block alone
+set ::flow::eco_hold_margin 5
