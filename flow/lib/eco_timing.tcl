@@ -1,4 +1,4 @@
-# a timing round on the routed database; margins and scenes come from flow/<level>/eco.tcl
+# a timing round on the routed database; the margins come from flow/<level>/eco.tcl
 
 proc flow::eco_slacks {stage} {
   set file $flow::reports/$stage.rpt
@@ -64,8 +64,8 @@ proc flow::eco_hold_left {name} {
   return $worst
 }
 
-# hold buffers whose delay a setup miss pays for and whose other paths keep positive hold without
-# them; hold repair then buffers only the loads that need it
+# hold buffers whose delay a setup miss pays for, one a path and pass, where flow::eco_hold_left
+# allows it
 proc flow::eco_hold_buffers {} {
   # names first: a timing query invalidates the paths that find_timing_paths returned
   set paths {}
@@ -239,12 +239,7 @@ check_antennas -report_file $flow::reports/5_3_eco_antennas.rpt
 filler_placement $flow::filler_cells
 check_placement -verbose
 
-# the round's result on its own extracted wires
-extract_parasitics -ext_model_file $flow::platform/rcx_patterns.rules
-write_spef $flow::build/5_3_eco.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $flow::build/5_3_eco.spef
-}
-flow::clock_tree_built
-flow::eco_slacks 5_3_eco
+# no extraction after the route: it drops the router's patches from the database that the stage
+# saves, which left about 4,700 corner-spacing and 8,900 minimum-area misses at sign-off; 6_final
+# extracts after its own save
 utl::info FLW 82 "timing round: [expr {[clock seconds] - $start}] s"
