@@ -43,8 +43,8 @@ from the runs named in the last column (rows of `runs/runs.csv`, records in
 | Bank outline | 1.6:1 at 54%, die 12,100 um2 at most | 137.8 x 86.9 um (11,981 um2), 1.60:1, 54.0% at floorplan | `hn_bank_stacks` |
 | Top outline | two rows of four banks, channels 12 um or less | 604.4 x 277.0 um, channels 9.94 um, strips 11.66 um, 80 um spine | `clean_rebuild` |
 | Routing, DRC, LVS | clean, layers to M5 (bank) and M7 (top) | bank: 0 router violations, routing, DRC (36 of 126 windows) and LVS pass; top: the same on 342 of 1,708 windows | `hn_bank_stacks`, `clean_rebuild` |
-| Setup at SS | slack 0 or more, every mode | bank -20 ps in `func` and `fold` (54 endpoints, L2 fill inputs) and -8.5 ps on 8 response outputs, `shift` passes; top -556 ps in `func`, -545 ps in `fold`, -85 ps in `shift` | sign-off runs |
-| Hold | slack 0 or more, every mode | bank -5.6 ps at FF on 70 scan-in paths; top -66 ps at SS and -68 ps at FF, a port buffer's tail to its head | sign-off runs |
+| Setup at SS | slack 0 or more, every mode | bank -20 ps in `func` and `fold` (54 endpoints, L2 fill inputs) and -8.5 ps on 8 response outputs, `shift` passes; after the bank's ECO round -2.7 ps on 13 inputs and 2 outputs, on a layout whose routing lost the router's patches (`hn_bank_eco`); top -556 ps in `func`, -545 ps in `fold`, -85 ps in `shift` | sign-off runs |
+| Hold | slack 0 or more, every mode | bank -5.6 ps at FF on 70 paths (43 request inputs, 24 scan-in), -0.7 ps on one L2 fill select after the ECO round (`hn_bank_eco`); top -66 ps at SS and -68 ps at FF, a port buffer's tail to its head | sign-off runs |
 | Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank: registers about 196 ps after its pin at SS (mean 232 ps with the port's slope), skew 38.8 ps, port registers 17.2 ps apart, clock-pin slew 30 ps at TT; top (previous bank): bank pins 471 to 484 ps, home registers 534 to 910 ps, skew 282 ps | `hn_bank_stacks`, `clean_rebuild`, own scripts |
 | SLVT share | 28% of cells at most | bank 7.0%, top 1.3%, home 5.9% (routed, previous bank) | `scripts/layout_targets.py`, `clean_rebuild` |
 | IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.24% `VDD`, 0.25% `VSS`; top `VDD` 3.03%, `VSS` 2.46%, `VDD_SW` 2.23% | sign-off runs |
@@ -160,7 +160,7 @@ it from committed files.
 | `make ci` | the test command: CI's gate (below) |
 | `make place` | bank: synthesis, floorplan, power grid, placement with scan flops, timing at SS |
 | `make place LEVEL=babax_hn` | top, with the bank's views from `make LEVEL=babax_hn top_views` |
-| `make gds`, `make gds LEVEL=babax_hn` | scan stitching, clock tree, global and detailed route, extraction, GDS; the top adds the ECO stage `5_3_eco`, which flips any cell standing against its row's orientation (none since the floorplan places the clamps in their row's orientation) |
+| `make gds`, `make gds LEVEL=babax_hn` | scan stitching, clock tree, global and detailed route, the ECO stage `5_3_eco`, extraction, GDS; the ECO stage flips any cell standing against its row's orientation (none since the floorplan places the clamps in their row's orientation), and on the bank, which has `flow/hn_bank/eco.tcl`, it also repairs setup at SS and hold at FF on the extracted routed database and routes it again in detail (about 50 minutes at 4 threads) |
 | `make signoff` | every level to GDS, `signoff run --record` on each, and the project's own checks (about 4.5 hours from an empty build at 8 threads); commit `runs/signoff.csv` with its results |
 | `make exceptions`, `make exceptions LEVEL=babax_hn` | every timing exception of the level with the endpoints that it covers in each mode and its verdict, in `runs/hn_bank_exceptions.rst` and `runs/top_exceptions.rst` (under a minute) |
 | `make groute`, `make image`, `make route_image` | congestion of the placed level, and pictures of the placed and routed level |
