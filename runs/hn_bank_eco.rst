@@ -86,8 +86,8 @@ The round on the bank:
    second hold repair may use SLVT buffers only: for the same delay at FF, an
    SLVT buffer costs the request inputs less at SS.
 5. Setup repair by sizing once more, legalization of the new and resized
-   cells with every other cell locked, an incremental global route and a
-   detailed route, fill, and a new extraction.
+   cells with every other cell locked, an incremental global route, a
+   detailed route and fill.
 
 .. code-block:: text
 
@@ -124,7 +124,7 @@ Each of these stopped a version of the round, and the script goes around it:
   of them (``Error: checkConnectivity break``, ``pin not visited``) and then
   crashed after 10 minutes, once after a full global route and once with
   only the incremental one. Every wire is now destroyed and routed again from
-  its guides, which takes the stage to 50 minutes at 4 threads, 45 of them in
+  its guides, which takes the stage to 50 minutes at 4 threads, 46 of them in
   detailed routing.
 - The round extracted the routed database once more for its own report, and
   the extraction dropped the router's patches from the database that the
@@ -140,7 +140,8 @@ The round ran as ``make gds LEVEL=hn_bank NUM_THREADS=4``, which reran only
 ``5_3_eco``, ``6_final`` and the GDS, in 51.5 minutes. The stages up to
 ``5_2_route`` are the third run's, built at 8 threads. Their keys hold the
 thread count, so they were rewritten for 4 threads without a rerun, and the
-copied SRAM view got the date of its source. Sign-off then ran whole on the
+fast SRAM view copied into the build was dated back to the synthesis key, so
+that make did not take it for a new input. Sign-off then ran whole on the
 layout in 6.2 minutes (``build/signoff_hn_bank_eco``):
 
 .. code-block:: text
@@ -193,8 +194,9 @@ router violations                       0                0
 
 The runs.csv rows ``bank_eco`` give the flow's figures. Its ``6_final``
 report reads hold as -5.0 ps, since that stage reads the constraints before
-the clock nets have parasitics (above). ``runs/signoff.csv`` was not renewed
-from this layout, whose routing fails.
+the clock nets have parasitics (above). Sign-off ran with ``--record``, and
+the figures that it wrote to ``runs/signoff.csv`` were not committed, since
+this layout's routing fails.
 
 Not checked
 -----------
@@ -203,15 +205,14 @@ Not checked
   repaired layout with its router patches, and its routing, DRC and LVS, are
   unchecked. The two M2 shapes missing from the GDS were not traced.
 - Hold keeps less than the 5 ps that flat timing at the top takes from a
-  block on many request inputs: the round stops at the setup slack that they
-  have at SS, which an SLVT hold buffer uses in about 2.2 times its delay at
-  FF. With arrivals this far apart between corners, that margin needs the
+  block on 26 endpoints at FF (8 request inputs, 5 L2 inputs, 13 register
+  paths): the round stops at the setup slack of the input paths at SS, which
+  an SLVT hold buffer uses in about 2.2 times its delay at FF. With arrivals this far apart between corners, that margin needs the
   ungated register tree to scale like the gated subtrees, or a second round
   on the routed wires.
 - The round's first extraction also drops the patches of the wires that it
   keeps, which may be why detailed routing over them lost connections. A
-  round that extracts a copy, or reads a SPEF written by ``6_final``, and
-  keeps the untouched wires was not tried; it would take the stage from 50
-  to about 15 minutes.
+  round that extracts in a session of its own and keeps the untouched wires
+  was not tried.
 - Flat timing at the top, and the bank's views, were not made from this
   layout.
