@@ -129,20 +129,31 @@ Each of these stopped a version of the round, and the script goes around it:
 - The round extracted the routed database once more for its own report, and
   the extraction dropped the router's patches from the database that the
   stage then saved. Sign-off found this layout's routing, DRC and LVS broken
-  (below). The extraction after the route is now left out, as ``6_final``
-  already saves the database before it extracts. The stage has not been run
-  again since that change.
+  (below). The extraction after the route is now left out (commit
+  ``1bf5714``), as ``6_final`` already saves the database before it
+  extracts.
 
 Results
 -------
 
-The round ran as ``make gds LEVEL=hn_bank NUM_THREADS=4``, which reran only
-``5_3_eco``, ``6_final`` and the GDS, in 51.5 minutes. The stages up to
-``5_2_route`` are the third run's, built at 8 threads. Their keys hold the
-thread count, so they were rewritten for 4 threads without a rerun, and the
-fast SRAM view copied into the build was dated back to the synthesis key, so
-that make did not take it for a new input. Sign-off then ran whole on the
-layout in 6.2 minutes (``build/signoff_hn_bank_eco``):
+The first round ran at 4 threads, on keys rewritten by hand for that thread
+count over the third run's 8-thread databases, and its layout lost the
+router's patches:
+
+.. code-block:: text
+
+   FAIL  routing      4 of 16 items passed
+           note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: 2 wires, vias or pins of the database are missing from the GDS: on M2 at 56.994 23.103 um, on M2 at 56.994 25.497 um
+   SIGNOFF FAIL hn_bank (not signed off): 23 passed; failed: routing, drc, lvs; open: slack
+
+The round was then run again with the fix, as ``make gds LEVEL=hn_bank`` at 8
+threads from a copy of the third run's build, whose keys matched without
+change, so only ``5_3_eco``, ``6_final`` and the GDS ran. The timing round took
+1,629 s (27 minutes, most of it in the full detailed route), and the route
+ended with 0 violations. Sign-off ran whole with ``--record``
+(``build/signoff_hn_bank_eco3``, about 7 minutes):
 
 .. code-block:: text
 
@@ -150,11 +161,17 @@ layout in 6.2 minutes (``build/signoff_hn_bank_eco``):
            fail setup/func/SS: -0.002679 ns (at least 0), req_data[49] to x_line[7]_reg/D; 13 of 10551 endpoints miss, by 0.01385 ns in all
            fail output_setup/func/SS: -0.001631 ns (at least 0), l2_req_data[57]_reg/QN to l2_req_data[57]; 2 of 237 endpoints miss, by 0.002071 ns in all
            fail hold/func/FF: -0.000705 ns (at least 0), l2_hi_fill_data[68] to u_l2.upper_fill_entry[3]_reg/D; 1 of 10551 endpoints miss, by 0.000705 ns in all
-   FAIL  routing      4 of 16 items passed
-           note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
-   FAIL  lvs          6 of 7 items passed
-           fail gds/wires: 2 wires, vias or pins of the database are missing from the GDS: on M2 at 56.994 23.103 um, on M2 at 56.994 25.497 um
-   SIGNOFF FAIL hn_bank (not signed off): 23 passed; failed: routing, drc, lvs; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  routing      5 of 5 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF OPEN hn_bank (not signed off): 26 passed; open: slack
+
+The slack figures equal the first round's to the femtosecond, so the lost
+patches did not change timing. IR drop is 0.243% on ``VDD`` and 0.247% on
+``VSS``, the port registers lie within 15.8 ps of the mean clock arrival at
+SS, the clock-pin slew is 29.9 ps at TT, and power is 23.1 mW. The figures
+went to ``runs/signoff.csv``.
 
 Worst slack and missing endpoints at sign-off, before (the sign-off of
 ``stacks_third``) and after the round. ``fold`` reads as ``func``:
@@ -194,16 +211,11 @@ router violations                       0                0
 
 The runs.csv rows ``bank_eco`` give the flow's figures. Its ``6_final``
 report reads hold as -5.0 ps, since that stage reads the constraints before
-the clock nets have parasitics (above). Sign-off ran with ``--record``, and
-the figures that it wrote to ``runs/signoff.csv`` were not committed, since
-this layout's routing fails.
+the clock nets have parasitics (above).
 
 Not checked
 -----------
 
-- The stage has not been run again with the extraction left out, so the
-  repaired layout with its router patches, and its routing, DRC and LVS, are
-  unchecked. The two M2 shapes missing from the GDS were not traced.
 - Hold keeps less than the 5 ps that flat timing at the top takes from a
   block on 26 endpoints at FF (8 request inputs, 5 L2 inputs, 13 register
   paths): the round stops at the setup slack of the input paths at SS, which
@@ -214,5 +226,6 @@ Not checked
   keeps, which may be why detailed routing over them lost connections. A
   round that extracts in a session of its own and keeps the untouched wires
   was not tried.
-- Flat timing at the top, and the bank's views, were not made from this
-  layout.
+- Flat timing at the top was not run on this layout, and the top's layout
+  in run ``top_fold_copies`` was built on the views of ``stacks_third``,
+  before this round.

@@ -73,5 +73,5 @@ stacks_third,6_final,-18.5,-269.4,-6.4,,0,11095.3,63143,e6f9c0e
 top_merged,3_place,-42.3,-132.4,-0.3,,,103859.9,49093,0009bda
 top_merged,4_cts,-210.2,-6555.7,-8.3,,,104466.7,55505,0009bda
 top_merged,5_1_grt,-621.9,-318840.4,-42.0,57,,104466.7,55505,0009bda
-bank_eco,5_3_eco,-2.6,-15.6,-0.5,,0,,,5c005b9
-bank_eco,6_final,-2.6,-10.7,-5.0,,0,11095.3,63322,5c005b9
+bank_eco,5_3_eco,-2.6,-15.6,-0.5,,0,,,1bf5714
+bank_eco,6_final,-2.6,-10.7,-5.0,,0,11095.3,63322,1bf5714

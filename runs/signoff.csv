@@ -20,15 +20,15 @@ hn_bank,bench_cycles,2477
 hn_bank,bench_max_update_latency_cycles,6
 hn_bank,bench_random_requests_per_cycle,3.2
 hn_bank,bench_requests_per_cycle,4
-hn_bank,cell_area_um2,4265.92
+hn_bank,cell_area_um2,4223.33
 hn_bank,core_area_um2,11500.2
 hn_bank,die_area_um2,11981
 hn_bank,excepted_endpoints,0
 hn_bank,exceptions,4
-hn_bank,hold_slack_ns,-0.000568
+hn_bank,hold_slack_ns,-0.000705
 hn_bank,period_ns,1.111
-hn_bank,power_mw,23.1889
-hn_bank,setup_slack_ns,-0.026357
+hn_bank,power_mw,23.1461
+hn_bank,setup_slack_ns,-0.002679
 hn_bank,synth_cells,22606
 hn_bank,timed_endpoints,32366
-hn_bank,wire_length_um,241238
+hn_bank,wire_length_um,239521
