@@ -80,3 +80,5 @@ top_fold_copies_2,3_place,-4.1,-10.3,-0.5,,,103816.7,48606,f6defde
 top_fold_copies_2,4_1_stitch,-1.3,-1.3,-0.5,,,103843.4,48787,f6defde
 top_fold_copies_2,4_cts,-94.4,-3028.7,-21.3,,,104431.0,54914,f6defde
 top_fold_copies_2,5_1_grt,-288.5,-100516.8,-38.2,29,,104431.0,54914,f6defde
+bank_eco,5_3_eco,-2.6,-15.6,-0.5,,0,,,1bf5714
+bank_eco,6_final,-2.6,-10.7,-5.0,,0,11095.3,63322,1bf5714
