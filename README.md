@@ -15,13 +15,12 @@ The integration notes for placing the home in a cluster are [doc/integration.rst
 
 The bank's figures come from the third run of its new floorplan (SRAMs in two
 stacks at the west and east edges, clock gates resized to ICGx4), built from
-synthesis to GDS with the bank inputs of commit `e6f9c0e` and signed off whole
-in all three modes (`runs/hn_bank_stacks.rst`, rows `stacks_third` of
-`runs/runs.csv`). The bank was built again on the merged flow of commit
-`0009bda`, whose shared flow files changed for the top, and every stage's
-figures were the same to the final stage. Its verdict is SIGNOFF OPEN with 27 checks passed and slack
-alone open. `runs/signoff.csv` holds the second run's figures, which the third
-run's `record` check accepted. The top has not been
+synthesis to GDS with the bank inputs of commit `e6f9c0e` (`runs/hn_bank_stacks.rst`,
+rows `stacks_third` of `runs/runs.csv`), followed by the ECO stage's timing
+round on its routed database at commit `1bf5714` (`runs/hn_bank_eco.rst`, rows
+`bank_eco`) and signed off whole in all three modes. Its verdict is SIGNOFF
+OPEN with 26 checks passed and slack alone open, by 2.7 ps of setup and 0.7 ps
+of hold, and `runs/signoff.csv` holds that run's figures. The top has not been
 through detailed routing and sign-off since: its sign-off figures still come
 from the clean rebuild at commit `a7fdedf` (`runs/clean_rebuild.rst`), with
 the previous bank, the top's RTL before its grant registers and reset
@@ -44,13 +43,13 @@ from the runs named in the last column (rows of `runs/runs.csv`, records in
 | Bank outline | 1.6:1 at 54%, die 12,100 um2 at most | 137.8 x 86.9 um (11,981 um2), 1.60:1, 54.0% at floorplan | `hn_bank_stacks` |
 | Top outline | two rows of four banks, channels 12 um or less | 604.4 x 277.0 um, channels 9.94 um, strips 11.66 um, 80 um spine | `clean_rebuild` |
 | Routing, DRC, LVS | clean, layers to M5 (bank) and M7 (top) | bank: 0 router violations, routing, DRC (36 of 126 windows) and LVS pass; top: the same on 342 of 1,708 windows | `hn_bank_stacks`, `clean_rebuild` |
-| Setup at SS | slack 0 or more, every mode | bank -20 ps in `func` and `fold` (54 endpoints, L2 fill inputs) and -8.5 ps on 8 response outputs, `shift` passes; after the bank's ECO round -2.7 ps on 13 inputs and 2 outputs, on a layout whose routing lost the router's patches (`hn_bank_eco`); top -556 ps in `func`, -545 ps in `fold`, -85 ps in `shift` | sign-off runs |
-| Hold | slack 0 or more, every mode | bank -5.6 ps at FF on 70 paths (43 request inputs, 24 scan-in), -0.7 ps on one L2 fill select after the ECO round (`hn_bank_eco`); top -66 ps at SS and -68 ps at FF, a port buffer's tail to its head | sign-off runs |
-| Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank: registers about 196 ps after its pin at SS (mean 232 ps with the port's slope), skew 38.8 ps, port registers 17.2 ps apart, clock-pin slew 30 ps at TT; top (previous bank): bank pins 471 to 484 ps, home registers 534 to 910 ps, skew 282 ps | `hn_bank_stacks`, `clean_rebuild`, own scripts |
+| Setup at SS | slack 0 or more, every mode | bank -2.7 ps in `func` and `fold` (13 request and L2 fill inputs) and -1.6 ps on 2 outputs, `shift` passes (-20 ps before the ECO round); top -556 ps in `func`, -545 ps in `fold`, -85 ps in `shift` | `hn_bank_eco`, `clean_rebuild` |
+| Hold | slack 0 or more, every mode | bank -0.7 ps at FF on one L2 fill select (-5.6 ps on 70 paths before the ECO round); top -66 ps at SS and -68 ps at FF, a port buffer's tail to its head | `hn_bank_eco`, `clean_rebuild` |
+| Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank: registers about 196 ps after its pin at SS (mean 232 ps with the port's slope), skew 38.8 ps, port registers within 15.8 ps of the mean, clock-pin slew 30 ps at TT; top (previous bank): bank pins 471 to 484 ps, home registers 534 to 910 ps, skew 282 ps | `hn_bank_eco`, `clean_rebuild`, own scripts |
 | SLVT share | 28% of cells at most | bank 7.0%, top 1.3%, home 5.9% (routed, previous bank) | `scripts/layout_targets.py`, `clean_rebuild` |
-| IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.24% `VDD`, 0.25% `VSS`; top `VDD` 3.03%, `VSS` 2.46%, `VDD_SW` 2.23% | sign-off runs |
+| IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.24% `VDD`, 0.25% `VSS` (`hn_bank_eco`); top `VDD` 3.03%, `VSS` 2.46%, `VDD_SW` 2.23% | sign-off runs |
 | Power at storm activity | recorded | bank 23.2 mW, home 194.8 mW (TT, previous bank) | sign-off runs |
-| Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF OPEN (27 passed; open: slack); top SIGNOFF OPEN (22 passed, `record` not judged) | `hn_bank_stacks`, `clean_rebuild` |
+| Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF OPEN (26 passed; open: slack); top SIGNOFF OPEN (22 passed, `record` not judged) | `hn_bank_eco`, `clean_rebuild` |
 | Own scripts | pass | see the table under Status | |
 
 The SRAMs have a typical-only, abstract model, so every timing and power figure
@@ -122,11 +121,13 @@ Open:
   no step in 8 to 11 minutes, so global route now repairs hold on the
   placement estimate and setup only after the tree, with 100 ps of margin.
   The trunk reaches the bank pins at 371 to 381 ps on estimates.
-- Bank setup, -20 ps at SS on 54 L2 fill inputs and -8.5 ps on 8 response
-  outputs, and hold -5.6 ps at FF on 70 scan-in paths. The input paths carry
-  hold buffers against the early clock of the budget's reference register,
-  and gated and ungated registers are still about 35 ps apart at FF
-  (`hn_bank_stacks`).
+- Bank setup, -2.7 ps at SS on 13 request and L2 fill inputs and -1.6 ps on
+  2 outputs, and hold -0.7 ps at FF on one L2 fill select, after the ECO round
+  (`hn_bank_eco`). The ungated registers are clocked about 40 ps before the
+  port budgets' mean arrival at SS and 35 ps after it at FF, so input paths
+  into them have almost no window between setup at SS and hold at FF. The
+  top's layout in `top_fold_copies` is built on the bank's views from before
+  the round.
 - IR drop at the top: every rail is over 1.8%, worst at the supply pins of
   banks 1 and 5. The grid reaches a bank only through the M6 straps over it.
 - The top's gate simulation failed from the all-ones start on the bank's RTL
