@@ -4,7 +4,7 @@
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
              {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": true}],
   "bench": {
     "top": "babax_hn_tb",

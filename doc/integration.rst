@@ -11,14 +11,16 @@ cite it by section. They give what the cluster needs besides: the block's
 outline and pins, its clocks, resets, supplies and test access, and the views
 that describe it.
 
-The top has been through detailed routing and sign-off only in the clean
-rebuild (run ``clean_rebuild``, commit ``a7fdedf``), with the previous bank
-and the top's RTL before its grant registers and reset synchronizers. Its
-layout figures below come from that run, or from the views that ``make
-views`` wrote from its final database (run ``handoff_views``), and will change
-with the new top layout. Bank figures come from the bank's third stacked run
-(``hn_bank_stacks``), whose layout is the current one. Every run is recorded
-in ``runs/``.
+The figures below come from the clean rebuild (run ``clean_rebuild``, commit
+``a7fdedf``) with the previous bank, or from the views that ``make views``
+wrote from its final database (run ``handoff_views``), unless a row names
+another run. The top has since been routed and signed off again on its new
+RTL, floorplan, grid and trunk (run ``top_fold_copies``, commit ``e9181c2``,
+with the bank of ``hn_bank_stacks``): its outline and pin edges are the same,
+``make views`` on that layout passed its read-back check, and its timing,
+clock and IR figures are in that record and the README. Those figures have
+not yet been carried into the tables here. Bank figures come from the bank's
+third stacked run (``hn_bank_stacks``). Every run is recorded in ``runs/``.
 
 Outline and pins
 ----------------

@@ -82,3 +82,6 @@ top_fold_copies_2,4_cts,-94.4,-3028.7,-21.3,,,104431.0,54914,f6defde
 top_fold_copies_2,5_1_grt,-288.5,-100516.8,-38.2,29,,104431.0,54914,f6defde
 bank_eco,5_3_eco,-2.6,-15.6,-0.5,,0,,,1bf5714
 bank_eco,6_final,-2.6,-10.7,-5.0,,0,11095.3,63322,1bf5714
+top_fold_copies_3,4_cts,-94.4,-3028.7,-21.3,,,104431.0,54914,e9181c2
+top_fold_copies_3,5_1_grt,-182.0,-44813.2,-44.7,33,,105002.6,57085,e9181c2
+top_fold_copies_3,6_final,-211.2,-52610.3,-47.6,,0,155892.2,270373,e9181c2

@@ -214,7 +214,7 @@ def module_instances(body, modules):
     return found
 
 
-def synchronizer_paths(rtl, top):
+def synchronizer_paths(rtl, top, wanted="hn_sync"):
     bodies = {}
     for name in sorted(os.listdir(rtl)):
         if not name.endswith((".sv", ".v")):
@@ -231,7 +231,7 @@ def synchronizer_paths(rtl, top):
             return
         for child, name in module_instances(bodies[module], bodies):
             path = prefix + [name]
-            if child == "hn_sync":
+            if child == wanted:
                 paths.append(".".join(path))
             else:
                 walk(child, path, depth + 1)
@@ -281,7 +281,7 @@ def tied_outputs(netlist):
     return value
 
 
-def judge_exception(entry, clocks, registers, loads, synchronizers):
+def judge_exception(entry, clocks, registers, loads, synchronizers, reset_synchronizers=()):
     reasons = []
     froms = entry.objects.get("from", set())
     tos = entry.objects.get("to", set())
@@ -317,6 +317,11 @@ def judge_exception(entry, clocks, registers, loads, synchronizers):
         patterns = [(path, re.compile(rf"^({name_pattern(path)})\.stage1(\[\d+\])?_reg/D$")) for path in synchronizers]
         for end, (launch, capture, start, role) in ends:
             register = end.rsplit("/", 1)[0]
+            # the reset synchronizer takes its pin on stage 1's reset and stage 2's set, asynchronously
+            if any(re.match(reset_pin_pattern(path), end) for path in reset_synchronizers):
+                if role not in ("setup", "hold", "recovery", "removal"):
+                    reasons.append(f"{end} ends a {role} check")
+                continue
             match = next((path for path, pattern in patterns if pattern.match(end)), None)
             if not match:
                 reasons.append(f"{end} is not the D pin of a synchronizer's first flop")
@@ -397,7 +402,13 @@ def paragraph(text):
     return textwrap.fill(text, width=79, break_on_hyphens=False, break_long_words=False)
 
 
-def endpoint_kind(end, synchronizers):
+def reset_pin_pattern(path):
+    return rf"^{name_pattern(path)}\.u_stage1/RESETN$|^{name_pattern(path)}\.u_stage2/SETN$"
+
+
+def endpoint_kind(end, synchronizers, reset_synchronizers=()):
+    if any(re.match(reset_pin_pattern(path), end) for path in reset_synchronizers):
+        return "hn_reset_sync asynchronous pin"
     if any(re.match(rf"^{name_pattern(path)}\.stage1(\[\d+\])?_reg/D$", end) for path in synchronizers):
         return "hn_sync first flop"
     if "/" not in end:
@@ -407,7 +418,7 @@ def endpoint_kind(end, synchronizers):
     return "cell pin"
 
 
-def write_report(args, modes, exceptions, constants, clocks, synchronizers, totals):
+def write_report(args, modes, exceptions, constants, clocks, synchronizers, totals, reset_synchronizers=()):
     level = args.level
     title = f"Timing exceptions of {level}"
     out = [title, "=" * len(title), ""]
@@ -434,7 +445,8 @@ def write_report(args, modes, exceptions, constants, clocks, synchronizers, tota
     out.append(paragraph(
         f"An exception is sound here in one of two ways. {clock_text} path starts at an input port and ends "
         "at the D pin of the first flop of an ``hn_sync`` instance, whose output reaches no register but the "
-        "second flop in the same clock and scan inputs. Anything else is unproven and fails the script. A "
+        "second flop in the same clock and scan inputs, or at the asynchronous reset of the first flop or "
+        "set of the second flop of an ``hn_reset_sync`` instance. Anything else is unproven and fails the script. A "
         "constant is sound when another mode times the pin at its other value or leaves it free, or when a "
         "tie cell holds the pin at that value."))
     out.append("")
@@ -470,7 +482,7 @@ def write_report(args, modes, exceptions, constants, clocks, synchronizers, tota
                 group["launch"].add(launch)
                 group["capture"].add(capture)
                 group["roles"].add(role)
-                group["kinds"].add(endpoint_kind(end, synchronizers))
+                group["kinds"].add(endpoint_kind(end, synchronizers, reset_synchronizers))
         rows = []
         for name in sorted(groups, key=lambda name: (-len(groups[name]["ends"]), name)):
             group = groups[name]
@@ -530,6 +542,7 @@ def selftest():
         "copy": {"period": 1111.0, "generated": False, "sources": ["clk"]},
     }
     synchronizers = ["u_sync", "g_port[*].u_sync"]
+    reset_synchronizers = ["u_reset_sync"]
     registers = {"u_sync.stage1_reg": "clk", "g_port[3].u_sync.stage1_reg": "clk", "plain_reg": "clk"}
     second = [("register", "u_sync.stage2_reg/D", "clk", "u_sync.stage1_reg/QN"),
               ("register", "chain_reg/SI", "clk", "u_sync.stage1_reg/QN")]
@@ -571,13 +584,20 @@ def selftest():
          {"u_sync.stage1_reg": second + [("port", "status", "none", "q")]}, UNPROVEN),
         ("second flop in another clock", exception("set_max_delay", port, [("u_sync.stage1_reg/D", "clk", "clk")]),
          {"u_sync.stage1_reg": [("register", "u_sync.stage2_reg/D", "reg_clk", "q")]}, UNPROVEN),
+        ("reset synchronizer", exception("set_max_delay", port, [("u_reset_sync.u_stage1/RESETN", "clk", "clk"),
+                                                                 ("u_reset_sync.u_stage2/SETN", "clk", "clk")], "recovery"),
+         {}, SYNCHRONIZER),
+        ("reset synchronizer's tied pin", exception("set_max_delay", port, [("u_reset_sync.u_stage2/RESETN", "clk", "clk")],
+                                                    "recovery"), {}, UNPROVEN),
+        ("reset of an ordinary register", exception("set_max_delay", port, [("plain_reg/RESETN", "clk", "clk")], "recovery"),
+         {}, UNPROVEN),
         ("no endpoint", exception("set_max_delay", crossing, []), {}, UNPROVEN),
         ("no source line", exception("set_max_delay", crossing, [("a_reg/D", "clk", "reg_clk")], path="unknown"),
          {}, UNPROVEN),
     ]
     failed = 0
     for name, entry, loads, expected in cases:
-        verdict, _ = judge_exception(entry, clocks, registers, loads, synchronizers)
+        verdict, _ = judge_exception(entry, clocks, registers, loads, synchronizers, reset_synchronizers)
         if verdict != expected:
             failed += 1
         print(f"{'PASS' if verdict == expected else 'FAIL'} {name}: {verdict}, expected {expected}")
@@ -613,6 +633,7 @@ def main():
     synchronizers = synchronizer_paths(args.rtl, args.level)
     if synchronizers is None:
         sys.exit(f"no module {args.level} in {args.rtl}")
+    reset_synchronizers = synchronizer_paths(args.rtl, args.level, "hn_reset_sync")
     tie_value = None
     if args.bank_netlist:
         if not os.path.exists(args.bank_netlist):
@@ -639,7 +660,7 @@ def main():
     constants = sorted(constant_map.values(), key=lambda entry: (entry.path, entry.line))
 
     for entry in exceptions:
-        entry.verdict, entry.reasons = judge_exception(entry, clocks, registers, loads, synchronizers)
+        entry.verdict, entry.reasons = judge_exception(entry, clocks, registers, loads, synchronizers, reset_synchronizers)
     for entry in constants:
         entry.proofs, entry.unproven = judge_constant(entry, values, tie_value)
         entry.verdict = UNPROVEN if entry.unproven else "shown"
@@ -658,7 +679,7 @@ def main():
         ("unproven path exceptions", len(unproven)),
         ("unproven constants", len(unproven_constants)),
     ]
-    write_report(args, modes, exceptions, constants, clocks, synchronizers, totals)
+    write_report(args, modes, exceptions, constants, clocks, synchronizers, totals, reset_synchronizers)
 
     for name, value in totals:
         print(f"{name}: {value}")

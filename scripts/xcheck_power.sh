@@ -104,14 +104,16 @@ own_cells="AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R BUFx2_ASAP7_75t_R ICGx1_ASAP7_75
 python3 scripts/xcheck_cells.py "$work/cells.v" "$work/lib" --skip $own_cells --netlist "$netlist" "$bank_netlist" || finish FAIL
 
 # data registers, each qualified by a valid register that stays checked: the L2 link's request and
-# fill data, and the epoch counters' copy of each bank's event core and kind
+# fill data, the port buffers' entries, which load the request input without a push while their
+# gate is open, and the epoch counters' copy of each bank's event core and kind
 python3 scripts/xcheck_netlist.py "$netlist" "$work/xpower_netlist.v" "$work/xpower_flops.v" \
   --wrapper hn_tb_xbank --switched 'g_bank[4].u_bank' 'g_bank[5].u_bank' 'g_bank[6].u_bank' 'g_bank[7].u_bank' \
   --bank-netlist "$bank_netlist" --bank-state "$work/xpower_bank_state.svh" \
   --models "$work/cells.v" tb/ICGx1_ASAP7_75t_R.sv tb/DFFASRHQNx1_ASAP7_75t_R.sv \
   --clamp-data rsp_data l2_req_data evt_core evt_kind \
   ${plant:+--plant "$plant"} \
-  --data 'l2_?_req_data*' 'g_link*.u_link.*fill_data*' 'u_epoch.core_q*' 'u_epoch.kind_q*' || finish FAIL
+  --data 'l2_?_req_data*' 'g_link*.u_link.*fill_data*' 'g_port*.u_buffer.head_data*' 'g_port*.u_buffer.tail_data*' \
+    'u_epoch.core_q*' 'u_epoch.kind_q*' || finish FAIL
 
 if ! iverilog -g2012 -I "$work" -o "$work/xpower.vvp" -s hn_tb_xpower -s hn_tb_xflops \
     tb/hn_tb_xpower.sv tb/hn_tb_rail.sv tb/fakeram_256x64.sv tb/AND2x2_ASAP7_75t_R.sv tb/OR2x2_ASAP7_75t_R.sv \

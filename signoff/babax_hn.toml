@@ -95,13 +95,13 @@ reason = "four-phase handshake of the register port: each level crosses through 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_reg_reset_sync.u_stage1"]
+to = ["u_reg_reset_sync.u_stage1", "u_reg_reset_sync.u_stage2"]
 reason = "asserted asynchronously at both stages of the reg_clk reset synchroniser, released through them"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.u_stage1"]
+to = ["u_core_reset_sync.u_stage1", "u_core_reset_sync.u_stage2"]
 reason = "asserted asynchronously at both stages of the clk reset synchroniser, released through them"
 
 [[crossing]]

@@ -20,15 +20,17 @@ rows `stacks_third` of `runs/runs.csv`), followed by the ECO stage's timing
 round on its routed database at commit `1bf5714` (`runs/hn_bank_eco.rst`, rows
 `bank_eco`) and signed off whole in all three modes. Its verdict is SIGNOFF
 OPEN with 26 checks passed and slack alone open, by 2.7 ps of setup and 0.7 ps
-of hold, and `runs/signoff.csv` holds that run's figures. The top has not been
-through detailed routing and sign-off since: its sign-off figures still come
-from the clean rebuild at commit `a7fdedf` (`runs/clean_rebuild.rst`), with
-the previous bank, the top's RTL before its grant registers and reset
-synchronizers, and the flow of that commit. Its verdict there was SIGNOFF OPEN
-with 22 checks passed. The merged top (new bank, RTL and top flow) was run to
-global route only (`top_merged` in `runs/top_closure.rst`). Nothing is
-signed off, and every miss is listed in `signoff/pending`. Other figures come
-from the runs named in the last column (rows of `runs/runs.csv`, records in
+of hold, and `runs/signoff.csv` holds that run's figures. The top's figures come from the third run of
+`top_fold_copies` (`runs/top_fold_copies.rst`), built from synthesis to GDS at
+commit `e9181c2` on the bank of `stacks_third` and its views, before the
+bank's ECO round, and signed off whole in all three modes. Its verdict was
+SIGNOFF FAIL with 20 checks passed: `rtl` and `crossings` failed on stale
+descriptions of the reset synchronizers and pass on the same layout since
+they were corrected, `levels` failed because no run of the bank had judged
+the bank GDS in that build, which also left the banks' power out of `ir`, and
+slack, clocks, electrical and gate simulation are open. Nothing is signed
+off, and every miss is listed in `signoff/pending`. Other figures come from
+the runs named in the last column (rows of `runs/runs.csv`, records in
 `runs/`).
 
 | Target | Limit | Measured | Run |
@@ -39,17 +41,17 @@ from the runs named in the last column (rows of `runs/runs.csv`, records in
 | Line and branch coverage | 90% each | top 99.3% and 98.7%, bank 99.3% and 98.4% | `signoff run --only coverage` on this commit |
 | Testbench mutants | 85% of 30, 70% of 20 in control | top 30 of 30 (one more proved equivalent) and 20 of 20, bank 29 of 30 and 17 of 20 | `signoff run --only mutants` on this commit |
 | Bank cells at synthesis | 46,000 ceiling | 22,606 | `make synth`, `hn_bank_stacks` |
-| Top logic cells at synthesis | 40,000 ceiling | 31,255 (56,738 routed before the grant registers) | `make synth LEVEL=babax_hn`, `top_reset_sync`, `clean_rebuild` |
+| Top logic cells at synthesis | 40,000 ceiling | 31,329 (57,085 placed and routed) | `make synth LEVEL=babax_hn`, `top_fold_copies` |
 | Bank outline | 1.6:1 at 54%, die 12,100 um2 at most | 137.8 x 86.9 um (11,981 um2), 1.60:1, 54.0% at floorplan | `hn_bank_stacks` |
-| Top outline | two rows of four banks, channels 12 um or less | 604.4 x 277.0 um, channels 9.94 um, strips 11.66 um, 80 um spine | `clean_rebuild` |
-| Routing, DRC, LVS | clean, layers to M5 (bank) and M7 (top) | bank: 0 router violations, routing, DRC (36 of 126 windows) and LVS pass; top: the same on 342 of 1,708 windows | `hn_bank_stacks`, `clean_rebuild` |
-| Setup at SS | slack 0 or more, every mode | bank -2.7 ps in `func` and `fold` (13 request and L2 fill inputs) and -1.6 ps on 2 outputs, `shift` passes (-20 ps before the ECO round); top -556 ps in `func`, -545 ps in `fold`, -85 ps in `shift` | `hn_bank_eco`, `clean_rebuild` |
-| Hold | slack 0 or more, every mode | bank -0.7 ps at FF on one L2 fill select (-5.6 ps on 70 paths before the ECO round); top -66 ps at SS and -68 ps at FF, a port buffer's tail to its head | `hn_bank_eco`, `clean_rebuild` |
-| Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank: registers about 196 ps after its pin at SS (mean 232 ps with the port's slope), skew 38.8 ps, port registers within 15.8 ps of the mean, clock-pin slew 30 ps at TT; top (previous bank): bank pins 471 to 484 ps, home registers 534 to 910 ps, skew 282 ps | `hn_bank_eco`, `clean_rebuild`, own scripts |
-| SLVT share | 28% of cells at most | bank 7.0%, top 1.3%, home 5.9% (routed, previous bank) | `scripts/layout_targets.py`, `clean_rebuild` |
+| Top outline | two rows of four banks, channels 12 um or less | 604.4 x 277.0 um, channels 9.94 um, strips 11.66 um, 80 um spine | `top_fold_copies` |
+| Routing, DRC, LVS | clean, layers to M5 (bank) and M7 (top) | bank: 0 router violations, routing, DRC (36 of 126 windows) and LVS pass; top: the same, DRC on 342 of 1,708 windows | `hn_bank_eco`, `top_fold_copies` |
+| Setup at SS | slack 0 or more, every mode | bank -2.7 ps in `func` and `fold` (13 request and L2 fill inputs) and -1.6 ps on 2 outputs, `shift` passes; top -193.5 ps in `func` and `fold` (785 endpoints), -45.2 ps in `shift`, outputs -106.3 ps; flat -313.5 ps | `hn_bank_eco`, `top_fold_copies` |
+| Hold | slack 0 or more, every mode | bank -0.7 ps at FF on one L2 fill select; top -28.9 ps at SS and -47.0 ps at FF (535 scan-in and request-input paths); flat -47.0 ps | `hn_bank_eco`, `top_fold_copies` |
+| Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank: registers about 196 ps after its pin at SS (mean 232 ps with the port's slope), skew 38.8 ps, port registers within 15.8 ps of the mean, clock-pin slew 30 ps at TT; top: banks' first clock cells 340 to 366 ps, home 416.9 to 616.7 ps, skew 127.6 ps, top port registers up to 71.9 ps from the mean (50 of 4,042), clock-pin slew 162.9 ps at TT on 20 pins | `hn_bank_eco`, `top_fold_copies`, own scripts |
+| SLVT share | 28% of cells at most | bank 2.1%, top 7.4%, home 3.2% (routed, bank of `stacks_third`) | `scripts/layout_targets.py`, `top_fold_copies` |
 | IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.24% `VDD`, 0.25% `VSS` (`hn_bank_eco`); top `VDD` 3.03%, `VSS` 2.46%, `VDD_SW` 2.23% | sign-off runs |
 | Power at storm activity | recorded | bank 23.2 mW, home 194.8 mW (TT, previous bank) | sign-off runs |
-| Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF OPEN (26 passed; open: slack); top SIGNOFF OPEN (22 passed, `record` not judged) | `hn_bank_eco`, `clean_rebuild` |
+| Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF OPEN (26 passed; open: slack); top SIGNOFF FAIL (20 passed; failed: rtl and crossings, both passing since, ir and levels; open: gatesim, slack, clocks, electrical) | `hn_bank_eco`, `top_fold_copies` |
 | Own scripts | pass | see the table under Status | |
 
 The SRAMs have a typical-only, abstract model, so every timing and power figure
@@ -81,61 +83,52 @@ ps, and -20 ps with stronger clock gates (`hn_bank_stacks`). A review of the new
 review); the grid's three pieces a net, the SRAM clock pins at the stacks'
 ends and the pins on strap tracks were fixed in the second run.
 
-The project's own checks, run on the final layouts of the clean rebuild
-(previous bank and top):
+The project's own checks, run on the final layouts of `top_fold_copies` (top)
+and `stacks_third` (bank inside it):
 
 | Check | Command | Result |
 |---|---|---|
-| scan shift through every chain | `make scan-shift LEVEL=...` | SCAN SHIFT PASS on the bank's final netlist (4 chains of 1,287) and on the top's final netlist with the bank's (41 chains, power controller held at rail on, isolation off, no bank reset) |
-| four-state reset, no control output unknown | `bash scripts/xcheck_reset.sh` | XRESET PASS (bank, top, both resets together), also on the RTL with the reset stage and the new synchronizers |
-| power-off, no unknown past the clamps | `make power-off` | XPOWER PASS on the top's final netlist with the bank's final netlist in every bank (2,006 requests, 978 with the rail off, no unknown out of the 968 clamps in 10,501 cycles) |
-| flat timing across the hierarchy, SS and FF, every mode | `bash scripts/flat_timing.sh` | FAIL: setup -556 ps at SS in `func`, -545 ps in `fold`, -85 ps in `shift`; hold -142 ps at FF |
-| insertion delay and skew over every register | part of `scripts/flat_timing.sh` | FAIL: `clk` 534 to 910 ps at SS (cap 595), skew 282 ps (cap 100); `reg_clk` 93 to 114 ps |
-| root to bank clock pin, flat and extracted | `scripts/bank_clock_pins.tcl` | FAIL: 471 to 484 ps at SS against 350 ps |
-| SLVT, utilization, aspect, channels, layers | `scripts/layout_targets.py` | PASS (11 checks): SLVT bank 7.0%, top 1.3%, home 5.9%; bank 54.0% and 1.600:1; widest channel 11.66 um; signal layers to M5 and M7 |
-| timing exceptions by endpoint, each a crossing between `clk` and `reg_clk` or an asynchronous input into a synchronizer | `make exceptions LEVEL=...` | PASS on the final netlists of `clean_rebuild`: top 17 (8 path exceptions, 9 constants), 7,494 excepted endpoints over the three modes, none unproven; bank 4 constants and no path exception |
-| IR drop by part of the top | `scripts/ir_regions.py` | FAIL: every bank's supply pins over 1.8% (`VDD` 2.93 to 3.03%, `VDD_SW` 2.12 to 2.24%, `VSS` 1.63 to 2.46%); south strip 0.11% `VDD`, 0.23% `VSS`; spine 0.68% |
+| scan shift through every chain | `make scan-shift LEVEL=...` | SCAN SHIFT PASS on the top's final netlist with the bank's (41 chains); the bank's own 4 chains of 1,287 passed on `stacks_third` |
+| four-state reset, no control output unknown | `bash scripts/xcheck_reset.sh` | XRESET PASS (bank, top, both resets together) on the RTL with the fold copies |
+| power-off, no unknown past the clamps | `make power-off` | XPOWER PASS on the final netlists (1,993 requests, 964 with the rail off, no unknown past the 968 clamps in 10,504 cycles); the 9 planted faults of `make power-faults` fail as they must |
+| UPF against the top's final layout | `make upf` | UPF CHECK PASS |
+| flat timing across the hierarchy, SS and FF, every mode | `bash scripts/flat_timing.sh` | FAIL: setup -313.5 ps at SS in `func` and `fold`, -45.2 ps in `shift`; hold -47.0 ps at FF |
+| insertion delay and skew over every register | part of `scripts/flat_timing.sh` | FAIL: `clk` 416.9 to 616.7 ps at SS (cap 595), skew 127.6 ps (cap 100); `reg_clk` 114.0 to 139.8 ps |
+| root to bank clock cells, flat and extracted | `scripts/bank_clock_pins.tcl` | FAIL: 340 to 366 ps at SS against 350 ps, 11 of 16 cells after it |
+| SLVT, utilization, aspect, channels, layers | `scripts/layout_targets.py` | PASS (11 checks) |
+| timing exceptions by endpoint, each a crossing between `clk` and `reg_clk` or an asynchronous input into a synchronizer | `make exceptions LEVEL=...` | PASS on the top's final netlist: 18 (8 path exceptions, 10 constants), 7,506 excepted endpoints over the three modes, none unproven |
+| IR drop by part of the top | `scripts/ir_regions.py` | not run with the banks' current (see the IR row above) |
+| hand-off views | `make views LEVEL=...` | CHECK VIEWS PASS on both final layouts |
 | FILL beat 7 under STOREs to its line every four cycles | `bash scripts/bench_run.sh fill_tail_stream` | PASS on the RTL with the starvation guard's change: 7 cycles (63 before, against 32) |
-| UPF against the top's final layout | `make upf` | UPF CHECK PASS: supply nets and ports, domain members, 968 clamps of the stated value and enable, isolation and switch signals from the power controller |
 
-The first eight ran inside `make signoff` (`build/signoff/own_checks.txt`) on
-the clean rebuild's layouts; the exceptions list and `fill_tail_stream` are
-steps of `make signoff` too, and their figures above come from running them
-alone. The power-off and UPF rows come from running them alone on the same
-layouts, the power-off simulation now with the bank's final netlist inside
-(`power_off`). None of these has run on the bank's new layout inside the top.
+Each ran alone on those layouts, outside `make signoff`. The exceptions list
+and the power-off bench were changed on the way, as `top_fold_copies` says.
 
 Open:
 
-- The top has not been through detailed routing and sign-off with the new
-  bank, its new RTL and its new floorplan, grid and trunk, so its sign-off
-  figures, gate simulation on the final netlist and the own scripts above
-  stand at the clean rebuild's. The merged top reached global route with 57
-  overflow and setup -622 ps at SS, from `fold` to the L2 link registers, and
-  -210 ps after the tree at the port buffers' clock-gate enables
-  (`top_merged`). Both causes were fixed in the RTL (review row C4); on that
-  RTL the tree stage reads -94 ps and the first global route -289 ps with 29
-  overflow (`top_fold_copies`). The crossbar's request path to the bank pins
-  and the request inputs into the port buffers' target vectors miss on the
-  route's estimate, and setup and hold repair on the route's parasitics made
-  no step in 8 to 11 minutes, so global route now repairs hold on the
-  placement estimate and setup only after the tree, with 100 ps of margin.
-  The trunk reaches the bank pins at 371 to 381 ps on estimates.
-- Bank setup, -2.7 ps at SS on 13 request and L2 fill inputs and -1.6 ps on
-  2 outputs, and hold -0.7 ps at FF on one L2 fill select, after the ECO round
-  (`hn_bank_eco`). The ungated registers are clocked about 40 ps before the
-  port budgets' mean arrival at SS and 35 ps after it at FF, so input paths
-  into them have almost no window between setup at SS and hold at FF. The
-  top's layout in `top_fold_copies` is built on the bank's views from before
+- Top setup, -193.5 ps at SS: request inputs through the entry filter into
+  `creqN_ready` and the target vectors, whose next value depends on the
+  request's opcode, and the crossbar's path from a head through the round
+  robin to the bank request pins. Setup repair on the route's parasitics made
+  no step in 11 minutes, so the top repairs setup after the tree only, with
+  100 ps of margin, and the route still takes 100 to 300 ps from it. The
+  route kept 33 of overflow and went ahead to detailed routing.
+- Top hold, -47.0 ps at FF, and the top's port registers and clock-pin slew
+  (gated port-buffer entries clocked late).
+- Top IR drop with the banks' current, and `levels`: the bank GDS in the
+  top's build had no sign-off run of its own.
+- Gate simulation: the bank's L2 assertion fires at the first edge from the
+  all-ones and two random starts, before the bank's reset stage is cleared in
+  simulation; the fix is in the bank's assertions and needs a bank rebuild.
+- Bank setup, -2.7 ps at SS, and hold, -0.7 ps at FF, after the ECO round
+  (`hn_bank_eco`). The top's layout was built on the bank's views from before
   the round.
-- IR drop at the top: every rail is over 1.8%, worst at the supply pins of
-  banks 1 and 5. The grid reaches a bank only through the M6 straps over it.
-- The top's gate simulation failed from the all-ones start on the bank's RTL
-  assertions, which saw only the top's synchronized reset. The reset
-  synchronizers now assert asynchronously, and the synthesized netlist passes
-  (`top_reset_sync`). The final netlist waits for the next layout.
+- Flat clock insertion (616.7 ps against 595 ps) and skew (127.6 ps against
+  100 ps).
 - The response queue's second entry cannot be written from the top, so two
   control mutants of the bank survive (`response_queue`).
+- Release 1.0 has not been made: `make signoff` has not run from a clean
+  checkout on this commit.
 
 ## Layout of the repository
 
