@@ -226,6 +226,24 @@ into ``creq0_ready_reg``, whose next value depends on the request's opcode
 output misses are L2 request registers in the east strip whose clocks come
 late. The hold misses are scan-in and request-input paths at FF.
 
+The bank GDS in this build was then signed off on its own (SIGNOFF OPEN, 27
+passed, slack alone open, as ``stacks_third``), and ``signoff run --only
+power,ir,levels`` on the top counted each bank at its run's 23.14 mW:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed
+   OPEN  ir           2 of 3 items passed
+           fail drop/VDD_SW: 1.9304 % (at most 1.8), 13.5 mV at g_bank[5].u_bank (228.468, 55.08)
+   OPEN  levels       0 of 1 items passed
+           fail hn_bank: build/signoff/hn_bank_top/report.json says OPEN
+   figures: power_mw=197.12
+
+``VDD`` drops 1.61% (bank 1) and ``VSS`` 1.44% (bank 4), within 1.8%, from
+3.03% and 2.46% in the clean rebuild; ``VDD_SW`` drops 1.93% (2.23% before),
+over it at banks 4, 5 and 6. The switched rail reaches the south banks only
+through its own M6 straps and the M8 pair over the row.
+
 The project's own checks on this layout:
 
 =============================  =============================================
@@ -249,6 +267,9 @@ clock tree, flat               FAIL: ``clk`` 416.9 to 616.7 ps at SS (cap
 root to bank clock cells       FAIL: 340 to 366 ps at SS, 11 of 16 after
                                350 ps
 hand-off views                 CHECK VIEWS PASS
+IR drop by part                FAIL: banks 4 to 6 at 1.86 to 1.93% on
+                               ``VDD_SW``, every ``VDD`` and ``VSS`` part
+                               within 1.8%
 =============================  =============================================
 
 The power-off simulation first failed: with the head gate open while the

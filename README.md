@@ -28,7 +28,9 @@ SIGNOFF FAIL with 20 checks passed: `rtl` and `crossings` failed on stale
 descriptions of the reset synchronizers and pass on the same layout since
 they were corrected, `levels` failed because no run of the bank had judged
 the bank GDS in that build, which also left the banks' power out of `ir`, and
-slack, clocks, electrical and gate simulation are open. Nothing is signed
+slack, clocks, electrical and gate simulation are open. With a run of the bank
+on that GDS, `signoff run --only power,ir,levels` gave 197.1 mW and `VDD_SW`
+1.93%, over its 1.8%. Nothing is signed
 off, and every miss is listed in `signoff/pending`. Other figures come from
 the runs named in the last column (rows of `runs/runs.csv`, records in
 `runs/`).
@@ -49,8 +51,8 @@ the runs named in the last column (rows of `runs/runs.csv`, records in
 | Hold | slack 0 or more, every mode | bank -0.7 ps at FF on one L2 fill select; top -28.9 ps at SS and -47.0 ps at FF (535 scan-in and request-input paths); flat -47.0 ps | `hn_bank_eco`, `top_fold_copies` |
 | Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank: registers about 196 ps after its pin at SS (mean 232 ps with the port's slope), skew 38.8 ps, port registers within 15.8 ps of the mean, clock-pin slew 30 ps at TT; top: banks' first clock cells 340 to 366 ps, home 416.9 to 616.7 ps, skew 127.6 ps, top port registers up to 71.9 ps from the mean (50 of 4,042), clock-pin slew 162.9 ps at TT on 20 pins | `hn_bank_eco`, `top_fold_copies`, own scripts |
 | SLVT share | 28% of cells at most | bank 2.1%, top 7.4%, home 3.2% (routed, bank of `stacks_third`) | `scripts/layout_targets.py`, `top_fold_copies` |
-| IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.24% `VDD`, 0.25% `VSS` (`hn_bank_eco`); top `VDD` 3.03%, `VSS` 2.46%, `VDD_SW` 2.23% | sign-off runs |
-| Power at storm activity | recorded | bank 23.2 mW, home 194.8 mW (TT, previous bank) | sign-off runs |
+| IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.24% `VDD`, 0.25% `VSS` (`hn_bank_eco`); top `VDD` 1.61%, `VSS` 1.44%, `VDD_SW` 1.93% (banks 4 to 6 over) | sign-off runs, `top_fold_copies` |
+| Power at storm activity | recorded | bank 23.1 mW, home 197.1 mW (TT, each bank at its own run's 23.14 mW) | sign-off runs, `top_fold_copies` |
 | Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF OPEN (26 passed; open: slack); top SIGNOFF FAIL (20 passed; failed: rtl and crossings, both passing since, ir and levels; open: gatesim, slack, clocks, electrical) | `hn_bank_eco`, `top_fold_copies` |
 | Own scripts | pass | see the table under Status | |
 
@@ -97,7 +99,7 @@ and `stacks_third` (bank inside it):
 | root to bank clock cells, flat and extracted | `scripts/bank_clock_pins.tcl` | FAIL: 340 to 366 ps at SS against 350 ps, 11 of 16 cells after it |
 | SLVT, utilization, aspect, channels, layers | `scripts/layout_targets.py` | PASS (11 checks) |
 | timing exceptions by endpoint, each a crossing between `clk` and `reg_clk` or an asynchronous input into a synchronizer | `make exceptions LEVEL=...` | PASS on the top's final netlist: 18 (8 path exceptions, 10 constants), 7,506 excepted endpoints over the three modes, none unproven |
-| IR drop by part of the top | `scripts/ir_regions.py` | not run with the banks' current (see the IR row above) |
+| IR drop by part of the top | `scripts/ir_regions.py` | FAIL: banks 4 to 6 over 1.8% on `VDD_SW` (1.86 to 1.93%); every `VDD` and `VSS` part within it (banks 1.28 to 1.61%), south strip 0.14% `VDD`, spine 0.67% |
 | hand-off views | `make views LEVEL=...` | CHECK VIEWS PASS on both final layouts |
 | FILL beat 7 under STOREs to its line every four cycles | `bash scripts/bench_run.sh fill_tail_stream` | PASS on the RTL with the starvation guard's change: 7 cycles (63 before, against 32) |
 
@@ -115,8 +117,9 @@ Open:
   route kept 33 of overflow and went ahead to detailed routing.
 - Top hold, -47.0 ps at FF, and the top's port registers and clock-pin slew
   (gated port-buffer entries clocked late).
-- Top IR drop with the banks' current, and `levels`: the bank GDS in the
-  top's build had no sign-off run of its own.
+- Top IR drop on `VDD_SW`, 1.93% against 1.8% at banks 4 to 6 (`VDD` 1.61%,
+  `VSS` 1.44%), and `levels`, which stays open while the bank's own verdict is
+  OPEN.
 - Gate simulation: the bank's L2 assertion fires at the first edge from the
   all-ones and two random starts, before the bank's reset stage is cleared in
   simulation; the fix is in the bank's assertions and needs a bank rebuild.
