@@ -758,6 +758,7 @@ module hn_bank #(
   ) u_rsp (
     .clk(clk),
     .rst_n(reset_n),
+    .rst_in_n(rst_n),
     .scan_en(scan_en),
     .push(pipe_push || sweep_push),
     .push_dest(sweep_busy ? sweep_dest : pipe_dest),
@@ -793,6 +794,7 @@ module hn_bank #(
   ) u_l2 (
     .clk(clk),
     .rst_n(reset_n),
+    .rst_in_n(rst_n),
     .scan_en(scan_en),
     .send(send),
     .send_upper(folded && t_wa[6]),
@@ -817,6 +819,7 @@ module hn_bank #(
   hn_bank_sweep u_sweep (
     .clk(clk),
     .rst_n(reset_n),
+    .rst_in_n(rst_n),
     .bank_id(bank_id),
     .sweep_start(sweep_start),
     .sweep_upper(sweep_upper),
@@ -841,6 +844,7 @@ module hn_bank #(
   hn_bank_drain u_drain (
     .clk(clk),
     .rst_n(reset_n),
+    .rst_in_n(rst_n),
     .taken(x_store),
     .taken_core(x_core),
     .decided(store_silent),
@@ -961,14 +965,14 @@ module hn_bank #(
   end
 
   // checks
-  request_when_ready: assert property (@(posedge clk) disable iff (!reset_n) !req_valid || req_ready);
+  request_when_ready: assert property (@(posedge clk) disable iff (!reset_n || !rst_n) !req_valid || req_ready);
 
-  read_when_ok: assert property (@(posedge clk) disable iff (!reset_n) !(req_valid && req_data[REQ_OP_HI:REQ_OP_LO] == OP_READ) || rd_ok);
+  read_when_ok: assert property (@(posedge clk) disable iff (!reset_n || !rst_n) !(req_valid && req_data[REQ_OP_HI:REQ_OP_LO] == OP_READ) || rd_ok);
 
-  replay_no_overflow: assert property (@(posedge clk) disable iff (!reset_n) !park || replay_count != 2'd2);
+  replay_no_overflow: assert property (@(posedge clk) disable iff (!reset_n || !rst_n) !park || replay_count != 2'd2);
 
-  read_write_apart: assert property (@(posedge clk) disable iff (!reset_n) !(x_valid && e_write));
+  read_write_apart: assert property (@(posedge clk) disable iff (!reset_n || !rst_n) !(x_valid && e_write));
 
-  read_has_entry: assert property (@(posedge clk) disable iff (!reset_n) !(t_valid && t_read && !t_replay && !unstarted_any) || t_free != '0);
+  read_has_entry: assert property (@(posedge clk) disable iff (!reset_n || !rst_n) !(t_valid && t_read && !t_replay && !unstarted_any) || t_free != '0);
 
 endmodule

@@ -1,6 +1,8 @@
 module hn_bank_drain (
   input  logic        clk,
   input  logic        rst_n,
+  // the bank's rst_n pin, read only by the checks, which must not judge the random state before the reset stage has acted
+  input  logic        rst_in_n,
   input  logic        taken,
   input  logic [3:0]  taken_core,
   input  logic        decided,
@@ -42,7 +44,7 @@ module hn_bank_drain (
   end
 
   for (genvar c = 0; c < 16; c++) begin : g_check
-    count_no_wrap: assert property (@(posedge clk) disable iff (!rst_n) !(count[c] == 3'd7 && count_next[c] == 3'd0) && !(count[c] == 3'd0 && count_next[c] == 3'd7));
+    count_no_wrap: assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n) !(count[c] == 3'd7 && count_next[c] == 3'd0) && !(count[c] == 3'd0 && count_next[c] == 3'd7));
   end
 
 endmodule

@@ -3,6 +3,8 @@ module hn_bank_l2 #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  // the bank's rst_n pin, read only by the checks, which must not judge the random state before the reset stage has acted
+  input  logic         rst_in_n,
   input  logic         scan_en,
   input  logic         send,
   input  logic         send_upper,
@@ -110,10 +112,10 @@ module hn_bank_l2 #(
     end
   end
 
-  no_send_without_credit: assert property (@(posedge clk) disable iff (!rst_n) !send || (send_upper ? upper_credits != 5'd0 : own_credits != 5'd0));
+  no_send_without_credit: assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n) !send || (send_upper ? upper_credits != 5'd0 : own_credits != 5'd0));
 
-  one_beat_per_entry: assert property (@(posedge clk) disable iff (!rst_n) (fill_entry & upper_fill_entry) == '0);
+  one_beat_per_entry: assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n) (fill_entry & upper_fill_entry) == '0);
 
-  no_credit_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(own_credit_return && !own_send && own_credits == 5'd16) && !(upper_credit_return && !upper_send && upper_credits == 5'd16));
+  no_credit_overflow: assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n) !(own_credit_return && !own_send && own_credits == 5'd16) && !(upper_credit_return && !upper_send && upper_credits == 5'd16));
 
 endmodule

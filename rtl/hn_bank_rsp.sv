@@ -3,6 +3,8 @@ module hn_bank_rsp #(
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  // the bank's rst_n pin, read only by the checks, which must not judge the random state before the reset stage has acted
+  input  logic                              rst_in_n,
   input  logic                              scan_en,
   input  logic                              push,
   input  logic [15:0]                       push_dest,
@@ -88,7 +90,7 @@ module hn_bank_rsp #(
     end
   end
 
-  queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !push || !queue_full || pop);
+  queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n) !push || !queue_full || pop);
 
   // fill engine: one line at a time, beats in order, entries taken round robin
   always_comb begin

@@ -1,6 +1,8 @@
 module hn_bank_sweep (
   input  logic            clk,
   input  logic            rst_n,
+  // the bank's rst_n pin, read only by the checks, which must not judge the random state before the reset stage has acted
+  input  logic            rst_in_n,
   input  logic [1:0]      bank_id,
   input  logic            sweep_start,
   input  logic            sweep_upper,
@@ -155,6 +157,6 @@ module hn_bank_sweep (
     endcase
   end
 
-  sweep_only_when_ready: assert property (@(posedge clk) disable iff (!rst_n) !sweep_start || state == READY);
+  sweep_only_when_ready: assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n) !sweep_start || state == READY);
 
 endmodule

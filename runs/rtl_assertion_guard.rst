@@ -122,3 +122,36 @@ compared in Yosys (``equiv_make``, ``equiv_simple``) with the flip-flops
 matched by name and the banks as black boxes, and all 38,577 compare points
 were proven equal. The top's synthesis is keyed on the hash of its RTL files,
 so its flow runs again from synthesis in any case.
+
+Bank assertions
+---------------
+
+The top's gate simulation of run ``top_fold_copies`` (the top's final netlist
+with the bank's RTL inside) failed 12 of its 24 runs at the first clock edge,
+from the all-ones start and from random starts:
+
+.. code-block:: text
+
+   [1000] %Error: hn_bank.sv:970: Assertion failed in babax_hn_tb.dut.u_g_bank[0].u_bank.read_write_apart: 'assert' failed.
+   [1000] %Error: hn_bank_l2.sv:115: Assertion failed in babax_hn_tb.dut.u_g_bank[2].u_bank.u_l2.one_beat_per_entry: 'assert' failed.
+
+Cause: the bank's eleven assertions were disabled by the bank's reset stage
+``reset_n`` alone. In this simulation the top's reset synchronizer is a kit
+cell model, which takes the asynchronous set at time 0, so the bank's
+``rst_n`` pin is low from time 0. The bank's reset stage is RTL, and Verilator
+does not act on the pin's fall at time 0; the stage clears at the first edge,
+and the assertions sample it at that edge while it still holds its start
+value.
+
+Fix: each bank assertion is also disabled while the bank's ``rst_n`` pin is
+low, the same form as the top's. ``hn_bank`` reads its pin directly;
+``hn_bank_l2``, ``hn_bank_drain``, ``hn_bank_rsp`` and ``hn_bank_sweep`` take
+a new input ``rst_in_n``, wired to the pin and read only in their
+``disable iff`` terms. The bank's ports do not change.
+
+Checks run on this RTL: ``signoff run signoff/babax_hn.toml --only gatesim``
+over the top's layout of run ``top_fold_copies`` passed all 24 runs (synthesized
+and final netlist, three random starts and all ones, three tests each);
+``--only lock,design,bench`` of the bank (2, 14, 15 items) and
+``--only design,bench`` of the top (14, 16 items) pass. The bank's flow is
+keyed on its RTL files, so the bank is built again from synthesis.
