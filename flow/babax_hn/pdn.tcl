@@ -25,8 +25,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name SW -region SW -power VDD_SW -ground VSS
 
 # M8 pairs, VDD under and VSS over, across the middle of each bank row, so that the bank's current
-# comes down the M7 straps over it from about 1.3 um away; the pitch is the nearest to 12.5 um that
-# fits a whole number of pitches between the rows' middles
+# comes down the M7 straps over it from about 1.3 um away; the pitch is the nearest to 6.25 um that
+# fits a whole number of pitches between the rows' middles. The rails spread on M8 from the bump
+# columns, 50 um apart, and at 12.5 um this took 0.5% of VDD_SW's 1.93% (top_fold_copies). M8
+# carries no signals, and 2 um is its widest strap
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_low [expr {[[$block getCoreArea] yMin] / double($dbu)}]
@@ -43,7 +45,7 @@ if {[llength $middles] != 2} {
 lassign $middles low_middle high_middle
 set mesh_width 1.6
 set mesh_gap 1.0
-set mesh_pitch [expr {round(($high_middle - $low_middle) / round(($high_middle - $low_middle) / 12.5) / 0.004) * 0.004}]
+set mesh_pitch [expr {round(($high_middle - $low_middle) / round(($high_middle - $low_middle) / 6.25) / 0.004) * 0.004}]
 set mesh_offset [expr {fmod($low_middle - $mesh_gap / 2.0 - $mesh_width - $core_low, $mesh_pitch)}]
 
 # strap sets: layer width spacing pitch offset, offsets from the core's lower left corner
@@ -99,6 +101,12 @@ foreach {layer width spacing pitch offset} $straps {
   set aligned [expr {fmod($offset - $shift, $pitch)}]
   if {$aligned < 0} { set aligned [expr {$aligned + $pitch}] }
   add_pdn_stripe -grid switched -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $aligned
+  if {$layer eq "M7"} {
+    # a second VDD_SW strap midway between each pair: M8 to M7 and M7 to the bank pattern on M6
+    # took 0.7% of the rail's 1.93% through one strap in each 12.8 um (top_fold_copies)
+    add_pdn_stripe -grid switched -layer M7 -width $width -pitch $pitch \
+      -offset [expr {fmod($aligned + $pitch / 4.0, $pitch)}] -nets VDD_SW
+  }
 }
 add_pdn_connect -grid switched -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid switched -layers {M7 M8}
