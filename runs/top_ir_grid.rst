@@ -38,7 +38,7 @@ M8 and the bank pattern on M6, through one ``VDD_SW`` strap on M7 in each
 Fix
 ---
 
-- M8 pairs at half the pitch, 6.26 um, still a whole number of pitches
+- M8 pairs at half the pitch, 6.18 um, still a whole number of pitches
   between the bank rows' middles. M8 carries no signals, and its widest strap
   is 2 um (``PDN-0107`` refused 3.2 um), so the pitch was halved rather than
   the width doubled. This applies to ``VDD`` and ``VSS`` too.
