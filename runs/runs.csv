@@ -85,3 +85,8 @@ bank_eco,6_final,-2.6,-10.7,-5.0,,0,11095.3,63322,1bf5714
 top_fold_copies_3,4_cts,-94.4,-3028.7,-21.3,,,104431.0,54914,e9181c2
 top_fold_copies_3,5_1_grt,-182.0,-44813.2,-44.7,33,,105002.6,57085,e9181c2
 top_fold_copies_3,6_final,-211.2,-52610.3,-47.6,,0,155892.2,270373,e9181c2
+bank_rebuild,3_place,3.0,0.0,-2.6,,,6796.2,24698,72d6e66
+bank_rebuild,4_cts,-16.2,-679.0,-0.6,,,7005.4,26199,72d6e66
+bank_rebuild,5_1_grt,-19.3,-199.7,0.0,0,,7028.4,26398,72d6e66
+bank_rebuild,5_3_eco,-2.0,-2.0,-4.6,,0,,27584,72d6e66
+bank_rebuild,6_final,-1.1,-3.5,-12.0,,0,11095.3,63422,72d6e66

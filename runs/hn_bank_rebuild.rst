@@ -1,0 +1,63 @@
+Bank rebuilt on the current flow
+================================
+
+The bank was built again from synthesis to GDS (``make gds LEVEL=hn_bank`` at
+8 threads, commit ``72d6e66``, 61 minutes with the ECO stage), because its RTL
+changed (the assertions' reset guard, ``rtl_assertion_guard``) and the flow
+had changed since its third run (``stacks_third``). The ECO round's setup
+margin went from 3 ps to 6 ps, since the full detailed route after the round
+had moved repaired paths by up to 3.6 ps (``hn_bank_eco``). Rows
+``bank_rebuild`` of ``runs/runs.csv`` give the flow's figures by stage.
+
+Sign-off, whole, three modes:
+
+.. code-block:: text
+
+   OPEN  slack        61 of 72 items passed
+           fail setup/func/SS: -0.007044 ns (at least 0), l2_fill_data[69] to own_fill_entry[0]_reg/D; 5 of 10551 endpoints miss
+           fail hold/func/SS: -0.00167 ns (at least 0), l2_fill_data[68] to own_fill_entry[2]_reg/D; 3 of 10551 endpoints miss
+           fail hold/func/FF: -0.004211 ns (at least 0), l2_hi_fill_data[68] to u_l2.upper_fill_entry[1]_reg/D; 9 of 10551 endpoints miss
+   PASS  gatesim      24 of 24 items passed
+   SIGNOFF OPEN hn_bank (not signed off): 27 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``lock`` reads N/A, as in ``bank_eco``, because both runs were made in a
+second checkout, where the locked limits are not found; the limits committed
+in ``signoff/`` were used. The one check more than in ``bank_eco`` is
+``record``, N/A there. Against the ECO round on the third run
+(``hn_bank_eco``):
+
+==========================  ====================  ====================
+Figure                      ``bank_eco``          ``bank_rebuild``
+==========================  ====================  ====================
+Setup at SS                 -2.7 ps (15)          -7.0 ps (5)
+Hold at SS                  +2.1 ps               -1.7 ps (3)
+Hold at FF                  -0.7 ps (1)           -4.2 ps (9)
+IR drop                     0.24% / 0.25%         0.28%
+Power                       23.1 mW               23.1 mW
+Port registers from mean    15.8 ps               12.5 ps
+Clock-pin slew at TT        29.9 ps               31.9 ps
+==========================  ====================  ====================
+
+The larger setup margin did not help: every miss is again an L2 fill input
+into an ungated fill select register, now on both sides of the window.
+
+Cause
+-----
+
+Sign-off times the capture clock with early wires for setup and late wires
+for hold. The ungated registers' tree is mostly wire, and the same net reads
+very differently in the two. The level-2 net ``clknet_2_2__f_clk_regs`` (16
+leaf buffers) carries 44.0 fF in the setup path at SS and 62.4 fF in the
+hold path at FF, so ``own_fill_entry[0]_reg`` is clocked at 214 ps at SS
+against the reference register's 249 ps, and the fill selects at FF later
+than the reference. The gated subtrees, mostly cells, barely move. The
+flow's own extraction of the same layout gives the ungated and gated
+registers the same mean arrival within 2 ps at both corners, so the flow
+cannot see the window close.
+
+Next
+----
+
+Shorter clock wires in the ungated tree: clusters of at most 30 um and a
+buffer at least every 30 um. A trial of these settings is recorded in
+``hn_bank_cts_trial`` when it has a sign-off.
