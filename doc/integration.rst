@@ -267,8 +267,7 @@ M5     0.12 um straps at 5.4 um over the top's cells       0.12 um straps at 5.4
 M6     0.288 um straps at 8.64 um, at 5.4 um over every
        bank with a ``VDD`` and ``VSS`` pair across its
        middle
-M7     0.544 um straps at 12.8 um, with a second
-       ``VDD_SW`` strap in each pitch over the south row
+M7     0.544 um straps at 12.8 um
 M8     1.6 um straps, pairs across each bank row's
        middle at 6.18 um
 M9     1.6 um straps at 12.5 um, the block's supply pins
@@ -277,8 +276,8 @@ M9     1.6 um straps at 12.5 um, the block's supply pins
 The table gives the current flow's grid. In the clean rebuild M6 ran at
 8.64 um over the banks too and M8 at 12.5 um, which left each bank's M5 straps
 up to 5.3 um from a via, where most of the bank's drop lay (``top_closure``).
-M8 went from 12.836 um to 6.18 um and M7 took the second ``VDD_SW`` strap
-after run ``top_fold_copies`` (``top_ir_grid``).
+M8 went from 12.836 um to 6.18 um after run ``top_fold_copies``
+(``top_ir_grid``).
 
 Scan and test
 -------------

@@ -987,11 +987,9 @@ bank's own strap pitch of 5.4 um, with a ``VDD`` and ``VSS`` pair across the
 bank's middle, so each bank strap takes a via array every 5.4 um and is fed
 from its middle outward. The M8 pairs of ``VDD`` and ``VSS`` lie across the
 middle of each bank row too, at the pitch nearest 6.25 um (6.18 um) that
-puts a whole number of pitches between the two rows' middles. Over the south
-row a second ``VDD_SW`` strap lies on M7 midway between each ``VDD_SW`` and
-``VSS`` pair. At half that M8 pitch and with one ``VDD_SW`` strap on M7,
-``VDD_SW`` dropped 1.93% at storm power, half of it in the spread on M8 from
-the bump columns 50 um apart (``top_ir_grid``). ``VSS`` is
+puts a whole number of pitches between the two rows' middles. At twice that
+pitch ``VDD_SW`` dropped 1.93% at storm power, half of it in the spread on M8
+from the bump columns 50 um apart (``top_ir_grid``). ``VSS`` is
 shared and joined in metal. Each rail has its own bumps on a 50 um pitch. Top cells are kept out of the south
 row's channels, so the ``VDD_SW`` region holds only banks 4 to 7. The south
 strip is always-on and lies beyond that region, so it has its own ``VDD``

@@ -42,31 +42,29 @@ Fix
   between the bank rows' middles. M8 carries no signals, and its widest strap
   is 2 um (``PDN-0107`` refused 3.2 um), so the pitch was halved rather than
   the width doubled. This applies to ``VDD`` and ``VSS`` too.
-- A second ``VDD_SW`` strap on M7 midway between each pair over the south
-  row, in the switched grid only. It takes about 4% of the M7 tracks over the
-  south banks.
 - The bump map was generated again from the new floorplan
   (``make top_bumps``): the south strip's ``VDD`` bumps now feed two M8 straps
   each. The other sites are unchanged.
 
+A second ``VDD_SW`` strap on M7 midway between each pair over the south row
+was tried as well. It took about 4% of the M7 tracks over the south banks,
+and the first global route of run ``top_rebuild`` (``top_grt_hold``) left 241
+of overflow on M7 against 19 before, so it was taken out again.
+
 Result
 ------
 
-The same analysis on the floorplan database with the new grid (the grid is
-complete at the floorplan, and ``VDD_SW`` feeds only the four banks):
+The same analysis on the floorplan database (the grid is complete at the
+floorplan, and ``VDD_SW`` feeds only the four banks):
 
-=====  ==============  ===========
-Layer  Median          Worst
-=====  ==============  ===========
-M9     0.27%           0.61%
-M8     0.27%           0.68%
-M7     0.27%           0.83%
-M6     0.28%           1.05%
-M5     0.29%           1.23%
-=====  ==============  ===========
+=================================  ==========  ==============  ============
+Grid                               ``VDD_SW``  M9 worst        M6 worst
+=================================  ==========  ==============  ============
+before (``top_fold_copies``)       1.93%       1.02%           1.79%
+M8 at 6.18 um                      1.55%
+M8 at 6.18 um, second M7 strap     1.24%       0.61%           1.05%
+=================================  ==========  ==============  ============
 
-``VDD_SW`` reads 1.24% at worst (banks 4 to 7: 1.24, 1.23, 1.22, 1.20%),
-against 1.93% before and the limit of 1.8%. ``VDD`` and ``VSS`` need the
-top's cells placed and were not measured here; their figures come with the
-next routed top and its sign-off. Routing over the south banks with the
-added M7 straps is not yet judged.
+The grid as committed gives 1.55% at worst, against the limit of 1.8%.
+``VDD`` and ``VSS`` need the top's cells placed and were not measured here;
+their figures come with the next routed top and its sign-off.

@@ -62,18 +62,6 @@ if {$flow::grt_repair} {
   detailed_placement
   check_placement -verbose
   global_route -end_incremental {*}$flow::route_options -congestion_report_file $flow::reports/5_1_grt_congestion_final.rpt
-
-  # hold once more on the route's parasitics where the first repair worked on the placement
-  # estimate: the top's clock wires left it 45 ps short at FF (top_fold_copies). Hold buffers
-  # in incremental mode stopped the router before (GRT-0228), so the route is done again whole
-  if {!$flow::grt_repair_setup} {
-    estimate_parasitics -global_routing
-    flow::repair_hold_paths
-    detailed_placement
-    check_placement -verbose
-    global_route -congestion_iterations $flow::route_iterations -verbose {*}$flow::route_options \
-      -congestion_report_file $flow::reports/5_1_grt_congestion_hold.rpt
-  }
 }
 # the kit has no antenna rules and no diode cell; on a congested route the repair also left the
 # router without routes, so that the estimate below stopped (EST-0005)
