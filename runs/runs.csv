@@ -92,5 +92,5 @@ bank_rebuild,5_3_eco,-2.0,-2.0,-4.6,,0,,27584,72d6e66
 bank_rebuild,6_final,-1.1,-3.5,-12.0,,0,11095.3,63422,72d6e66
 top_rebuild,3_place,-7.1,-7.1,-6.3,,,103841.7,48742,aded30e
 top_rebuild,4_cts,-102.9,-3376.5,-17.4,,,104463.6,55055,aded30e
-crossbar_trial,3_place,26.0,0.0,-5.9,,,103455.2,46709,e918e4a
-crossbar_trial,4_cts,-83.5,-2600.3,-18.5,,,104076.9,53021,e918e4a
+crossbar_trial,3_place,26.0,0.0,-5.9,,,103455.2,46709,339f914
+crossbar_trial,4_cts,-83.5,-2600.3,-18.5,,,104076.9,53021,339f914

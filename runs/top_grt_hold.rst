@@ -9,7 +9,7 @@ with the new grid (``top_ir_grid``, with the second ``VDD_SW`` strap on M7)
 and a hold repair added at the end of global routing: once more on the
 route's parasitics, then a whole route again, since the repair on the
 placement estimate had left the top 45 ps short at FF (``top_fold_copies``).
-``crossbar_trial`` (8 threads, then 4) took the RTL of ``crossbar_retime``
+``crossbar_trial`` (commit ``339f914``, 4 threads) took the RTL of ``crossbar_retime``
 from synthesis with the same flow, but without the second M7 strap.
 
 ==========================  ==================  ==================
