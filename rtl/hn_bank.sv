@@ -116,18 +116,25 @@ module hn_bank #(
   // acceptance
   logic                               phase;
   logic                               replay_go;
+  logic                               replay_enter;
   logic [1:0]                         replay_count;
   logic [1:0][INDEX_W-1:0]            replay_index;
   logic [1:0]                         replay_freed;
   logic                               replay_inflight;
   logic [2:0]                         wait_count;
   logic                               starving;
-  logic [1:0]                         l2_inflight;
-  logic [1:0]                         reads_inflight;
+  logic [1:0]                         l2_ahead;
+  logic                               reads_ahead;
   logic [3:0]                         free_count;
-  logic                               credit_ok;
-  logic                               slot_ok;
-  logic                               ready_next;
+  logic                               may_park;
+  logic                               credit_quiet;
+  logic                               credit_request;
+  logic                               slot_quiet;
+  logic                               slot_request;
+  logic                               ready_quiet;
+  logic                               ready_request;
+  logic                               rd_ok_quiet;
+  logic                               rd_ok_request;
   logic [7:0]                         lfsr;
 
   // input register (x)
@@ -314,16 +321,16 @@ module hn_bank #(
       x_valid <= 1'b0;
       x_replay <= 1'b0;
     end else begin
-      x_valid <= req_valid || replay_go;
-      x_replay <= replay_go;
+      x_valid <= req_valid || replay_enter;
+      x_replay <= replay_enter;
     end
   end
 
   // loaded every cycle: only x_valid tells a request, and req_valid would otherwise enable every bit
   always_ff @(posedge clk) begin
-    x_op <= replay_go ? OP_READ : req_data[REQ_OP_HI:REQ_OP_LO];
+    x_op <= replay_enter ? OP_READ : req_data[REQ_OP_HI:REQ_OP_LO];
     x_core <= req_data[BREQ_CORE_HI:BREQ_CORE_LO];
-    x_wa <= replay_go ? {entry_line[replay_index[0]], 4'd0} : req_data[REQ_WA_HI:REQ_WA_LO];
+    x_wa <= replay_enter ? {entry_line[replay_index[0]], 4'd0} : req_data[REQ_WA_HI:REQ_WA_LO];
     x_mask <= req_data[REQ_MASK_HI:REQ_MASK_LO];
     x_data <= req_data[REQ_DATA_HI:REQ_DATA_LO];
     x_replay_index <= replay_index[0];
@@ -873,8 +880,10 @@ module hn_bank #(
     end else begin
       replay_freed <= replay_freed | {2{any_free}};
       if (replay_go) begin
-        replay_freed[0] <= 1'b0;
         replay_inflight <= 1'b1;
+      end
+      if (replay_enter) begin
+        replay_freed[0] <= 1'b0;
       end
       if (t_valid && t_replay) begin
         replay_inflight <= 1'b0;
@@ -906,29 +915,12 @@ module hn_bank #(
 
   assign starving = wait_count == 3'd4;
 
-  // resources between x and e
-  always_comb begin
-    l2_inflight = 2'd0;
-    reads_inflight = 2'd0;
-    if (x_read || x_store) begin
-      l2_inflight = l2_inflight + 2'd1;
-    end
-    if (r_read || r_store) begin
-      l2_inflight = l2_inflight + 2'd1;
-    end
-    if (t_valid && (t_read || t_store)) begin
-      l2_inflight = l2_inflight + 2'd1;
-    end
-    if (x_read && !x_replay) begin
-      reads_inflight = reads_inflight + 2'd1;
-    end
-    if (r_read && !r_replay) begin
-      reads_inflight = reads_inflight + 2'd1;
-    end
-    if (t_valid && t_read && !t_replay) begin
-      reads_inflight = reads_inflight + 2'd1;
-    end
-  end
+  // a slot is decided two edges before its request enters x. Ahead of it are the request entering x
+  // (at the pins, or the replay) and the one in r; the stages between hold none on a deciding edge.
+  // Both outcomes of the pins are decided from registers, and req_valid only selects at the end,
+  // counted as a READ because its opcode would put the crossbar's data in front of these registers
+  assign l2_ahead = 2'(r_read || r_store) + 2'(replay_enter);
+  assign reads_ahead = r_read && !r_replay;
 
   always_comb begin
     free_count = 4'd0;
@@ -939,19 +931,30 @@ module hn_bank #(
     end
   end
 
-  assign credit_ok = own_credits > 5'(l2_inflight) && (!folded || upper_credits > 5'(l2_inflight));
-  assign slot_ok = !phase && cleared && !sweep_busy && !sweep_start && !starving && credit_ok && !park;
-  assign ready_next = slot_ok && replay_count == 2'd0;
+  // a read in r parks in e when every way of its set is pinned, after this slot has been
+  // offered, so the slot is withheld for it to keep the replay queue at two
+  assign may_park = r_read && !r_replay && pinned == 4'hf;
+
+  assign credit_quiet = own_credits > 5'(l2_ahead) && (!folded || upper_credits > 5'(l2_ahead));
+  assign credit_request = own_credits > 5'(l2_ahead) + 5'd1 && (!folded || upper_credits > 5'(l2_ahead) + 5'd1);
+  assign slot_quiet = !phase && cleared && !sweep_busy && !sweep_start && !starving && !may_park && credit_quiet;
+  assign slot_request = !phase && cleared && !sweep_busy && !sweep_start && !starving && !may_park && credit_request;
+  assign ready_quiet = slot_quiet && replay_count == 2'd0;
+  assign ready_request = slot_request && replay_count == 2'd0;
+  assign rd_ok_quiet = ready_quiet && free_count > 4'(reads_ahead);
+  assign rd_ok_request = ready_request && free_count > 4'(reads_ahead) + 4'd1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       req_ready <= 1'b0;
       rd_ok <= 1'b0;
       replay_go <= 1'b0;
+      replay_enter <= 1'b0;
     end else begin
-      req_ready <= ready_next;
-      rd_ok <= ready_next && free_count > 4'(reads_inflight);
-      replay_go <= slot_ok && replay_count != 2'd0 && replay_freed[0] && !replay_inflight;
+      req_ready <= req_valid ? ready_request : ready_quiet;
+      rd_ok <= req_valid ? rd_ok_request : rd_ok_quiet;
+      replay_go <= slot_quiet && replay_count != 2'd0 && replay_freed[0] && !replay_inflight;
+      replay_enter <= replay_go;
     end
   end
 
@@ -965,9 +968,16 @@ module hn_bank #(
   end
 
   // checks
-  request_when_ready: assert property (@(posedge clk) disable iff (!reset_n || !rst_n) !req_valid || req_ready);
+  // a request arrives one edge after the cycle that offered its slot, never besides a replay
+  request_in_offered_slot: assert property (@(posedge clk) disable iff (!reset_n || !rst_n) !req_valid || $past(req_ready));
 
-  read_when_ok: assert property (@(posedge clk) disable iff (!reset_n || !rst_n) !(req_valid && req_data[REQ_OP_HI:REQ_OP_LO] == OP_READ) || rd_ok);
+  read_in_offered_slot: assert property (@(posedge clk) disable iff (!reset_n || !rst_n) !(req_valid && req_data[REQ_OP_HI:REQ_OP_LO] == OP_READ) || $past(rd_ok));
+
+  request_not_with_replay: assert property (@(posedge clk) disable iff (!reset_n || !rst_n) !(req_valid && replay_enter));
+
+  // the top holds grants long enough before a sweep that no request is at the pins or in the
+  // pipeline when it starts or while it runs
+  no_request_in_sweep: assert property (@(posedge clk) disable iff (!reset_n || !rst_n) !((sweep_busy || sweep_start) && (req_valid || x_valid || r_valid || t_valid)));
 
   replay_no_overflow: assert property (@(posedge clk) disable iff (!reset_n || !rst_n) !park || replay_count != 2'd2);
 

@@ -15,6 +15,7 @@ module hn_top_arbiter (
 );
 
   logic [15:0] grant;
+  logic        grant_valid;
   logic        accept_any;
   logic        accept_read;
   logic [15:0] write_target;
@@ -59,49 +60,52 @@ module hn_top_arbiter (
   always_comb begin
     if (accept_read) begin
       grant = grant_all;
-      req_valid = head_target != '0;
+      grant_valid = head_target != '0;
     end else if (accept_any) begin
       grant = grant_write;
-      req_valid = write_target != '0;
+      grant_valid = write_target != '0;
     end else begin
       grant = '0;
-      req_valid = 1'b0;
+      grant_valid = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       priority_mask <= '0;
-    end else if (req_valid) begin
+    end else if (grant_valid) begin
       priority_mask <= mask_above(grant);
     end
   end
 
-  // one-hot mux
+  // the grant ends in these registers. The bank is driven from them in the next cycle, in which the
+  // granted head is still in its buffer, and the buffers pop from taken at the end of that cycle.
+  // Arbiter, multiplexer and the wire along the spine did not fit in one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken <= '0;
+      req_valid <= 1'b0;
+    end else begin
+      taken <= grant;
+      req_valid <= grant_valid;
+    end
+  end
+
+  // one-hot mux of the heads by the registered grant
   always_comb begin
     grant_core = '0;
     grant_data = '0;
     for (int c = 0; c < 16; c++) begin
-      grant_core = grant_core | ({4{grant[c]}} & 4'(c));
-      grant_data = grant_data | ({80{grant[c]}} & head_data[c]);
+      grant_core = grant_core | ({4{taken[c]}} & 4'(c));
+      grant_data = grant_data | ({80{taken[c]}} & head_data[c]);
     end
   end
 
   assign req_data = {grant_core, grant_data};
 
-  // the buffers pop from this register, one edge after the bank took the head. A combinational grant
-  // would run from a head through the arbiter and back across the spine into the buffers and their
-  // clock-gate enables in one cycle.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      taken <= '0;
-    end else begin
-      taken <= grant;
-    end
-  end
-
   // checks
-  valid_only_when_ready: assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n) !(req_valid && !bank_ready));
+  grant_only_when_ready: assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n) !(grant_valid && !bank_ready));
+  request_in_granted_slot: assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n) req_valid == (taken != '0));
   // a taken head is still in its buffer for one cycle, and the bank is never ready on two edges in a row
   no_grant_of_taken_head: assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n) (grant & taken) == '0);
 

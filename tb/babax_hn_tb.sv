@@ -366,8 +366,8 @@ module babax_hn_tb;
 
   // longest wait of FILL beat 7, after beat 6 and after a response of its line that may have
   // taken its slot, which is one with no other response of the line two cycles later
-  localparam int BEAT7_AFTER_BEAT6 = 11;
-  localparam int BEAT7_AFTER_LINE_RESPONSE = 10;
+  localparam int BEAT7_AFTER_BEAT6 = 12;
+  localparam int BEAT7_AFTER_LINE_RESPONSE = 11;
   line_t   fill_line [BANKS];
   longint  beat7_due [BANKS];
   longint  line_response [BANKS];
@@ -1863,6 +1863,8 @@ module babax_hn_tb;
     bit seen;
     int before9;
     int before10;
+    int first_waiting;
+    longint replay_done;
     reset_and_boot();
 
     // R1: a second reader of a tracked line gets its own FILL
@@ -1927,12 +1929,44 @@ module babax_hn_tb;
     if (fills_done[9] != before9 || fills_done[10] != before10) begin
       error("case 2: a READ into a fully pinned set was filled before any fill of the set completed");
     end
+
+    // requests of other cores wait at their heads while the queue is not empty, and are granted
+    // in the first slot after the last replay, whose READ is still entering the pipeline
+    first_waiting = next_store;
+    for (int c = 11; c < 15; c++) begin
+      push_store(c, line_wa(make_line(3, 31 + c, 210 + c), c), rnd());
+    end
+    push_read(15, make_line(3, 50, 215));
+    tick(20);
+    if (next_store != first_waiting + 4 || stores[first_waiting].rsp_seen) begin
+      error("case 2: a STORE was taken by the bank while its replay queue held READs");
+    end
     release_line(set_lines[0]);
-    wait_read(9, set_lines[4]);
+    fork
+      begin
+        wait_l2_read(set_lines[5], 1, 1500, seen);
+        replay_done = cycle;
+      end
+      wait_read(9, set_lines[4]);
+    join
     wait_read(10, set_lines[5]);
     if (fills_done[9] != before9 + 1 || fills_done[10] != before10 + 1) begin
       error("case 2: a replayed READ was not filled");
     end
+    if (!seen) begin
+      error("case 2: the second replayed READ sent no L2 READ");
+    end
+    wait_read(15, make_line(3, 50, 215));
+    for (int c = 11; c < 15; c++) begin
+      wait_core_idle(c);
+    end
+    for (int id = first_waiting; id < first_waiting + 4; id++) begin
+      if (!stores[id].rsp_seen || stores[id].rsp_cycle <= replay_done) begin
+        error($sformatf("case 2: STORE of core %0d waiting behind the replays answered at cycle %0d, the last replay's L2 READ at %0d",
+                        stores[id].core, stores[id].rsp_cycle, replay_done));
+      end
+    end
+    $display("case 2: requests waiting behind the replay queue were taken after the last replay, from cycle %0d", replay_done);
     for (int i = 1; i < n_bytes; i++) begin
       release_line(set_lines[i]);
     end
@@ -2455,6 +2489,55 @@ module babax_hn_tb;
     check_holders(pool, 16'h0505, "unfold");
     drain();
     $display("fold and unfold: lines that keep their bank stayed tracked, the others were invalidated");
+
+    fold_with_late_grants(CMD_FOLD, "FOLD");
+    power_cmd(CMD_FOLD, 1'b1, "FOLD");
+    wait_status(32'h0000_0041, 32'h0000_0001, 40, "folded");
+    fold_with_late_grants(CMD_UNFOLD, "UNFOLD");
+    power_cmd(CMD_UNFOLD, 1'b1, "UNFOLD");
+    wait_status(32'h0000_0041, 32'h0000_0000, 40, "unfolded");
+    $display("fold and unfold with STOREs granted around the edge at which the hold began, each finished before the sweep");
+  endtask
+
+  // STOREs to lines of banks 4 to 7 (banks 0 to 3 while folded, which an unfold sweeps) reach
+  // their otherwise idle banks two cycles apart, around the edge at which the power controller
+  // begins to hold grants, 20 to 35 cycles after the command starts. That request enters its bank
+  // one edge after the grant and must be finished before the bank is found idle and swept. The
+  // command waits for a reg_clk edge, and a reg_clk cycle is 9 clk cycles, so delays of 0, 10 and
+  // 20 cycles put the hold on both phases of the banks.
+  task automatic late_grants(logic [31:0] cmd, string what, int delay, int start);
+    line_t lines [4];
+    for (int b = 0; b < 4; b++) begin
+      lines[b] = make_line(4 + b, 60 + b, 170 + start + delay);
+    end
+    fork
+      begin
+        tick(delay);
+        power_cmd(cmd, 1'b1, what);
+      end
+      begin
+        tick(delay + start);
+        for (int b = 0; b < 4; b++) begin
+          push_store(8 + b, line_wa(lines[b], b), rnd());
+          tick(2);
+        end
+      end
+    join
+    wait_status(32'h0000_0040, 32'h0000_0000, 60, {what, " sequence done"});
+    drain();
+  endtask
+
+  // each case is followed by the reverse command, which leaves the mapping as it was
+  task automatic fold_with_late_grants(logic [31:0] cmd, string what);
+    logic [31:0] reverse;
+    reverse = cmd == CMD_FOLD ? CMD_UNFOLD : CMD_FOLD;
+    for (int delay = 0; delay < 30; delay += 10) begin
+      for (int start = 8; start < 32; start += 8) begin
+        late_grants(cmd, what, delay, start);
+        power_cmd(reverse, 1'b1, "the reverse");
+        wait_status(32'h0000_0040, 32'h0000_0000, 60, "the reverse sequence done");
+      end
+    end
   endtask
 
   // after a fold or unfold only the lines with line[2] = 0 are still held
@@ -2590,6 +2673,22 @@ module babax_hn_tb;
     traffic(pool, 200, 20, 15, 3, 2);
     drain();
     $display("R10: core reset alone with the rail off left the home folded, isolated, rail requested on; boot worked");
+
+    // power-down whose fold holds grants as STOREs to banks 4 to 7 are granted, in both phases
+    for (int delay = 0; delay < 30; delay += 10) begin
+      for (int start = 8; start < 32; start += 8) begin
+        late_grants(CMD_FOLD, "FOLD before power-down", delay, start);
+        power_cmd(CMD_ISO_SET, 1'b1, "ISO_SET");
+        upper_isolated = 1'b1;
+        power_cmd(CMD_SW_OFF_SET, 1'b1, "SW_OFF_SET");
+        wait_status(32'h0000_0018, 32'h0000_0010, 40, "power off and banks 4 to 7 in reset");
+        power_cmd(CMD_SW_OFF_CLEAR, 1'b1, "SW_OFF_CLEAR");
+        boot();
+      end
+    end
+    traffic(pool, 100, 20, 15, 3, 2);
+    drain();
+    $display("power-down with STOREs granted around the edge at which the fold's hold began, and power-up, in both phases");
   endtask
 
   // R8: credits withheld mid-storm
@@ -3082,11 +3181,13 @@ module babax_hn_tb;
     line_pool(pool, 1, 90, 240);
     share_pool(pool, 16'h0003);
     measure_latency = 1'b1;
+    // the gap alternates between an even and an odd number of cycles, so that requests reach
+    // their bank both in and off its acceptance phase
     for (int i = 0; i < n_latency; i++) begin
       c = i % 4;
       push_store(c, line_wa(pool[i % BANKS], i % 16), rnd());
       wait_core_idle(c);
-      tick(8);
+      tick(8 + (i / 8) % 2);
     end
     measure_latency = 1'b0;
     drain();
