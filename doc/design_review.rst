@@ -486,3 +486,26 @@ specification, on its databases up to global route (run ``hn_bank_stacks``).
        pin, and the minimum reset length is unchanged.
      - every run, four-state reset check, gate simulation at both levels
      - passes (run ``hn_bank_stacks``)
+   * - C5
+     - At SS in ``func`` and ``fold``, 552 of the top's 785 failing endpoints
+       run from a port buffer's head through a bank's arbiter, the grant's
+       fanout to the multiplexer and about 300 to 570 um of spine into the
+       bank's ``req_data`` pins, at up to -183 ps (run ``top_fold_copies``).
+       The arbiter, the multiplexer and the wire do not fit in one cycle.
+     - serious
+     - The grant ends in the arbiter's registers, and the bank is driven in
+       the next cycle from those and the heads, which pop at its end. Each
+       bank offers its slot one edge earlier and counts the request at its
+       pins (as a READ) and its own replay about to enter, and withholds the
+       slot behind a READ in T whose set is fully pinned, so the replay queue
+       stays at two. Its replays enter X on the edges of granted requests. An
+       uncontended update now takes one cycle more, 8 cycles off the bank's
+       phase by the latency run's count, over the limit of 7. Beat 7 waits at
+       most 12 edges after beat 6, one more.
+     - every run (assertions ``request_in_offered_slot``,
+       ``read_in_offered_slot``, ``request_not_with_replay``,
+       ``no_request_in_sweep``, ``no_request_to_isolated_bank``,
+       ``replay_no_overflow``), ``directed_reads``, ``fold``, ``power``,
+       ``latency``, pipeline model, run ``crossbar_retime``
+     - bench passes, 4.0 requests a cycle; latency 8 cycles against 7 open;
+       layout timing not yet rerun

@@ -74,18 +74,22 @@ Deadlock                               as above
 Pipeline model
 --------------
 
-The pipeline model holds the X, R, T, E and O stages of one bank, one rule
-firing per clock edge. Requests are accepted at every other edge, the
+The pipeline model holds the X, R, T, E and O stages of one bank, and G, the
+crossbar's grant register, which holds a granted request for one edge before
+it enters X. One rule fires per clock edge. Requests enter X at every other
+edge, the
 directory is read as the request enters R and written back as it leaves E,
 and the two bypasses forward the E-stage directory word into T and the E-stage
 PFT change into the lookup of the request in R. The PFT allocates, attaches,
 merges, takes L2 beats, starts and frees. An entry neither starts nor frees
-while a READ or STORE of its line is in R, T or E. A READ is accepted only
-while the free entries exceed the READs in X to E. A READ whose set is pinned
-keeps an entry and waits in the two-entry replay queue, acceptance stops while
-the queue holds a READ, and the head re-enters R in the first free R slot
-after a fill of the bank completes. An entry that is ready to start or free
-and is held for 2 cycles makes the bank skip the next acceptance slot. The
+while a READ or STORE of its line is in R, T or E. A slot is granted at the
+edge before X, and a READ only while the free entries exceed the READs in G
+to E. No slot is granted while a READ ahead in the model's T stage, the last
+before its decision, finds no hit and every way pinned. A READ whose set is
+pinned keeps an entry and waits in the two-entry replay queue, grants stop
+while the queue holds a READ, and the head re-enters R in the first free R
+slot after a fill of the bank completes. An entry that is ready to start or
+free and is held for 2 cycles makes the bank skip the next slot. The
 response bus sends UPDATE and INVALIDATE ahead of FILL beats, and a FILL beat
 that was passed over goes at the next edge.
 
@@ -101,8 +105,8 @@ sharer but the writer and the waiters of an unstarted FILL.
 ====================================  ========================================
 Property                              Check
 ====================================  ========================================
-No request lost or duplicated         requests accepted less requests finished
-                                      equal the requests in X to E and in the
+No request lost or duplicated         requests granted less requests finished
+                                      equal the requests in G to E and in the
                                       replay queue
 Spacing                               no two adjacent stages hold requests,
                                       and the directory is never read and

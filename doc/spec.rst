@@ -101,8 +101,8 @@ Port                                       Dir  Width    Function
 ``fold``                                   in   1        folded mapping, changes only while idle
 ``threshold``                              in   4        switching threshold, quasi-static
 ``req_valid``, ``req_data``                in   1, 84    request with its core number
-``req_ready``                              out  1        any request may be sent at the next edge
-``rd_ok``                                  out  1        a READ may be sent at the next edge
+``req_ready``                              out  1        any request may be granted at the next edge
+``rd_ok``                                  out  1        a READ may be granted at the next edge
 ``rsp_valid``, ``rsp_data``                out  1, 128   response output register
 ``l2_req_valid``, ``l2_req_data``          out  1, 80    L2 request register
 ``l2_req_credit``                          in   1        credit from the bank's own slice
@@ -133,34 +133,36 @@ enters its port buffer.
 Edge   Stage  Work in the cycle that ends at the edge
 =====  =====  ================================================================
 0      C      request taken into the core's port buffer (top)
-1      X      arbitration and crossbar, into the bank's input register
-2      R      set index presented to the four SRAMs, PFT lookup by line
-3      T      SRAM data out, tag compare and hit, registered
-4      E      decision, new directory word, response, L2 request and PFT
+1      G      arbitration, grant registered (top)
+2      X      crossbar multiplexer from the grant register, into the bank's
+               input register
+3      R      set index presented to the four SRAMs, PFT lookup by line
+4      T      SRAM data out, tag compare and hit, registered
+5      E      decision, new directory word, response, L2 request and PFT
                change, registered
-5      O      directory written back into one way, response into the response
+6      O      directory written back into one way, response into the response
                queue or the output register
 =====  =====  ================================================================
 
-Directory reads are captured on even edges and write-backs on odd edges.
-Request i is accepted at edge 1 and request i+1 at edge 3 at the earliest.
+Directory reads are captured on odd edges and write-backs on even edges.
+Request i enters X at edge 2 and request i+1 at edge 4 at the earliest.
 
 ======  ===========  =============  ================================
 Edge    Request i    Request i+1    SRAM
 ======  ===========  =============  ================================
-1       X
-2       R                           read for i
-3       T            X
-4       E            R              read for i+1, sees the old word
-5       O            T              write-back of i
-6                    E
-7                    O              write-back of i+1
+2       X
+3       R                           read for i
+4       T            X
+5       E            R              read for i+1, sees the old word
+6       O            T              write-back of i
+7                    E
+8                    O              write-back of i+1
 ======  ===========  =============  ================================
 
-Request i+1 reads the directory at edge 4, one edge before the write-back of
+Request i+1 reads the directory at edge 5, one edge before the write-back of
 request i. Two bypasses cover this.
 
-- The E-stage directory word of request i, registered at edge 4, is forwarded
+- The E-stage directory word of request i, registered at edge 5, is forwarded
   into the T stage of request i+1. Where both have the same set, the way that
   i writes is taken from the forwarded word rather than the SRAM.
 - The E-stage PFT change of request i (allocate, attach, start, free) is
@@ -176,23 +178,44 @@ entries with their flags.
 Acceptance and reservation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Resources are reserved when a request is accepted, so nothing stalls between X
-and O. ``req_ready`` and ``rd_ok`` are registers that allow a request at the
-next edge, and the top sends nothing else. ``req_ready`` is 1 only when all of
-these hold:
+Resources are reserved when a slot is offered, so nothing stalls between X
+and O. ``req_ready`` and ``rd_ok`` are registers. When one is 1 in the cycle
+before edge k, the top may grant a request (any, or a READ) at edge k, and the
+bank takes it from the grant register into X at edge k+1. The top sends
+nothing else. A slot is therefore decided in the cycle before the
+``req_ready`` register is loaded, two edges before X. In that cycle the
+requests ahead of the slot that hold no resource yet are at most two: the one
+entering X at the next edge and the one in T. R and E hold none, because X is
+loaded only on every other edge. The request entering X is either the bank's
+own replay or one granted for the slot offered in the cycle before. The bank
+counts that slot as taken whether or not the top used it, and as a READ
+whenever ``rd_ok`` offered it, so that no request pin feeds these registers.
+``req_ready`` is 1 only when all of these hold:
 
-- the next edge is an acceptance edge and ``init_done`` is 1,
-- no sweep is running,
-- the replay queue is empty and no READ in E is being parked,
+- the edge after next is an acceptance edge and ``init_done`` is 1,
+- no sweep is running or starting,
+- the replay queue is empty, and no READ in T may park, that is, no READ,
+  other than a replay, whose set has every way pinned by an issued entry,
 - the starvation guard is not withholding the slot,
-- for the bank's own L2 slice, the credits left exceed the READs and STOREs
-  between X and E, and while ``fold`` is 1 the same holds for the upper slice.
+- for the bank's own L2 slice, the credits left exceed the request entering
+  X and the READs and STOREs in T, and while ``fold`` is 1 the same holds for
+  the upper slice.
 
-``rd_ok`` is 1 only when the free PFT entries exceed the READs between X and
-E. A parked READ holds its entry, so it counts as used. The credit rule counts
-every READ, including one that will attach to an existing entry and send no L2
-request. The bank does not know at acceptance which slice a folded request
-needs, so it requires room on both counters.
+``rd_ok`` is 1 only when, in addition, the free PFT entries exceed the READs
+in T other than replays and the READ slot offered in the cycle before. A
+parked READ holds its entry, so it counts as used. The credit rule counts
+every READ, including one that will attach to an existing entry and send no
+L2 request. The bank does not know at acceptance which slice a folded request
+needs, so it requires room on both counters. An offered slot that the top
+leaves unused holds a credit and an entry for one cycle only. The
+``workload``, ``random`` and ``resources`` runs take as many cycles as with
+the request pins counted exactly (run ``crossbar_retime``).
+
+A READ parks in E, the cycle after T, when every way of its set is pinned,
+and a READ that hits never parks. Without the rule on T, the READ in T, the
+request entering X and the one in the offered slot could all park,
+three READs for two queue entries. The rule withholds a slot only behind a
+READ into a fully pinned set, never in the update storm, which has no READs.
 
 Decisions
 ~~~~~~~~~
@@ -303,18 +326,21 @@ Replay queue
 A READ that finds every way of its set pinned by issued entries keeps its
 parked entry and waits in the replay queue, an ordered queue of two entries.
 While the queue is not empty, ``req_ready`` is 0. The head re-enters the
-pipeline at R in the first acceptance slot after any entry of the bank has
-been freed since the head parked, and only one replay is in flight at a time.
+pipeline in the first acceptance slot after any entry of the bank has been
+freed since the head parked, and only one replay is in flight at a time. The
+slot is decided as one for the top (``replay_go``), and the replay enters X
+two edges later, at the edge at which a granted request would.
 A replayed READ is decided again. If a way is free now, the entry takes it,
 its waiters become the sharers of the new word, and its L2 READ is sent, under
 the usual credit rule. If not, it stays at the head for the next free.
 Other READs of the line attach to the parked entry and STOREs merge into it.
 
-The queue needs two entries. The park decision is made in E at edge 4, and it
-feeds the next value of ``req_ready`` at that edge, which stops the
-acceptance at edge 5. The request accepted at edge 3 is already past X and
-cannot be stopped, and it may be a READ of another line of the same set, which
-also parks. No third READ can follow.
+The queue needs two entries. Request i enters X at edge 2 and parks in E at
+edge 5. The slot for X at edge 6 is decided in the cycle before edge 4, while
+i is in T, so it is withheld if i may park. The request of edge 4 was granted
+before that and may be a READ of another line of the same set, which also
+parks, at edge 7. While it is in T it withholds the slot of edge 8, and from
+edge 5 the queue is not empty. No third READ can follow.
 
 Response arbiter
 ~~~~~~~~~~~~~~~~
@@ -345,13 +371,14 @@ Edge  Event, counted from the edge that loads beat 6
 0     beat 6 loaded
 1     a queued response loaded ahead of beat 7
 2-5   beat 7 held, the guard's count reaches 4 at edge 5
-6     last request of the line accepted, from the slot before
-7-9   that request in R, T and E
-10    its response loaded from the queue
-11    beat 7 loaded
+6     last request of the line granted, from the slot offered before
+7     that request taken into X
+8-10  that request in R, T and E
+11    its response loaded from the queue
+12    beat 7 loaded
 ====  ==============================================================
 
-Beat 7 therefore leaves at most 11 edges after beat 6. The count also runs
+Beat 7 therefore leaves at most 12 edges after beat 6. The count also runs
 in the cycle that a queued response takes, so a response of the line that
 takes the free cycle between two requests no longer sets it back, and a
 stream of STOREs to the line 4 edges apart holds the beat no longer than any
@@ -359,8 +386,9 @@ other. Beat 0 waits in the same way. The interface manual limits the wait to
 32 cycles. The guard first set its count back in every cycle that no request
 of the line was in R, T or E, and that stream then held beat 7 for 63 cycles
 under 16 STOREs (testbench run ``fill_tail_stream``, before the change), 7
-cycles after it. The testbench checks every beat 7 against the bound above
-and against the interface manual's 32 cycles.
+cycles after it, and 9 cycles since the crossbar registers its grant (run
+``crossbar_retime``). The testbench checks every beat 7 against the bound
+above and against the interface manual's 32 cycles.
 
 L2 port
 ~~~~~~~
@@ -409,13 +437,15 @@ The bank counts, for each core, the STOREs in its pipeline whose response has
 not yet been loaded into the output register, or whose E stage has not passed
 when they have no response. A STORE is counted from the edge after it enters
 the input register, to keep the counters off the path from the request pins,
-so ``drained[c]`` falls one edge after the grant. ``drained[c]`` is 1 when
+so ``drained[c]`` falls two edges after the grant. ``drained[c]`` is 1 when
 core c's count is 0. The L2 WRITE is loaded at E, before the response can leave, so the
 count also covers it.
 
 ``idle`` is 1 when nothing is in X to O, no response is queued or in the
 output register, no PFT entry is valid, the replay queue is empty, both credit
-counters are at 16, no clear or sweep is running and ``init_done`` is 1.
+counters are at 16, no clear or sweep is running and ``init_done`` is 1. A
+request at ``req_valid`` is not counted, and the top's grant hold covers it
+(section Fold and unfold).
 
 An epoch event is given for each STORE whose response goes to a core other
 than the writer, with the writer's number and the kind (0 for UPDATE, 1 for
@@ -455,12 +485,17 @@ power controller is not holding grants. The pointer is a register and moves
 past the core last granted. Requests of one core enter banks in the order of
 transfer.
 
-The arbiter registers its grant, and the buffers pop from that register. A
-granted head therefore leaves its buffer one edge after the bank takes it, and
-no path runs from a head through the arbiters back into the buffers and their
-clock-gate enables in one cycle. In the cycle between, the head is still
-present, and it is not granted again because a bank is never ready at two
-edges in a row. The core's next request reaches the head at the pop, so a
+The grant ends in the arbiter's registers, ``taken`` (one-hot) and the
+bank's ``req_valid``. In the next cycle the bank is driven from registers
+only: ``req_valid`` from its register and ``req_data`` (core number and
+request) from the heads through the multiplexer, selected by ``taken``. The
+bank takes the request into X at the end of that cycle, and the buffers pop
+from ``taken`` at the same edge. The granted head is therefore still present
+in the cycle that drives the bank, and it is not granted again, because a
+bank is never ready at two edges in a row (assertion
+``no_grant_of_taken_head``). No path runs from a head through the arbiter and
+the multiplexer into a bank in one cycle, nor back into the buffers and their
+clock-gate enables. The core's next request reaches the head at the pop, so a
 port sends at most one request every other cycle, twice its share of the
 home's rate.
 
@@ -468,12 +503,14 @@ Barrier tracker
 ~~~~~~~~~~~~~~~
 
 A BARRIER waits at the head of its core's buffer, so every earlier request of
-that core has already entered a bank. The tracker waits until two cycles have
+that core has already been granted. The tracker waits until two cycles have
 passed since the core's last grant, which covers the delay from a grant to
 the bank's ``drained`` register, and then until all eight banks show
-``drained[c]``, after the clamps. It sees the grant one edge late, from the
-arbiter's register, so it holds the BARRIER in the cycle after that register
-shows a grant and no longer. ``crsp_bar_ack[c]`` is then
+``drained[c]``, after the clamps. A STORE granted at edge k enters X at edge
+k+1 and clears ``drained[c]`` at edge k+2. The tracker sees the grant one edge
+late, from the arbiter's register, and holds the BARRIER in the cycle after
+that register shows a grant and no longer, so it first looks at ``drained``
+in the cycle after edge k+2, with no cycle to spare. ``crsp_bar_ack[c]`` is then
 1 for one cycle and the BARRIER leaves the buffer. The acknowledge therefore
 follows the response of each earlier STORE by at least one cycle. A BARRIER
 right behind a READ on an idle home is acknowledged 5 cycles after the READ's
@@ -731,8 +768,12 @@ Step   Action                                      Ends when
 5      release grants                              at once
 =====  ==========================================  ===========================
 
-The 4 cycles of step 1 let a request granted just before the hold reach its
-bank and clear its ``idle`` register. A fold sweeps every line of banks 4 to 7
+The 4 cycles of step 1 let a request granted at the edge at which the hold
+begins reach its bank and clear its ``idle`` register. The request enters X
+one edge after the grant and ``idle`` falls at the second edge, two cycles
+before the controller first looks at it. A power-down starts with a fold, so
+no request reaches a bank while it is swept, isolated or in reset
+(assertions ``no_request_in_sweep`` and ``no_request_to_isolated_bank``). A fold sweeps every line of banks 4 to 7
 (``sweep_upper`` 0). An unfold sweeps the lines with ``line[2]`` = 1 in banks 0
 to 3 (``sweep_upper`` 1), which move back to banks 4 to 7. The set index does
 not change, so a line that stays in its bank stays tracked.
@@ -762,13 +803,21 @@ Update latency
 ~~~~~~~~~~~~~~
 
 An uncontended STORE enters its port buffer at edge 0 and its UPDATE is
-loaded into the response register at edge 5, so it leaves 5 cycles after it
-enters. The latency run counts the same way, from the transfer edge to the
-edge that loads the response register. A request that reaches the head of its buffer off the bank's phase
-waits 1 cycle, and a response that meets a FILL beat's turn waits 1 cycle in
-the queue. The worst case is 7 cycles, within the limit of 7. A request that
-enters behind another of its core is contended. It reaches the head one edge
-after the grant of the request ahead.
+loaded into the response register at edge 6. A request that reaches the head
+of its buffer off the bank's phase waits 1 cycle, so the response register is
+loaded 6 or 7 cycles after the request enters, one cycle later than while the
+bank took its request at the grant. A response that meets a FILL beat's turn
+waits 1 cycle more in the queue. A request that enters behind another of its
+core is contended. It reaches the head one edge after the grant of the
+request ahead.
+
+The latency run counts from the transfer edge to the edge at which the core
+takes the response from the bus, one edge after the response register is
+loaded, and it sends its STOREs in both phases of the banks. It gives 7
+cycles in the bank's phase and 8 off it, over the limit of 7 (run
+``crossbar_retime``). The earlier crossbar gives 6 and 7 in the same run. By
+the count to the edge that loads the response register, 6 and 7 cycles, the
+limit is met.
 
 PFT entries
 ~~~~~~~~~~~
@@ -801,19 +850,20 @@ credit into the link register                          1
 link register to the bank's boundary register          1
 boundary register to the credit counter                1
 credit counter to ``req_ready``                        1
+``req_ready`` to the grant register                    1
 =====================================================  =======
 
-The loop is R + 9 cycles. In the update storm a bank sends one L2 WRITE every
+The loop is R + 10 cycles. In the update storm a bank sends one L2 WRITE every
 two cycles, so 16 credits cover 32 cycles, and the rate holds while
-R + 9 <= 32, that is while the slice returns each credit within 23 cycles.
+R + 10 <= 32, that is while the slice returns each credit within 22 cycles.
 While folded, each slice keeps its own count of 16, so a bank can reach full
 rate on either slice.
 
 Replay queue depth
 ~~~~~~~~~~~~~~~~~~
 
-Two entries hold the parked READ and the one READ accepted behind it before
-``req_ready`` falls, as shown under the bank's replay queue.
+Two entries hold the parked READ and the one READ granted behind it before
+the next slot is withheld, as shown under the bank's replay queue.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -834,12 +884,17 @@ register port's registers at the west end.
 Crossbar reach
 ~~~~~~~~~~~~~~
 
-A request goes from a port buffer head to any bank's input register in one
-cycle. The spine is about 570 um long, which bounds that path. The cycle holds
-the arbiter, the 16-to-1 multiplexer and the wire with its repeaters, so the
-target vector is worked out when the request enters the buffer and the round
-robin pointer is a register. The grant returns to the buffers from a register
-in the arbiter, in the next cycle. The 16 request buses (1,312 bits with valid and
+A request goes from a port buffer head to any bank's input register in two
+cycles. In the first, the heads' target vectors and opcodes reach the bank's
+arbiter, placed in the spine under the bank, and the grant ends in its
+registers. In the second, the heads' data reach the multiplexer under the
+bank, selected by the grant register, and go on into the bank's input
+register. The spine is about 570 um long, and each cycle holds one wire along
+it with its repeaters, but only one of the arbiter and the multiplexer. With
+both in one cycle the path missed by up to 183 ps at SS on the routed top
+(run ``top_fold_copies``). The target vector is worked out when the request
+enters the buffer, and the round robin pointer is a register. The grant
+returns to the buffers from the same register. The 16 request buses (1,312 bits with valid and
 ready) run along the spine on M4 and M6, against about 1,450 tracks in its
 40 um (833 on M4 at 48 nm and 625 on M6 at 64 nm).
 
@@ -1066,8 +1121,9 @@ Run                    Content
 =====================  =====================================================
 ``directed_reads``     second reader of a tracked line, READ, READ and STORE
                        to one line at two-cycle spacing, two READs parked
-                       back to back, round-robin order of 16 cores at each
-                       bank
+                       back to back with requests of other cores granted
+                       after the last replay, round-robin order of 16 cores
+                       at each bank
 ``switching``          switching with waiters in flight, two cores storing
                        to one shared word, a STORE at the threshold during a
                        started FILL
@@ -1075,11 +1131,13 @@ Run                    Content
                        steady STOREs against a FILL, the start order of four
                        ready entries of bank 5
 ``fold``               fold and unfold in mid-traffic with sharers in both
-                       halves, every line in slice ``line[2:0]``
+                       halves, every line in slice ``line[2:0]``, a STORE
+                       granted at the edge at which the hold begins
 ``power``              power sequences with each misordered command,
                        ``scan_mode``, a core reset while folded with the rail
                        off, ``init_done[7:4]`` during and after the clear of
-                       a second power-up
+                       a second power-up, a power-down whose fold begins its
+                       hold at a grant
 ``credits``            a slice withholding credits mid-storm
 ``resets``             each reset alone in mid-traffic and at its minimum
                        length, both together from a random state, each reset
@@ -1092,7 +1150,7 @@ Run                    Content
                        activity for power
 ``random``             the storm on random lines,
                        ``FIGURE random_requests_per_cycle``
-``latency``            uncontended STOREs,
+``latency``            uncontended STOREs in and off each bank's phase,
                        ``FIGURE max_update_latency_cycles``
 ``reference``          vectors from the reference model
 =====================  =====================================================
@@ -1101,8 +1159,8 @@ Run                    Content
 Figure                         Target      Source                 Result
 =============================  ==========  =====================  ============
 ``requests_per_cycle``         4.0         ``workload``           4.000
-``random_requests_per_cycle``  recorded    ``random``             3.20
-``max_update_latency_cycles``  7 at most   ``latency``            6
+``random_requests_per_cycle``  recorded    ``random``             3.27
+``max_update_latency_cycles``  7 at most   ``latency``            8
 =============================  ==========  =====================  ============
 
 Two Murphi models, one of the messages and one of the bank pipeline cycle by
@@ -1182,3 +1240,7 @@ a failing test, recorded in ``runs/``. These changes have been made:
   state, because the top's global route read -622 ps at SS from the fold
   register to the L2 link registers and the tree stage -210 ps from request
   inputs to the buffers' clock-gate enables (run ``top_fold_copies``).
+- The crossbar drives the banks from its grant registers, and each bank
+  offers its slot one edge earlier, because the top's sign-off read -183 ps
+  at SS from a port buffer's head through the arbiter and the multiplexer to
+  the banks' request pins (run ``crossbar_retime``).

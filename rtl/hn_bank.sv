@@ -123,18 +123,15 @@ module hn_bank #(
   logic                               replay_inflight;
   logic [2:0]                         wait_count;
   logic                               starving;
+  logic                               offered;
+  logic                               offered_read;
   logic [1:0]                         l2_ahead;
-  logic                               reads_ahead;
+  logic [1:0]                         reads_ahead;
   logic [3:0]                         free_count;
   logic                               may_park;
-  logic                               credit_quiet;
-  logic                               credit_request;
-  logic                               slot_quiet;
-  logic                               slot_request;
-  logic                               ready_quiet;
-  logic                               ready_request;
-  logic                               rd_ok_quiet;
-  logic                               rd_ok_request;
+  logic                               credit_ok;
+  logic                               slot_ok;
+  logic                               ready_next;
   logic [7:0]                         lfsr;
 
   // input register (x)
@@ -916,11 +913,21 @@ module hn_bank #(
   assign starving = wait_count == 3'd4;
 
   // a slot is decided two edges before its request enters x. Ahead of it are the request entering x
-  // (at the pins, or the replay) and the one in r; the stages between hold none on a deciding edge.
-  // Both outcomes of the pins are decided from registers, and req_valid only selects at the end,
-  // counted as a READ because its opcode would put the crossbar's data in front of these registers
-  assign l2_ahead = 2'(r_read || r_store) + 2'(replay_enter);
-  assign reads_ahead = r_read && !r_replay;
+  // and the one in r; the stages between hold none on a deciding edge. The request entering x is the
+  // replay, or one granted for the slot offered in the cycle before, which is counted whether or not
+  // the top used it, and as a READ if rd_ok was offered, so that no request pin feeds these registers
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      offered <= 1'b0;
+      offered_read <= 1'b0;
+    end else begin
+      offered <= req_ready;
+      offered_read <= rd_ok;
+    end
+  end
+
+  assign l2_ahead = 2'(r_read || r_store) + 2'(offered || replay_enter);
+  assign reads_ahead = 2'(r_read && !r_replay) + 2'(offered_read);
 
   always_comb begin
     free_count = 4'd0;
@@ -935,14 +942,9 @@ module hn_bank #(
   // offered, so the slot is withheld for it to keep the replay queue at two
   assign may_park = r_read && !r_replay && pinned == 4'hf;
 
-  assign credit_quiet = own_credits > 5'(l2_ahead) && (!folded || upper_credits > 5'(l2_ahead));
-  assign credit_request = own_credits > 5'(l2_ahead) + 5'd1 && (!folded || upper_credits > 5'(l2_ahead) + 5'd1);
-  assign slot_quiet = !phase && cleared && !sweep_busy && !sweep_start && !starving && !may_park && credit_quiet;
-  assign slot_request = !phase && cleared && !sweep_busy && !sweep_start && !starving && !may_park && credit_request;
-  assign ready_quiet = slot_quiet && replay_count == 2'd0;
-  assign ready_request = slot_request && replay_count == 2'd0;
-  assign rd_ok_quiet = ready_quiet && free_count > 4'(reads_ahead);
-  assign rd_ok_request = ready_request && free_count > 4'(reads_ahead) + 4'd1;
+  assign credit_ok = own_credits > 5'(l2_ahead) && (!folded || upper_credits > 5'(l2_ahead));
+  assign slot_ok = !phase && cleared && !sweep_busy && !sweep_start && !starving && !may_park && credit_ok;
+  assign ready_next = slot_ok && replay_count == 2'd0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -951,9 +953,9 @@ module hn_bank #(
       replay_go <= 1'b0;
       replay_enter <= 1'b0;
     end else begin
-      req_ready <= req_valid ? ready_request : ready_quiet;
-      rd_ok <= req_valid ? rd_ok_request : rd_ok_quiet;
-      replay_go <= slot_quiet && replay_count != 2'd0 && replay_freed[0] && !replay_inflight;
+      req_ready <= ready_next;
+      rd_ok <= ready_next && free_count > 4'(reads_ahead);
+      replay_go <= slot_ok && replay_count != 2'd0 && replay_freed[0] && !replay_inflight;
       replay_enter <= replay_go;
     end
   end
