@@ -495,10 +495,12 @@ specification, on its databases up to global route (run ``hn_bank_stacks``).
      - serious
      - The grant ends in the arbiter's registers, and the bank is driven in
        the next cycle from those and the heads, which pop at its end. Each
-       bank offers its slot one edge earlier and counts the request at its
-       pins (as a READ) and its own replay about to enter, and withholds the
-       slot behind a READ in T whose set is fully pinned, so the replay queue
-       stays at two. Its replays enter X on the edges of granted requests. An
+       bank offers its slot one edge earlier. It counts the slot it offered
+       in the cycle before as taken (as a READ if ``rd_ok`` offered it) and
+       its own replay about to enter, so no request pin feeds ``req_ready``
+       or ``rd_ok``, and it withholds the slot behind a READ in T whose set
+       is fully pinned, so the replay queue stays at two. Its replays enter
+       X on the edges of granted requests. An
        uncontended update now takes one cycle more, 8 cycles off the bank's
        phase by the latency run's count, over the limit of 7. Beat 7 waits at
        most 12 edges after beat 6, one more.
