@@ -84,8 +84,13 @@ PFT change into the lookup of the request in R. The PFT allocates, attaches,
 merges, takes L2 beats, starts and frees. An entry neither starts nor frees
 while a READ or STORE of its line is in R, T or E. A slot is granted at the
 edge before X, and a READ only while the free entries exceed the READs in G
-to E. No slot is granted while a READ ahead in the model's T stage, the last
-before its decision, finds no hit and every way pinned. A READ whose set is
+to E. No slot is granted while a READ in the model's T stage, which it leaves
+for its decision, finds no hit and every way pinned. The model decides in E
+one edge later than the bank, which decides in T and writes in E, so it also
+grants one edge later than the bank offers, in the cycle of ``req_ready``
+rather than the cycle before. With that shift the request granted for the
+previous slot is in X, not G, when the next slot is decided, and it is
+counted there. A READ whose set is
 pinned keeps an entry and waits in the two-entry replay queue, grants stop
 while the queue holds a READ, and the head re-enters R in the first free R
 slot after a fill of the bank completes. An entry that is ready to start or
@@ -126,13 +131,14 @@ Replay queue                          never overflows, and every READ in it
 Response bus                          no UPDATE or INVALIDATE is ever held
                                       back by a FILL beat
 Starvation                            a READ chosen by the environment gets
-                                      the last beat of its FILL within 26
+                                      the last beat of its FILL within 29
                                       edges of its acceptance, under any
                                       stream of requests, including a STORE
                                       to its line in every slot
 ====================================  ========================================
 
-The bound of 26 edges is the smallest the checker proves for this size. It
+The bound of 29 edges is the smallest the checker proves for this size, 26
+before the grant register was added, since the wait now runs from the grant. It
 grows with the fill length and the L2 latency.
 
 Results
@@ -141,8 +147,8 @@ Results
 =========  =========  ==========  ===========  ========
 Model      States     Rules       Run time     Result
 =========  =========  ==========  ===========  ========
-message    9,869,842  35,805,074  115 s        no error
-pipeline   1,395,480  5,794,824   41 s         no error
+message    9,869,842  35,805,074  104 s        no error
+pipeline   2,892,956  7,416,878   54 s         no error
 =========  =========  ==========  ===========  ========
 
 Every cover in both models is reached: a READ waiting in the replay queue, a
@@ -168,6 +174,7 @@ rd_ok ignores READs in flight                     rd_ok
 No starvation guard                               starvation
 Replay head re-enters at any edge                 spacing
 Acceptance while the replay queue holds a READ    starvation
+rd_ok ignores the request between grant and X     rd_ok
 ================================================  =============================
 
 Findings
@@ -208,7 +215,7 @@ The following rules are not fixed by the interface and were chosen as below.
   directory again and either attaches to an unstarted fill, releasing its
   entry, or allocates the reserved entry. Were it to read L2 before it has a
   way, its FILL could complete while it is still untracked.
-* rd_ok counts every READ in X to E, including READs that will attach, but
+* rd_ok counts every READ in G to E, including READs that will attach, but
   not a replayed READ, which already holds an entry.
 * Acceptance stops from the edge after a READ enters the replay queue, so a
   request accepted at that edge still completes. The replay head re-enters at
@@ -245,3 +252,10 @@ configuration with two ways, three lines and two cores passes every assertion
 and invariant (10,939,664 states in 428 s) but is not part of the run, because
 it exceeds the time limit. With two ways and two entries no set can be pinned
 while an entry is free, so it never reaches the replay queue.
+
+At this size no third READ can park, since two parked READs and a fill that
+pins the one way need three entries. The rule that withholds a slot behind a
+READ into a fully pinned set is in the model, but a copy without it passes
+too, so the replay queue's depth under the new rule rests on the argument in
+the specification (section Replay queue) and on the testbench's assertion
+``replay_no_overflow``.

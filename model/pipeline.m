@@ -7,7 +7,7 @@ const
   REPLAY_DEPTH: 2;
   L2_LATENCY: 2;
   GUARD: 2;
-  WAIT_LIMIT: 27;
+  WAIT_LIMIT: 30;
 
 type
   core_t: 0..CORES-1;
@@ -60,6 +60,7 @@ type
 
 var
   phase: 0..1;
+  g: stage_t;
   x: stage_t;
   r: stage_t;
   t: stage_t;
@@ -115,10 +116,11 @@ begin
   return n;
 end;
 
-function reads_in_flight(): 0..4;
-var n: 0..4;
+function reads_in_flight(): 0..5;
+var n: 0..5;
 begin
   n := 0;
+  if is_read(g) then n := n + 1; end;
   if is_read(x) then n := n + 1; end;
   if is_read(r) then n := n + 1; end;
   if is_read(t) then n := n + 1; end;
@@ -130,7 +132,8 @@ end;
 -- it holds
 function waiting(c: core_t; l: line_t): boolean;
 begin
-  return (x.valid & x.op = READ & x.core = c & x.line = l)
+  return (g.valid & g.op = READ & g.core = c & g.line = l)
+       | (x.valid & x.op = READ & x.core = c & x.line = l)
        | (r.valid & r.op = READ & r.core = c & r.line = l)
        | (t.valid & t.op = READ & t.core = c & t.line = l)
        | (e.valid & e.op = READ & e.core = c & e.line = l)
@@ -178,6 +181,15 @@ end;
 function pinned(s: set_t; w: way_t): boolean;
 begin
   return s[w].valid & exists f: entry_t do pft[f].use = BUSY & pft[f].line = s[w].line end;
+end;
+
+-- a READ in T parks at the next edge only if its set is pinned as it stands now, because no
+-- decision comes between and a completed fill only removes pins
+function may_park(): boolean;
+begin
+  return t.valid & t.op = READ
+       & !(exists w: way_t do t.set[w].valid & t.set[w].line = t.line end)
+       & (forall w: way_t do pinned(t.set, w) end);
 end;
 
 procedure clear_word(var w: word_t);
@@ -360,6 +372,7 @@ end;
 startstate
 begin
   phase := 0;
+  clear_stage(g);
   clear_stage(x);
   clear_stage(r);
   clear_stage(t);
@@ -384,8 +397,9 @@ begin
   watch_age := 0;
 end;
 
--- one clock edge, in which the environment picks the request offered to the
--- bank, the L2 beat that arrives and whether to follow a new READ
+-- one clock edge, in which the environment picks the request granted to the
+-- bank, which waits in G for one edge before it enters X, the L2 beat that
+-- arrives and whether to follow a new READ
 
 ruleset op: op_t do
 ruleset c: core_t do
@@ -394,9 +408,11 @@ ruleset arrive: 0..ENTRIES do
 ruleset b: beat_t do
 ruleset follow: boolean do
   rule "clock"
-    -- request offered only in an acceptance slot that can take it
+    -- request granted only for an acceptance slot that can take it, decided an
+    -- edge before the slot, with the request in G counted and the slot held
+    -- back while the READ ahead may still park
     (op = NONE
-     | (phase = 0 & replay.count = 0 & !withhold
+     | (phase = 1 & replay.count = 0 & !withhold & !may_park()
         & (op != READ | free_entries() > reads_in_flight())))
     & (op = NONE -> (c = 0 & l = 0))
     & (op = READ -> !waiting(c, l))
@@ -417,6 +433,7 @@ ruleset follow: boolean do
   var candidate: 0..ENTRIES;
   var stalled: boolean;
   var fill_sent: boolean;
+  var next_g: stage_t;
   var next_x: stage_t;
   var next_r: stage_t;
   var next_t: stage_t;
@@ -464,19 +481,20 @@ ruleset follow: boolean do
       clear_stage(next_r);
     end;
 
-    -- X: acceptance, one slot withheld after a fill was held too long
-    clear_stage(next_x);
-    if phase = 0 & withhold then
+    -- G: grant, one slot withheld after a fill was held too long; X takes G
+    next_x := g;
+    clear_stage(next_g);
+    if phase = 1 & withhold then
       cover "acceptance slot withheld" true;
       withhold := false;
       blocked := 0;
     elsif op != NONE then
-      next_x.valid := true;
-      next_x.core := c;
-      next_x.op := op;
-      next_x.line := l;
-      next_x.replayed := false;
-      next_x.watched := follow;
+      next_g.valid := true;
+      next_g.core := c;
+      next_g.op := op;
+      next_g.line := l;
+      next_g.replayed := false;
+      next_g.watched := follow;
       outstanding := outstanding + 1;
       if follow then
         watch := IN_PIPE;
@@ -563,6 +581,7 @@ ruleset follow: boolean do
       watch_age := watch_age + 1;
     end;
 
+    g := next_g;
     x := next_x;
     r := next_r;
     t := next_t;
@@ -579,11 +598,12 @@ end;
 -- properties
 
 invariant "requests neither lost nor duplicated"
-  outstanding = (x.valid ? 1 : 0) + (r.valid ? 1 : 0) + (t.valid ? 1 : 0)
-                + (e.valid ? 1 : 0) + replay.count;
+  outstanding = (g.valid ? 1 : 0) + (x.valid ? 1 : 0) + (r.valid ? 1 : 0)
+                + (t.valid ? 1 : 0) + (e.valid ? 1 : 0) + replay.count;
 
 invariant "requests two cycles apart"
-  !(x.valid & r.valid) & !(r.valid & t.valid) & !(t.valid & e.valid);
+  !(g.valid & x.valid) & !(x.valid & r.valid) & !(r.valid & t.valid)
+  & !(t.valid & e.valid);
 
 invariant "T sees the directory after every earlier request"
   t.valid -> same_set(t.set, dir);
