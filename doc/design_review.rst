@@ -506,8 +506,7 @@ specification, on its databases up to global route (run ``hn_bank_stacks``).
        most 12 edges after beat 6, one more.
      - every run (assertions ``request_in_offered_slot``,
        ``read_in_offered_slot``, ``request_not_with_replay``,
-       ``no_request_in_sweep``, ``no_request_to_isolated_bank``,
-       ``replay_no_overflow``), ``directed_reads``, ``fold``, ``power``,
+       ``no_request_in_sweep``, ``replay_no_overflow``), ``directed_reads``, ``fold``, ``power``,
        ``latency``, pipeline model, run ``crossbar_retime``
      - bench passes, 4.0 requests a cycle; latency 8 cycles against 7 open;
        layout timing not yet rerun

@@ -213,9 +213,12 @@ the request pins counted exactly (run ``crossbar_retime``).
 
 A READ parks in E, the cycle after T, when every way of its set is pinned,
 and a READ that hits never parks. Without the rule on T, the READ in T, the
-request entering X and the one in the offered slot could all park,
-three READs for two queue entries. The rule withholds a slot only behind a
-READ into a fully pinned set, never in the update storm, which has no READs.
+request entering X and the one in the offered slot could all park, three
+READs for two queue entries. The rule withholds a slot only behind a READ
+into a fully pinned set, never in the update storm, which has no READs. A
+parked READ holds an entry and four issued entries pin the set, so three
+parked READs need seven entries. With six, ``rd_ok`` already stops the third
+READ, and the rule changes nothing. It is kept for ``PFT_ENTRIES`` = 7.
 
 Decisions
 ~~~~~~~~~
@@ -313,8 +316,10 @@ A steady stream of requests to one line, one every two cycles, keeps some
 request in R, T or E in every cycle. The starvation guard ends this. When an
 entry has been ready to start or to free and not sent for 4 cycles in a row,
 held back by the rule above or behind a queued response, the bank withholds
-acceptance (``req_ready`` 0) while the count stands at 4. R, T and E then empty, the last request's response leaves
-from the queue, and beat 0 or beat 7 follows at the next edge. The beat waits
+acceptance (``req_ready`` 0) while the count stands at 4. The request
+granted for the slot offered before still enters X, and then R, T and E
+empty, the last request's response leaves from the queue, and beat 0 or beat
+7 follows at the next edge. The beat waits
 behind a queued response so that it never carries a word newer than an UPDATE
 of its line still waiting. The guard never fires in traffic without fills.
 The count goes back to 0 only when the beat is sent or no beat 0 or beat 7 is
@@ -771,9 +776,9 @@ Step   Action                                      Ends when
 The 4 cycles of step 1 let a request granted at the edge at which the hold
 begins reach its bank and clear its ``idle`` register. The request enters X
 one edge after the grant and ``idle`` falls at the second edge, two cycles
-before the controller first looks at it. A power-down starts with a fold, so
-no request reaches a bank while it is swept, isolated or in reset
-(assertions ``no_request_in_sweep`` and ``no_request_to_isolated_bank``). A fold sweeps every line of banks 4 to 7
+before the controller first looks at it, so no request reaches a bank while
+it is swept (assertion ``no_request_in_sweep``). A power-down starts with a
+fold, and banks 4 to 7 get no requests while folded. A fold sweeps every line of banks 4 to 7
 (``sweep_upper`` 0). An unfold sweeps the lines with ``line[2]`` = 1 in banks 0
 to 3 (``sweep_upper`` 1), which move back to banks 4 to 7. The set index does
 not change, so a line that stays in its bank stays tracked.

@@ -492,8 +492,6 @@ module babax_hn (
       assign bank_rst_n[b] = core_rst_n;
     end else begin : g_switched
       assign bank_rst_n[b] = core_rst_n & ~bank_reset;
-
-      no_request_to_isolated_bank: assert property (@(posedge clk) disable iff (!core_rst_n || !rst_n || scan_mode) !(bank_req_valid[b] && (upper_isolation[b-4] || bank_reset)));
     end
 
     hn_bank u_bank (

@@ -1855,16 +1855,91 @@ module babax_hn_tb;
     end
   endfunction
 
+  // case 2: two back-to-back READs into a set pinned by four fills park, and a third READ of the
+  // set right behind them must be held off while the first may still park, since the replay queue
+  // has two entries. Requests of other cores wait at their heads while the queue is not empty and
+  // are granted after the last replay, whose READ is still entering the pipeline.
+  task automatic pinned_set(int bank);
+    line_t set_lines [7];
+    line_t other_read;
+    bit seen;
+    int fills_before [3];
+    int first_waiting;
+    longint replay_done;
+    for (int i = 0; i < 7; i++) begin
+      set_lines[i] = make_line(bank, 30, 200 + i);
+    end
+    other_read = make_line(bank, 50, 215);
+    for (int i = 0; i < n_bytes; i++) begin
+      hold_line[set_lines[i]] = 1'b1;
+      push_read(5 + i, set_lines[i]);
+      wait_l2_read(set_lines[i], 1, 100, seen);
+      if (!seen) begin
+        error($sformatf("case 2: bank %0d READ %0d of the set sent no L2 READ", bank, i));
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      fills_before[k] = fills_done[9 + k];
+    end
+    tick();
+    for (int k = 0; k < 3; k++) begin
+      push_read(9 + k, set_lines[4 + k]);
+    end
+    tick(120);
+    for (int k = 0; k < 3; k++) begin
+      if (fills_done[9 + k] != fills_before[k]) begin
+        error($sformatf("case 2: bank %0d READ of core %0d into a fully pinned set filled before any fill of the set completed", bank, 9 + k));
+      end
+    end
+
+    first_waiting = next_store;
+    for (int c = 12; c < 15; c++) begin
+      push_store(c, line_wa(make_line(bank, 31 + c, 210 + c), c), rnd());
+    end
+    push_read(15, other_read);
+    tick(20);
+    if (next_store != first_waiting + 3 || stores[first_waiting].rsp_seen) begin
+      error($sformatf("case 2: bank %0d took a STORE while its replay queue held READs", bank));
+    end
+    release_line(set_lines[0]);
+    fork
+      begin
+        wait_l2_read(set_lines[5], 1, 1500, seen);
+        replay_done = cycle;
+      end
+      wait_read(9, set_lines[4]);
+    join
+    if (!seen) begin
+      error($sformatf("case 2: bank %0d second replayed READ sent no L2 READ", bank));
+    end
+    wait_read(10, set_lines[5]);
+    wait_read(11, set_lines[6]);
+    wait_read(15, other_read);
+    for (int k = 0; k < 3; k++) begin
+      if (fills_done[9 + k] != fills_before[k] + 1) begin
+        error($sformatf("case 2: bank %0d READ of core %0d into the pinned set was not filled", bank, 9 + k));
+      end
+    end
+    for (int c = 12; c < 15; c++) begin
+      wait_core_idle(c);
+    end
+    for (int id = first_waiting; id < first_waiting + 3; id++) begin
+      if (!stores[id].rsp_seen || stores[id].rsp_cycle <= replay_done) begin
+        error($sformatf("case 2: bank %0d STORE of core %0d waiting behind the replays answered at cycle %0d, the last replay's L2 READ at %0d",
+                        bank, stores[id].core, stores[id].rsp_cycle, replay_done));
+      end
+    end
+    for (int i = 1; i < n_bytes; i++) begin
+      release_line(set_lines[i]);
+    end
+    drain();
+  endtask
+
   // R1, R2 and second-review case 2
   task automatic run_directed_reads();
     line_t a;
     line_t b;
-    line_t set_lines [6];
     bit seen;
-    int before9;
-    int before10;
-    int first_waiting;
-    longint replay_done;
     reset_and_boot();
 
     // R1: a second reader of a tracked line gets its own FILL
@@ -1908,70 +1983,10 @@ module babax_hn_tb;
     drain();
     $display("R2 READ, READ, STORE at two-cycle spacing: one L2 READ, both FILLs carry the STORE");
 
-    // case 2: two back-to-back READs into a set pinned by four fills
-    for (int i = 0; i < 6; i++) begin
-      set_lines[i] = make_line(3, 30, 200 + i);
+    for (int bank = 0; bank < n_banks; bank++) begin
+      pinned_set(bank);
     end
-    for (int i = 0; i < n_bytes; i++) begin
-      hold_line[set_lines[i]] = 1'b1;
-      push_read(5 + i, set_lines[i]);
-      wait_l2_read(set_lines[i], 1, 100, seen);
-      if (!seen) begin
-        error($sformatf("case 2: READ %0d of the set sent no L2 READ", i));
-      end
-    end
-    before9 = fills_done[9];
-    before10 = fills_done[10];
-    tick();
-    push_read(9, set_lines[4]);
-    push_read(10, set_lines[5]);
-    tick(120);
-    if (fills_done[9] != before9 || fills_done[10] != before10) begin
-      error("case 2: a READ into a fully pinned set was filled before any fill of the set completed");
-    end
-
-    // requests of other cores wait at their heads while the queue is not empty, and are granted
-    // in the first slot after the last replay, whose READ is still entering the pipeline
-    first_waiting = next_store;
-    for (int c = 11; c < 15; c++) begin
-      push_store(c, line_wa(make_line(3, 31 + c, 210 + c), c), rnd());
-    end
-    push_read(15, make_line(3, 50, 215));
-    tick(20);
-    if (next_store != first_waiting + 4 || stores[first_waiting].rsp_seen) begin
-      error("case 2: a STORE was taken by the bank while its replay queue held READs");
-    end
-    release_line(set_lines[0]);
-    fork
-      begin
-        wait_l2_read(set_lines[5], 1, 1500, seen);
-        replay_done = cycle;
-      end
-      wait_read(9, set_lines[4]);
-    join
-    wait_read(10, set_lines[5]);
-    if (fills_done[9] != before9 + 1 || fills_done[10] != before10 + 1) begin
-      error("case 2: a replayed READ was not filled");
-    end
-    if (!seen) begin
-      error("case 2: the second replayed READ sent no L2 READ");
-    end
-    wait_read(15, make_line(3, 50, 215));
-    for (int c = 11; c < 15; c++) begin
-      wait_core_idle(c);
-    end
-    for (int id = first_waiting; id < first_waiting + 4; id++) begin
-      if (!stores[id].rsp_seen || stores[id].rsp_cycle <= replay_done) begin
-        error($sformatf("case 2: STORE of core %0d waiting behind the replays answered at cycle %0d, the last replay's L2 READ at %0d",
-                        stores[id].core, stores[id].rsp_cycle, replay_done));
-      end
-    end
-    $display("case 2: requests waiting behind the replay queue were taken after the last replay, from cycle %0d", replay_done);
-    for (int i = 1; i < n_bytes; i++) begin
-      release_line(set_lines[i]);
-    end
-    drain();
-    $display("case 2: both READs into the pinned set were replayed and filled");
+    $display("case 2: in every bank, the READs into the pinned set were replayed and filled, a third waited for the queue, and requests behind them were taken after the last replay");
 
     // round robin at each bank: every core sends two STOREs to the bank at once, so every core
     // stays a candidate and each grant goes to the core next above the one granted before it
@@ -3066,8 +3081,9 @@ module babax_hn_tb;
     end
     $display("barrier: every core acknowledged after its STORE to each bank");
 
-    // a STORE with no response, from the only waiter of an unstarted FILL, ahead of a
-    // BARRIER, for every core in every bank
+    // two STOREs with no response, from the only waiter of an unstarted FILL, ahead of a
+    // BARRIER, for every core in every bank. They reach the bank in consecutive slots, so the
+    // second enters the pipeline in the cycle in which the first is decided.
     for (int group = 0; group < 4; group++) begin
       for (int c = 4 * group; c < 4 * group + 4; c++) begin
         for (int b = 0; b < n_banks; b++) begin
@@ -3075,6 +3091,7 @@ module babax_hn_tb;
           hold_line[held_line] = 1'b1;
           push_read(c, held_line);
           push_store(c, line_wa(held_line, c), rnd());
+          push_store(c, line_wa(held_line, c + 1), rnd());
           push_barrier(c);
         end
       end
