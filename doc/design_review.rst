@@ -509,4 +509,5 @@ specification, on its databases up to global route (run ``hn_bank_stacks``).
        ``no_request_in_sweep``, ``replay_no_overflow``), ``directed_reads``, ``fold``, ``power``,
        ``latency``, pipeline model, run ``crossbar_retime``
      - bench passes, 4.0 requests a cycle; latency 8 cycles against 7 open;
-       layout timing not yet rerun
+       the park rule's mutant survives at six PFT entries; layout timing not
+       yet rerun

@@ -1164,7 +1164,7 @@ Run                    Content
 Figure                         Target      Source                 Result
 =============================  ==========  =====================  ============
 ``requests_per_cycle``         4.0         ``workload``           4.000
-``random_requests_per_cycle``  recorded    ``random``             3.27
+``random_requests_per_cycle``  recorded    ``random``             3.265
 ``max_update_latency_cycles``  7 at most   ``latency``            8
 =============================  ==========  =====================  ============
 

@@ -85,3 +85,5 @@ bank_eco,6_final,-2.6,-10.7,-5.0,,0,11095.3,63322,1bf5714
 top_fold_copies_3,4_cts,-94.4,-3028.7,-21.3,,,104431.0,54914,e9181c2
 top_fold_copies_3,5_1_grt,-182.0,-44813.2,-44.7,33,,105002.6,57085,e9181c2
 top_fold_copies_3,6_final,-211.2,-52610.3,-47.6,,0,155892.2,270373,e9181c2
+crossbar_retime_bank,1_synth,,,,,,6150.3,22574,e4ebe10
+crossbar_retime_top,1_synth,,,,,,4442.0,31327,e4ebe10
