@@ -970,7 +970,7 @@ module hn_bank #(
   end
 
   // checks
-  // a request arrives one edge after the cycle that offered its slot, never besides a replay
+  // a request arrives one edge after the cycle that offered its slot, never beside a replay
   request_in_offered_slot: assert property (@(posedge clk) disable iff (!reset_n || !rst_n) !req_valid || $past(req_ready));
 
   read_in_offered_slot: assert property (@(posedge clk) disable iff (!reset_n || !rst_n) !(req_valid && req_data[REQ_OP_HI:REQ_OP_LO] == OP_READ) || $past(rd_ok));

@@ -196,13 +196,17 @@ clock tree or the top's repair. It says that the arbiter and the multiplexer
 no longer share a cycle, not that the top closes.
 
 The four-state reset check passes (XRESET PASS for the bank, the top and both
-resets together), and ``fill_tail_stream`` passes.
+resets together), and ``fill_tail_stream`` passes. ``signoff run
+signoff/hn_bank.toml --only gatesim`` passes all 12 runs on the bank's
+synthesized netlist from three random starts and from all ones, and fails
+only for want of the bank's final layout.
 
 Not run
 -------
 
 - The layout of either level, so no sign-off timing of the new RTL. The bank
   changed, so its views and the top must be rebuilt.
-- Gate simulation, which needs the final netlists of both levels.
+- Gate simulation on the final netlists, and the top's gate simulation
+  altogether, which needs the bank's views and the top's layout.
 - The scan shift, power-off and layout scripts, which need the layouts.
 - ``make signoff``.
