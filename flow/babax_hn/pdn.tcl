@@ -101,12 +101,6 @@ foreach {layer width spacing pitch offset} $straps {
   set aligned [expr {fmod($offset - $shift, $pitch)}]
   if {$aligned < 0} { set aligned [expr {$aligned + $pitch}] }
   add_pdn_stripe -grid switched -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $aligned
-  if {$layer eq "M7"} {
-    # a second VDD_SW strap midway between each pair: M8 to M7 and M7 to the bank pattern on M6
-    # took 0.7% of the rail's 1.93% through one strap in each 12.8 um (top_fold_copies)
-    add_pdn_stripe -grid switched -layer M7 -width $width -pitch $pitch \
-      -offset [expr {fmod($aligned + $pitch / 4.0, $pitch)}] -nets VDD_SW
-  }
 }
 add_pdn_connect -grid switched -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid switched -layers {M7 M8}
