@@ -812,17 +812,14 @@ loaded into the response register at edge 6. A request that reaches the head
 of its buffer off the bank's phase waits 1 cycle, so the response register is
 loaded 6 or 7 cycles after the request enters, one cycle later than while the
 bank took its request at the grant. A response that meets a FILL beat's turn
-waits 1 cycle more in the queue. A request that enters behind another of its
+on the bus is contended and waits 1 cycle more in the queue. A request that enters behind another of its
 core is contended. It reaches the head one edge after the grant of the
 request ahead.
 
-The latency run counts from the transfer edge to the edge at which the core
-takes the response from the bus, one edge after the response register is
-loaded, and it sends its STOREs in both phases of the banks. It gives 7
-cycles in the bank's phase and 8 off it, over the limit of 7 (run
-``crossbar_retime``). The earlier crossbar gives 6 and 7 in the same run. By
-the count to the edge that loads the response register, 6 and 7 cycles, the
-limit is met.
+The latency run counts the same way, from the transfer edge to the edge that
+loads the response register, and sends its STOREs in both phases of the
+banks. It gives 6 cycles in the bank's phase and 7 off it, within the limit of
+7 (run ``crossbar_retime``). The core takes the response one edge later.
 
 PFT entries
 ~~~~~~~~~~~

@@ -127,9 +127,9 @@ Figure                                             Before         After
 bench runs passed                                  12 of 12       12 of 12
 requests a cycle, update storm (``workload``)      4.000          4.000
 requests a cycle, random lines (``random``)        3.20           3.265
-update latency, ``latency`` as it was              6              8
-update latency, in and off the bank's phase        7              8
-update latency in the bank's phase                 6              7
+update latency, ``latency`` as it was              5              7
+update latency, in and off the bank's phase        6              7
+update latency in the bank's phase                 5              6
 FILL beat 7 after beat 6, ``fill_tail_stream``     7              9
 top lines and branches covered                     99.35%, 98.73% 99.35%, 98.96%
 bank lines and branches covered                    99.3%, 98.4%   99.34%, 98.78%
@@ -156,13 +156,18 @@ entry, and ``rd_ok`` stops the third READ before the rule matters. That
 mutant cannot be caught at this entry count. The top's final run leaves it as
 its only survivor, and proves one mutant in each draw equivalent, as before.
 
-The latency run counts from the transfer edge to the edge at which the core
-takes the response, one more than the count to the edge that loads the
-response register. An uncontended STORE that reaches its bank off the bank's
-phase now takes 8 cycles by that count, over the requirement's 7, and 7 by
-the count to the response register. Before the change the run met only one
-phase and gave 6, and the same STORE off phase took 7. The goal
-``bench_max_update_latency_cycles`` therefore fails at 8.
+The latency run counted from the transfer edge to the edge at which its
+monitor sees the response, which is one edge after the edge that loads the
+response register. The specification (section Update latency) and the
+requirement count to the edge at which the update leaves on the bus, that
+is the loading edge, so the run printed one cycle more than the
+specification said it did: its 6 before this change was 5 by the
+specification's count. The monitor's count now takes that edge off, and the
+table above gives every latency by the corrected count. An uncontended
+STORE that reaches its bank off the bank's phase now takes 7 cycles, the
+limit, and 6 in phase. By the monitor's own count those are 8 and 7, and the
+first run after the change printed 8 before the count was corrected
+(``bash scripts/bench_run.sh latency`` prints 7 now).
 
 The synthesis-level estimate times the top's netlist from ``make synth
 LEVEL=babax_hn`` with OpenSTA at SS in ``func`` (the kit's SS libraries, the

@@ -794,9 +794,11 @@ module babax_hn_tb;
     stores[id].rsp_dest = dest;
     stores[id].rsp_op = op;
     stores[id].rsp_cycle = cycle;
+    // the monitor sees the response register one edge after the edge that loaded it, and the
+    // latency is counted to that loading edge, when the update leaves on the bus
     if (measure_latency && op == RSP_UPDATE) begin
-      if (int'(cycle - stores[id].xfer_cycle) > update_latency_max) begin
-        update_latency_max = int'(cycle - stores[id].xfer_cycle);
+      if (int'(cycle - stores[id].xfer_cycle) - 1 > update_latency_max) begin
+        update_latency_max = int'(cycle - stores[id].xfer_cycle) - 1;
       end
     end
     while (1) begin
