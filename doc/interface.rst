@@ -206,8 +206,11 @@ Core request port
 
 A transfer takes place at a rising edge where ``creqN_valid`` and
 ``creqN_ready`` are both 1. ``creqN_ready`` comes from a register, and is 1
-whenever the core's two-entry port buffer has room. Requests of one core enter
-banks in the order of transfer.
+whenever the core's two-entry port buffer has room, with one exception. If a
+request with a reserved opcode is transferred while the buffer holds one
+request that does not leave at the same edge, ``creqN_ready`` is 0 in the next
+cycle although the buffer has room. Requests of one core enter banks in the
+order of transfer.
 
 Responses
 ---------

@@ -462,16 +462,27 @@ Top
 Port buffers
 ~~~~~~~~~~~~
 
-Each core has a two-entry buffer in the spine. ``creqN_ready`` comes from a
-register and is 1 whenever the buffer can take a request at the next edge. A
-request with a reserved opcode is dropped on entry and sets the core's bit in
-``ERROR``. The bank targeted by a request is worked out when it enters, as a
-one-hot vector, from ``wa[6:4]`` unfolded or ``{0, wa[5:4]}`` folded. Each
-buffer reads ``fold`` from a copy register beside it, one edge behind the power
-controller's register. When the mapping flips, the vectors of the requests
-already waiting are therefore worked out again at the second edge after the
-flip. Grants stay held for two cycles after the flip, so no grant uses a
-vector from the old mapping (assertion ``port_fold_held``).
+Each core has a two-entry buffer in the spine, a head and a tail. A request
+with a reserved opcode is dropped on entry and sets the core's bit in
+``ERROR``. The head's flags are decoded from the head's own registers in
+every cycle: the bank targeted by the request as a one-hot vector, from
+``wa[6:4]`` unfolded or ``{0, wa[5:4]}`` folded, and whether it is a READ or a
+BARRIER. A BARRIER targets no bank. Apart from the head's input select, only
+the entry filter's opcode decode lies between the request pins and the
+buffer's registers, and it ends on the entries' valid bits and ``ERROR``.
+
+``creqN_ready`` comes from a register, and is 1 when the buffer will have room
+at the next edge. A request transferred at an edge counts as an entry whether
+or not the filter drops it, which keeps the opcode decode off the path into
+that register. A reserved opcode transferred while the head is full and not
+popped therefore sets ``creqN_ready`` to 0 for one cycle, although the tail
+stays empty.
+
+Each buffer reads ``fold`` from a copy register beside it, one edge behind the
+power controller's register. When the mapping flips, the vectors of the
+requests already waiting therefore change at the first edge after the flip.
+Grants stay held for two cycles after the flip, so no grant uses a vector
+from the old mapping (assertion ``port_fold_held``).
 
 The head and tail registers are clock-gated. The head's gate opens while the
 head is empty or is being popped, and the tail's while the head alone is full.
@@ -894,8 +905,8 @@ bank, selected by the grant register, and go on into the bank's input
 register. The spine is about 570 um long, and each cycle holds one wire along
 it with its repeaters, but only one of the arbiter and the multiplexer. With
 both in one cycle the path missed by up to 183 ps at SS on the routed top
-(run ``top_fold_copies``). The target vector is worked out when the request
-enters the buffer, and the round robin pointer is a register. The grant
+(run ``top_fold_copies``). The target vector is decoded from the head's
+registers, and the round robin pointer is a register. The grant
 returns to the buffers from the same register. The 16 request buses (1,312 bits with valid and
 ready) run along the spine on M4 and M6, against about 1,450 tracks in its
 40 um (833 on M4 at 48 nm and 625 on M6 at 64 nm).

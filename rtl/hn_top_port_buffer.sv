@@ -30,18 +30,8 @@ module hn_top_port_buffer (
   logic        head_valid_next;
   logic        tail_valid_next;
   logic [79:0] head_source;
-  logic        stay_valid;
-  logic [3:0]  stay_opcode;
-  logic [2:0]  stay_bank;
-  logic [7:0]  stay_target;
-  logic        stay_read;
-  logic        stay_barrier;
-  logic        moved_valid;
-  logic [3:0]  moved_opcode;
-  logic [2:0]  moved_bank;
-  logic [7:0]  moved_target;
-  logic        moved_read;
-  logic        moved_barrier;
+  logic [3:0]  head_opcode;
+  logic [2:0]  head_bank;
   logic        head_clk;
   logic        tail_clk;
 
@@ -88,32 +78,23 @@ module hn_top_port_buffer (
     tail_data <= in_data;
   end
 
-  // head flags for both outcomes of pop, so that pop only selects at the end
-  function automatic logic [7:0] target_of(input logic valid, input logic [3:0] opcode, input logic [2:0] bank, input logic folded);
-    target_of = '0;
-    if (folded) begin
-      target_of[{1'b0, bank[1:0]}] = 1'b1;
-    end else begin
-      target_of[bank] = 1'b1;
-    end
-    if (!valid || opcode == OP_BARRIER) begin
-      target_of = '0;
-    end
-  endfunction
+  // head flags from the head's own registers
+  assign head_opcode = head_data[REQ_OP_HI:REQ_OP_LO];
+  assign head_bank = head_data[REQ_WA_LO+6:REQ_WA_LO+4];
 
-  assign stay_valid = head_valid | push;
-  assign stay_opcode = head_valid ? head_data[REQ_OP_HI:REQ_OP_LO] : in_data[REQ_OP_HI:REQ_OP_LO];
-  assign stay_bank = head_valid ? head_data[REQ_WA_LO+6:REQ_WA_LO+4] : in_data[REQ_WA_LO+6:REQ_WA_LO+4];
-  assign moved_valid = tail_valid | push;
-  assign moved_opcode = head_source[REQ_OP_HI:REQ_OP_LO];
-  assign moved_bank = head_source[REQ_WA_LO+6:REQ_WA_LO+4];
+  always_comb begin
+    head_target = '0;
+    if (head_valid && head_opcode != OP_BARRIER) begin
+      if (fold) begin
+        head_target[{1'b0, head_bank[1:0]}] = 1'b1;
+      end else begin
+        head_target[head_bank] = 1'b1;
+      end
+    end
+  end
 
-  assign stay_target = target_of(stay_valid, stay_opcode, stay_bank, fold);
-  assign moved_target = target_of(moved_valid, moved_opcode, moved_bank, fold);
-  assign stay_read = stay_valid & (stay_opcode == OP_READ);
-  assign moved_read = moved_valid & (moved_opcode == OP_READ);
-  assign stay_barrier = stay_valid & (stay_opcode == OP_BARRIER);
-  assign moved_barrier = moved_valid & (moved_opcode == OP_BARRIER);
+  assign head_read = head_valid & (head_opcode == OP_READ);
+  assign head_barrier = head_valid & (head_opcode == OP_BARRIER);
 
   // control
   always_ff @(posedge clk) begin
@@ -121,17 +102,13 @@ module hn_top_port_buffer (
       head_valid <= 1'b0;
       tail_valid <= 1'b0;
       in_ready <= 1'b0;
-      head_target <= '0;
-      head_read <= 1'b0;
-      head_barrier <= 1'b0;
       reserved_error <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
       tail_valid <= tail_valid_next;
-      in_ready <= open & ~tail_valid_next;
-      head_target <= pop ? moved_target : stay_target;
-      head_read <= pop ? moved_read : stay_read;
-      head_barrier <= pop ? moved_barrier : stay_barrier;
+      // ready counts a dropped request as kept, so that no opcode decode lies between the
+      // request pins and this register. The port may then refuse one cycle after a drop
+      in_ready <= open & ~(head_valid & ~pop & (tail_valid | accept));
       reserved_error <= accept & ~legal;
     end
   end
