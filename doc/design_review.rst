@@ -511,3 +511,24 @@ specification, on its databases up to global route (run ``hn_bank_stacks``).
      - bench passes, 4.0 requests a cycle; latency 8 cycles against 7 open;
        the park rule's mutant survives at six PFT entries; layout timing not
        yet rerun
+   * - C6
+     - With the crossbar registered, the top's worst setup paths after the
+       clock tree run from core request inputs into the port buffers' head
+       flags, at up to -83.5 ps at SS (trial layout of ``crossbar_retime``),
+       and into ``creqN_ready`` at -193.5 ps in ``top_fold_copies``. The
+       entry filter's opcode decode, the target select for both outcomes of
+       the pop and the pop multiplexer lay behind a 610 ps input delay and
+       about 100 um of wire.
+     - serious
+     - The head's target vector and READ and BARRIER flags are decoded from
+       the head's own registers and ``fold``, and ``creqN_ready`` counts every
+       transferred request as an entry, so no opcode decode reaches it. After
+       a reserved opcode is transferred while the head is full and not
+       popped, ``creqN_ready`` is 0 for one cycle with room in the buffer, as
+       the interface manual now states. The grant hold and
+       ``port_fold_held`` are unchanged.
+     - every run (assertions ``no_push_when_full``, ``port_fold_held``),
+       ``fold``, four-state reset check, run ``port_inputs``
+     - bench passes, 4.0 requests a cycle, latency 7; the synthesis estimate
+       of the worst request input path goes from +118.6 ps to +272.5 ps;
+       layout timing not yet rerun; no run checks the one-cycle refusal

@@ -92,3 +92,4 @@ bank_rebuild,5_3_eco,-2.0,-2.0,-4.6,,0,,27584,72d6e66
 bank_rebuild,6_final,-1.1,-3.5,-12.0,,0,11095.3,63422,72d6e66
 crossbar_retime_bank,1_synth,,,,,,6150.3,22574,e4ebe10
 crossbar_retime_top,1_synth,,,,,,4442.0,31327,e4ebe10
+port_inputs_top,1_synth,,,,,,4343.9,30562,7f9f820

@@ -40,8 +40,8 @@ the runs named in the last column (rows of `runs/runs.csv`, records in
 | Sustained requests in the update storm | 4.0 a cycle | 4.000 | testbench `workload` |
 | Update latency, uncontended | 7 cycles at most | 7 off the bank's phase and 6 in it, to the edge that loads the response register (the run counted one edge more before `crossbar_retime`) | testbench `latency`, `crossbar_retime` |
 | Requests on random lines | recorded | 3.265 a cycle | testbench `random`, `crossbar_retime` |
-| Line and branch coverage | 90% each | top 99.35% and 98.96%, bank 99.34% and 98.78% | `signoff run --only coverage`, `crossbar_retime` |
-| Testbench mutants | 85% of 30, 70% of 20 in control | top 30 of 30 (one more proved equivalent) and 19 of 20, bank 29 of 30 and 17 of 20 | `signoff run --only mutants`, `crossbar_retime` |
+| Line and branch coverage | 90% each | top 99.34% and 98.94%, bank 99.34% and 98.78% | `signoff run --only coverage`, `port_inputs`, `crossbar_retime` |
+| Testbench mutants | 85% of 30, 70% of 20 in control | top 30 of 30 (one more proved equivalent) and 19 of 20, bank 29 of 30 and 17 of 20 | `signoff run --only mutants`, `port_inputs`, `crossbar_retime` |
 | Bank cells at synthesis | 46,000 ceiling | 22,606 | `make synth`, `hn_bank_stacks` |
 | Top logic cells at synthesis | 40,000 ceiling | 31,329 (57,085 placed and routed) | `make synth LEVEL=babax_hn`, `top_fold_copies` |
 | Bank outline | 1.6:1 at 54%, die 12,100 um2 at most | 137.8 x 86.9 um (11,981 um2), 1.60:1, 54.0% at floorplan | `hn_bank_stacks` |
@@ -94,7 +94,7 @@ and `stacks_third` (bank inside it):
 | Check | Command | Result |
 |---|---|---|
 | scan shift through every chain | `make scan-shift LEVEL=...` | SCAN SHIFT PASS on the top's final netlist with the bank's (41 chains); the bank's own 4 chains of 1,287 passed on `stacks_third` |
-| four-state reset, no control output unknown | `bash scripts/xcheck_reset.sh` | XRESET PASS (bank, top, both resets together) on the RTL of `crossbar_retime` |
+| four-state reset, no control output unknown | `bash scripts/xcheck_reset.sh` | XRESET PASS (bank, top, both resets together) on the RTL of `port_inputs` |
 | power-off, no unknown past the clamps | `make power-off` | XPOWER PASS on the final netlists (1,993 requests, 964 with the rail off, no unknown past the 968 clamps in 10,504 cycles); the 9 planted faults of `make power-faults` fail as they must |
 | UPF against the top's final layout | `make upf` | UPF CHECK PASS |
 | flat timing across the hierarchy, SS and FF, every mode | `bash scripts/flat_timing.sh` | FAIL: setup -313.5 ps at SS in `func` and `fold`, -45.2 ps in `shift`; hold -47.0 ps at FF |
@@ -104,7 +104,7 @@ and `stacks_third` (bank inside it):
 | timing exceptions by endpoint, each a crossing between `clk` and `reg_clk` or an asynchronous input into a synchronizer | `make exceptions LEVEL=...` | PASS on the top's final netlist: 18 (8 path exceptions, 10 constants), 7,506 excepted endpoints over the three modes, none unproven |
 | IR drop by part of the top | `scripts/ir_regions.py` | FAIL: banks 4 to 6 over 1.8% on `VDD_SW` (1.86 to 1.93%); every `VDD` and `VSS` part within it (banks 1.28 to 1.61%), south strip 0.14% `VDD`, spine 0.67% |
 | hand-off views | `make views LEVEL=...` | CHECK VIEWS PASS on both final layouts |
-| FILL beat 7 under STOREs to its line every four cycles | `bash scripts/bench_run.sh fill_tail_stream` | PASS on the RTL of `crossbar_retime`: 9 cycles (7 before it, 63 before the starvation guard's change, against 32) |
+| FILL beat 7 under STOREs to its line every four cycles | `bash scripts/bench_run.sh fill_tail_stream` | PASS on the RTL of `port_inputs`: 9 cycles (7 before `crossbar_retime`, 63 before the starvation guard's change, against 32) |
 
 Each ran alone on those layouts, outside `make signoff`. The exceptions list
 and the power-off bench were changed on the way, as `top_fold_copies` says.
@@ -119,10 +119,12 @@ Open:
 - Both layouts predate `crossbar_retime`: the bank and its views, then the top,
   must be rebuilt before the crossbar's timing is known on a layout.
 - Top setup, -193.5 ps at SS: request inputs through the entry filter into
-  `creqN_ready` and the target vectors, whose next value depends on the
-  request's opcode, and the crossbar's path from a head through the round
-  robin to the bank request pins, which `crossbar_retime` splits over two
-  cycles in the RTL. Setup repair on the route's parasitics made
+  `creqN_ready` and the target vectors, and the crossbar's path from a head
+  through the round robin to the bank request pins. In the RTL,
+  `crossbar_retime` splits the crossbar's path over two cycles, and
+  `port_inputs` decodes the head's flags from its registers and takes the
+  opcode decode off `creqN_ready`, at the cost of one refused cycle after a
+  dropped request. Setup repair on the route's parasitics made
   no step in 11 minutes, so the top repairs setup after the tree only, with
   100 ps of margin, and the route still takes 100 to 300 ps from it. The
   route kept 33 of overflow and went ahead to detailed routing.
