@@ -1162,7 +1162,8 @@ Run                    Content
                        first cycle after each reset, ``rst_n`` asserted with
                        ``clk`` stopped
 ``barrier_registers``  barrier acknowledge and its delay behind a READ,
-                       epoch counters, every register, reserved opcodes
+                       epoch counters, every register, reserved opcodes and
+                       the refused cycle after one behind a waiting BARRIER
 ``workload``           update storm, ``FIGURE requests_per_cycle``, and the
                        activity for power
 ``random``             the storm on random lines,

@@ -107,7 +107,7 @@ module hn_top_port_buffer (
       head_valid <= head_valid_next;
       tail_valid <= tail_valid_next;
       // ready counts a dropped request as kept, so that no opcode decode lies between the
-      // request pins and this register. The port may then refuse one cycle after a drop
+      // request pins and this register. The port may then refuse one cycle after a drop.
       in_ready <= open & ~(head_valid & ~pop & (tail_valid | accept));
       reserved_error <= accept & ~legal;
     end

@@ -2951,6 +2951,7 @@ module babax_hn_tb;
     int unsigned updates [CORES];
     int unsigned invalidates [CORES];
     longint epoch_start;
+    int wait_cycles;
     start_resets(16, 5);
     wait_init();
 
@@ -3012,6 +3013,31 @@ module babax_hn_tb;
     reg_write(REG_ERROR, 32'h0000_0020);
     reg_write(REG_THRESHOLD, 32'd0);
     $display("registers: writes to the neighbours of THRESHOLD, EPOCH_LENGTH, POWER_CMD and ERROR ignored");
+
+    // reserved opcode behind a waiting BARRIER
+    push_store(6, line_wa(make_line(2, 40, 250), 3), 32'h0D06_0006);
+    push_barrier(6);
+    push_req(6, 4'd11, 38'h0, 4'h0, 32'h0);
+    wait_cycles = 0;
+    do begin
+      @(negedge clk);
+      wait_cycles++;
+    end while (!(core_valid[6] && creq_ready[6] && core_cur[6].op == 4'd11) && wait_cycles < 100);
+    if (wait_cycles >= 100) begin
+      error("reserved opcode behind a BARRIER never transferred");
+    end
+    @(negedge clk);
+    if (creq_ready[6] !== 1'b0) begin
+      error("creq6_ready is 1 in the cycle after a reserved opcode that met a waiting BARRIER");
+    end
+    @(negedge clk);
+    if (creq_ready[6] !== 1'b1) begin
+      error("creq6_ready is still 0 in the second cycle after a reserved opcode that met a waiting BARRIER");
+    end
+    tick(40);
+    reg_expect(REG_ERROR, 32'h0000_0040);
+    reg_write(REG_ERROR, 32'h0000_0040);
+    $display("port: a reserved opcode behind a waiting BARRIER holds creq6_ready at 0 for one cycle");
 
     // barriers behind STOREs whose L2 writes wait for credits
     line_pool(pool, 2, 60, 220);
