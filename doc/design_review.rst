@@ -528,7 +528,8 @@ specification, on its databases up to global route (run ``hn_bank_stacks``).
        the interface manual now states. The grant hold and
        ``port_fold_held`` are unchanged.
      - every run (assertions ``no_push_when_full``, ``port_fold_held``),
-       ``fold``, four-state reset check, run ``port_inputs``
+       ``barrier_registers``, ``fold``, four-state reset check, run
+       ``port_inputs``
      - bench passes, 4.0 requests a cycle, latency 7; the synthesis estimate
        of the worst request input path goes from +118.6 ps to +272.5 ps;
-       layout timing not yet rerun; no run checks the one-cycle refusal
+       layout timing not yet rerun

@@ -71,19 +71,31 @@ from ``head_valid``, ``tail_valid`` and ``pop``, the buffer's assertions
 ``no_push_when_full`` and ``no_pop_when_empty`` stay, and ``reserved_error``
 is still registered from ``accept`` and ``legal``.
 
+Tests
+-----
+
+``barrier_registers`` now sends a STORE, a BARRIER and a reserved opcode from
+core 6 back to back. The reserved opcode is transferred at the edge after the
+BARRIER reaches the head, where the BARRIER cannot leave, and the case checks
+that ``creq6_ready`` is 0 in the next cycle and 1 in the one after. The RTL
+before the change fails the first check, since its ready stays 1. A copy that
+also holds ready low on ``reserved_error`` fails the second.
+
 Results
 -------
 
-Before is commit ``94787c7``, after is commit ``7f9f820``.
-``signoff run signoff/babax_hn.toml -j 3 --only
-lock,design,bench,coverage,mutants --out build/so/top`` gives SIGNOFF PARTIAL:
+Before is commit ``94787c7``. After is commit ``7f9f820`` for the RTL and
+``8d551ad`` for the new case. ``signoff run signoff/babax_hn.toml -j 3 --only
+lock,design,bench,coverage,mutants`` gives SIGNOFF PARTIAL on both, with the
+same figures and the same mutant verdicts (out folders ``build/so/top`` and
+``build/so/top2``). The second run:
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 9 s
-   PASS  bench        16 of 16 items passed, 89 s
-   PASS  coverage     3 of 3 items passed, 96 s
-   PASS  mutants      2 of 2 items passed, 662 s
+   PASS  design       14 of 14 items passed, 8 s
+   PASS  bench        16 of 16 items passed, 136 s
+   PASS  coverage     3 of 3 items passed, 148 s
+   PASS  mutants      2 of 2 items passed, 671 s
            note: survivor 106 (control): rtl/hn_bank.sv:943: '!r_replay' inverted, in the logic of g_bank[2].u_bank.may_park
    figures: bench_cycles=2486 bench_requests_per_cycle=4 bench_random_requests_per_cycle=3.265 bench_max_update_latency_cycles=7
 
@@ -166,6 +178,5 @@ Not run
 - The top's layout and its sign-off timing with this RTL.
 - Gate simulation of the top, which needs the bank's views and the top's
   layout.
-- No bench run checks ``creqN_ready`` against the buffer's room, so neither
-  the old promise nor the new exception is tested. The bench sends its
-  reserved opcodes to empty ports.
+- The bench does not compare ``creqN_ready`` with the buffer's room in
+  general. Only the case above tests the exception.
