@@ -43,7 +43,7 @@ the runs named in the last column (rows of `runs/runs.csv`, records in
 | Line and branch coverage | 90% each | top 99.34% and 98.94%, bank 99.34% and 98.78% | `signoff run --only coverage`, `port_inputs`, `crossbar_retime` |
 | Testbench mutants | 85% of 30, 70% of 20 in control | top 30 of 30 (one more proved equivalent) and 19 of 20, bank 29 of 30 and 17 of 20 | `signoff run --only mutants`, `port_inputs`, `crossbar_retime` |
 | Bank cells at synthesis | 46,000 ceiling | 22,606 | `make synth`, `hn_bank_stacks` |
-| Top logic cells at synthesis | 40,000 ceiling | 31,329 (57,085 placed and routed) | `make synth LEVEL=babax_hn`, `top_fold_copies` |
+| Top logic cells at synthesis | 40,000 ceiling | 30,562 (57,085 placed and routed in `top_fold_copies`) | `make synth LEVEL=babax_hn`, `port_inputs` |
 | Bank outline | 1.6:1 at 54%, die 12,100 um2 at most | 137.8 x 86.9 um (11,981 um2), 1.60:1, 54.0% at floorplan | `hn_bank_stacks` |
 | Top outline | two rows of four banks, channels 12 um or less | 604.4 x 277.0 um, channels 9.94 um, strips 11.66 um, 80 um spine | `top_fold_copies` |
 | Routing, DRC, LVS | clean, layers to M5 (bank) and M7 (top) | bank: 0 router violations, routing, DRC (36 of 126 windows) and LVS pass; top: the same, DRC on 342 of 1,708 windows | `hn_bank_eco`, `top_fold_copies` |
