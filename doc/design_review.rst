@@ -486,3 +486,50 @@ specification, on its databases up to global route (run ``hn_bank_stacks``).
        pin, and the minimum reset length is unchanged.
      - every run, four-state reset check, gate simulation at both levels
      - passes (run ``hn_bank_stacks``)
+   * - C5
+     - At SS in ``func`` and ``fold``, 552 of the top's 785 failing endpoints
+       run from a port buffer's head through a bank's arbiter, the grant's
+       fanout to the multiplexer and about 300 to 570 um of spine into the
+       bank's ``req_data`` pins, at up to -183 ps (run ``top_fold_copies``).
+       The arbiter, the multiplexer and the wire do not fit in one cycle.
+     - serious
+     - The grant ends in the arbiter's registers, and the bank is driven in
+       the next cycle from those and the heads, which pop at its end. Each
+       bank offers its slot one edge earlier. It counts the slot it offered
+       in the cycle before as taken (as a READ if ``rd_ok`` offered it) and
+       its own replay about to enter, so no request pin feeds ``req_ready``
+       or ``rd_ok``, and it withholds the slot behind a READ in T whose set
+       is fully pinned, so the replay queue stays at two. Its replays enter
+       X on the edges of granted requests. An
+       uncontended update now takes one cycle more, 8 cycles off the bank's
+       phase by the latency run's count, over the limit of 7. Beat 7 waits at
+       most 12 edges after beat 6, one more.
+     - every run (assertions ``request_in_offered_slot``,
+       ``read_in_offered_slot``, ``request_not_with_replay``,
+       ``no_request_in_sweep``, ``replay_no_overflow``), ``directed_reads``, ``fold``, ``power``,
+       ``latency``, pipeline model, run ``crossbar_retime``
+     - bench passes, 4.0 requests a cycle; latency 8 cycles against 7 open;
+       the park rule's mutant survives at six PFT entries; layout timing not
+       yet rerun
+   * - C6
+     - With the crossbar registered, the top's worst setup paths after the
+       clock tree run from core request inputs into the port buffers' head
+       flags, at up to -83.5 ps at SS (trial layout of ``crossbar_retime``),
+       and into ``creqN_ready`` at -193.5 ps in ``top_fold_copies``. The
+       entry filter's opcode decode, the target select for both outcomes of
+       the pop and the pop multiplexer lay behind a 610 ps input delay and
+       about 100 um of wire.
+     - serious
+     - The head's target vector and READ and BARRIER flags are decoded from
+       the head's own registers and ``fold``, and ``creqN_ready`` counts every
+       transferred request as an entry, so no opcode decode reaches it. After
+       a reserved opcode is transferred while the head is full and not
+       popped, ``creqN_ready`` is 0 for one cycle with room in the buffer, as
+       the interface manual now states. The grant hold and
+       ``port_fold_held`` are unchanged.
+     - every run (assertions ``no_push_when_full``, ``port_fold_held``),
+       ``barrier_registers``, ``fold``, four-state reset check, run
+       ``port_inputs``
+     - bench passes, 4.0 requests a cycle, latency 7; the synthesis estimate
+       of the worst request input path goes from +118.6 ps to +272.5 ps;
+       layout timing not yet rerun

@@ -94,3 +94,6 @@ top_rebuild,3_place,-7.1,-7.1,-6.3,,,103841.7,48742,aded30e
 top_rebuild,4_cts,-102.9,-3376.5,-17.4,,,104463.6,55055,aded30e
 crossbar_trial,3_place,26.0,0.0,-5.9,,,103455.2,46709,339f914
 crossbar_trial,4_cts,-83.5,-2600.3,-18.5,,,104076.9,53021,339f914
+crossbar_retime_bank,1_synth,,,,,,6150.3,22574,e4ebe10
+crossbar_retime_top,1_synth,,,,,,4442.0,31327,e4ebe10
+port_inputs_top,1_synth,,,,,,4343.9,30562,7f9f820

@@ -366,8 +366,8 @@ module babax_hn_tb;
 
   // longest wait of FILL beat 7, after beat 6 and after a response of its line that may have
   // taken its slot, which is one with no other response of the line two cycles later
-  localparam int BEAT7_AFTER_BEAT6 = 11;
-  localparam int BEAT7_AFTER_LINE_RESPONSE = 10;
+  localparam int BEAT7_AFTER_BEAT6 = 12;
+  localparam int BEAT7_AFTER_LINE_RESPONSE = 11;
   line_t   fill_line [BANKS];
   longint  beat7_due [BANKS];
   longint  line_response [BANKS];
@@ -794,9 +794,11 @@ module babax_hn_tb;
     stores[id].rsp_dest = dest;
     stores[id].rsp_op = op;
     stores[id].rsp_cycle = cycle;
+    // the monitor sees the response register one edge after the edge that loaded it, and the
+    // latency is counted to that loading edge, when the update leaves on the bus
     if (measure_latency && op == RSP_UPDATE) begin
-      if (int'(cycle - stores[id].xfer_cycle) > update_latency_max) begin
-        update_latency_max = int'(cycle - stores[id].xfer_cycle);
+      if (int'(cycle - stores[id].xfer_cycle) - 1 > update_latency_max) begin
+        update_latency_max = int'(cycle - stores[id].xfer_cycle) - 1;
       end
     end
     while (1) begin
@@ -1855,14 +1857,91 @@ module babax_hn_tb;
     end
   endfunction
 
+  // case 2: two back-to-back READs into a set pinned by four fills park, and a third READ of the
+  // set right behind them must be held off while the first may still park, since the replay queue
+  // has two entries. Requests of other cores wait at their heads while the queue is not empty and
+  // are granted after the last replay, whose READ is still entering the pipeline.
+  task automatic pinned_set(int bank);
+    line_t set_lines [7];
+    line_t other_read;
+    bit seen;
+    int fills_before [3];
+    int first_waiting;
+    longint replay_done;
+    for (int i = 0; i < 7; i++) begin
+      set_lines[i] = make_line(bank, 30, 200 + i);
+    end
+    other_read = make_line(bank, 50, 215);
+    for (int i = 0; i < n_bytes; i++) begin
+      hold_line[set_lines[i]] = 1'b1;
+      push_read(5 + i, set_lines[i]);
+      wait_l2_read(set_lines[i], 1, 100, seen);
+      if (!seen) begin
+        error($sformatf("case 2: bank %0d READ %0d of the set sent no L2 READ", bank, i));
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      fills_before[k] = fills_done[9 + k];
+    end
+    tick();
+    for (int k = 0; k < 3; k++) begin
+      push_read(9 + k, set_lines[4 + k]);
+    end
+    tick(120);
+    for (int k = 0; k < 3; k++) begin
+      if (fills_done[9 + k] != fills_before[k]) begin
+        error($sformatf("case 2: bank %0d READ of core %0d into a fully pinned set filled before any fill of the set completed", bank, 9 + k));
+      end
+    end
+
+    first_waiting = next_store;
+    for (int c = 12; c < 15; c++) begin
+      push_store(c, line_wa(make_line(bank, 31 + c, 210 + c), c), rnd());
+    end
+    push_read(15, other_read);
+    tick(20);
+    if (next_store != first_waiting + 3 || stores[first_waiting].rsp_seen) begin
+      error($sformatf("case 2: bank %0d took a STORE while its replay queue held READs", bank));
+    end
+    release_line(set_lines[0]);
+    fork
+      begin
+        wait_l2_read(set_lines[5], 1, 1500, seen);
+        replay_done = cycle;
+      end
+      wait_read(9, set_lines[4]);
+    join
+    if (!seen) begin
+      error($sformatf("case 2: bank %0d second replayed READ sent no L2 READ", bank));
+    end
+    wait_read(10, set_lines[5]);
+    wait_read(11, set_lines[6]);
+    wait_read(15, other_read);
+    for (int k = 0; k < 3; k++) begin
+      if (fills_done[9 + k] != fills_before[k] + 1) begin
+        error($sformatf("case 2: bank %0d READ of core %0d into the pinned set was not filled", bank, 9 + k));
+      end
+    end
+    for (int c = 12; c < 15; c++) begin
+      wait_core_idle(c);
+    end
+    for (int id = first_waiting; id < first_waiting + 3; id++) begin
+      if (!stores[id].rsp_seen || stores[id].rsp_cycle <= replay_done) begin
+        error($sformatf("case 2: bank %0d STORE of core %0d waiting behind the replays answered at cycle %0d, the last replay's L2 READ at %0d",
+                        bank, stores[id].core, stores[id].rsp_cycle, replay_done));
+      end
+    end
+    for (int i = 1; i < n_bytes; i++) begin
+      release_line(set_lines[i]);
+    end
+    drain();
+  endtask
+
   // R1, R2 and second-review case 2
   task automatic run_directed_reads();
     line_t a;
     line_t b;
-    line_t set_lines [6];
     bit seen;
-    int before9;
-    int before10;
     reset_and_boot();
 
     // R1: a second reader of a tracked line gets its own FILL
@@ -1906,38 +1985,10 @@ module babax_hn_tb;
     drain();
     $display("R2 READ, READ, STORE at two-cycle spacing: one L2 READ, both FILLs carry the STORE");
 
-    // case 2: two back-to-back READs into a set pinned by four fills
-    for (int i = 0; i < 6; i++) begin
-      set_lines[i] = make_line(3, 30, 200 + i);
+    for (int bank = 0; bank < n_banks; bank++) begin
+      pinned_set(bank);
     end
-    for (int i = 0; i < n_bytes; i++) begin
-      hold_line[set_lines[i]] = 1'b1;
-      push_read(5 + i, set_lines[i]);
-      wait_l2_read(set_lines[i], 1, 100, seen);
-      if (!seen) begin
-        error($sformatf("case 2: READ %0d of the set sent no L2 READ", i));
-      end
-    end
-    before9 = fills_done[9];
-    before10 = fills_done[10];
-    tick();
-    push_read(9, set_lines[4]);
-    push_read(10, set_lines[5]);
-    tick(120);
-    if (fills_done[9] != before9 || fills_done[10] != before10) begin
-      error("case 2: a READ into a fully pinned set was filled before any fill of the set completed");
-    end
-    release_line(set_lines[0]);
-    wait_read(9, set_lines[4]);
-    wait_read(10, set_lines[5]);
-    if (fills_done[9] != before9 + 1 || fills_done[10] != before10 + 1) begin
-      error("case 2: a replayed READ was not filled");
-    end
-    for (int i = 1; i < n_bytes; i++) begin
-      release_line(set_lines[i]);
-    end
-    drain();
-    $display("case 2: both READs into the pinned set were replayed and filled");
+    $display("case 2: in every bank, the READs into the pinned set were replayed and filled, a third waited for the queue, and requests behind them were taken after the last replay");
 
     // round robin at each bank: every core sends two STOREs to the bank at once, so every core
     // stays a candidate and each grant goes to the core next above the one granted before it
@@ -2455,6 +2506,55 @@ module babax_hn_tb;
     check_holders(pool, 16'h0505, "unfold");
     drain();
     $display("fold and unfold: lines that keep their bank stayed tracked, the others were invalidated");
+
+    fold_with_late_grants(CMD_FOLD, "FOLD");
+    power_cmd(CMD_FOLD, 1'b1, "FOLD");
+    wait_status(32'h0000_0041, 32'h0000_0001, 40, "folded");
+    fold_with_late_grants(CMD_UNFOLD, "UNFOLD");
+    power_cmd(CMD_UNFOLD, 1'b1, "UNFOLD");
+    wait_status(32'h0000_0041, 32'h0000_0000, 40, "unfolded");
+    $display("fold and unfold with STOREs granted around the edge at which the hold began, each finished before the sweep");
+  endtask
+
+  // STOREs to lines of banks 4 to 7 (banks 0 to 3 while folded, which an unfold sweeps) reach
+  // their otherwise idle banks two cycles apart, around the edge at which the power controller
+  // begins to hold grants, 20 to 35 cycles after the command starts. That request enters its bank
+  // one edge after the grant and must be finished before the bank is found idle and swept. The
+  // command waits for a reg_clk edge, and a reg_clk cycle is 9 clk cycles, so delays of 0, 10 and
+  // 20 cycles put the hold on both phases of the banks.
+  task automatic late_grants(logic [31:0] cmd, string what, int delay, int start);
+    line_t lines [4];
+    for (int b = 0; b < 4; b++) begin
+      lines[b] = make_line(4 + b, 60 + b, 170 + start + delay);
+    end
+    fork
+      begin
+        tick(delay);
+        power_cmd(cmd, 1'b1, what);
+      end
+      begin
+        tick(delay + start);
+        for (int b = 0; b < 4; b++) begin
+          push_store(8 + b, line_wa(lines[b], b), rnd());
+          tick(2);
+        end
+      end
+    join
+    wait_status(32'h0000_0040, 32'h0000_0000, 60, {what, " sequence done"});
+    drain();
+  endtask
+
+  // each case is followed by the reverse command, which leaves the mapping as it was
+  task automatic fold_with_late_grants(logic [31:0] cmd, string what);
+    logic [31:0] reverse;
+    reverse = cmd == CMD_FOLD ? CMD_UNFOLD : CMD_FOLD;
+    for (int delay = 0; delay < 30; delay += 10) begin
+      for (int start = 8; start < 32; start += 8) begin
+        late_grants(cmd, what, delay, start);
+        power_cmd(reverse, 1'b1, "the reverse");
+        wait_status(32'h0000_0040, 32'h0000_0000, 60, "the reverse sequence done");
+      end
+    end
   endtask
 
   // after a fold or unfold only the lines with line[2] = 0 are still held
@@ -2590,6 +2690,22 @@ module babax_hn_tb;
     traffic(pool, 200, 20, 15, 3, 2);
     drain();
     $display("R10: core reset alone with the rail off left the home folded, isolated, rail requested on; boot worked");
+
+    // power-down whose fold holds grants as STOREs to banks 4 to 7 are granted, in both phases
+    for (int delay = 0; delay < 30; delay += 10) begin
+      for (int start = 8; start < 32; start += 8) begin
+        late_grants(CMD_FOLD, "FOLD before power-down", delay, start);
+        power_cmd(CMD_ISO_SET, 1'b1, "ISO_SET");
+        upper_isolated = 1'b1;
+        power_cmd(CMD_SW_OFF_SET, 1'b1, "SW_OFF_SET");
+        wait_status(32'h0000_0018, 32'h0000_0010, 40, "power off and banks 4 to 7 in reset");
+        power_cmd(CMD_SW_OFF_CLEAR, 1'b1, "SW_OFF_CLEAR");
+        boot();
+      end
+    end
+    traffic(pool, 100, 20, 15, 3, 2);
+    drain();
+    $display("power-down with STOREs granted around the edge at which the fold's hold began, and power-up, in both phases");
   endtask
 
   // R8: credits withheld mid-storm
@@ -2835,6 +2951,7 @@ module babax_hn_tb;
     int unsigned updates [CORES];
     int unsigned invalidates [CORES];
     longint epoch_start;
+    int wait_cycles;
     start_resets(16, 5);
     wait_init();
 
@@ -2896,6 +3013,31 @@ module babax_hn_tb;
     reg_write(REG_ERROR, 32'h0000_0020);
     reg_write(REG_THRESHOLD, 32'd0);
     $display("registers: writes to the neighbours of THRESHOLD, EPOCH_LENGTH, POWER_CMD and ERROR ignored");
+
+    // reserved opcode behind a waiting BARRIER
+    push_store(6, line_wa(make_line(2, 40, 250), 3), 32'h0D06_0006);
+    push_barrier(6);
+    push_req(6, 4'd11, 38'h0, 4'h0, 32'h0);
+    wait_cycles = 0;
+    do begin
+      @(negedge clk);
+      wait_cycles++;
+    end while (!(core_valid[6] && creq_ready[6] && core_cur[6].op == 4'd11) && wait_cycles < 100);
+    if (wait_cycles >= 100) begin
+      error("reserved opcode behind a BARRIER never transferred");
+    end
+    @(negedge clk);
+    if (creq_ready[6] !== 1'b0) begin
+      error("creq6_ready is 1 in the cycle after a reserved opcode that met a waiting BARRIER");
+    end
+    @(negedge clk);
+    if (creq_ready[6] !== 1'b1) begin
+      error("creq6_ready is still 0 in the second cycle after a reserved opcode that met a waiting BARRIER");
+    end
+    tick(40);
+    reg_expect(REG_ERROR, 32'h0000_0040);
+    reg_write(REG_ERROR, 32'h0000_0040);
+    $display("port: a reserved opcode behind a waiting BARRIER holds creq6_ready at 0 for one cycle");
 
     // barriers behind STOREs whose L2 writes wait for credits
     line_pool(pool, 2, 60, 220);
@@ -2967,8 +3109,9 @@ module babax_hn_tb;
     end
     $display("barrier: every core acknowledged after its STORE to each bank");
 
-    // a STORE with no response, from the only waiter of an unstarted FILL, ahead of a
-    // BARRIER, for every core in every bank
+    // two STOREs with no response, from the only waiter of an unstarted FILL, ahead of a
+    // BARRIER, for every core in every bank. They reach the bank in consecutive slots, so the
+    // second enters the pipeline in the cycle in which the first is decided.
     for (int group = 0; group < 4; group++) begin
       for (int c = 4 * group; c < 4 * group + 4; c++) begin
         for (int b = 0; b < n_banks; b++) begin
@@ -2976,6 +3119,7 @@ module babax_hn_tb;
           hold_line[held_line] = 1'b1;
           push_read(c, held_line);
           push_store(c, line_wa(held_line, c), rnd());
+          push_store(c, line_wa(held_line, c + 1), rnd());
           push_barrier(c);
         end
       end
@@ -3082,11 +3226,13 @@ module babax_hn_tb;
     line_pool(pool, 1, 90, 240);
     share_pool(pool, 16'h0003);
     measure_latency = 1'b1;
+    // the gap alternates between an even and an odd number of cycles, so that requests reach
+    // their bank both in and off its acceptance phase
     for (int i = 0; i < n_latency; i++) begin
       c = i % 4;
       push_store(c, line_wa(pool[i % BANKS], i % 16), rnd());
       wait_core_idle(c);
-      tick(8);
+      tick(8 + (i / 8) % 2);
     end
     measure_latency = 1'b0;
     drain();
