@@ -55,9 +55,26 @@ flow's own extraction of the same layout gives the ungated and gated
 registers the same mean arrival within 2 ps at both corners, so the flow
 cannot see the window close.
 
+Clock trial
+-----------
+
+A trial (``bank_cts_trial``, 4 threads, settings not committed) built the
+same bank with clusters of at most 30 um and ``-distance_between_buffers 30``
+for the tree builder. It
+did not shorten the wire that matters: the ungated level-2 net
+``clknet_2_2_0_clk_regs`` still drives 16 leaf buffers over 42.9 fF, and the
+fill select ``u_l2.upper_fill_entry[0]_reg`` is clocked 24 ps before the
+reference register at SS. Its sign-off (slack and the layout checks only)
+read setup -14.9 ps (6 endpoints) and hold -4.8 ps at FF (11), worse than
+``bank_rebuild``, so the settings were not kept.
+
 Next
 ----
 
-Shorter clock wires in the ungated tree: clusters of at most 30 um and a
-buffer at least every 30 um. A trial of these settings is recorded in
-``hn_bank_cts_trial`` when it has a sign-off.
+The fill selects and the request registers take their inputs through three
+hold buffers (about 50 ps at SS) in front of 60 ps of decode, and the window
+between setup at SS and hold at FF is what their clock arrival leaves. The
+level-2 stage of the ungated tree has to become short (the registers with
+port inputs clustered apart, or a buffer stage of their own at the mean
+arrival), or those registers clocked from a gated-style subtree that scales
+as the reference does.

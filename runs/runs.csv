@@ -97,3 +97,7 @@ crossbar_trial,4_cts,-83.5,-2600.3,-18.5,,,104076.9,53021,339f914
 crossbar_retime_bank,1_synth,,,,,,6150.3,22574,e4ebe10
 crossbar_retime_top,1_synth,,,,,,4442.0,31327,e4ebe10
 port_inputs_top,1_synth,,,,,,4343.9,30562,7f9f820
+bank_cts_trial,4_cts,-22.7,-778.1,-4.4,,,,,uncommitted
+bank_cts_trial,5_1_grt,-29.4,-895.5,-7.7,0,,,,uncommitted
+bank_cts_trial,5_3_eco,-3.7,-5.1,-6.5,,0,,,uncommitted
+bank_cts_trial,6_final,-6.1,-58.7,-8.6,,0,11095.3,,uncommitted
