@@ -101,3 +101,5 @@ bank_cts_trial,4_cts,-22.7,-778.1,-4.4,,,,,uncommitted
 bank_cts_trial,5_1_grt,-29.4,-895.5,-7.7,0,,,,uncommitted
 bank_cts_trial,5_3_eco,-3.7,-5.1,-6.5,,0,,,uncommitted
 bank_cts_trial,6_final,-6.1,-58.7,-8.6,,0,11095.3,,uncommitted
+port_trial,3_place,74.6,0.0,-5.9,,,103327.4,46558,44f725d
+port_trial,4_cts,-25.8,-75.2,-155.3,,,104612.5,62079,44f725d

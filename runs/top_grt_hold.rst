@@ -1,5 +1,5 @@
-Top: hold repair on the route's parasitics, and the crossbar trial
-===================================================================
+Top: hold repair on the route's parasitics, and trials of the new RTL
+=====================================================================
 
 Two top runs were stopped in global routing. Both used the bank of
 ``bank_rebuild`` and its views.
@@ -44,3 +44,48 @@ and the repair was taken out of ``flow/lib/grt.tcl`` again. Hold on the
 routed top needs another way, for example an ECO round on the routed
 database as the bank has. The second M7 strap was taken out as well
 (``top_ir_grid``). No detailed route or sign-off came from either run.
+
+Port buffer trial
+-----------------
+
+``port_trial`` (commit ``44f725d``, 7 threads, the same bank and views, the
+flow without the added hold repair and without the second M7 strap) took the
+RTL of ``crossbar_retime`` and ``port_inputs`` together from synthesis:
+
+==========================  ==================
+Stage                       ``port_trial``
+==========================  ==================
+3_place setup, TNS, hold    +74.6, 0, -5.9 ps
+4_cts setup, TNS            -25.8, -75.2 ps
+4_cts hold                  -155.3 ps
+first route setup, TNS      -218.7, -2,206 ps
+first route hold            -211.1 ps
+first route overflow        0
+second route overflow       101
+==========================  ==================
+
+After the tree, setup is -25.8 ps on 12 request inputs into head data
+registers (``creq9_data[79]`` to ``g_port[9].u_buffer.head_data[79]_reg``),
+against -94.4 ps and 3,029 ps of TNS in ``top_fold_copies``. Hold is broken
+by one clock gate: ``g_port[8].u_buffer.u_tail_gate.u_icg`` stands 91 um
+from the root of its subtree (every other gate within 3 um), its ``GCLK``
+net slews 246 ps, and port 8's tail registers are clocked 785 ps after the
+root against 273 ps for the earliest register:
+
+.. code-block:: text
+
+      12   84.0  103.3   37.8 1490.8 ^ clkbuf_1_0_0_clktrunk_net_gates1/Y (BUFx12f_ASAP7_75t_L)
+       1   15.3  238.1  173.9 1664.7 ^ g_port[8].u_buffer.u_tail_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+
+Hold repair after the tree put in 5,401 buffers and left -132 ps. The
+second route, after the repair at global routing, kept 101 of overflow,
+and the final incremental route stopped:
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The flow has no step that puts a clock gate beside its registers before the
+tree is built; that, and a top clock gate strong enough for its subtree, are
+the fixes for the next run. The setup figures of this trial are the first
+layout measure of the two RTL changes.
