@@ -85,7 +85,11 @@ and the final incremental route stopped:
 
    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
-The flow has no step that puts a clock gate beside its registers before the
-tree is built; that, and a top clock gate strong enough for its subtree, are
-the fixes for the next run. The setup figures of this trial are the first
+A step that moved every clock gate to the median of its registers before
+the tree was tried on this trial's placement (the ``4_cts`` stage run again,
+not committed). It changed nothing: the gate still stood 91 um from its
+subtree's root, and hold after the tree read -155.3 ps again. Where port 8's
+tail registers lie, and why the tree builder roots their subtree so far from
+the gate, is the next question; a top clock gate strong enough for its
+subtree is the other fix to try. The setup figures of this trial are the first
 layout measure of the two RTL changes.
