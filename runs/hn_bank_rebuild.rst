@@ -55,6 +55,28 @@ flow's own extraction of the same layout gives the ungated and gated
 registers the same mean arrival within 2 ps at both corners, so the flow
 cannot see the window close.
 
+Bank of the registered crossbar
+-------------------------------
+
+``bank_crossbar`` built the bank of ``crossbar_retime`` (commit ``94787c7``,
+4 threads, the same flow) from synthesis to GDS, and it was signed off whole
+in the project's own checkout (``lock`` compared) with ``--record``:
+
+.. code-block:: text
+
+   OPEN  slack        67 of 72 items passed
+           fail setup/func/SS: -0.014263 ns (at least 0), l2_hi_fill_data[67] to u_l2.upper_fill_entry[0]_reg/D; 16 of 10557 endpoints miss, by 0.05076 ns in all
+           fail hold/func/FF: -0.004242 ns (at least 0), l2_hi_fill_data[68] to u_l2.upper_fill_entry[4]_reg/D; 15 of 10557 endpoints miss, by 0.01982 ns in all
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        1 of 1 items passed
+   SIGNOFF OPEN hn_bank (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The misses are the same class as in ``bank_rebuild``: L2 fill inputs into the
+fill select registers, setup at SS in ``func`` and ``fold`` and hold at FF in
+every mode; hold at SS and TT passes. The slot logic of the new RTL does not
+appear among them. IR drop 0.24%, power 23.2 mW, port registers within
+23.2 ps of the mean arrival, skew 39.5 ps, clock-pin slew 29.3 ps at TT.
+
 Clock trial
 -----------
 

@@ -103,3 +103,8 @@ bank_cts_trial,5_3_eco,-3.7,-5.1,-6.5,,0,,,uncommitted
 bank_cts_trial,6_final,-6.1,-58.7,-8.6,,0,11095.3,,uncommitted
 port_trial,3_place,74.6,0.0,-5.9,,,103327.4,46558,44f725d
 port_trial,4_cts,-25.8,-75.2,-155.3,,,104612.5,62079,44f725d
+bank_crossbar,3_place,2.5,0.0,-2.2,,,6792.7,24613,94787c7
+bank_crossbar,4_cts,-22.4,-1088.0,-3.0,,,7013.1,26264,94787c7
+bank_crossbar,5_1_grt,-55.3,-811.8,-4.2,0,,7046.5,26593,94787c7
+bank_crossbar,5_3_eco,-7.8,-7.8,-4.0,,0,,27744,94787c7
+bank_crossbar,6_final,-7.7,-53.3,-8.0,,0,11095.3,63468,94787c7
