@@ -13,27 +13,34 @@ The integration notes for placing the home in a cluster are [doc/integration.rst
 
 ## Targets and measured results
 
-The bank's figures come from the third run of its new floorplan (SRAMs in two
-stacks at the west and east edges, clock gates resized to ICGx4), built from
-synthesis to GDS with the bank inputs of commit `e6f9c0e` (`runs/hn_bank_stacks.rst`,
-rows `stacks_third` of `runs/runs.csv`), followed by the ECO stage's timing
-round on its routed database at commit `1bf5714` (`runs/hn_bank_eco.rst`, rows
-`bank_eco`) and signed off whole in all three modes. Its verdict is SIGNOFF
-OPEN with 26 checks passed and slack alone open, by 2.7 ps of setup and 0.7 ps
-of hold, and `runs/signoff.csv` holds that run's figures. The top's figures come from the third run of
-`top_fold_copies` (`runs/top_fold_copies.rst`), built from synthesis to GDS at
-commit `e9181c2` on the bank of `stacks_third` and its views, before the
-bank's ECO round, and signed off whole in all three modes. Its verdict was
-SIGNOFF FAIL with 20 checks passed: `rtl` and `crossings` failed on stale
-descriptions of the reset synchronizers and pass on the same layout since
-they were corrected, `levels` failed because no run of the bank had judged
-the bank GDS in that build, which also left the banks' power out of `ir`, and
-slack, clocks, electrical and gate simulation are open. With a run of the bank
-on that GDS, `signoff run --only power,ir,levels` gave 197.1 mW and `VDD_SW`
-1.93%, over its 1.8%. Nothing is signed
-off, and every miss is listed in `signoff/pending`. Other figures come from
-the runs named in the last column (rows of `runs/runs.csv`, records in
-`runs/`).
+The RTL of this commit carries two changes that came from the top's worst
+setup paths. The crossbar drives the banks from its grant registers, one edge
+after the grant, and each bank offers its slot one edge earlier
+(`crossbar_retime`); the port buffers decode their head flags from their own
+registers, so no opcode decode lies between a request pin and a register
+(`port_inputs`). The bank of this RTL was built from synthesis to GDS and
+signed off whole (`bank_crossbar`, record `runs/hn_bank_rebuild.rst`):
+SIGNOFF OPEN with 27 checks passed and slack alone open, by 14.3 ps of
+setup at SS and 4.2 ps of hold at FF on L2 fill inputs, at commit `94787c7`.
+The top of this RTL has only a trial to global routing (`port_trial`,
+`runs/top_grt_hold.rst`, commit `44f725d`): setup at SS after the clock tree
+went from -94.4 ps to -25.8 ps, and the trial stopped at global routing
+behind one port's clock gate, placed 91 um from its registers.
+
+The top's routed figures therefore still come from the third run of
+`top_fold_copies` (`runs/top_fold_copies.rst`), built at commit `e9181c2` on
+the RTL before these changes, on the bank of `stacks_third`, and signed off
+whole in all three modes: SIGNOFF FAIL with 20 checks passed (`rtl` and
+`crossings` failed on stale descriptions of the reset synchronizers and pass
+on the same layout since, `levels` and `ir` lacked a run of the bank on that
+GDS, and slack, clocks, electrical and gate simulation were open). With a run
+of the bank on that GDS, `signoff run --only power,ir,levels` gave 197.1 mW
+and `VDD_SW` 1.93%, over its 1.8%; the grid since has M8 at half the pitch,
+which gives 1.55% on the floorplan (`top_ir_grid`). The top's gate
+simulation failed on the bank's assertions and passes on that layout with
+the assertions' reset guard (`rtl_assertion_guard`). Nothing is signed off,
+and every miss is listed in `signoff/pending`. Other figures come from the
+runs named in the last column (rows of `runs/runs.csv`, records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,18 +49,18 @@ the runs named in the last column (rows of `runs/runs.csv`, records in
 | Requests on random lines | recorded | 3.265 a cycle | testbench `random`, `crossbar_retime` |
 | Line and branch coverage | 90% each | top 99.34% and 98.94%, bank 99.34% and 98.78% | `signoff run --only coverage`, `port_inputs`, `crossbar_retime` |
 | Testbench mutants | 85% of 30, 70% of 20 in control | top 30 of 30 (one more proved equivalent) and 19 of 20, bank 29 of 30 and 17 of 20 | `signoff run --only mutants`, `port_inputs`, `crossbar_retime` |
-| Bank cells at synthesis | 46,000 ceiling | 22,606 | `make synth`, `hn_bank_stacks` |
+| Bank cells at synthesis | 46,000 ceiling | 22,574 | `make synth`, `bank_crossbar` |
 | Top logic cells at synthesis | 40,000 ceiling | 30,562 (57,085 placed and routed in `top_fold_copies`) | `make synth LEVEL=babax_hn`, `port_inputs` |
 | Bank outline | 1.6:1 at 54%, die 12,100 um2 at most | 137.8 x 86.9 um (11,981 um2), 1.60:1, 54.0% at floorplan | `hn_bank_stacks` |
 | Top outline | two rows of four banks, channels 12 um or less | 604.4 x 277.0 um, channels 9.94 um, strips 11.66 um, 80 um spine | `top_fold_copies` |
-| Routing, DRC, LVS | clean, layers to M5 (bank) and M7 (top) | bank: 0 router violations, routing, DRC (36 of 126 windows) and LVS pass; top: the same, DRC on 342 of 1,708 windows | `hn_bank_eco`, `top_fold_copies` |
-| Setup at SS | slack 0 or more, every mode | bank -2.7 ps in `func` and `fold` (13 request and L2 fill inputs) and -1.6 ps on 2 outputs, `shift` passes; top -193.5 ps in `func` and `fold` (785 endpoints), -45.2 ps in `shift`, outputs -106.3 ps; flat -313.5 ps | `hn_bank_eco`, `top_fold_copies` |
-| Hold | slack 0 or more, every mode | bank -0.7 ps at FF on one L2 fill select; top -28.9 ps at SS and -47.0 ps at FF (535 scan-in and request-input paths); flat -47.0 ps | `hn_bank_eco`, `top_fold_copies` |
-| Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank: registers about 196 ps after its pin at SS (mean 232 ps with the port's slope), skew 38.8 ps, port registers within 15.8 ps of the mean, clock-pin slew 30 ps at TT; top: banks' first clock cells 340 to 366 ps, home 416.9 to 616.7 ps, skew 127.6 ps, top port registers up to 71.9 ps from the mean (50 of 4,042), clock-pin slew 162.9 ps at TT on 20 pins | `hn_bank_eco`, `top_fold_copies`, own scripts |
+| Routing, DRC, LVS | clean, layers to M5 (bank) and M7 (top) | bank: 0 router violations, routing, DRC and LVS pass; top: the same, DRC on 342 of 1,708 windows | `bank_crossbar`, `top_fold_copies` |
+| Setup at SS | slack 0 or more, every mode | bank -14.3 ps in `func` and `fold` (16 L2 fill inputs), `shift` passes; top -193.5 ps in `func` and `fold` (785 endpoints), -45.2 ps in `shift`, outputs -106.3 ps; flat -313.5 ps; top of the current RTL -25.8 ps after the tree (trial) | `bank_crossbar`, `top_fold_copies`, `port_trial` |
+| Hold | slack 0 or more, every mode | bank -4.2 ps at FF on 15 L2 fill inputs, SS and TT pass; top -28.9 ps at SS and -47.0 ps at FF (535 scan-in and request-input paths); flat -47.0 ps | `bank_crossbar`, `top_fold_copies` |
+| Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank: mean arrival 236.9 ps at SS with the port's slope, skew 39.5 ps, port registers within 23.2 ps of the mean, clock-pin slew 29.3 ps at TT; top: banks' first clock cells 340 to 366 ps, home 416.9 to 616.7 ps, skew 127.6 ps, top port registers up to 71.9 ps from the mean (50 of 4,042), clock-pin slew 162.9 ps at TT on 20 pins | `bank_crossbar`, `top_fold_copies`, own scripts |
 | SLVT share | 28% of cells at most | bank 2.1%, top 7.4%, home 3.2% (routed, bank of `stacks_third`) | `scripts/layout_targets.py`, `top_fold_copies` |
-| IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.24% `VDD`, 0.25% `VSS` (`hn_bank_eco`); top `VDD` 1.61%, `VSS` 1.44%, `VDD_SW` 1.93% (banks 4 to 6 over) | sign-off runs, `top_fold_copies` |
-| Power at storm activity | recorded | bank 23.1 mW, home 197.1 mW (TT, each bank at its own run's 23.14 mW) | sign-off runs, `top_fold_copies` |
-| Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF OPEN (26 passed; open: slack); top SIGNOFF FAIL (20 passed; failed: rtl and crossings, both passing since, ir and levels; open: gatesim, slack, clocks, electrical) | `hn_bank_eco`, `top_fold_copies` |
+| IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.24% (`bank_crossbar`); top `VDD` 1.61%, `VSS` 1.44%, `VDD_SW` 1.93% (banks 4 to 6 over), `VDD_SW` 1.55% on the floorplan of the new grid (`top_ir_grid`) | sign-off runs, `top_fold_copies` |
+| Power at storm activity | recorded | bank 23.2 mW (`bank_crossbar`), home 197.1 mW (TT, each bank at its own run's 23.14 mW) | sign-off runs, `top_fold_copies` |
+| Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF OPEN (27 passed; open: slack); top SIGNOFF FAIL (20 passed; failed: rtl and crossings, both passing since, ir and levels; open: gatesim, slack, clocks, electrical) | `bank_crossbar`, `top_fold_copies` |
 | Own scripts | pass | see the table under Status | |
 
 The SRAMs have a typical-only, abstract model, so every timing and power figure
@@ -67,10 +74,11 @@ table's C and V rows: the top's assertion guard (`rtl_assertion_guard`), the
 top's grant registers (`top_gate_enable`), the top's asynchronously asserted
 reset synchronizers (`top_reset_sync`), the bank's reset stage and its
 starvation guard (`hn_bank_stacks`), the top's copies of `fold` beside each
-consumer and the port buffers' clock-gate enables (`top_fold_copies`), and the
+consumer and the port buffers' clock-gate enables (`top_fold_copies`), the
 crossbar driving the banks from its grant registers, with each bank offering
-its slot one edge earlier (`crossbar_retime`). The layouts and their figures
-above predate that last change.
+its slot one edge earlier (`crossbar_retime`), and the port buffers' head
+flags decoded from their own registers (`port_inputs`). The top's routed
+layout predates the last two.
 
 Closed: the specification and interface manual, the review table, both Murphi
 models, the RTL of both levels, the testbench (twelve runs, coverage above 90%
@@ -111,38 +119,36 @@ and the power-off bench were changed on the way, as `top_fold_copies` says.
 
 Open:
 
+- Top of the current RTL: only a trial to global routing (`port_trial`).
+  After the tree, setup is -25.8 ps on request inputs into head data
+  registers, against -94.4 ps before the two RTL changes. One port's tail
+  clock gate stood 91 um from its subtree, which put 785 ps of insertion on
+  its registers, 5,401 hold buffers into the tree's repair, 101 of overflow
+  into the second route and stopped the final route (GRT-0232). Moving the
+  gates to their registers before the tree did not move it.
+- Top hold on the routed layout (-47.0 ps at FF in `top_fold_copies`): hold
+  repair on the route's parasitics stalled at its first iteration in two runs
+  (`top_grt_hold`) and was taken out again. The top's port registers and
+  clock-pin slew (gated port-buffer entries clocked late) are open with it.
+- Top IR drop on `VDD_SW`: 1.93% on the last routed top, 1.55% on the
+  floorplan with the new grid (`top_ir_grid`); `levels` stays open while the
+  bank's own verdict is OPEN.
 - Update latency: an uncontended STORE that reaches its bank off the bank's
   phase takes 7 cycles since the crossbar registers its grant ahead of the
   bank (`crossbar_retime`), the whole limit. The latency run had counted one
   edge more than the specification's count and now counts to the edge that
   loads the response register.
-- Both layouts predate `crossbar_retime`: the bank and its views, then the top,
-  must be rebuilt before the crossbar's timing is known on a layout.
-- Top setup, -193.5 ps at SS: request inputs through the entry filter into
-  `creqN_ready` and the target vectors, and the crossbar's path from a head
-  through the round robin to the bank request pins. In the RTL,
-  `crossbar_retime` splits the crossbar's path over two cycles, and
-  `port_inputs` decodes the head's flags from its registers and takes the
-  opcode decode off `creqN_ready`, at the cost of one refused cycle after a
-  dropped request. Setup repair on the route's parasitics made
-  no step in 11 minutes, so the top repairs setup after the tree only, with
-  100 ps of margin, and the route still takes 100 to 300 ps from it. The
-  route kept 33 of overflow and went ahead to detailed routing.
-- Top hold, -47.0 ps at FF, and the top's port registers and clock-pin slew
-  (gated port-buffer entries clocked late).
-- Top IR drop on `VDD_SW`, 1.93% against 1.8% at banks 4 to 6 (`VDD` 1.61%,
-  `VSS` 1.44%), and `levels`, which stays open while the bank's own verdict is
-  OPEN.
-- Gate simulation: the bank's L2 assertion fires at the first edge from the
-  all-ones and two random starts, before the bank's reset stage is cleared in
-  simulation; the fix is in the bank's assertions and needs a bank rebuild.
-- Bank setup, -2.7 ps at SS, and hold, -0.7 ps at FF, after the ECO round
-  (`hn_bank_eco`). The top's layout was built on the bank's views from before
-  the round.
+- Bank slack: L2 fill inputs into the ungated fill select registers miss
+  setup at SS and hold at FF by a few picoseconds in every build since
+  `hn_bank_eco`. Sign-off clocks those registers with early wires for setup
+  and late wires for hold, and their tree's level-2 net is long; a trial with
+  shorter clock clusters did not shorten it (`hn_bank_rebuild`).
 - Flat clock insertion (616.7 ps against 595 ps) and skew (127.6 ps against
-  100 ps).
+  100 ps) on the last routed top.
 - The response queue's second entry cannot be written from the top, so two
-  control mutants of the bank survive (`response_queue`).
+  control mutants of the bank survive (`response_queue`); the top's park rule
+  for replays cannot be reached with six PFT entries, so one control mutant of
+  the top survives (`crossbar_retime`).
 - Release 1.0 has not been made: `make signoff` has not run from a clean
   checkout on this commit.
 
