@@ -85,11 +85,15 @@ and the final incremental route stopped:
 
    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
-A step that moved every clock gate to the median of its registers before
-the tree was tried on this trial's placement (the ``4_cts`` stage run again,
-not committed). It changed nothing: the gate still stood 91 um from its
-subtree's root, and hold after the tree read -155.3 ps again. Where port 8's
-tail registers lie, and why the tree builder roots their subtree so far from
-the gate, is the next question; a top clock gate strong enough for its
-subtree is the other fix to try. The setup figures of this trial are the first
-layout measure of the two RTL changes.
+The cause is where the placer put that port's tail: 80 of the 81
+``g_port[8].u_buffer.tail_data`` registers lie in the south strip (y 1 to
+8 um), beside the ``creq8`` pins, while the gate stood in the spine at
+y = 109 um beside its enable logic. A step that moved every clock gate to the
+median of its registers before the tree was tried on this trial's placement
+(the ``4_cts`` stage run again, not committed). It moved the gate to
+(151.6, 9.5) um, but the clock then crossed the same 100 um ahead of the
+gate, on the unbuffered branch of the trunk's gate tap that drives 12 gates
+over 84 fF, and hold after the tree read -155.3 ps again. The port buffers'
+entries have to stay together with their gates in the spine (a placement
+group or region), or the tree builder has to buffer the gate tap's branches
+by distance; both are for the next run.

@@ -124,8 +124,9 @@ Open:
   registers, against -94.4 ps before the two RTL changes. One port's tail
   clock gate stood 91 um from its subtree, which put 785 ps of insertion on
   its registers, 5,401 hold buffers into the tree's repair, 101 of overflow
-  into the second route and stopped the final route (GRT-0232). Moving the
-  gates to their registers before the tree did not move it.
+  into the second route and stopped the final route (GRT-0232). The placer
+  had put that port's tail registers in the south strip beside their pins,
+  100 um from the gate and the trunk's gate tap.
 - Top hold on the routed layout (-47.0 ps at FF in `top_fold_copies`): hold
   repair on the route's parasitics stalled at its first iteration in two runs
   (`top_grt_hold`) and was taken out again. The top's port registers and
