@@ -108,3 +108,5 @@ bank_crossbar,4_cts,-22.4,-1088.0,-3.0,,,7013.1,26264,94787c7
 bank_crossbar,5_1_grt,-55.3,-811.8,-4.2,0,,7046.5,26593,94787c7
 bank_crossbar,5_3_eco,-7.8,-7.8,-4.0,,0,,27744,94787c7
 bank_crossbar,6_final,-7.7,-53.3,-8.0,,0,11095.3,63468,94787c7
+spine_trial,3_place,71.7,0.0,-0.8,,,103331.9,46561,uncommitted
+spine_trial,4_cts,57.6,0.0,-2.3,,,104196.8,56075,uncommitted

@@ -97,3 +97,33 @@ over 84 fF, and hold after the tree read -155.3 ps again. The port buffers'
 entries have to stay together with their gates in the spine (a placement
 group or region), or the tree builder has to buffer the gate tap's branches
 by distance; both are for the next run.
+
+Port buffer entries kept in the spine
+-------------------------------------
+
+``spine_trial`` (10 threads, the RTL of ``port_trial``, the bank of
+``bank_crossbar`` and its views) adds one step to the top's placement: once
+global placement is done, every head and tail register of the port buffers
+and their clock gates that lies outside the spine is moved to the spine's
+nearest row, beside the crossbar step that already keeps each bank's request
+cone under the bank (``flow/babax_hn/place.tcl``). The run was made from the
+working tree before the step was committed, with the same text.
+
+.. code-block:: text
+
+   babax_hn: 912 port buffer entry cells moved into the spine
+
+==========================  ==================  ==================
+Stage                       ``port_trial``      ``spine_trial``
+==========================  ==================  ==================
+3_place setup, TNS, hold    +74.6, 0, -5.9 ps   +71.7, 0, -0.8 ps
+4_cts setup, TNS            -25.8, -75.2 ps     +57.6, 0 ps
+4_cts hold                  -155.3 ps           -2.3 ps
+hold buffers after the tree 5,401               8,340
+insertion, earliest-latest  273 to 785 ps       277 to 605 ps
+==========================  ==================  ==================
+
+Setup at SS is met after the tree for the first time at the top, with the
+100 ps margin of that stage's repair. The latest register is now a barrier
+tracker's acknowledge register (605 ps), and the 8,340 hold buffers are a
+cost that the routed top will show.

@@ -115,10 +115,40 @@ proc keep_crossbar_under_banks {} {
   odb::dbBoolProperty_create $block crossbar_under_banks 1
 }
 
+# port buffer entries: each buffer's head and tail registers and their clock gates stay in the
+# spine. The placer put one port's tail beside its pins in the south strip, 100 um from its gate
+# and the trunk's gate tap, which put 785 ps of insertion on those registers (port_trial)
+proc keep_port_entries_in_spine {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lows {}
+  set highs {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "hn_bank"} continue
+    lappend lows [[$inst getBBox] yMax]
+    lappend highs [[$inst getBBox] yMin]
+  }
+  set spine_low [tcl::mathfunc::min {*}$lows]
+  set spine_high [tcl::mathfunc::max {*}$highs]
+  set margin [expr {round(2.0 * $dbu)}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^g_port\\?\[\d+\\?\]\.u_buffer\.(head_data|tail_data|u_head_gate|u_tail_gate)} [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set new_y [expr {min(max($y, $spine_low + $margin), $spine_high - $margin)}]
+    if {$new_y != $y} {
+      $inst setLocation $x $new_y
+      incr moved
+    }
+  }
+  puts "babax_hn: $moved port buffer entry cells moved into the spine"
+}
+
 set sample [lindex [get_cells -quiet *hold_copy*] 0]
 if {$sample ne "" && [[sta::sta_to_db_inst $sample] getPlacementStatus] eq "PLACED"
     && [odb::dbBoolProperty_find [ord::get_db_block] crossbar_under_banks] eq "NULL"} {
   keep_crossbar_under_banks
+  keep_port_entries_in_spine
 }
 
 # the clamp enables are buffered by hand at the floorplan, and repair stops (ODB-0370) when it tries
