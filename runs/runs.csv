@@ -110,3 +110,4 @@ bank_crossbar,5_3_eco,-7.8,-7.8,-4.0,,0,,27744,94787c7
 bank_crossbar,6_final,-7.7,-53.3,-8.0,,0,11095.3,63468,94787c7
 spine_trial,3_place,71.7,0.0,-0.8,,,103331.9,46561,uncommitted
 spine_trial,4_cts,57.6,0.0,-2.3,,,104196.8,56075,uncommitted
+spine_trial,5_1_grt,-222.4,-6660.4,-61.0,90,,,56075,uncommitted

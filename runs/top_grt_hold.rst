@@ -124,6 +124,10 @@ insertion, earliest-latest  273 to 785 ps       277 to 605 ps
 ==========================  ==================  ==================
 
 Setup at SS is met after the tree for the first time at the top, with the
-100 ps margin of that stage's repair. The latest register is now a barrier
+100 ps margin of that stage's repair. The first global route, before its
+repair, read setup -222.4 ps (TNS -6,660 ps), hold -61.0 ps and 90 of
+overflow (M7 39, M6 28, M2 13, M4 10). The stage's path reports come at its
+end, which this record does not reach, so which paths the route's wires cost
+is not known yet. The latest register is now a barrier
 tracker's acknowledge register (605 ps), and the 8,340 hold buffers are a
 cost that the routed top will show.

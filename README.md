@@ -22,10 +22,14 @@ registers, so no opcode decode lies between a request pin and a register
 signed off whole (`bank_crossbar`, record `runs/hn_bank_rebuild.rst`):
 SIGNOFF OPEN with 27 checks passed and slack alone open, by 14.3 ps of
 setup at SS and 4.2 ps of hold at FF on L2 fill inputs, at commit `94787c7`.
-The top of this RTL has only a trial to global routing (`port_trial`,
-`runs/top_grt_hold.rst`, commit `44f725d`): setup at SS after the clock tree
-went from -94.4 ps to -25.8 ps, and the trial stopped at global routing
-behind one port's clock gate, placed 91 um from its registers.
+The top of this RTL has only trials (`runs/top_grt_hold.rst`). The first
+(`port_trial`, commit `44f725d`) took setup at SS after the clock tree from
+-94.4 ps to -25.8 ps and stopped at global routing behind one port's tail
+registers, which the placer had put in the south strip, 100 um from their
+clock gate. With the port buffers' entries kept in the spine
+(`spine_trial`), setup after the tree is +57.6 ps and hold -2.3 ps, and
+the first global route, before its repair, reads -222.4 ps of setup (TNS
+-6,660 ps), -61.0 ps of hold and 90 of overflow.
 
 The top's routed figures therefore still come from the third run of
 `top_fold_copies` (`runs/top_fold_copies.rst`), built at commit `e9181c2` on
@@ -119,14 +123,14 @@ and the power-off bench were changed on the way, as `top_fold_copies` says.
 
 Open:
 
-- Top of the current RTL: only a trial to global routing (`port_trial`).
-  After the tree, setup is -25.8 ps on request inputs into head data
-  registers, against -94.4 ps before the two RTL changes. One port's tail
-  clock gate stood 91 um from its subtree, which put 785 ps of insertion on
-  its registers, 5,401 hold buffers into the tree's repair, 101 of overflow
-  into the second route and stopped the final route (GRT-0232). The placer
-  had put that port's tail registers in the south strip beside their pins,
-  100 um from the gate and the trunk's gate tap.
+- Top of the current RTL: trials only. `port_trial` stopped at global
+  routing (GRT-0232) behind one port's tail registers placed in the south
+  strip, 100 um from their clock gate (785 ps of insertion, 5,401 hold
+  buffers). The placement now keeps the port buffers' entries in the spine
+  (`spine_trial`): setup +57.6 ps and hold -2.3 ps after the tree, with 8,340
+  hold buffers. Its first global route reads setup -222.4 ps, hold -61.0 ps
+  and 90 of overflow before repair, from paths not yet read. No detailed
+  route or sign-off of this RTL yet.
 - Top hold on the routed layout (-47.0 ps at FF in `top_fold_copies`): hold
   repair on the route's parasitics stalled at its first iteration in two runs
   (`top_grt_hold`) and was taken out again. The top's port registers and
