@@ -892,7 +892,12 @@ to either edge. The path crosses the spine and one bank row, about 140 um
 buffers sit in the spine and the response register at the bank's spine edge,
 so neither path passes a bank's logic. The L2 ports (450 ps each way) and the
 register port (4 ns) end on the link registers in the east strip and on the
-register port's registers at the west end.
+register port's registers at the west end. The bank's own constraints give an
+L2 return (fill and credit) 800 ps from the link register's edge to the bank
+pin, which leaves the bank 311 ps to its fill select registers; at the top's
+first global route of ``spine_trial`` every return reached the bank pins at
+least 341 ps before the bank's timing view needed it (record
+``hn_bank_budget``).
 
 Crossbar reach
 ~~~~~~~~~~~~~~

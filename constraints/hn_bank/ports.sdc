@@ -24,8 +24,11 @@ set_output_delay {*}$outside -min 0 $responses
 set l2_requests [get_ports {l2_req_valid l2_req_data[*]}]
 set_output_delay {*}$outside -max 940 $l2_requests
 set_output_delay {*}$outside -min 0 $l2_requests
+# returns: the link registers' fill and credit reach the bank pins at least 341 ps before the bank's
+# own view needs them, at the top's first global route (spine_trial); 800 ps leaves the top 241 ps of
+# that and the bank 311 ps, which the hold delay of its fill selects needs at FF (bank_budget)
 set l2_returns [get_ports {l2_req_credit l2_fill_valid l2_fill_data[*] l2_hi_req_credit l2_hi_fill_valid l2_hi_fill_data[*]}]
-set_input_delay {*}$outside -max 900 $l2_returns
+set_input_delay {*}$outside -max 800 $l2_returns
 set_input_delay {*}$outside -min 0 $l2_returns
 
 # control and status: the reset tree of the bank takes most of the cycle
