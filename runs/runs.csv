@@ -111,3 +111,8 @@ bank_crossbar,6_final,-7.7,-53.3,-8.0,,0,11095.3,63468,94787c7
 spine_trial,3_place,71.7,0.0,-0.8,,,103331.9,46561,uncommitted
 spine_trial,4_cts,57.6,0.0,-2.3,,,104196.8,56075,uncommitted
 spine_trial,5_1_grt,-222.4,-6660.4,-61.0,90,,,56075,uncommitted
+bank_budget,3_place,1.8,0.0,-1.6,,,6790.5,24587,c0d7a50
+bank_budget,4_cts,-20.1,-502.2,4.9,,,7010.2,26212,c0d7a50
+bank_budget,5_1_grt,-9.9,-129.3,0.9,0,,7034.0,26442,c0d7a50
+bank_budget,5_3_eco,6.0,0.0,4.9,,0,,27589,c0d7a50
+bank_budget,6_final,-2.6,-28.5,-1.8,,0,11095.3,63207,c0d7a50

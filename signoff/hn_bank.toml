@@ -46,9 +46,11 @@ output_ns = [0.0, 0.940]
 name = "rsp_*"
 output_ns = [0.0, 0.940]
 
+# the L2 returns (every l2_ input) get 800 ps from the link register: the top's route delivers them
+# 341 ps or more before the bank's view needs them (record hn_bank_budget)
 [[timing.port]]
 name = "l2_*"
-input_ns = [0.0, 0.900]
+input_ns = [0.0, 0.800]
 output_ns = [0.0, 0.940]
 
 [[timing.port]]
