@@ -128,8 +128,8 @@ Figure, SS unless stated                   Limit      Measured                  
 ``clk`` insertion, flat, every register    595 ps     534 to 910 ps             ``clean_rebuild``
 ``clk`` skew, flat                         100 ps     282 ps                    ``clean_rebuild``
 ``clk`` pin to bank clock pin, extracted   350 ps     471 to 484 ps             ``clean_rebuild``
-bank registers after the bank's pin        200 ps     about 196 ps              ``hn_bank_stacks``
-skew inside the bank                                  38.8 ps                   ``hn_bank_stacks``
+bank registers after the bank's pin        200 ps     239.9 ps mean, pin slope  ``bank_signoff``
+skew inside the bank                                  35.1 ps                   ``bank_signoff``
 port-register skew, top                    55.5 ps    172 ps                    ``clean_rebuild``
 clock-pin slew at TT, top                  60 ps      235 ps on 69 pins         ``clean_rebuild``
 ``reg_clk`` insertion, flat                           93 to 114 ps              ``clean_rebuild``

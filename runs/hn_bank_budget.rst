@@ -86,4 +86,50 @@ sign-off configuration still declared 900 ps for the L2 inputs; it now
 declares 800 ps. The two setup misses are request inputs that the ECO round
 had repaired to +6 ps: the full detailed route after it moved them by 8.6 ps.
 
-RESULTS_FINAL
+Second ECO margin
+-----------------
+
+``bank_signoff`` ran the ECO round and the final stage again on the routed
+database of ``bank_budget`` with a setup margin of 10 ps (commit ``300c8e8``,
+5 threads; ``flow/hn_bank/eco.tcl``). The round repaired setup to +10.0 ps and
+hold to +3.5 ps at FF (its 5 ps hold margin was not reached), and the final
+stage read -3.3 ps and +0.7 ps after the full detailed route.
+
+Sign-off, whole, three modes, in the project's checkout (``lock`` compared,
+``--record``):
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed, 96 s
+   PASS  sdc          29 of 29 items passed, 211 s
+   PASS  clocks       15 of 15 items passed, 209 s
+   PASS  gatesim      24 of 24 items passed, 330 s
+   PASS  mutants      2 of 2 items passed, 412 s
+   PASS  ir           2 of 2 items passed, 441 s
+   SIGNOFF PASS hn_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ====================  ====================
+Figure                      ``bank_crossbar``     ``bank_signoff``
+==========================  ====================  ====================
+Setup at SS                 -14.3 ps (16)         +0.5 ps
+Hold at FF                  -4.2 ps (15)          +4.1 ps
+Hold at SS                  passes                +17.6 ps
+Mean clock arrival at SS    236.9 ps              239.9 ps
+Skew                        39.5 ps               35.1 ps
+Port registers from mean    23.2 ps               21.3 ps
+Clock-pin slew at TT        29.3 ps               27.8 ps
+IR drop                     0.24%                 0.24%
+Power                       23.2 mW               23.2 mW
+Verdict                     OPEN (slack)          PASS
+==========================  ====================  ====================
+
+The margin left is thin: +0.5 ps of setup at SS, against the 8.6 ps that the
+full route after the ECO round moved paths in ``bank_budget`` and 13.3 ps in
+this run. The flat timing of the top reads a block's hold 4 to 6 ps worse
+than the block alone, and this bank keeps 4.1 ps of hold at FF. Neither the
+flat timing nor a top built on this bank's views has run yet.
+
+The bank's own checks on this layout: ``make scan-shift LEVEL=hn_bank`` gave
+SCAN SHIFT PASS (4 chains); ``make exceptions LEVEL=hn_bank`` rewrote
+``runs/hn_bank_exceptions.rst`` from this netlist with none unproven; the
+routed picture ``runs/hn_bank_route.png`` is this layout.

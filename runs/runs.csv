@@ -116,3 +116,6 @@ bank_budget,4_cts,-20.1,-502.2,4.9,,,7010.2,26212,c0d7a50
 bank_budget,5_1_grt,-9.9,-129.3,0.9,0,,7034.0,26442,c0d7a50
 bank_budget,5_3_eco,6.0,0.0,4.9,,0,,27589,c0d7a50
 bank_budget,6_final,-2.6,-28.5,-1.8,,0,11095.3,63207,c0d7a50
+bank_signoff,5_3_eco,10.0,0.0,3.5,,0,,27595,300c8e8
+bank_signoff,6_final,-3.3,-4.4,0.7,,0,11095.3,63228,300c8e8
+spine_route,5_1_grt,,,,85,,,56923,447f7af

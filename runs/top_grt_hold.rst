@@ -131,3 +131,77 @@ end, which this record does not reach, so which paths the route's wires cost
 is not known yet. The latest register is now a barrier
 tracker's acknowledge register (605 ps), and the 8,340 hold buffers are a
 cost that the routed top will show.
+
+Paths of the first route
+------------------------
+
+A scratch session (``make run-tcl``, 8 threads) ran the stage's first route on
+the saved tree of ``spine_trial`` again, with the same result (-222.4 ps, 90
+of overflow), and reported its paths on the route's parasitics and on the
+placement estimate of the same database:
+
+==========================================  ==========  =============  ==========
+Endpoint                                    route       placement      cause
+==========================================  ==========  =============  ==========
+``g_port[1].u_buffer.head_data[16]_reg/D``  -222.4 ps   +130.7 ps      long net
+``l2_0_req_data[5]`` (output)               -181.9 ps   +117.2 ps      long net
+``l2_4_req_valid`` (output)                 -134.6 ps                  long net
+``g_bank[7].u_bank/req_data[19]``           -33.7 ps                   long net
+==========================================  ==========  =============  ==========
+
+The worst path ends in a repair buffer (``place14086``, BUFx12f at
+142 x 272 um) that drives one head register 281 um away in the spine; the
+route gives the net 433 um of guides, 148 um of them on M2, and the wire takes
+397 ps with a 1.2 ns slew at the register. The output paths end the same way:
+``wire12225`` drives an output buffer 229 um away over 163 um of M2 (355 ps).
+The placement estimate times the top's signal wires on the M4 to M7 average
+(``flow/babax_hn/setup.tcl``); the router lays long horizontal runs on M2,
+which has 2.4 times M6's resistance. Paths into the banks' request pins (a
+head register, the spine, the multiplexer under the bank and an INVx1 at the
+pin) miss by up to 33.7 ps; the L2 returns into the bank pins have 341 ps to
+spare, which the bank's budget now uses (``hn_bank_budget``).
+
+A trial (``layer_trial``, 5 threads) gave the first route less of M2 and M3
+(adjustments 0.6 and 0.45 against 0.3) so that long runs would go up. After
+40 minutes it had begun a third round of congestion iterations, where the
+unchanged route finished in two rounds and 24 minutes; it was stopped and is
+not judged.
+
+Whole global-route stage
+------------------------
+
+``spine_route`` (commit ``447f7af``, 10 threads) ran the whole stage from the
+saved tree of ``spine_trial``:
+
+==================================================  ======================
+Step                                                Result
+==================================================  ======================
+first route                                         90 overflow, 23 min
+slew and capacitance repair on its parasitics       733 buffers, 80 resized
+hold repair, placement estimate                     -24.9 to +5.0 ps, 1,150 buffers
+second route                                        85 overflow, 18 min
+slew repair with margins, incremental route         61 min, one thread
+end of the incremental route                        GRT-0232, stage failed
+==================================================  ======================
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   Error: grt.tcl, 65 GRT-0232
+
+The incremental route's end does not take the stage's ``-allow_congestion``,
+and the same error stopped ``port_trial``. The second route's overflow lies
+entirely in horizontal tiles of the spine (``scripts/top_congestion.py``: 40
+in 39 tiles of the spine in column 1, 1 over bank 1), in a band from x = 261 to
+273 um over the whole height of the spine. The moved port buffer entries (162
+cells a port) lie between x = 270 and 340 um for ports 2 to 5 and 10 to 13,
+at the spine's top and bottom rows (y = 146 to 179 and 101 to 134 um); the
+band is the west edge of that cluster, where the east-west buses of the spine
+enter it. The entries are moved after global placement, so the placer's
+routability inflation never saw them there.
+
+No top of the current RTL is routed. Next: move the entries before the
+placer's last pass (an incremental global placement after the move) and spread
+them along the spine; buffer long nets for the layers that the router uses
+(the placement estimate on M4 to M7 against M2 in the route); and end the
+stage's incremental route with congestion allowed, or route it whole.
