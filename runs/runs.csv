@@ -119,3 +119,6 @@ bank_budget,6_final,-2.6,-28.5,-1.8,,0,11095.3,63207,c0d7a50
 bank_signoff,5_3_eco,10.0,0.0,3.5,,0,,27595,300c8e8
 bank_signoff,6_final,-3.3,-4.4,0.7,,0,11095.3,63228,300c8e8
 spine_route,5_1_grt,,,,85,,,56923,447f7af
+spread_trial,3_place,61.9,0.0,-0.8,,,103697.1,48008,uncommitted
+spread_trial,4_cts,67.7,0.0,-10.6,,,104540.3,56926,uncommitted
+spread_trial,5_1_grt_first,-185.7,,-16.3,36,,,56926,uncommitted

@@ -205,3 +205,38 @@ placer's last pass (an incremental global placement after the move) and spread
 them along the spine; buffer long nets for the layers that the router uses
 (the placement estimate on M4 to M7 against M2 in the route); and end the
 stage's incremental route with congestion allowed, or route it whole.
+
+Spread entries
+--------------
+
+``spread_trial`` (10 threads, from commit ``e995bba`` with a change to
+``flow/babax_hn/place.tcl`` that is not committed) gave each port's entries a
+slice of the spine's length of its own, 36.1 um, in the order of the entries'
+mean x after global placement, scaled into the slice, and then the same move
+into the spine's nearest rows (2,592 cells moved). It ran from the floorplan
+to the tree (``make cts``) on the bank views of ``bank_crossbar``, and the
+first route of the global-route stage in a scratch session with the stage's
+settings:
+
+=================================  ====================  ====================
+Figure                             ``spine_trial``       ``spread_trial``
+=================================  ====================  ====================
+3_place setup, TNS, hold           +71.7, 0, -0.8 ps     +61.9, 0, -0.8 ps
+4_cts setup, hold                  +57.6, -2.3 ps        +67.7, -10.6 ps
+hold buffers after the tree        8,340                 7,330
+insertion, earliest-latest         277 to 605 ps         271 to 608 ps
+first route overflow               90 (two rounds)       36 (one round)
+first route, worst setup           -222.4 ps             -185.7 ps
+first route, worst hold            -61.0 ps              -16.3 ps
+setup misses among the worst 300   277, -9,711 ps        all 300, -14,952 ps
+=================================  ====================  ====================
+
+The first route's figures are on its own parasitics, before repair. The
+overflow left is 22 on M6, 11 on M7, 2 on M2 and 1 on M4, in 5 tiles of the
+spine (columns 1 and 3) and the rest outside the parts that
+``scripts/top_congestion.py`` names. Spreading removed most of the overflow
+and the worst hold, and made the setup misses more numerous: the worst paths
+now run from a head register in its slice to the arbiters under a bank at the
+other end of the spine (``g_port[9].u_buffer.head_data[58]``, -185.7 ps;
+``g_cross[0].u_arbiter.req_valid``, -180.4 ps). The change is not taken into
+the flow; it is a candidate together with buffering for the router's layers.

@@ -129,7 +129,10 @@ Open:
   where the placement estimate times the top's wires on the M4 to M7 average.
   The whole global-route stage (`spine_route`) stopped with GRT-0232 at the
   end of its incremental repair route, on 85 of overflow in one band of the
-  spine at the west edge of the moved entries (`top_grt_hold`). No detailed
+  spine at the west edge of the moved entries (`top_grt_hold`). A trial that
+  gave each port's entries a slice of the spine's length (`spread_trial`, not
+  taken into the flow) left 36 of overflow on the first route, with the worst
+  setup at -185.7 ps and hold at -16.3 ps but more setup misses. No detailed
   route or sign-off of this RTL yet.
 - Top hold on the routed layout (-47.0 ps at FF in `top_fold_copies`): hold
   repair on the route's parasitics stalled at its first iteration in two runs
