@@ -122,3 +122,4 @@ spine_route,5_1_grt,,,,85,,,56923,447f7af
 spread_trial,3_place,61.9,0.0,-0.8,,,103697.1,48008,uncommitted
 spread_trial,4_cts,67.7,0.0,-10.6,,,104540.3,56926,uncommitted
 spread_trial,5_1_grt_first,-185.7,,-16.3,36,,,56926,uncommitted
+spread_rc_trial,3_place,28.6,0.0,-0.4,,,104612.5,52330,uncommitted

@@ -240,3 +240,21 @@ now run from a head register in its slice to the arbiters under a bank at the
 other end of the spine (``g_port[9].u_buffer.head_data[58]``, -185.7 ps;
 ``g_cross[0].u_arbiter.req_valid``, -180.4 ps). The change is not taken into
 the flow; it is a candidate together with buffering for the router's layers.
+
+``spread_rc_trial`` (10 threads, the change of ``spread_trial`` and, also not
+committed, the platform's signal-wire estimate of 32.3 ohm/um in place of the
+top's M4 to M7 average) ran from the floorplan. After placement it read setup
++28.6 ps, TNS 0, hold -0.4 ps, with 52,330 cells (48,008 in
+``spread_trial``): the stage's repair saw the long nets at about the
+resistance that the route gives them and buffered them. The tree stage then
+stopped in its placement check:
+
+.. code-block:: text
+
+   [WARNING DPL-0005] Overlap check failed (5).
+    clamp_enable_buffer54 (BUFx12f_ASAP7_75t_SL) overlaps TAP_TAPCELL_ROW_372_5876 (TAPCELL_ASAP7_75t_R)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+Five of the clamp-enable buffers that the floorplan places by hand overlap
+bank 7's clamp gates and a tap cell after the stage's legalization. The trial
+was not judged at global route.
