@@ -98,13 +98,17 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.key
 # floorplan, power grid and placement stages, each saved as a database
 STAGE_INPUTS := flow/lib/flow.tcl $(LEVEL_TCL) $(SDC_FILES) flow/$(LEVEL)/config.mk
 
+# a level may run a stage by a script of its own, flow/<level>/stage_<script>.tcl, in place of
+# the shared one; a level without one keeps the shared script and its key
+stage_script = $(firstword $(wildcard flow/$(LEVEL)/stage_$(1).tcl) flow/lib/$(1).tcl)
+
 define stage
 $(BUILD)/$(1).key: $(BUILD)/$(2).key FORCE
-	$$(call stage_key,$$< flow/lib/$(3).tcl $(4) $(STAGE_INPUTS),$(FLOW_DONT_USE) $(MACROS) $(FLOW_SDC_FILE) $(NUM_THREADS))
+	$$(call stage_key,$$< $(call stage_script,$(3)) $(4) $(STAGE_INPUTS),$(FLOW_DONT_USE) $(MACROS) $(FLOW_SDC_FILE) $(NUM_THREADS))
 
 $(BUILD)/$(1).odb: export FLOW_PREVIOUS := $(2)
 $(BUILD)/$(1).odb: $(BUILD)/$(1).key $(BUILD)/$(2).$(if $(filter 1_synth,$(2)),v,odb) $(MACRO_FF_LIBS)
-	$$(call run_openroad,$(1),flow/lib/$(3).tcl)
+	$$(call run_openroad,$(1),$(call stage_script,$(3)))
 endef
 
 $(BUILD)/views/%_ff.lib: $(LIB_DIR)/%.lib

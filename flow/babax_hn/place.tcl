@@ -10,7 +10,10 @@ set ::flow::tie_high {TIEHIx1_ASAP7_75t_L H}
 # placement estimate after the tree (top_fold_copies), and setup is not repaired on the route
 set ::flow::setup_margin 100
 set ::flow::max_utilization 70
-set ::flow::routing_adjustment 0.3
+# M2 to M5 keep 20% of their tracks for the detailed router: with 30% the first route left its
+# overflow on M6 and M7 (33 of 36) while M3 and M5 were under a third used, and the router
+# itself proposed 18% (GRT-0704, spread_trial)
+set ::flow::routing_adjustment 0.2
 
 # crossbar: the fan-in cone of each bank's request pins, back to the registers, is moved into the
 # half of the spine beside that bank once global placement is done; cells that several cones share
@@ -123,25 +126,55 @@ proc keep_port_entries_in_spine {} {
   set dbu [$block getDbUnitsPerMicron]
   set lows {}
   set highs {}
+  set wests {}
+  set easts {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "hn_bank"} continue
     lappend lows [[$inst getBBox] yMax]
     lappend highs [[$inst getBBox] yMin]
+    lappend wests [[$inst getBBox] xMin]
+    lappend easts [[$inst getBBox] xMax]
   }
   set spine_low [tcl::mathfunc::min {*}$lows]
   set spine_high [tcl::mathfunc::max {*}$highs]
+  set spine_west [tcl::mathfunc::min {*}$wests]
+  set spine_east [tcl::mathfunc::max {*}$easts]
   set margin [expr {round(2.0 * $dbu)}]
-  set moved 0
+
+  # eight ports' entries piled up within 70 um of the die's centre and the global route
+  # overflowed at that pile's west edge (spine_route: 85, all in one band); each port gets a slice
+  # of the spine's length of its own, in the order of the entries' mean x (spread_trial: 36)
+  set entries {}
   foreach inst [$block getInsts] {
-    if {![regexp {^g_port\\?\[\d+\\?\]\.u_buffer\.(head_data|tail_data|u_head_gate|u_tail_gate)} [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    set new_y [expr {min(max($y, $spine_low + $margin), $spine_high - $margin)}]
-    if {$new_y != $y} {
-      $inst setLocation $x $new_y
+    if {![regexp {^g_port\\?\[(\d+)\\?\]\.u_buffer\.(head_data|tail_data|u_head_gate|u_tail_gate)} [$inst getName] -> port]} continue
+    dict lappend entries $port $inst
+  }
+  set means {}
+  dict for {port insts} $entries {
+    set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+    lappend means [list $port [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]]
+  }
+  set order [lsort -real -index 1 $means]
+  set slice [expr {double($spine_east - $spine_west - 2 * $margin) / [llength $order]}]
+  set moved 0
+  set rank 0
+  foreach pair $order {
+    lassign $pair port mean
+    set insts [dict get $entries $port]
+    set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+    set span [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+    set scale [expr {min(1.0, 0.9 * $slice / $span)}]
+    set centre [expr {$spine_west + $margin + ($rank + 0.5) * $slice}]
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      set new_x [expr {round($centre + ($x - $mean) * $scale)}]
+      set new_y [expr {min(max($y, $spine_low + $margin), $spine_high - $margin)}]
+      $inst setLocation $new_x $new_y
       incr moved
     }
+    incr rank
   }
-  puts "babax_hn: $moved port buffer entry cells moved into the spine"
+  puts "babax_hn: $moved port buffer entry cells moved into the spine, [llength $order] slices of [format %.1f [expr {$slice / $dbu}]] um"
 }
 
 set sample [lindex [get_cells -quiet *hold_copy*] 0]

@@ -10,13 +10,22 @@ set ::flow::scan_exclude {u_power.* *u_clamp_high.isolation_reg}
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
-# the top's nets are mostly long and go up to M4 to M7; the platform's average suits block nets
-set_wire_rc -signal -layers {M4 M5 M6 M7}
+# signal wires are estimated with the platform's average (32.3 ohm/um), not the M4 to M7 average
+# that the top used before: the first global route laid the long runs on M2 (spine_route, a
+# 281 um net with 148 um of M2 at 397 ps), and on the platform's figure placement buffers them
+# (spread_rc_trial)
 
 # clamp gates and the case-analysis buffers of fold and isolation are instantiated and stay as they are
 set held [get_cells -quiet {*u_clamp*.u_and *u_clamp*.u_or *u_fold_hold u_power.u_isolation_hold}]
 if {[llength $held] > 0} {
   set_dont_touch $held
+}
+
+# the clamp-enable buffers are placed by hand at the floorplan among the clamps; repair upsized
+# five of them in place after the tree, over bank 7's clamps and a tap (DPL-0033, spread_rc_trial)
+set enable_buffers [get_cells -quiet clamp_enable_buffer*]
+if {[llength $enable_buffers] > 0} {
+  set_dont_touch $enable_buffers
 }
 
 # a switched bank's output goes straight into its clamp: a buffer between them would take a
@@ -57,8 +66,8 @@ set ::flow::upper_routing_adjustment {M6-M7 0}
 
 # setup repair on the global route's parasitics reroutes every net it touches, and on the top
 # it made no step in 11 minutes on 1,329 endpoints (top_fold_copies); setup is repaired after the
-# tree with margin, and global route repairs slew, capacitance and hold
-set ::flow::grt_repair_setup 0
+# tree with margin, and the top's global-route stage (stage_grt.tcl) repairs slew, capacitance
+# and hold
 
 # scan_mode is held at 0 by the functional constraints, so that repair left its buffered net to
 # hundreds of loads untouched (2.7 ns of slew at sign-off); after the tree it is freed like scan_en
