@@ -216,7 +216,9 @@ proc place_clamps {halo} {
   return $placed
 }
 
-# a buffer for each run of neighbouring clamps on one enable, placed over the run
+# a buffer for each run of neighbouring clamps on one enable, placed over the run. The buffer is
+# the size that repair chose for the slew of five of these nets on the platform's wire estimate:
+# BUFx4 upsized in place overlapped bank 7's clamps and a tap (DPL-0033, spread_rc_trial)
 proc split_clamp_enables {group_size halo} {
   set block [ord::get_db_block]
   set clamps [get_cells -quiet {*u_clamp*.u_and *u_clamp*.u_or}]
@@ -237,7 +239,7 @@ proc split_clamp_enables {group_size halo} {
       set group [lrange $loads $first [expr {$first + $group_size - 1}]]
       set x [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}]
       set row [tcl::mathfunc::min {*}[lmap load $group {lindex $load 2}]]
-      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -load_pins [lmap load $group {lindex $load 1}] \
+      set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $net -load_pins [lmap load $group {lindex $load 1}] \
         -buffer_name clamp_enable_buffer -net_name clamp_enable]
       dict lappend wanted $row [list $x [sta::sta_to_db_inst $buffer]]
       incr buffers

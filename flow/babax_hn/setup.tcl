@@ -21,13 +21,6 @@ if {[llength $held] > 0} {
   set_dont_touch $held
 }
 
-# the clamp-enable buffers are placed by hand at the floorplan among the clamps; repair upsized
-# five of them in place after the tree, over bank 7's clamps and a tap (DPL-0033, spread_rc_trial)
-set enable_buffers [get_cells -quiet clamp_enable_buffer*]
-if {[llength $enable_buffers] > 0} {
-  set_dont_touch $enable_buffers
-}
-
 # a switched bank's output goes straight into its clamp: a buffer between them would take a
 # floating input while the rail is off
 set clamped [get_nets -quiet -of_objects [get_pins -quiet {*u_clamp*.u_and/A *u_clamp*.u_or/A}]]
