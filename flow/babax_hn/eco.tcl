@@ -1,0 +1,9 @@
+# the top's timing round on its routed database, after the clamps are flipped: setup at SS and
+# hold at FF on the extracted wires. The global-route stage repairs slew, capacitance and hold but
+# not setup (flow/babax_hn/setup.tcl), so the route's setup misses are sized here.
+# the same margins as the bank's round: the full detailed route after the round moved repaired
+# bank paths by up to 8.6 ps (bank_budget)
+set ::flow::eco_setup_margin 10
+
+# flat timing reads a block's hold 4 to 6 ps worse than the block alone
+set ::flow::eco_hold_margin 5
