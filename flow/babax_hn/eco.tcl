@@ -7,3 +7,9 @@ set ::flow::eco_setup_margin 10
 
 # flat timing reads a block's hold 4 to 6 ps worse than the block alone
 set ::flow::eco_hold_margin 5
+
+# the round sets its route's reserve on the level's signal layers; the top's global route kept M6
+# and M7 whole (upper_routing_adjustment in flow/babax_hn/setup.tcl), so here the reserve covers
+# M2 to M5 only and M6 and M7 keep their whole capacity. The layers themselves were set when the
+# database was read.
+set ::flow::signal_layers M2-M5
