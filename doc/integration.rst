@@ -14,13 +14,12 @@ that describe it.
 The figures below come from the clean rebuild (run ``clean_rebuild``, commit
 ``a7fdedf``) with the previous bank, or from the views that ``make views``
 wrote from its final database (run ``handoff_views``), unless a row names
-another run. The top has since been routed and signed off again on its new
-RTL, floorplan, grid and trunk (run ``top_fold_copies``, commit ``e9181c2``,
-with the bank of ``hn_bank_stacks``): its outline and pin edges are the same,
-``make views`` on that layout passed its read-back check, and its timing,
-clock and IR figures are in that record and the README. Those figures have
-not yet been carried into the tables here. Bank figures come from the bank's
-third stacked run (``hn_bank_stacks``). Every run is recorded in ``runs/``.
+another run. The top of the current RTL was routed on the
+bank of ``bank_signoff`` and run through sign-off whole (run ``top_route``,
+commit ``cc4989f``): its outline and pin edges are the same, and its clock,
+IR and pending figures below come from that run. ``make views`` has not yet
+been judged on that layout here; the view rows stay those of
+``handoff_views``. Bank figures come from ``bank_signoff``. Every run is recorded in ``runs/``.
 
 Outline and pins
 ----------------
@@ -125,16 +124,16 @@ of skew. The trunk is derived in the specification, section Clocking.
 =========================================  =========  ========================  ========================
 Figure, SS unless stated                   Limit      Measured                  Run
 =========================================  =========  ========================  ========================
-``clk`` insertion, flat, every register    595 ps     534 to 910 ps             ``clean_rebuild``
-``clk`` skew, flat                         100 ps     282 ps                    ``clean_rebuild``
-``clk`` pin to bank clock pin, extracted   350 ps     471 to 484 ps             ``clean_rebuild``
+``clk`` insertion, flat, every register    595 ps     380.3 to 622.1 ps         ``top_route``
+``clk`` skew, flat                         100 ps     172.3 ps                  ``top_route``
+``clk`` pin to bank clock cell, extracted  350 ps     347.6 to 368.0 ps         ``top_route``
 bank registers after the bank's pin        200 ps     239.9 ps mean, pin slope  ``bank_signoff``
 skew inside the bank                                  35.1 ps                   ``bank_signoff``
-port-register skew, top                    55.5 ps    172 ps                    ``clean_rebuild``
-clock-pin slew at TT, top                  60 ps      235 ps on 69 pins         ``clean_rebuild``
-``reg_clk`` insertion, flat                           93 to 114 ps              ``clean_rebuild``
-``clk`` pin to bank pin, estimate                     371 to 381 ps             ``top_merged``
-top registers after the tree, estimate                494 to 612 ps             ``top_merged``
+port-register skew, top                    55.5 ps    84.0 ps                   ``top_route``
+clock-pin slew at TT, top                  60 ps      138.8 ps on 10 pins       ``top_route``
+``reg_clk`` insertion, flat                           120.4 to 147.6 ps         ``top_route``
+``clk`` pin to bank pin, estimate                     374.4 to 377.4 ps         ``top_route``
+top registers after the tree, estimate                453.1 to 610.7 ps         ``top_route``
 =========================================  =========  ========================  ========================
 
 The last two rows come from the current flow after its clock tree, on
@@ -239,11 +238,11 @@ are the same in the clean rebuild's map and in the current one
 ==========  ===================================  =====  ============  =========================
 Rail        Supplies                             Bumps  IR limit      IR at storm power
 ==========  ===================================  =====  ============  =========================
-``VDD``     top logic, clamps, banks 0 to 3      48     1.8% top,     top 3.03%, bank 0.24%
+``VDD``     top logic, clamps, banks 0 to 3      48     1.8% top,     top 1.40%, bank 0.24%
                                                         0.6% bank
-``VDD_SW``  banks 4 to 7                         24     1.8% top,     top 2.23%
+``VDD_SW``  banks 4 to 7                         24     1.8% top,     top 1.56%
                                                         0.6% bank
-``VSS``     every cell and bank                  72     1.8% top,     top 2.46%, bank 0.25%
+``VSS``     every cell and bank                  72     1.8% top,     top 1.23%, bank 0.25%
                                                         0.6% bank
 ==========  ===================================  =====  ============  =========================
 
@@ -368,29 +367,24 @@ Limits
 - The SRAMs have a typical-only, abstract model, taken at every corner with
   twice the usual derate. Every timing figure through an SRAM, the bank's
   power and the IR drops built on it are estimates.
-- The top is not signed off. Its figures above come from the clean rebuild,
-  whose sign-off verdict was SIGNOFF OPEN, and the new layout is not yet
-  routed. The bank's verdict is SIGNOFF OPEN with only slack open
-  (``hn_bank_stacks``).
+- The top is not signed off. Its whole sign-off run (``top_route``) ended
+  SIGNOFF FAIL on two pending rows whose checks now pass (IR drop and the
+  bank's level), removed since; slack, clocks and electrical are open. The
+  bank is signed off: SIGNOFF PASS in all three modes (``bank_signoff``).
 - The pending list holds the items below, each with the figure of its run.
 
 =======================  ==============================================================
 Pending item             Figure
 =======================  ==============================================================
-bank slack               setup -20 ps at SS on 54 L2 fill inputs and -8.5 ps on 8
-                         response outputs, hold -5.6 ps at FF on 70 scan-in paths
-                         (``hn_bank_stacks``)
-top slack                setup -556 ps at SS in ``func`` and -545 ps in ``fold``, hold
-                         -66 ps at SS and -68 ps at FF (``clean_rebuild``)
-top clocks               port-register skew 172 ps at SS, clock-pin slew 235 ps at TT
-                         (``clean_rebuild``)
-top electrical           2,047 pins over 320 ps of slew at SS (``clean_rebuild``)
-top IR drop              ``VDD`` 3.03%, ``VSS`` 2.46%, ``VDD_SW`` 2.23% against 1.8%
-                         (``clean_rebuild``)
-top gate simulation      the bank's assertions fired from the all-ones start. The new
-                         reset synchronizers pass on the synthesized netlist, and the
-                         final netlist waits for the new layout (``top_reset_sync``)
-flat timing              setup -556 ps at SS, hold -142 ps at FF (``clean_rebuild``)
-clock insertion          534 to 910 ps against 595 ps, skew 282 ps (``clean_rebuild``)
-IR by region             every bank's supply pins over 1.8% (``clean_rebuild``)
+top slack                setup -72.7 ps at SS in ``func`` (18 endpoints) and ``fold``
+                         (11), outputs -21.0 ps (4), hold -4.2 ps at SS and -3.1 ps at
+                         FF on one request input (``top_route``)
+top clocks               port-register skew 84.0 ps at SS, clock-pin slew 138.8 ps at
+                         TT on 10 pins (``top_route``)
+top electrical           146 pins over 320 ps of slew at SS, worst 1.435 ns behind the
+                         clamps of banks 4 to 7 (``top_route``)
+flat timing              setup -106.2 ps at SS, hold +0.3 ps at FF (``top_route``)
+clock insertion          380.3 to 622.1 ps against 595 ps, skew 172.3 ps; the trunk
+                         reaches the banks' first clock cells at 347.6 to 368.0 ps
+                         against 350 ps (``top_route``)
 =======================  ==============================================================

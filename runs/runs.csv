@@ -123,3 +123,16 @@ spread_trial,3_place,61.9,0.0,-0.8,,,103697.1,48008,uncommitted
 spread_trial,4_cts,67.7,0.0,-10.6,,,104540.3,56926,uncommitted
 spread_trial,5_1_grt_first,-185.7,,-16.3,36,,,56926,uncommitted
 spread_rc_trial,3_place,28.6,0.0,-0.4,,,104612.5,52330,uncommitted
+top_route,3_place,35.7,0.0,-6.7,,,104676.0,52572,cc4989f
+top_route,4_cts,-12.8,-12.8,-12.4,,,105450.0,60648,cc4989f
+top_route,5_1_grt_first,-95.6,-759.8,-39.8,0,,105450.0,60648,cc4989f
+top_route,5_1_grt,-69.2,-841.0,-31.0,0,,105745.6,62311,cc4989f
+top_route,5_2_route,,,,,0,,,cc4989f
+top_route,5_3_eco_before,-142.8,-4470.8,-23.5,,,,,cc4989f
+top_route,5_3_eco_repaired,-75.3,-127.0,5.0,,,,,cc4989f
+top_clamp,3_place,28.5,0.0,-6.7,,,104723.9,53060,uncommitted
+top_clamp,4_cts,7.4,0.0,-8.8,,,105464.0,60903,uncommitted
+top_clamp,5_1_grt_first,-77.9,-2020.1,-42.9,0,,105464.0,60903,uncommitted
+top_clamp,5_1_grt,-63.5,-1784.6,-21.9,,,105763.8,62712,uncommitted
+top_route,6_final,-58.1,-3218.2,-35.1,,0,155892.2,277150,cc4989f
+top_route,signoff,-72.7,,-4.2,,,,,cc4989f

@@ -22,26 +22,18 @@ registers, so no opcode decode lies between a request pin and a register
 with the L2 returns budgeted at 800 ps and an ECO setup margin of 10 ps gave
 SIGNOFF PASS in all three modes, 28 checks passed, with +0.5 ps of setup at SS
 and +4.1 ps of hold at FF (`bank_signoff`, commit `300c8e8`, record
-`runs/hn_bank_budget.rst`). The top of this RTL has trials only
-(`runs/top_grt_hold.rst`). With the port buffers' entries kept in the spine
-(`spine_trial`), setup after the tree is +57.6 ps and hold -2.3 ps; its first
-global route reads -222.4 ps of setup, from long nets that the router lays
-on M2, and its whole global-route stage (`spine_route`) stopped with GRT-0232
-on 85 of overflow, all in one band of the spine beside the moved entries. No
-top of this RTL is routed.
-
-The top's routed figures therefore still come from the third run of
-`top_fold_copies` (`runs/top_fold_copies.rst`), built at commit `e9181c2` on
-the RTL before these changes, on the bank of `stacks_third`, and signed off
-whole in all three modes: SIGNOFF FAIL with 20 checks passed (`rtl` and
-`crossings` failed on stale descriptions of the reset synchronizers and pass
-on the same layout since, `levels` and `ir` lacked a run of the bank on that
-GDS, and slack, clocks, electrical and gate simulation were open). With a run
-of the bank on that GDS, `signoff run --only power,ir,levels` gave 197.1 mW
-and `VDD_SW` 1.93%, over its 1.8%; the grid since has M8 at half the pitch,
-which gives 1.55% on the floorplan (`top_ir_grid`). The top's gate
-simulation failed on the bank's assertions and passes on that layout with
-the assertions' reset guard (`rtl_assertion_guard`). The bank is signed off and
+`runs/hn_bank_budget.rst`). The top of this RTL is routed, and the
+sign-off command ran on it whole in all three modes (`top_route`, commit
+`cc4989f`, record `runs/top_route.rst`), on `bank_signoff`'s views and GDS:
+SIGNOFF FAIL with 24
+checks passed, where the two failures (`ir`, `levels`) are pending rows whose
+checks now pass and were removed; slack, clocks and electrical stay open.
+Setup at SS is -72.7 ps on 18 endpoints (request inputs into port 1's head
+register), output setup -21.0 ps on 4, hold -4.2 ps on one input path; 146
+pins are over the slew limit at SS, most behind the clamps of banks 4 to 7,
+which repair does not touch. IR drop is within 1.8% on every rail
+(`VDD_SW` 1.56%), gate simulation of the final netlist passes, and the
+power-off simulation and UPF check pass on the final layout. The bank is signed off and
 the top is not; every miss is listed in `signoff/pending`. Other figures come from the
 runs named in the last column (rows of `runs/runs.csv`, records in `runs/`).
 
@@ -53,17 +45,17 @@ runs named in the last column (rows of `runs/runs.csv`, records in `runs/`).
 | Line and branch coverage | 90% each | top 99.34% and 98.94%, bank 99.34% and 98.78% | `signoff run --only coverage`, `port_inputs`, `crossbar_retime` |
 | Testbench mutants | 85% of 30, 70% of 20 in control | top 30 of 30 (one more proved equivalent) and 19 of 20, bank 29 of 30 and 17 of 20 | `signoff run --only mutants`, `port_inputs`, `crossbar_retime` |
 | Bank cells at synthesis | 46,000 ceiling | 22,574 | `make synth`, `bank_signoff` |
-| Top logic cells at synthesis | 40,000 ceiling | 30,562 (57,085 placed and routed in `top_fold_copies`) | `make synth LEVEL=babax_hn`, `port_inputs` |
+| Top logic cells at synthesis | 40,000 ceiling | 30,562 (62,932 placed and routed in `top_route`) | `make synth LEVEL=babax_hn`, `top_route` |
 | Bank outline | 1.6:1 at 54%, die 12,100 um2 at most | 137.8 x 86.9 um (11,981 um2), 1.60:1, 54.0% at floorplan | `hn_bank_stacks` |
-| Top outline | two rows of four banks, channels 12 um or less | 604.4 x 277.0 um, channels 9.94 um, strips 11.66 um, 80 um spine | `top_fold_copies` |
-| Routing, DRC, LVS | clean, layers to M5 (bank) and M7 (top) | bank: 0 router violations, routing, DRC and LVS pass; top: the same, DRC on 342 of 1,708 windows | `bank_signoff`, `top_fold_copies` |
-| Setup at SS | slack 0 or more, every mode | bank +0.5 ps, every mode; top -193.5 ps in `func` and `fold` (785 endpoints), -45.2 ps in `shift`, outputs -106.3 ps; flat -313.5 ps; top of the current RTL +57.6 ps after the tree and -222.4 ps on the first global route before repair (trials) | `bank_signoff`, `top_fold_copies`, `spine_trial` |
-| Hold | slack 0 or more, every mode | bank +4.1 ps at FF, +17.6 ps at SS, every mode; top -28.9 ps at SS and -47.0 ps at FF (535 scan-in and request-input paths); flat -47.0 ps | `bank_signoff`, `top_fold_copies` |
-| Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank: mean arrival 239.9 ps at SS with the port's slope, skew 35.1 ps, port registers within 21.3 ps of the mean, clock-pin slew 27.8 ps at TT; top: banks' first clock cells 340 to 366 ps, home 416.9 to 616.7 ps, skew 127.6 ps, top port registers up to 71.9 ps from the mean (50 of 4,042), clock-pin slew 162.9 ps at TT on 20 pins | `bank_signoff`, `top_fold_copies`, own scripts |
-| SLVT share | 28% of cells at most | bank 2.1%, top 7.4%, home 3.2% (routed, bank of `stacks_third`) | `scripts/layout_targets.py`, `top_fold_copies` |
-| IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.24% (`bank_signoff`); top `VDD` 1.61%, `VSS` 1.44%, `VDD_SW` 1.93% (banks 4 to 6 over), `VDD_SW` 1.55% on the floorplan of the new grid (`top_ir_grid`) | sign-off runs, `top_fold_copies` |
-| Power at storm activity | recorded | bank 23.2 mW (`bank_signoff`), home 197.1 mW (TT, each bank at its own run's 23.14 mW) | sign-off runs, `top_fold_copies` |
-| Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF PASS (28 passed); top SIGNOFF FAIL (20 passed; failed: rtl and crossings, both passing since, ir and levels; open: gatesim, slack, clocks, electrical) | `bank_signoff`, `top_fold_copies` |
+| Top outline | two rows of four banks, channels 12 um or less | 604.4 x 277.0 um, channels 9.94 um, strips 11.66 um, 80 um spine | `top_route` |
+| Routing, DRC, LVS | clean, layers to M5 (bank) and M7 (top) | bank: 0 router violations, routing, DRC and LVS pass; top: the same, DRC on 342 of 1,708 windows | `bank_signoff`, `top_route` |
+| Setup at SS | slack 0 or more, every mode | bank +0.5 ps, every mode; top -72.7 ps in `func` (18 endpoints) and `fold` (11), outputs -21.0 ps (4); flat: see own checks | `bank_signoff`, `top_route` |
+| Hold | slack 0 or more, every mode | bank +4.1 ps at FF, +17.6 ps at SS, every mode; top -4.2 ps at SS and -3.1 ps at FF (one request input into `g_port[9]`'s tail register, 1 to 3 endpoints) | `bank_signoff`, `top_route` |
+| Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank: mean arrival 239.9 ps at SS with the port's slope, skew 35.1 ps, port registers within 21.3 ps of the mean, clock-pin slew 27.8 ps at TT; top: banks' first clock cells 347.6 to 368.0 ps, home 380.3 to 622.1 ps, skew 172.3 ps, top port registers up to 84.0 ps from the mean (96 of 3,883), clock-pin slew 138.8 ps at TT on 10 pins | `bank_signoff`, `top_route`, own scripts |
+| SLVT share | 28% of cells at most | bank 2.2%, top 7.9%, home 3.5% | `scripts/layout_targets.py`, `top_route` |
+| IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.24% (`bank_signoff`); top `VDD` 1.40%, `VDD_SW` 1.56%, `VSS` 1.23% | sign-off runs, `top_route` |
+| Power at storm activity | recorded | bank 23.2 mW (`bank_signoff`), home 197.4 mW (TT, each bank at its own run's 23.17 mW) | sign-off runs, `top_route` |
+| Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF PASS (28 passed); top SIGNOFF FAIL (24 passed; failed: ir and levels, on pending rows whose checks now pass, removed since; open: slack, clocks, electrical) | `bank_signoff`, `top_route` |
 | Own scripts | pass | see the table under Status | |
 
 The SRAMs have a typical-only, abstract model, so every timing and power figure
@@ -80,15 +72,14 @@ starvation guard (`hn_bank_stacks`), the top's copies of `fold` beside each
 consumer and the port buffers' clock-gate enables (`top_fold_copies`), the
 crossbar driving the banks from its grant registers, with each bank offering
 its slot one edge earlier (`crossbar_retime`), and the port buffers' head
-flags decoded from their own registers (`port_inputs`). The top's routed
-layout predates the last two.
+flags decoded from their own registers (`port_inputs`).
 
 Closed: the specification and interface manual, the review table, both Murphi
 models, the RTL of both levels, the testbench (twelve runs, coverage above 90%
 at both levels), the reference model, scan stitching by location (four chains
 of 1,287 in the bank, eight in `clk` and one in `reg_clk` at the top), both
 levels through detailed routing, extraction and GDS, the top's designed clock
-trunk, the bank's sign-off (SIGNOFF PASS in all three modes, `bank_signoff`),
+trunk, the top's IR drop within 1.8% on every rail (`top_route`), the bank's sign-off (SIGNOFF PASS in all three modes, `bank_signoff`),
 and CI (`make ci`).
 
 The bank's floorplan was redesigned because its SRAM pairs left channels
@@ -99,59 +90,57 @@ ps, and -20 ps with stronger clock gates (`hn_bank_stacks`). A review of the new
 review); the grid's three pieces a net, the SRAM clock pins at the stacks'
 ends and the pins on strap tracks were fixed in the second run.
 
-The project's own checks, run on the final layouts of `top_fold_copies` (top)
-and `stacks_third` (bank inside it):
+The project's own checks, run on the final layouts of `top_route` (top) and
+`bank_signoff` (bank inside it), unless the row names another run:
 
 | Check | Command | Result |
 |---|---|---|
 | scan shift through every chain | `make scan-shift LEVEL=...` | SCAN SHIFT PASS on the top's final netlist with the bank's (41 chains); the bank's own 4 chains of 1,287 passed on `bank_signoff` |
 | four-state reset, no control output unknown | `bash scripts/xcheck_reset.sh` | XRESET PASS (bank, top, both resets together) on the RTL of `port_inputs` |
-| power-off, no unknown past the clamps | `make power-off` | XPOWER PASS on the final netlists (1,993 requests, 964 with the rail off, no unknown past the 968 clamps in 10,504 cycles); the 9 planted faults of `make power-faults` fail as they must |
+| power-off, no unknown past the clamps | `make power-off` | XPOWER PASS on the final netlists (no unknown data bit past the 968 clamps in 10,515 cycles, the outputs of banks 4 to 7 unknown in 3,214 of them); the 9 planted faults of `make power-faults` failed as they must on `top_fold_copies` and were not run again |
 | UPF against the top's final layout | `make upf` | UPF CHECK PASS |
-| flat timing across the hierarchy, SS and FF, every mode | `bash scripts/flat_timing.sh` | FAIL: setup -313.5 ps at SS in `func` and `fold`, -45.2 ps in `shift`; hold -47.0 ps at FF |
-| insertion delay and skew over every register | part of `scripts/flat_timing.sh` | FAIL: `clk` 416.9 to 616.7 ps at SS (cap 595), skew 127.6 ps (cap 100); `reg_clk` 114.0 to 139.8 ps |
-| root to bank clock cells, flat and extracted | `scripts/bank_clock_pins.tcl` | FAIL: 340 to 366 ps at SS against 350 ps, 11 of 16 cells after it |
+| flat timing across the hierarchy, SS and FF, every mode | `bash scripts/flat_timing.sh` | FAIL: setup -106.2 ps at SS in `func` and `fold` (the top's worst input path against the flat mean clock arrival; head registers into the banks' request registers -35.1 ps); `shift` and hold pass (+0.3 ps at FF) |
+| insertion delay and skew over every register | part of `scripts/flat_timing.sh` | FAIL: `clk` 380.3 to 622.1 ps at SS (cap 595), skew 172.3 ps (cap 100); `reg_clk` 120.4 to 147.6 ps |
+| root to bank clock cells, flat and extracted | `scripts/bank_clock_pins.tcl` | FAIL: 347.6 to 368.0 ps at SS against 350 ps, 13 of 16 cells after it |
 | SLVT, utilization, aspect, channels, layers | `scripts/layout_targets.py` | PASS (11 checks) |
 | timing exceptions by endpoint, each a crossing between `clk` and `reg_clk` or an asynchronous input into a synchronizer | `make exceptions LEVEL=...` | PASS on the top's final netlist: 18 (8 path exceptions, 10 constants), 7,506 excepted endpoints over the three modes, none unproven; the bank's on `bank_signoff`: 4 constants, no path exception, none unproven |
-| IR drop by part of the top | `scripts/ir_regions.py` | FAIL: banks 4 to 6 over 1.8% on `VDD_SW` (1.86 to 1.93%); every `VDD` and `VSS` part within it (banks 1.28 to 1.61%), south strip 0.14% `VDD`, spine 0.67% |
-| hand-off views | `make views LEVEL=...` | CHECK VIEWS PASS on both final layouts |
+| IR drop by part of the top | `scripts/ir_regions.py` | PASS: `VDD_SW` banks 4 to 7 1.49 to 1.56%, `VDD` banks 0 to 3 1.32 to 1.40%, `VSS` banks 1.14 to 1.23%, spine 0.55% `VDD` |
+| hand-off views | `make views LEVEL=...` | CHECK VIEWS PASS on the final layouts of `top_fold_copies` and `stacks_third`; not run on `top_route` |
 | FILL beat 7 under STOREs to its line every four cycles | `bash scripts/bench_run.sh fill_tail_stream` | PASS on the RTL of `port_inputs`: 9 cycles (7 before `crossbar_retime`, 63 before the starvation guard's change, against 32) |
 
-Each ran alone on those layouts, outside `make signoff`. The exceptions list
-and the power-off bench were changed on the way, as `top_fold_copies` says.
+Each ran alone on those layouts, outside `make signoff`.
 
 Open:
 
-- Top of the current RTL: trials only. With the port buffers' entries kept
-  in the spine (`spine_trial`), setup is +57.6 ps and hold -2.3 ps after the
-  tree, with 8,340 hold buffers. Its first global route reads setup -222.4 ps
-  from long nets laid on M2 (a 281 um net with 148 um of M2 takes 397 ps),
-  where the placement estimate times the top's wires on the M4 to M7 average.
-  The whole global-route stage (`spine_route`) stopped with GRT-0232 at the
-  end of its incremental repair route, on 85 of overflow in one band of the
-  spine at the west edge of the moved entries (`top_grt_hold`). A trial that
-  gave each port's entries a slice of the spine's length (`spread_trial`, not
-  taken into the flow) left 36 of overflow on the first route, with the worst
-  setup at -185.7 ps and hold at -16.3 ps but more setup misses. No detailed
-  route or sign-off of this RTL yet.
-- Top hold on the routed layout (-47.0 ps at FF in `top_fold_copies`): hold
-  repair on the route's parasitics stalled at its first iteration in two runs
-  (`top_grt_hold`) and was taken out again. The top's port registers and
-  clock-pin slew (gated port-buffer entries clocked late) are open with it.
-- Top IR drop on `VDD_SW`: 1.93% on the last routed top, 1.55% on the
-  floorplan with the new grid (`top_ir_grid`); `levels` stays open while the
-  bank's own verdict was OPEN in that run; the bank of the current RTL passes.
+- Top slack (`top_route`): setup -72.7 ps at SS on 18 endpoints, led by
+  request inputs that cross the spine to their port's head register
+  (409 ps of buffered wire for `creq1_data[17]`), outputs -21.0 ps on 4
+  response outputs behind bank 7's clamps, hold -4.2 ps on one request input.
+  The ECO round left -75.3 ps and +5.0 ps, and its full detailed route moved
+  hold by 8 to 10 ps. Flat, setup is -106.2 ps, since the input budgets count
+  from the flat mean clock arrival.
+- Top slew: 146 pins over 320 ps at SS (worst 1.435 ns), most on nets driven
+  by the dont_touch clamps of banks 4 to 7, which repair neither sizes nor
+  buffers; a buffer at each long clamp net (`top_clamp`, not in the flow)
+  brought the worst on the global route from 942 ps to 389 ps, but the
+  buffers were legalized away from their clamps.
+  Two single-load nets that the route laid longer than repair saw are open
+  with it.
+- Top clocks: port registers up to 84.0 ps from the mean arrival (limit
+  55.5 ps), clock-pin slew 138.8 ps at TT on 10 pins (limit 60 ps), flat
+  insertion 380.3 to 622.1 ps (limit 595 ps) and skew 172.3 ps (limit
+  100 ps); the trunk reaches the banks' first clock cells at 347.6 to
+  368.0 ps (limit 350 ps).
+- The top's whole sign-off run ended SIGNOFF FAIL on two pending rows whose
+  checks now pass (`ir`, `levels`); the rows were removed and the whole run
+  was not repeated, so no run has yet shown the top's verdict as OPEN.
 - Update latency: an uncontended STORE that reaches its bank off the bank's
   phase takes 7 cycles since the crossbar registers its grant ahead of the
   bank (`crossbar_retime`), the whole limit. The latency run had counted one
   edge more than the specification's count and now counts to the edge that
   loads the response register.
 - Bank margins: the signed-off bank keeps +0.5 ps of setup at SS and +4.1 ps
-  of hold at FF; flat timing reads a block's hold 4 to 6 ps worse than the
-  block alone, and no top has been built on this bank's views
-  (`hn_bank_budget`).
-- Flat clock insertion (616.7 ps against 595 ps) and skew (127.6 ps against
-  100 ps) on the last routed top.
+  of hold at FF; flat over `top_route`, hold is +0.3 ps at FF.
 - The response queue's second entry cannot be written from the top, so two
   control mutants of the bank survive (`response_queue`); the top's park rule
   for replays cannot be reached with six PFT entries, so one control mutant of
