@@ -17,9 +17,9 @@ wrote from its final database (run ``handoff_views``), unless a row names
 another run. The top of the current RTL was routed on the
 bank of ``bank_signoff`` and run through sign-off whole (run ``top_route``,
 commit ``cc4989f``): its outline and pin edges are the same, and its clock,
-IR and pending figures below come from that run. ``make views`` has not yet
-been judged on that layout here; the view rows stay those of
-``handoff_views``. Bank figures come from ``bank_signoff``. Every run is recorded in ``runs/``.
+IR and pending figures below come from that run. ``make views`` passed its read-back
+check on that layout and on ``bank_signoff``'s; the view rows below were
+not yet rewritten from them and stay those of ``handoff_views``. Bank figures come from ``bank_signoff``. Every run is recorded in ``runs/``.
 
 Outline and pins
 ----------------

@@ -176,8 +176,10 @@ power (197.4 mW at TT, each bank at its own run's 23.17 mW), exceptions,
 constrained, sdc, drc (342 of the 1,708 windows), routing, goals. The two
 failures are pending rows whose checks now pass: IR drop at storm power is
 ``VDD`` 1.40%, ``VDD_SW`` 1.56% and ``VSS`` 1.23% (limit 1.8%), and the bank
-that the top reads passed its own run. Both rows were removed; the whole run
-was not repeated.
+that the top reads passed its own run. Both rows were removed, and
+``signoff run signoff/babax_hn.toml --only ir,levels`` on the same layout, in
+a folder of its own, then gave ``PASS ir 3 of 3`` and ``PASS levels 1 of 1``
+(SIGNOFF PARTIAL). The whole run was not repeated.
 
 Own checks on the final layout
 ------------------------------
@@ -202,3 +204,5 @@ after the sign-off run:
   ``clk`` 380.3 to 622.1 ps, skew 172.3 ps.
 - bank clock cells, flat and extracted: FAIL, 347.6 to 368.0 ps at SS
   against 350 ps, 13 of 16 after it.
+- hand-off views (``make views``): CHECK VIEWS PASS at both levels (top 7 min
+  11 s, bank 2 min 22 s).

@@ -105,7 +105,7 @@ The project's own checks, run on the final layouts of `top_route` (top) and
 | SLVT, utilization, aspect, channels, layers | `scripts/layout_targets.py` | PASS (11 checks) |
 | timing exceptions by endpoint, each a crossing between `clk` and `reg_clk` or an asynchronous input into a synchronizer | `make exceptions LEVEL=...` | PASS on the top's final netlist: 18 (8 path exceptions, 10 constants), 7,506 excepted endpoints over the three modes, none unproven; the bank's on `bank_signoff`: 4 constants, no path exception, none unproven |
 | IR drop by part of the top | `scripts/ir_regions.py` | PASS: `VDD_SW` banks 4 to 7 1.49 to 1.56%, `VDD` banks 0 to 3 1.32 to 1.40%, `VSS` banks 1.14 to 1.23%, spine 0.55% `VDD` |
-| hand-off views | `make views LEVEL=...` | CHECK VIEWS PASS on the final layouts of `top_fold_copies` and `stacks_third`; not run on `top_route` |
+| hand-off views | `make views LEVEL=...` | CHECK VIEWS PASS on both final layouts (`top_route`, `bank_signoff`) |
 | FILL beat 7 under STOREs to its line every four cycles | `bash scripts/bench_run.sh fill_tail_stream` | PASS on the RTL of `port_inputs`: 9 cycles (7 before `crossbar_retime`, 63 before the starvation guard's change, against 32) |
 
 Each ran alone on those layouts, outside `make signoff`.
@@ -132,8 +132,10 @@ Open:
   100 ps); the trunk reaches the banks' first clock cells at 347.6 to
   368.0 ps (limit 350 ps).
 - The top's whole sign-off run ended SIGNOFF FAIL on two pending rows whose
-  checks now pass (`ir`, `levels`); the rows were removed and the whole run
-  was not repeated, so no run has yet shown the top's verdict as OPEN.
+  checks now pass (`ir`, `levels`); the rows were removed, and
+  `signoff run --only ir,levels` on the same layout then passed both (SIGNOFF
+  PARTIAL). The whole run was not repeated, so no whole run has yet shown the
+  top's verdict as OPEN.
 - Update latency: an uncontended STORE that reaches its bank off the bank's
   phase takes 7 cycles since the crossbar registers its grant ahead of the
   bank (`crossbar_retime`), the whole limit. The latency run had counted one
