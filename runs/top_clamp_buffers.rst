@@ -162,13 +162,48 @@ options and its number of congestion rounds (10 at the top, as its global
 routes have; 50 at the bank, the default). The round gave the same figures
 again, and the route's end passed with a warning (GRT-0115, congestion left)
 about 2 minutes after the round's placement, where the first attempt had
-spent 46 minutes in its rounds. The full detailed route after it went from
-50,091 violations after its first pass to 221 after 40 minutes, converging;
-it was still running when this record was written.
+spent 46 minutes in its rounds. The full detailed route after it converged to 0 violations (the round took
+5,486 s from extraction to fillers at 10 threads, beside other runs), and the
+final stage and GDS followed (``make gds LEVEL=babax_hn NUM_THREADS=10``, same
+commit).
 
-Not done on this run yet: the final stage, GDS, the whole sign-off run and the
-own checks. ``top_route`` stays the layout of every sign-off figure in the
-README.
+Final stage (``reports/6_final.rpt``, extracted after the route, SS):
+
+.. code-block:: text
+
+   stage 6_final
+   wns_ps -660.8
+   tns_ps -58574.3
+   hold_ps -36.3
+   cells 278610
+
+``top_route``'s final stage read -58.1 ps, TNS -3,218.2 ps. The worst path is
+an L2 output, ``l2_0_req_data[49]``, through ``place21062`` (BUFx3) and
+``place21061`` (BUFx3, 707 ps); 73 pins are over the slew limit (worst
+1,538 ps at ``place21061/A``). The nets behind the worst figures are detoured
+by the round's route, read from the final database:
+
+.. code-block:: text
+
+   place21062 BUFx3 @254,172 -> place21061 @358,173: 501.8 um routed (M2 154, M3 118, M4 78, M5 57, M7 91)
+   wire43972 BUFx16f @269,170 -> place21502 @366,170: 138.2 um routed (M2 42, M3 42, M4 55)
+   wire43910 BUFx12f @239,168 -> g_port[3] head_data[43] register @166,165: 94.9 um routed (M2 73, M3 22)
+
+Cause, as far as it was read: the round removes every wire and routes the
+whole top again from its guides, and its incremental global route ends with
+congestion left (GRT-0115; the stage's second global route had left 75
+overflow on M6 and M7). The 7,565 nets that the round touched get new guides
+in what capacity is left, and along the spine's north edge (y 165 to 175 um)
+the three nets above run long detours on M2 and M3. Which of the 73 slew pins
+sit on touched nets was not counted.
+The round's own figures (-83.3 ps) used the placement estimate for those nets
+and did not see this.
+
+Sign-off was not run on this layout: its slack is far below ``top_route``'s,
+and the cause is known from the flow's own report. ``top_route`` stays the
+layout of every sign-off figure in the README. The congestion of the top's
+global route is the class to fix before another ECO round on the top, as the
+0-overflow rule says.
 
 The bank reads the same round. Its ECO and final stages were run again from
 ``bank_signoff``'s routed database after each of the three changes to the

@@ -42,8 +42,11 @@ far from their clock buffer, a slew repair on the extracted wires, and an
 incremental route that may end with congestion. Its run (`top_clamp_buffers`,
 record `runs/top_clamp_buffers.rst`) was detail-routed with 0 violations; its
 ECO round left setup at -83.3 ps on 4 endpoints and hold at -6.5 ps at SS on
-one before its reroute, and its final stage, sign-off and own checks have
-not run, so none of its figures are in this table. Other figures come from the
+one on its estimate, but the round's full reroute, which ends its global route
+with congestion left, laid touched nets along the spine's north edge as long
+detours on M2 and M3 (one of 104 um as 502 um), and its final stage reads
+-660.8 ps of setup at SS. Sign-off was not run on it, so none of its figures
+are in this table. Other figures come from the
 runs named in the last column (rows of `runs/runs.csv`, records in `runs/`).
 
 | Target | Limit | Measured | Run |
