@@ -81,3 +81,15 @@ proc flow::eco_far_clock_sinks {} {
   }
   utl::info FLW 85 "$index clock buffers drive $count loads over [format %.0f $::flow::clock_sink_reach] um away; each such group now has a buffer of its own beside the clock buffer"
 }
+
+# every net's guides again, from one global route over the whole top: ended incrementally with
+# congestion left, the round's route gave only the 7,565 nets that it touched new guides, in what
+# capacity the others left, and along the spine's north edge those became detours on M2 and M3
+# (a 104 um connection routed as 502 um); the final stage read -660.8 ps of setup against the
+# round's -83.3 ps (top_clamp_buffers). Every wire is routed again in detail after this anyway.
+proc flow::eco_level_reroute {} {
+  set start [clock seconds]
+  global_route {*}$flow::route_options -congestion_iterations $flow::route_iterations \
+    -congestion_report_file $flow::reports/5_3_eco_full_congestion.rpt
+  utl::info FLW 86 "whole global route after the round: [expr {[clock seconds] - $start}] s"
+}

@@ -244,6 +244,10 @@ utl::info FLW 81 "$changed cells new or resized, $rerouted nets with new guides"
 # top's incremental route still ended with GRT-0232 after 46 minutes of rounds (top_clamp_buffers)
 global_route -end_incremental {*}$flow::route_options -congestion_iterations $flow::route_iterations \
   -congestion_report_file $flow::reports/5_3_eco_congestion.rpt
+# a level's own step between the global and the detailed route, if its flow/<level>/eco.tcl has one
+if {[info procs flow::eco_level_reroute] ne ""} {
+  flow::eco_level_reroute
+}
 detailed_route -output_drc $flow::reports/5_3_eco_drc.rpt -verbose 1 -droute_end_iter 64
 check_antennas -report_file $flow::reports/5_3_eco_antennas.rpt
 filler_placement $flow::filler_cells
