@@ -146,3 +146,4 @@ top_clamp_buffers,5_3_eco_before,-165.4,-8448.9,-44.0,,,,70839,4b8bfac
 top_clamp_buffers,5_3_eco_repaired,-83.3,-149.1,-6.5,,,,74224,4b8bfac
 top_clamp_buffers,5_3_eco_repaired,-83.3,-149.1,-6.5,,,,74224,ee0df48
 top_clamp_buffers,6_final,-660.8,-58574.3,-36.3,,0,155892.2,278610,2d07c97
+top_clamp_buffers,6_final,-136.5,-7850.5,-34.8,,0,155892.2,278610,54a4c27

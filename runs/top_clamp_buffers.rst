@@ -205,6 +205,33 @@ layout of every sign-off figure in the README. The congestion of the top's
 global route is the class to fix before another ECO round on the top, as the
 0-overflow rule says.
 
+Fourth attempt (commit ``54a4c27``): after the round's incremental route
+ends, the top routes every net globally again (``flow::eco_level_reroute``
+in ``flow/babax_hn/eco.tcl``, called by the round when a level defines it; the
+bank defines none), so that the touched nets do not take only the capacity
+that the others left. Rerun from this run's routed database in a build folder
+of its own (``make gds LEVEL=babax_hn NUM_THREADS=10``). The round gave the
+same figures as before (-83.3 ps, -6.5 ps, 74,224 cells); the whole global
+route took 614 s and ended with one overflow left (GRT-0115; its congestion
+report lists one box, capacity 25, usage 26, at (256.5, 162.5) um); the
+detailed route converged to 0 violations; the round took 5,943 s.
+
+.. code-block:: text
+
+   stage 6_final
+   wns_ps -136.5
+   tns_ps -7850.5
+   hold_ps -34.8
+   cells 278610
+
+107 pins are over the slew limit in the final stage's report (worst 670.8 ps
+at ``_44344_/A``; third attempt: 73 pins, worst 1,538 ps). The worst setup
+path is port 8's head register into bank 7's request pin, where two wire
+buffers (BUFx16f) take 136.7 ps and 206.6 ps into 11 fF and 20 fF, still long
+routes. Setup is 524 ps better than the third attempt's final stage and
+78 ps worse than ``top_route``'s (-58.1 ps), so sign-off was not run on this
+layout either.
+
 The bank reads the same round. Its ECO and final stages were run again from
 ``bank_signoff``'s routed database after each of the three changes to the
 round (the hook, the route's start, the route's end; 5 threads, a copy of its

@@ -45,8 +45,10 @@ ECO round left setup at -83.3 ps on 4 endpoints and hold at -6.5 ps at SS on
 one on its estimate, but the round's full reroute, which ends its global route
 with congestion left, laid touched nets along the spine's north edge as long
 detours on M2 and M3 (one of 104 um as 502 um), and its final stage reads
--660.8 ps of setup at SS. Sign-off was not run on it, so none of its figures
-are in this table. Other figures come from the
+-660.8 ps of setup at SS. With the top's ECO round now routing every net
+globally again after its incremental route (commit `54a4c27`), the same
+database's final stage reads -136.5 ps, against `top_route`'s -58.1 ps.
+Sign-off was not run on either, so none of their figures are in this table. Other figures come from the
 runs named in the last column (rows of `runs/runs.csv`, records in `runs/`).
 
 | Target | Limit | Measured | Run |
