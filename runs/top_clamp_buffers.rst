@@ -234,7 +234,8 @@ layout either.
 
 The bank reads the same round. Its ECO and final stages were run again from
 ``bank_signoff``'s routed database after each of the three changes to the
-round (the hook, the route's start, the route's end; 5 threads, a copy of its
-build folder): each time the final DEF and netlist are the same as
+round (the hook, the route's start, the route's end, and the reroute hook of
+the fourth attempt; 5 threads, a copy of its build folder): each time the
+final DEF and netlist are the same as
 ``bank_signoff``'s, and so is the SPEF apart from its date line. The bank
 build's stage keys were set to those runs'.
