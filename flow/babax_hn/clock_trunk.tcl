@@ -65,6 +65,7 @@ set east_half [expr {([lindex $columns 2] + [lindex $columns 3]) / 2.0}]
 set bank_pins {}
 set column_sinks {{} {} {} {}}
 set column_gates {{} {} {} {}}
+set early_gates {}
 foreach iterm [$clk_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq "hn_bank"} {
@@ -79,6 +80,11 @@ foreach iterm [$clk_net getITerms] {
     incr column
   }
   if {[string match $flow::clock_gate_masters [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL" && [llength [$gated getITerms]] > $flow::trunk_early_gate_sinks} {
+      lappend early_gates $iterm
+      continue
+    }
     lset column_gates $column [concat [lindex $column_gates $column] [list $iterm]]
   } else {
     lset column_sinks $column [concat [lindex $column_sinks $column] [list $iterm]]
@@ -97,6 +103,27 @@ set halves [list [trunk_run west $centre $middle $west_half $middle $root $::bra
   [trunk_run east $centre $middle $east_half $middle $root $::branch_buffer]]
 
 set leaf_nets {}
+
+# a clock gate with a large subtree behind it is fed from its half's stage, ahead of the taps: its
+# tree has more levels than a port's, and fed from a column's tap the epoch snapshot gate (1,056
+# registers) reached them 80 ps after the mean arrival at SS on top_clamp_buffers' route, the
+# latest registers of the top (the mean itself 12 ps later for them). Fed straight from the half, the
+# tree put them about 45 ps before the column means (top_entry_moves' first trial, 4_cts), so a
+# delay stage (31 to 34 ps at SS) sits between the half and the gate
+set index 0
+foreach iterm $early_gates {
+  set inst [$iterm getInst]
+  set x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
+  set y [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
+  set half [expr {$x < $centre ? 0 : 1}]
+  set net [trunk_stage early_gate$index $x [expr {$y + 1.0}] [lindex $halves $half] $trunk_delay]
+  set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+  $iterm disconnect
+  $iterm connect $net
+  utl::info FLW 43 "clock gate [$inst getName] fed from the [lindex {west east} $half] half of the trunk through a delay stage"
+  incr index
+}
+
 for {set column 0} {$column < 4} {incr column} {
   set x [lindex $columns $column]
   set half [expr {$column / 2}]

@@ -158,6 +158,7 @@ proc keep_port_entries_in_spine {} {
   set slice [expr {double($spine_east - $spine_west - 2 * $margin) / [llength $order]}]
   set moved 0
   set rank 0
+  set drivers 0
   foreach pair $order {
     lassign $pair port mean
     set insts [dict get $entries $port]
@@ -171,17 +172,77 @@ proc keep_port_entries_in_spine {} {
       set new_y [expr {min(max($y, $spine_low + $margin), $spine_high - $margin)}]
       $inst setLocation $new_x $new_y
       incr moved
+      # the gate that alone feeds a register's data pin (the entry's input select) goes beside it, and
+      # the buffers between them, which global placement's repair laid out for their old places,
+      # go: left behind, port 15's head select sat 153 um from its register, and port 1's head
+      # register's input ran 170 um east through such buffers and back (top_clamp_buffers, -170 and
+      # -116 ps at the route)
+      set data [$inst findITerm D]
+      if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+      set net [$data getNet]
+      set chain {}
+      set driver ""
+      while {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+        set source ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+        }
+        if {$source eq ""} break
+        if {[removable_buffer $source]} {
+          lappend chain $source
+          set net [[$source findITerm A] getNet]
+          if {$net eq "NULL"} break
+          continue
+        }
+        set driver $source
+        break
+      }
+      if {$driver eq ""} continue
+      set master [$driver getMaster]
+      if {[$driver isFixed] || [$master isBlock] || [regexp {^(DFF|SDF|ICG|TIE|BUF)} [$master getName]]} continue
+      $driver setLocation $new_x $new_y
+      foreach buffer $chain { lappend ::entry_chain_buffers [$buffer getName] }
+      incr drivers
     }
     incr rank
   }
-  puts "babax_hn: $moved port buffer entry cells moved into the spine, [llength $order] slices of [format %.1f [expr {$slice / $dbu}]] um"
+  puts "babax_hn: $moved port buffer entry cells moved into the spine, [llength $order] slices of [format %.1f [expr {$slice / $dbu}]] um, $drivers input selects beside their registers"
+}
+
+# a buffer that may go: not the clamps' own, not on a held net, a port's net or a clock, not dont_touch.
+# Only the chains between an entry register and its input select go, and remove_buffers takes them
+# as separate arguments: given one list, it removed all 10,943 buffers of the design (RSZ-0026), and
+# repair rebuilt the 990-load tree of an epoch control as a 13-stage chain of slew buffers (-32 ps
+# at placement and -40 ps after the tree, against +11.5 and -1.8 ps; top_entry_moves' trials)
+proc removable_buffer {inst} {
+  if {$inst eq "NULL" || ![regexp {^BUF} [[$inst getMaster] getName]]} { return 0 }
+  if {[string match clamp_net_buffer_* [$inst getName]] || [$inst isFixed] || [$inst isDoNotTouch]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net isDoNotTouch] || [llength [$net getBTerms]] > 0 || [$net getSigType] ne "SIGNAL"} { return 0 }
+  }
+  return 1
+}
+
+proc remove_entry_chain_buffers {} {
+  set buffers [get_cells -quiet [lsort -unique $::entry_chain_buffers]]
+  if {[llength $buffers] != [llength [lsort -unique $::entry_chain_buffers]]} {
+    error "remove_entry_chain_buffers: [llength [lsort -unique $::entry_chain_buffers]] buffers listed, [llength $buffers] found by name"
+  }
+  if {[llength $buffers] > 0} {
+    remove_buffers {*}$buffers
+  }
+  puts "babax_hn: [llength $buffers] buffers between entry registers and their input selects removed"
 }
 
 set sample [lindex [get_cells -quiet *hold_copy*] 0]
 if {$sample ne "" && [[sta::sta_to_db_inst $sample] getPlacementStatus] eq "PLACED"
     && [odb::dbBoolProperty_find [ord::get_db_block] crossbar_under_banks] eq "NULL"} {
   keep_crossbar_under_banks
+  set ::entry_chain_buffers {}
   keep_port_entries_in_spine
+  remove_entry_chain_buffers
   # the clamps' own buffers held their places beside the clamps through global placement
   # (flow/babax_hn/floorplan.tcl); from here repair may size them and the legalizer move them
   set freed 0

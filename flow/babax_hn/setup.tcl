@@ -42,6 +42,8 @@ set ::flow::clock_layers M6-M7
 set ::flow::trunk_delay_cell BUFx4_ASAP7_75t_L
 set ::flow::trunk_delay_stages {1 0 2 1}
 set ::flow::clock_gate_masters {ICG*}
+# clock gates with more registers than this behind them take the trunk's half stage (clock_trunk.tcl)
+set ::flow::trunk_early_gate_sinks 256
 set ::flow::other_clock_pins {reg_clk}
 
 # trunk repeaters at most 150 um apart on the wide rule, the H's own segment length, which keeps

@@ -1,0 +1,119 @@
+Top: input selects beside their entry registers, and the epoch gate ahead of the taps (``top_entry_moves``)
+==========================================================================================================
+
+Run ``top_entry_moves``: the top from the same synthesis netlist as
+``top_clamp_buffers``, 10 threads, in a build folder of its own, with two
+changes to the top's flow (``flow/babax_hn/place.tcl``,
+``flow/babax_hn/clock_trunk.tcl``, ``flow/babax_hn/setup.tcl``).
+
+Cause 1: input selects left behind by the entries' move
+-------------------------------------------------------
+
+On ``top_clamp_buffers``' routed database (``5_2_route.odb`` with the ECO
+round's extraction, func at SS), the worst setup paths before the round were
+request inputs into head registers of the port buffers:
+
+.. code-block:: text
+
+   -170.2  creq15_data[76]@444,2 -> 6 wire buffers -> _34725_ (AO21)@372,108 -> 2 wire buffers -> g_port[15].u_buffer.head_data[76]_reg@525,119
+   -116.6  creq1_data[55]@136,274 -> _37242_ (AO21)@139,272 -> place19182@173,272 -> wire29268@177,269
+           -> wire29267@233,176 -> place19181@295,162 -> wire43096@284,151 -> g_port[1].u_buffer.head_data[55]_reg@123,161
+
+The AO21 is the entry's input select, the only driver of the register's data
+pin. The stages' databases show where it comes from:
+
+.. code-block:: text
+
+   3_1_global_place: g_port[15] head_data[76] register @371,118, its select @372,107
+                     g_port[1] head_data[55] register @330,161, place19181 @294,162
+   3_2_resize:       g_port[15] head_data[76] register @524,118, its select @372,107
+                     g_port[1] head_data[55] register @123,161, place19181 @294,162
+
+Global placement put each select beside its register, and its timing-driven
+repair buffered the nets for those places (``place19181`` and the other
+``place``/``wire`` buffers exist from ``3_1_global_place`` on). The move of the
+port buffers' entries into one slice of the spine per port
+(``keep_port_entries_in_spine``, at the start of ``3_2_resize``) then took the
+registers up to 207 um away and left the selects and the buffers where they
+were.
+
+Fix: each register that the move takes along brings the gate that alone feeds
+its data pin (through buffers that each have that one load); the gate is put
+at the register's new place, and the buffers between them are removed, so
+that the stage's repair buffers the select's inputs from the new place.
+Trees stay as they are. 1,280 selects moved, 1,068 buffers removed.
+
+Cause 2: the epoch counters' clock gate fed from a tap
+------------------------------------------------------
+
+On the same database, with the ECO round's extraction, at SS: the mean clock
+arrival (``mean_clock_arrival clk``, the mean of the late and early
+arrivals) is 469.8 ps. The 1,056 registers behind ``u_epoch.u_snapshot_gate``
+(the epoch counters) arrive 69.2 to 95.0 ps after it (mean +80.5 ps); the
+other register groups arrive between -55.9 and +14.7 ps of it, the banks'
+clock pins 158 to 177 ps before it. The gate sits at x 159 um beside the
+trunk's west half stage and took its clock from column 1's tap and gate
+buffer (x 228 to 230 um), and its tree has more levels than a port's.
+
+Fix: a clock gate with more than 256 registers behind it takes its clock from
+its half's stage, through one BUFx4 delay stage
+(``flow::trunk_early_gate_sinks``). Fed from the half with no delay stage, the
+tree placed those registers about 45 ps before the column means at
+``4_cts``, so the stage was added.
+
+Trials
+------
+
+``remove_buffers`` given its instances as one Tcl list removed every buffer
+of the design (10,943; RSZ-0026 reports a running total). Four trials ran
+that way, and repair then rebuilt the 990-load tree of an epoch control
+(``_24815_``) as a 13-stage chain of slew buffers: -32 ps at ``3_place`` and
+-40.4 ps after the tree, on a reset path into the epoch counters. A first
+trial that moved the selects by the register's step and removed nothing read
++22.2 ps at ``3_place``. The run below passes the instances as separate
+arguments, as the ECO round does, and removes only the 1,068 buffers.
+
+Figures
+-------
+
+Flow's own reports, func, SS, placement estimate before the route:
+
+===================== ====================== ======================
+Stage                 ``top_clamp_buffers``  ``top_entry_moves``
+===================== ====================== ======================
+``3_2_resize`` WNS    -312.4 ps              -312.4 ps
+``3_place`` WNS       +11.5 ps               +32.5 ps
+``4_cts`` WNS / TNS   -1.8 / -3.4 ps         +39.5 / 0.0 ps
+``4_cts`` hold        -13.7 ps               -14.4 ps
+``4_cts`` cells       59,642                 57,650
+first global route    0 overflow,            0 overflow,
+                      -78.6 / -1,417.4 ps    -53.1 / -73.0 ps
+second global route   75 overflow (M6 38,    0 overflow,
+                      M7 36), -105.4 /       -22.5 / -68.8 ps
+                      -1,350.5 ps
+``5_1_grt`` WNS / TNS -111.3 / -1,576.5 ps   -22.5 / -63.6 ps
+``5_1_grt`` hold      -37.1 ps               -17.1 ps
+===================== ====================== ======================
+
+The global-route figures use the route's parasitics (``5_1_grt`` after the
+stage's last repair and incremental route). ``top_route``'s were -69.2 ps and
+-841.0 ps at ``5_1_grt``. With 0 overflow in both global routes and setup
+within 5% of the period (55.5 ps) on the route's parasitics, the run went on
+to detailed routing (``make route LEVEL=babax_hn NUM_THREADS=10``).
+
+Clock arrivals after the tree (``reports/4_cts_trunk.rpt``, SS, placement
+estimate; registers by column, min / mean / max):
+
+.. code-block:: text
+
+   top_clamp_buffers  column 0  514.0 / 547.2 / 605.4   column 1  505.6 / 538.5 / 604.7
+                      column 2  528.6 / 536.0 / 591.8   column 3  526.0 / 532.6 / 548.5
+   top_entry_moves    column 0  513.8 / 527.6 / 541.9   column 1  506.3 / 522.3 / 543.2
+                      column 2  519.6 / 535.2 / 592.4   column 3  517.8 / 532.0 / 548.5
+
+The bank pins are at 374.5 to 377.5 ps in both.
+
+After the tree the selects sit at their registers (``4_cts.odb``):
+``g_port[1]`` head_data[55] register at (123, 161) um with its select at
+(123, 161), ``g_port[15]`` head_data[76] register at (524, 119) with its select
+at (524, 118).
