@@ -1,5 +1,5 @@
 Top: input selects beside their entry registers, and the epoch gate ahead of the taps (``top_entry_moves``)
-==========================================================================================================
+===========================================================================================================
 
 Run ``top_entry_moves``: the top from the same synthesis netlist as
 ``top_clamp_buffers``, 10 threads, in a build folder of its own, with two
