@@ -117,3 +117,54 @@ After the tree the selects sit at their registers (``4_cts.odb``):
 ``g_port[1]`` head_data[55] register at (123, 161) um with its select at
 (123, 161), ``g_port[15]`` head_data[76] register at (524, 119) with its select
 at (524, 118).
+
+Detailed route and the routed database
+--------------------------------------
+
+Detailed routing (``5_2_route``) converged to 0 violations in 64.5 minutes
+(DRT-0198; 2,634,693 um of wire). The ECO stage extracts the routed database
+and times it before its round (``reports/5_3_eco_before.rpt``, extracted
+wires, both corners):
+
+=========================== ============= ====================== =================
+Routed, before the round    ``top_route`` ``top_clamp_buffers``  ``top_entry_moves``
+=========================== ============= ====================== =================
+setup at SS / TNS           -142.8 ps /   -165.4 ps /            -42.0 ps /
+                            -4,470.8 ps   -8,448.9 ps            -454.2 ps
+setup at FF                 (not kept)    -7.8 ps                +129.7 ps
+hold at SS / FF             (not kept) /  -44.0 / -40.2 ps       -13.7 / -19.0 ps
+                            -23.5 ps
+hold TNS                    (not kept)    -10,610.3 ps           -934.7 ps
+cells                       (not kept)    70,839                 68,805
+=========================== ============= ====================== =================
+
+The worst setup endpoints are now clock-gate enables of the port buffers'
+head gates (``g_port[6]`` -42.0 ps, ``g_port[7]``, ``g_port[15]``,
+``g_port[14]``), the L2 outputs ``l2_0_req_data[3]`` and ``[45]`` (-39.1 and
+-36.4 ps), the priority masks of ``g_cross[4]``'s arbiter (-28.3 ps) and
+``scan_out[29]`` (-28.0 ps); no request input into a head register is among
+the ten worst. The worst hold endpoints are scan-in pins (``creq13_ready_reg``
+-19.0 ps at FF), epoch counters' scan-in pins and port 10's tail data registers.
+
+ECO round: stopped
+------------------
+
+The ECO stage (``make gds LEVEL=babax_hn NUM_THREADS=10``, with the reroute
+hook of commit ``54a4c27``) stopped in the top's own repair on the extracted
+wires, about 4 minutes after the round's first figures:
+
+.. code-block:: text
+
+   [INFO FLW-0080] 0 hold buffers removed from setup misses in 0 passes
+   [INFO FLW-0085] 4 clock buffers drive 6 loads over 50 um away; each such group now has a buffer of its own beside the clock buffer
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: eco.tcl, 65 EST-0104
+
+The same steps ran on ``top_clamp_buffers``' routed database four times
+without this error; there the round first removed 12 hold buffers
+(``remove_buffers``) before the local clock buffers were made and repair ran.
+Here no hold buffer lay on a setup miss, so the first parasitics-changing step
+of the round is the hook's own. The cause inside the estimator was not found,
+and the round is not fixed in this commit. The run has no ECO round, final
+stage, GDS or sign-off.
+
