@@ -160,7 +160,7 @@ wires, about 4 minutes after the round's first figures:
    [ERROR EST-0104] inconsistent parasitics state
    Error: eco.tcl, 65 EST-0104
 
-The same steps ran on ``top_clamp_buffers``' routed database four times
+The same steps ran on ``top_clamp_buffers``' routed database in each of its ECO attempts
 without this error; there the round first removed 12 hold buffers
 (``remove_buffers``) before the local clock buffers were made and repair ran.
 Here no hold buffer lay on a setup miss, so the first parasitics-changing step
