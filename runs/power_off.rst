@@ -240,6 +240,12 @@ replaces one clamp AND by a buffer in a copy of the netlist. Both runs fail:
 The first errors come at boot, while banks 4 to 7 wait for their rail to come
 up, and both runs reach the 400th error after SW_OFF_SET.
 
+``make power-faults`` ran again on the final layout of ``top_clamp_buffers``
+(third ECO attempt, commit ``2d07c97``) with ``bank_signoff``'s netlist inside:
+the seven UPF faults and both clamp faults failed their checks as they must
+(``power faults: 9 passed, 0 failed``, 296 s). The power-off simulation itself
+was not run again on that layout.
+
 Not checked
 -----------
 

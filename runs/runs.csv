@@ -147,3 +147,10 @@ top_clamp_buffers,5_3_eco_repaired,-83.3,-149.1,-6.5,,,,74224,4b8bfac
 top_clamp_buffers,5_3_eco_repaired,-83.3,-149.1,-6.5,,,,74224,ee0df48
 top_clamp_buffers,6_final,-660.8,-58574.3,-36.3,,0,155892.2,278610,2d07c97
 top_clamp_buffers,6_final,-136.5,-7850.5,-34.8,,0,155892.2,278610,54a4c27
+top_entry_moves,3_place,32.5,0.0,-6.6,,,105246.3,54169,0d0fb81
+top_entry_moves,4_cts,39.5,0.0,-14.4,,,105730.3,57650,0d0fb81
+top_entry_moves,5_1_grt_first,-53.1,-73.0,-27.2,0,,105730.3,57650,0d0fb81
+top_entry_moves,5_1_grt_second,-22.5,-68.8,-16.1,0,,105850.9,58333,0d0fb81
+top_entry_moves,5_1_grt,-22.5,-63.6,-17.1,,,105997.6,59199,0d0fb81
+top_entry_moves,5_2_route,,,,,0,,,0d0fb81
+top_entry_moves,5_3_eco_before,-42.0,-454.2,-13.7,,,,68805,0097474

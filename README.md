@@ -48,7 +48,16 @@ detours on M2 and M3 (one of 104 um as 502 um), and its final stage reads
 -660.8 ps of setup at SS. With the top's ECO round now routing every net
 globally again after its incremental route (commit `54a4c27`), the same
 database's final stage reads -136.5 ps, against `top_route`'s -58.1 ps.
-Sign-off was not run on either, so none of their figures are in this table. Other figures come from the
+Sign-off was not run on either, so none of their figures are in this table.
+The newest top run, `top_entry_moves` (record `runs/top_entry_moves.rst`,
+flow of commit `0d0fb81`), moves each port-buffer entry's input select with
+its register into the port's slice of the spine and feeds the epoch counters'
+clock gate from the trunk's half stage: both global routes have 0 overflow,
+setup on the global route is -22.5 ps (TNS -63.6 ps; `top_clamp_buffers`
+-111.3 ps), detailed routing ends with 0 violations, and the extracted routed
+database reads -42.0 ps of setup at SS (TNS -454.2 ps) and -19.0 ps of hold at
+FF before the ECO round (`top_route` -142.8 ps). Its ECO round stopped with
+EST-0104 in the top's repair, so it has no final stage, GDS or sign-off yet. Other figures come from the
 runs named in the last column (rows of `runs/runs.csv`, records in `runs/`).
 
 | Target | Limit | Measured | Run |
@@ -111,7 +120,7 @@ The project's own checks, run on the final layouts of `top_route` (top) and
 |---|---|---|
 | scan shift through every chain | `make scan-shift LEVEL=...` | SCAN SHIFT PASS on the top's final netlist with the bank's (41 chains); the bank's own 4 chains of 1,287 passed on `bank_signoff` |
 | four-state reset, no control output unknown | `bash scripts/xcheck_reset.sh` | XRESET PASS (bank, top, both resets together) on the RTL of `port_inputs` |
-| power-off, no unknown past the clamps | `make power-off` | XPOWER PASS on the final netlists (no unknown data bit past the 968 clamps in 10,515 cycles, the outputs of banks 4 to 7 unknown in 3,214 of them); the 9 planted faults of `make power-faults` failed as they must on `top_fold_copies` and were not run again |
+| power-off, no unknown past the clamps | `make power-off` | XPOWER PASS on the final netlists (no unknown data bit past the 968 clamps in 10,515 cycles, the outputs of banks 4 to 7 unknown in 3,214 of them); the 9 planted faults of `make power-faults` failed as they must on `top_clamp_buffers`' final netlist (third ECO attempt) and the bank's (296 s) |
 | UPF against the top's final layout | `make upf` | UPF CHECK PASS |
 | flat timing across the hierarchy, SS and FF, every mode | `bash scripts/flat_timing.sh` | FAIL: setup -106.2 ps at SS in `func` and `fold` (the top's worst input path against the flat mean clock arrival; head registers into the banks' request registers -35.1 ps); `shift` and hold pass (+0.3 ps at FF) |
 | insertion delay and skew over every register | part of `scripts/flat_timing.sh` | FAIL: `clk` 380.3 to 622.1 ps at SS (cap 595), skew 172.3 ps (cap 100); `reg_clk` 120.4 to 147.6 ps |
@@ -126,6 +135,10 @@ Each ran alone on those layouts, outside `make signoff`.
 
 Open:
 
+- Top ECO round: on `top_entry_moves`' routed database it stops with
+  EST-0104 (inconsistent parasitics state) in the top's repair on the
+  extracted wires. Every earlier run removed hold buffers before that repair;
+  this one removed none. Cause not found.
 - Top slack (`top_route`): setup -72.7 ps at SS on 18 endpoints, led by
   request inputs that cross the spine to their port's head register
   (409 ps of buffered wire for `creq1_data[17]`), outputs -21.0 ps on 4
@@ -140,8 +153,9 @@ Open:
   south copies' wires around the banks on the lower layers, which repair's
   own estimate does not see. Two single-load nets that the route laid longer
   than repair saw (about 600 ps) are open with it. The ECO round's slew repair
-  on extracted wires found 107 pins over the limit and has not yet been
-  measured at sign-off.
+  on extracted wires found 107 pins over the limit; after the round's reroute
+  the final stage of `top_clamp_buffers` still reports 107 pins over the limit
+  (worst 670.8 ps), not measured at sign-off.
 - Top clocks: port registers up to 84.0 ps from the mean arrival (limit
   55.5 ps), clock-pin slew 138.8 ps at TT on 10 pins (limit 60 ps), flat
   insertion 380.3 to 622.1 ps (limit 595 ps) and skew 172.3 ps (limit
