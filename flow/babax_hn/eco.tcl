@@ -20,12 +20,15 @@ set ::flow::signal_layers M2-M5
 # nets 1.3 to 2.1 times faster than extraction did (top_route, 146 pins over 320 ps at sign-off
 # against 24 on the global route), so the repair at global route left nets of 100 to 195 um behind
 # BUFx2 to BUFx4 drivers and scan flops. The margin covers the reroute that ends the round.
+# The repair comes before the local clock buffers: made first, with no resizer edit before them,
+# the repair stopped with EST-0104 (inconsistent parasitics state) on top_entry_moves' routed
+# database, where the round had removed no hold buffer; where it had, the same order ran.
 proc flow::eco_level_repair {} {
-  flow::eco_far_clock_sinks
   set before [sta::max_slew_violation_count]
   set start [clock seconds]
   repair_design -slew_margin 10 -cap_margin 10 -max_utilization $flow::max_utilization
   utl::info FLW 84 "design repair on the extracted wires: $before slew violations before, [sta::max_slew_violation_count] after, [expr {[clock seconds] - $start}] s"
+  flow::eco_far_clock_sinks
 }
 
 # registers that the placer put beside their pins in the edge strips take their clock from a tree
