@@ -154,3 +154,4 @@ top_entry_moves,5_1_grt_second,-22.5,-68.8,-16.1,0,,105850.9,58333,0d0fb81
 top_entry_moves,5_1_grt,-22.5,-63.6,-17.1,,,105997.6,59199,0d0fb81
 top_entry_moves,5_2_route,,,,,0,,,0d0fb81
 top_entry_moves,5_3_eco_before,-42.0,-454.2,-13.7,,,,68805,0097474
+top_entry_moves,5_3_eco_repaired,10.4,0.0,12.0,,,,70497,b9f9373

@@ -146,11 +146,11 @@ head gates (``g_port[6]`` -42.0 ps, ``g_port[7]``, ``g_port[15]``,
 the ten worst. The worst hold endpoints are scan-in pins (``creq13_ready_reg``
 -19.0 ps at FF), epoch counters' scan-in pins and port 10's tail data registers.
 
-ECO round: stopped
-------------------
+ECO round
+---------
 
-The ECO stage (``make gds LEVEL=babax_hn NUM_THREADS=10``, with the reroute
-hook of commit ``54a4c27``) stopped in the top's own repair on the extracted
+First attempt (commit ``0097474``, with the reroute hook of commit
+``54a4c27``): the stage stopped in the top's own repair on the extracted
 wires, about 4 minutes after the round's first figures:
 
 .. code-block:: text
@@ -160,11 +160,36 @@ wires, about 4 minutes after the round's first figures:
    [ERROR EST-0104] inconsistent parasitics state
    Error: eco.tcl, 65 EST-0104
 
-The same steps ran on ``top_clamp_buffers``' routed database in each of its ECO attempts
-without this error; there the round first removed 12 hold buffers
-(``remove_buffers``) before the local clock buffers were made and repair ran.
-Here no hold buffer lay on a setup miss, so the first parasitics-changing step
-of the round is the hook's own. The cause inside the estimator was not found,
-and the round is not fixed in this commit. The run has no ECO round, final
-stage, GDS or sign-off.
+The same steps ran on ``top_clamp_buffers``' routed database in each of its
+ECO attempts without this error; there the round first removed 12 hold
+buffers (``remove_buffers``, a resizer edit) before the local clock buffers
+were made by direct database edits and repair ran. Here no hold buffer lay on
+a setup miss, so the database edits came before any resizer edit. The cause
+inside the estimator was not read.
 
+Second attempt (commit ``b9f9373``): the top's hook repairs slew and
+capacitance first and makes the local clock buffers after it, so that a
+resizer edit comes first as in the runs that passed. The round ran through:
+
+.. code-block:: text
+
+   [INFO FLW-0084] design repair on the extracted wires: 92 slew violations before, 21 after, 18 s
+   [INFO FLW-0085] 4 clock buffers drive 6 loads over 50 um away; each such group now has a buffer of its own beside the clock buffer
+   [INFO RSZ-0094] Found 39 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 41 instances: 14 up, 1 up match, 0 down, 26 VT
+   [INFO RSZ-0046] Found 1347 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1056 hold buffers.
+   [INFO RSZ-0033] No hold violations found.
+   [INFO RSZ-0098] No setup violations found
+   [INFO FLW-0081] 1749 cells new or resized, 3495 nets with new guides
+
+After the round (``reports/5_3_eco_repaired.rpt``; extracted wires, and the
+placement estimate for the nets that the round made or changed): setup
++10.4 ps at SS and +146.5 ps at FF, hold +12.0 ps at SS and at FF, no
+negative slack, 70,497 cells (``top_clamp_buffers``: -83.3 ps setup, -6.5 ps
+hold at SS). The least setup slack is on ``g_cross[5]``'s priority mask, an
+L2 output of link 0 and a request pin of bank 3 (+10.4 to +10.8 ps). These are
+the round's own figures before its reroute; the whole global route and the
+detailed route that follow, the final stage, GDS and sign-off were still to
+run when this record was written, and the run's figures at sign-off are not
+known.

@@ -56,8 +56,12 @@ clock gate from the trunk's half stage: both global routes have 0 overflow,
 setup on the global route is -22.5 ps (TNS -63.6 ps; `top_clamp_buffers`
 -111.3 ps), detailed routing ends with 0 violations, and the extracted routed
 database reads -42.0 ps of setup at SS (TNS -454.2 ps) and -19.0 ps of hold at
-FF before the ECO round (`top_route` -142.8 ps). Its ECO round stopped with
-EST-0104 in the top's repair, so it has no final stage, GDS or sign-off yet. Other figures come from the
+FF before the ECO round (`top_route` -142.8 ps). Its ECO round first stopped
+with EST-0104 in the top's repair; with that repair moved ahead of the local
+clock buffers (commit `b9f9373`) the round reaches +10.4 ps of setup at SS
+and +12.0 ps of hold at SS and FF on its own estimate, with no negative slack.
+Its reroute, final stage, GDS and sign-off had not finished at this commit,
+so none of its figures are in this table. Other figures come from the
 runs named in the last column (rows of `runs/runs.csv`, records in `runs/`).
 
 | Target | Limit | Measured | Run |
@@ -135,10 +139,10 @@ Each ran alone on those layouts, outside `make signoff`.
 
 Open:
 
-- Top ECO round: on `top_entry_moves`' routed database it stops with
-  EST-0104 (inconsistent parasitics state) in the top's repair on the
-  extracted wires. Every earlier run removed hold buffers before that repair;
-  this one removed none. Cause not found.
+- Top ECO round on `top_entry_moves`: the round's figures (+10.4 ps setup,
+  +12.0 ps hold) are before its reroute; the run's final stage and sign-off
+  are still to run. The EST-0104 stop was avoided by the order of two steps;
+  its cause inside the estimator was not read.
 - Top slack (`top_route`): setup -72.7 ps at SS on 18 endpoints, led by
   request inputs that cross the spine to their port's head register
   (409 ps of buffered wire for `creq1_data[17]`), outputs -21.0 ps on 4
