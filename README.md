@@ -36,10 +36,13 @@ which repair does not touch. IR drop is within 1.8% on every rail
 power-off simulation and UPF check pass on the final layout. The bank is signed off and
 the top is not; every miss is listed in `signoff/pending`. The flow of this
 commit differs from `top_route`'s: a buffer beside each clamp output, trunk
-delay stages rebalanced from `top_route`'s measured column arrivals, an ECO
-hold margin of 12 ps, and, in the ECO round, a local buffer for clock loads
-far from their clock buffer, a slew repair on the extracted wires, and an
-incremental route that may end with congestion. Its run (`top_clamp_buffers`,
+delay stages rebalanced from `top_route`'s measured column arrivals, the
+port-buffer entries' input selects moved with their registers and the epoch
+counters' clock gate fed from the trunk's half stage, an ECO hold margin of
+12 ps, and, in the ECO round, a slew repair on the extracted wires, a local
+buffer for clock loads far from their clock buffer, an incremental route that
+may end with congestion and a whole global route after it. The first of
+these runs (`top_clamp_buffers`,
 record `runs/top_clamp_buffers.rst`) was detail-routed with 0 violations; its
 ECO round left setup at -83.3 ps on 4 endpoints and hold at -6.5 ps at SS on
 one on its estimate, but the round's full reroute, which ends its global route
