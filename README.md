@@ -41,9 +41,9 @@ port-buffer entries' input selects moved with their registers and the epoch
 counters' clock gate fed from the trunk's half stage, an ECO hold margin of
 12 ps, and, in the ECO round, a slew repair on the extracted wires, a local
 buffer for clock loads far from their clock buffer, an incremental route that
-may end with congestion and a whole global route after it. A run with the
-clamp buffers, trunk stages and hold margin but not the rest
-(`top_clamp_buffers`,
+may end with congestion and a whole global route after it. A run without
+the placement changes, and without the whole global route until its fourth
+ECO attempt (`top_clamp_buffers`,
 record `runs/top_clamp_buffers.rst`) was detail-routed with 0 violations; its
 ECO round left setup at -83.3 ps on 4 endpoints and hold at -6.5 ps at SS on
 one on its estimate, but the round's full reroute, which ends its global route
