@@ -15,9 +15,10 @@ The figures below come from the clean rebuild (run ``clean_rebuild``, commit
 ``a7fdedf``) with the previous bank, or from the views that ``make views``
 wrote from its final database (run ``handoff_views``), unless a row names
 another run. The top of the current RTL was routed on the
-bank of ``bank_signoff`` and run through sign-off whole (run ``top_route``,
-commit ``cc4989f``): its outline and pin edges are the same, and its clock,
-IR and pending figures below come from that run. ``make views`` passed its read-back
+bank of ``bank_signoff`` and run through sign-off whole (run
+``top_entry_moves``, layout made at commit ``7ede990``): its outline and pin
+edges are the same, and its clock, IR and pending figures below come from that
+run. ``make views`` passed its read-back
 check on that layout and on ``bank_signoff``'s; the view rows below were
 not yet rewritten from them and stay those of ``handoff_views``. Bank figures come from ``bank_signoff``. Every run is recorded in ``runs/``.
 
@@ -124,16 +125,16 @@ of skew. The trunk is derived in the specification, section Clocking.
 =========================================  =========  ========================  ========================
 Figure, SS unless stated                   Limit      Measured                  Run
 =========================================  =========  ========================  ========================
-``clk`` insertion, flat, every register    595 ps     380.3 to 622.1 ps         ``top_route``
-``clk`` skew, flat                         100 ps     172.3 ps                  ``top_route``
-``clk`` pin to bank clock cell, extracted  350 ps     347.6 to 368.0 ps         ``top_route``
+``clk`` insertion, flat, every register    595 ps     413.9 to 608.4 ps         ``top_entry_moves``
+``clk`` skew, flat                         100 ps     120.7 ps                  ``top_entry_moves``
+``clk`` pin to bank clock cell, extracted  350 ps     343.8 to 354.2 ps         ``top_entry_moves``
 bank registers after the bank's pin        200 ps     239.9 ps mean, pin slope  ``bank_signoff``
 skew inside the bank                                  35.1 ps                   ``bank_signoff``
-port-register skew, top                    55.5 ps    84.0 ps                   ``top_route``
-clock-pin slew at TT, top                  60 ps      138.8 ps on 10 pins       ``top_route``
-``reg_clk`` insertion, flat                           120.4 to 147.6 ps         ``top_route``
-``clk`` pin to bank pin, estimate                     374.4 to 377.4 ps         ``top_route``
-top registers after the tree, estimate                453.1 to 610.7 ps         ``top_route``
+port-register skew, top                    55.5 ps    79.9 ps                   ``top_entry_moves``
+clock-pin slew at TT, top                  60 ps      80.7 ps on 3 pins         ``top_entry_moves``
+``reg_clk`` insertion, flat                           131.1 to 159.5 ps         ``top_entry_moves``
+``clk`` pin to bank pin, estimate                     374.5 to 377.5 ps         ``top_entry_moves``
+top registers after the tree, estimate                506.3 to 592.4 ps         ``top_entry_moves``
 =========================================  =========  ========================  ========================
 
 The last two rows come from the current flow after its clock tree, on
@@ -367,24 +368,24 @@ Limits
 - The SRAMs have a typical-only, abstract model, taken at every corner with
   twice the usual derate. Every timing figure through an SRAM, the bank's
   power and the IR drops built on it are estimates.
-- The top is not signed off. Its whole sign-off run (``top_route``) ended
-  SIGNOFF FAIL on two pending rows whose checks now pass (IR drop and the
-  bank's level), removed since; slack, clocks and electrical are open. The
-  bank is signed off: SIGNOFF PASS in all three modes (``bank_signoff``).
+- The top is not signed off. Its whole sign-off run (``top_entry_moves``)
+  ended SIGNOFF OPEN, 26 checks passed; slack, clocks and electrical are open.
+  The bank is signed off: SIGNOFF PASS in all three modes (``bank_signoff``).
 - The pending list holds the items below, each with the figure of its run.
 
 =======================  ==============================================================
 Pending item             Figure
 =======================  ==============================================================
-top slack                setup -72.7 ps at SS in ``func`` (18 endpoints) and ``fold``
-                         (11), outputs -21.0 ps (4), hold -4.2 ps at SS and -3.1 ps at
-                         FF on one request input (``top_route``)
-top clocks               port-register skew 84.0 ps at SS, clock-pin slew 138.8 ps at
-                         TT on 10 pins (``top_route``)
-top electrical           146 pins over 320 ps of slew at SS, worst 1.435 ns behind the
-                         clamps of banks 4 to 7 (``top_route``)
-flat timing              setup -106.2 ps at SS, hold +0.3 ps at FF (``top_route``)
-clock insertion          380.3 to 622.1 ps against 595 ps, skew 172.3 ps; the trunk
-                         reaches the banks' first clock cells at 347.6 to 368.0 ps
-                         against 350 ps (``top_route``)
+top slack                setup -85.0 ps at SS in ``func`` (37 endpoints) and -30.6 ps
+                         in ``fold`` (18), outputs -16.0 ps (10), hold -23.5 ps at SS
+                         and -29.2 ps at FF on request inputs (``top_entry_moves``)
+top clocks               port-register skew 79.9 ps at SS, clock-pin slew 80.7 ps at
+                         TT on 3 pins (``top_entry_moves``)
+top electrical           144 pins over 320 ps of slew at SS, worst 834 ps on an L2
+                         request output (``top_entry_moves``)
+flat timing              setup -85.0 ps at SS, hold -11.1 ps at SS and -3.6 ps at FF
+                         (``top_entry_moves``)
+clock insertion          413.9 to 608.4 ps against 595 ps, skew 120.7 ps; the trunk
+                         reaches the banks' first clock cells at 343.8 to 354.2 ps
+                         against 350 ps (``top_entry_moves``)
 =======================  ==============================================================

@@ -246,12 +246,19 @@ the seven UPF faults and both clamp faults failed their checks as they must
 (``power faults: 9 passed, 0 failed``, 296 s). The power-off simulation itself
 was not run again on that layout.
 
+On the final layout of ``top_entry_moves`` (commit ``7ede990``), with
+``bank_signoff``'s netlist inside, the power-off simulation passed (XPOWER
+PASS: 10,515 cycles, 0 unknown data bits past released clamps, the outputs of
+banks 4 to 7 unknown in 3,214 cycles; 704 s), the UPF check passed on its
+database, and ``make power-faults`` again reported ``power faults: 9 passed,
+0 failed``.
+
 Not checked
 -----------
 
-- The new top was not run, since its layout was not finished, and the
-  bank's current netlist ran only inside the clean rebuild's top. The figures
-  above are those of the clean rebuild's layouts.
+- The detailed figures and failure lines above are those of the clean
+  rebuild's layouts; on ``top_entry_moves``' final layout only the pass lines
+  and counts quoted above were read.
 - A bank register that its reset does not clear holds a random value after
   power-up, not an unknown. Such a value reaching the top after ISO_CLEAR
   would be caught only if the scoreboard saw a wrong response.

@@ -155,3 +155,5 @@ top_entry_moves,5_1_grt,-22.5,-63.6,-17.1,,,105997.6,59199,0d0fb81
 top_entry_moves,5_2_route,,,,,0,,,0d0fb81
 top_entry_moves,5_3_eco_before,-42.0,-454.2,-13.7,,,,68805,0097474
 top_entry_moves,5_3_eco_repaired,10.4,0.0,12.0,,,,70497,b9f9373
+top_entry_moves,6_final,-85.0,-1393.6,-45.0,,0,155892.2,273741,7ede990
+top_entry_moves,signoff,-85.0,,-29.2,,,,,7ede990

@@ -189,7 +189,142 @@ placement estimate for the nets that the round made or changed): setup
 negative slack, 70,497 cells (``top_clamp_buffers``: -83.3 ps setup, -6.5 ps
 hold at SS). The least setup slack is on ``g_cross[5]``'s priority mask, an
 L2 output of link 0 and a request pin of bank 3 (+10.4 to +10.8 ps). These are
-the round's own figures before its reroute; the whole global route and the
-detailed route that follow, the final stage, GDS and sign-off were still to
-run when this record was written, and the run's figures at sign-off are not
-known.
+the round's own figures before its reroute.
+
+Reroute, final stage and GDS
+----------------------------
+
+``make gds LEVEL=babax_hn NUM_THREADS=10`` at commit ``7ede990`` (flow of
+``b9f9373``) resumed at ``5_3_eco`` from the routed database above. The round
+ran as in its second attempt (same log lines, 1,749 cells new or resized,
+3,495 nets with new guides); the whole global route after it took 647 s and
+left 1 overflow (horizontal, at 256, 162 um in the spine); detailed routing
+converged to 0 violations in 71.7 minutes (2,672,356 um); the whole ECO stage
+took 5,451 s. The final stage's own report (``reports/6_final.rpt``, func,
+SS, extracted): setup -85.0 ps, TNS -1,393.6 ps, hold -45.0 ps, 273,741
+cells with fillers and decaps. The round's estimate of +10.4 ps did not hold
+through the reroute, as in ``top_clamp_buffers`` (-83.3 ps in its round,
+-136.5 ps final).
+
+Sign-off
+--------
+
+``signoff run --record signoff/babax_hn.toml`` on this layout, whole, all three
+modes, on ``bank_signoff``'s views and GDS (2,567 s): SIGNOFF OPEN, 26 checks
+passed; open: slack, clocks, electrical (all on pending rows); not applicable:
+frozen, antenna, rebuilt, faults, record. ``top_route``'s whole run gave
+SIGNOFF FAIL with 24 passed.
+
+========================== ====================================== ======================================
+Item                       ``top_route``                          ``top_entry_moves``
+========================== ====================================== ======================================
+setup, func SS             -72.7 ps, 18 endpoints                 -85.0 ps, 37 endpoints (TNS -800.6 ps)
+setup, fold SS             -72.7 ps, 11 endpoints                 -30.6 ps, 18 endpoints
+output setup, func SS      -21.0 ps, 4                            -16.0 ps, 10
+hold, SS / FF              -4.2 / -3.1 ps                         -23.5 / -29.2 ps (38 / 49 endpoints)
+port-register skew, SS     84.0 ps, 96 of 3,883 over 55.5 ps      79.9 ps, 3 of 3,876
+clock-pin slew, TT         138.8 ps, 10 pins over 60 ps           80.7 ps, 3 pins
+slew over 320 ps, SS       146 pins, worst 1.435 ns               144 pins, worst 0.834 ns
+IR drop, worst rail        1.56%                                  1.56%
+power, storm activity      197.4 mW                               198.0 mW
+========================== ====================================== ======================================
+
+The tool's own lines for the worst items:
+
+.. code-block:: text
+
+   setup/func/SS  -0.085005 ns, g_bank[7].g_clamp.u_clamp_high.isolation_reg/QN to u_reg_port.read_hold[23]_reg/D; 37 of 15078 endpoints miss
+   output_setup/func/SS  -0.016026 ns, g_bank[4].u_bank/rsp_data[34] to crsp_n4_data[34]; 10 of 2755 endpoints miss
+   hold/func/FF  -0.029151 ns, creq10_data[40] to g_port[10].u_buffer.tail_data[40]_reg/D; 49 of 15078 endpoints miss
+   setup/fold/SS  -0.030647 ns, l2_4_fill_data[46] to g_link[0].u_link.high_fill_data[46]_reg/D; 18 of 14938 endpoints miss
+   port_skew/func/SS/clk  0.079917 ns, g_port[13].u_barrier.ack_reg/CLK at 0.5557, mean 0.4758; 3 of 3876 port registers over
+   slew/func/TT  80.685 ps, g_port[13].u_barrier.ack_reg/CLK; 3 of 6736 pins over
+   slew/func/SS  144 pins over; worst l2_6_req_data[32]_reg/D 0.8343 ns, _26305_/Y 0.7335 ns
+
+The worst setup path runs from bank 7's clamp isolation register through the
+clamp-enable buffers and a clamp AND to the register port's read-hold
+register, 250 ps of it in one wire buffer (``wire1119``, BUFx16f into
+21.5 fF) behind four others; the routed length of that net was not read. The
+clock items are now three barrier registers of port 13 in the east edge strip,
+late on their leaf's long wire. The worst slew pins are on L2 request
+outputs of link 6 and the clamp outputs' nets.
+
+Own checks on the final layout
+------------------------------
+
+Each ran on this layout's final netlist and the sign-off folder's layout and
+parasitics (bank: ``bank_signoff``):
+
+- ``make scan-shift LEVEL=babax_hn``: SCAN SHIFT PASS.
+- ``scripts/xcheck_power.sh`` (power-off with four-state outputs, top and
+  bank final netlists): XPOWER PASS, 10,515 cycles, 0 unknown data bits past
+  released clamps (704 s).
+- ``scripts/check_upf.py``: UPF CHECK PASS.
+- ``make exceptions LEVEL=babax_hn EXCEPTIONS_RUN=top_entry_moves``: 0
+  unproven path exceptions, 0 unproven constants (``runs/top_exceptions.rst``
+  rewritten for this netlist).
+- ``scripts/layout_targets.py``: PASS, 11 checks; SLVT 9.7% at the top, 3.9%
+  over the home, channels 11.66 um at most, top signals to M7.
+- ``scripts/flat_timing.sh`` (both levels' final netlists and SPEF, every
+  mode, SS and FF; 540 s): FAIL. Setup -85.0 ps at SS in func (115
+  endpoints, TNS -2,374.0 ps), -75.4 ps in fold (96), -9.4 ps in shift; hold
+  -11.1 ps at SS and -3.6 ps at FF. ``top_route``: -106.2 ps setup, +0.3 ps
+  hold at FF. The worst paths across the boundary are head registers of the
+  port buffers into the banks' request registers:
+
+  .. code-block:: text
+
+     -43.5 ps  g_port[8].u_buffer.head_data[47]_reg -> 6 wire buffers (532 ps) -> crossbar select
+               -> INVx1 (136 ps, 280 ps slew out) -> g_bank[2].u_bank hold buffers (115 ps) -> x_line[5]_reg
+               launch clock 498.3 ps, capture 501.2 ps
+
+- Clock insertion and skew, flat (part of ``scripts/flat_timing.sh``): FAIL,
+  ``clk`` 413.9 to 608.4 ps against 595 ps, skew 120.7 ps against 100 ps
+  (``top_route``: 380.3 to 622.1 ps, 172.3 ps); ``reg_clk`` 131.1 to 159.5 ps.
+
+Flat clock: where the insertion and the skew go
+-----------------------------------------------
+
+By group (``scripts/clock_tree.tcl``, func at SS, early arrival for the least,
+late for the greatest, skew over the mean of early and late):
+
+.. code-block:: text
+
+   group   sinks  min (ps)  max (ps) skew (ps)
+   bank 0   5156     468.1     601.6      55.4
+   bank 6   5156     474.5     608.4      55.4
+   top      6657     413.9     592.0     109.0
+
+The latest sink is an SRAM clock pin of bank 6: the trunk reaches the bank's
+buffer at 347.1 ps, and the bank's own tree (five delay buffers, the register
+tree, then the SRAM's own buffer, 78.2 ps) adds 261 ps. The trunk's stages,
+late arrival at each output, extracted:
+
+.. code-block:: text
+
+   clk 9.6  pin 33.9  corner 77.5  root_1 133.9  root 199.5  east 275.7  tap2 318.5  bank6 347.1
+
+Each stage takes 24 to 76 ps, the buffer's own delay 24 to 44 ps of it (LVT
+BUFx12f and BUFx16f), against about 19 ps into no load that the
+specification's trunk estimate assumed. The top's registers, grouped by the
+clock driver above them (``5_2_route`` with the round's extraction, SS, mean
+of early and late), spread by place rather than inside a group: the port
+buffers' gated groups are each within 2 to 7 ps, and their means run from
+460.1 ps (``g_port[0]`` head) to 507.3 ps (``g_port[10]`` tail) against the
+top's mean of 482.7 ps.
+
+Two trials on the trunk alone (a build folder of their own, 4 threads, to
+``4_cts``; not recorded runs). Bank stages fed from the halves instead of the
+taps put the bank pins at 365.6 to 369.0 ps after the tree (374.5 to 377.5 ps
+here), since the halves then drove four more stages, and the top's column
+means 13 ps later. SLVT repeaters and bank stages with one LVT delay stage
+more ahead of every top register path put the bank pins at 319.2 to
+321.5 ps after the tree (375 to 378 ps here) and the top's column means at
+505.9 to 517.5 ps (522.3 to 535.2 ps). It was not carried on: the top's
+registers are not later than the banks' registers (the head register and
+the bank register of the path above are clocked at 498.3 and 501.2 ps), only
+the SRAM clock pins are, so moving the banks earlier against the top costs
+the request paths into the banks as much as it gains in skew.
+
+The routed picture ``runs/babax_hn_route.png`` is this run's final database
+(``make route_image LEVEL=babax_hn``).

@@ -9,7 +9,9 @@ switchable rail. The specification is [doc/spec.rst](doc/spec.rst), the port
 and protocol contract [doc/interface.rst](doc/interface.rst).
 The integration notes for placing the home in a cluster are [doc/integration.rst](doc/integration.rst).
 
-![routed top](runs/babax_hn_route.png)
+![routed top, run top_entry_moves](runs/babax_hn_route.png)
+
+The routed top of run `top_entry_moves` (final database, `make route_image LEVEL=babax_hn`).
 
 ## Targets and measured results
 
@@ -22,51 +24,30 @@ registers, so no opcode decode lies between a request pin and a register
 with the L2 returns budgeted at 800 ps and an ECO setup margin of 10 ps gave
 SIGNOFF PASS in all three modes, 28 checks passed, with +0.5 ps of setup at SS
 and +4.1 ps of hold at FF (`bank_signoff`, commit `300c8e8`, record
-`runs/hn_bank_budget.rst`). The top of this RTL is routed, and the
-sign-off command ran on it whole in all three modes (`top_route`, commit
-`cc4989f`, record `runs/top_route.rst`), on `bank_signoff`'s views and GDS:
-SIGNOFF FAIL with 24
-checks passed, where the two failures (`ir`, `levels`) are pending rows whose
-checks now pass and were removed; slack, clocks and electrical stay open.
-Setup at SS is -72.7 ps on 18 endpoints (request inputs into port 1's head
-register), output setup -21.0 ps on 4, hold -4.2 ps on one input path; 146
-pins are over the slew limit at SS, most behind the clamps of banks 4 to 7,
-which repair does not touch. IR drop is within 1.8% on every rail
-(`VDD_SW` 1.56%), gate simulation of the final netlist passes, and the
-power-off simulation and UPF check pass on the final layout. The bank is signed off and
-the top is not; every miss is listed in `signoff/pending`. The flow of this
-commit differs from `top_route`'s: a buffer beside each clamp output, trunk
-delay stages rebalanced from `top_route`'s measured column arrivals, the
-port-buffer entries' input selects moved with their registers and the epoch
-counters' clock gate fed from the trunk's half stage, an ECO hold margin of
-12 ps, and, in the ECO round, a slew repair on the extracted wires, a local
-buffer for clock loads far from their clock buffer, an incremental route that
-may end with congestion and a whole global route after it. A run without
-the placement changes, and without the whole global route until its fourth
-ECO attempt (`top_clamp_buffers`,
-record `runs/top_clamp_buffers.rst`) was detail-routed with 0 violations; its
-ECO round left setup at -83.3 ps on 4 endpoints and hold at -6.5 ps at SS on
-one on its estimate, but the round's full reroute, which ends its global route
-with congestion left, laid touched nets along the spine's north edge as long
-detours on M2 and M3 (one of 104 um as 502 um), and its final stage reads
--660.8 ps of setup at SS. With the top's ECO round now routing every net
-globally again after its incremental route (commit `54a4c27`), the same
-database's final stage reads -136.5 ps, against `top_route`'s -58.1 ps.
-Sign-off was not run on either, so none of their figures are in this table.
-The newest top run, `top_entry_moves` (record `runs/top_entry_moves.rst`,
-flow of commit `0d0fb81`), moves each port-buffer entry's input select with
-its register into the port's slice of the spine and feeds the epoch counters'
-clock gate from the trunk's half stage: both global routes have 0 overflow,
-setup on the global route is -22.5 ps (TNS -63.6 ps; `top_clamp_buffers`
--111.3 ps), detailed routing ends with 0 violations, and the extracted routed
-database reads -42.0 ps of setup at SS (TNS -454.2 ps) and -19.0 ps of hold at
-FF before the ECO round (`top_route` -142.8 ps). Its ECO round first stopped
-with EST-0104 in the top's repair; with that repair moved ahead of the local
-clock buffers (commit `b9f9373`) the round reaches +10.4 ps of setup at SS
-and +12.0 ps of hold at SS and FF on its own estimate, with no negative slack.
-Its reroute, final stage, GDS and sign-off had not finished at this commit,
-so none of its figures are in this table. Other figures come from the
-runs named in the last column (rows of `runs/runs.csv`, records in `runs/`).
+`runs/hn_bank_budget.rst`). The top of this RTL is routed with the flow of this commit
+(`top_entry_moves`, record `runs/top_entry_moves.rst`: layout made at commit
+`7ede990`, whose flow differs from this commit's only in the Makefile's
+default thread count), and the sign-off command ran on it whole in all three
+modes, on `bank_signoff`'s views and GDS: SIGNOFF OPEN, 26 checks passed,
+with slack, clocks and electrical open, each on a pending row. Setup at SS is
+-85.0 ps on 37 endpoints (bank 7's clamp isolation register into the register
+port's read-hold registers), output setup -16.0 ps on 10, hold -23.5 ps at SS
+and -29.2 ps at FF on request inputs into port 10's tail registers. The ECO
+round had reached +10.4 ps of setup and +12.0 ps of hold on its own estimate;
+the whole global and detailed route after it moved setup by 95 ps and hold by
+36 to 41 ps. 144 pins are over the slew limit at SS (worst 834 ps), and three
+barrier registers of port 13 sit 79.9 ps from the mean clock arrival with
+80.7 ps of clock slew at TT. IR drop is within 1.56% on every rail, gate
+simulation of the final netlist passes, and the power-off simulation, the UPF
+check and scan shift pass on the final layout. Flat over both levels, setup
+is -85.0 ps, and the clock reaches its sinks from 413.9 to 608.4 ps with
+120.7 ps of skew. The bank is signed off and the top is not; every miss is
+listed in `signoff/pending`. The earlier top runs stay in their records:
+`top_route` (commit `cc4989f`, older flow: SIGNOFF FAIL, setup -72.7 ps,
+hold -4.2 ps, 146 slew pins, port registers 84.0 ps from the mean, flat skew
+172.3 ps) and `top_clamp_buffers` (not signed off). The figures below come
+from the runs named in the last column (rows of `runs/runs.csv`, records in
+`runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -76,17 +57,17 @@ runs named in the last column (rows of `runs/runs.csv`, records in `runs/`).
 | Line and branch coverage | 90% each | top 99.34% and 98.94%, bank 99.34% and 98.78% | `signoff run --only coverage`, `port_inputs`, `crossbar_retime` |
 | Testbench mutants | 85% of 30, 70% of 20 in control | top 30 of 30 (one more proved equivalent) and 19 of 20, bank 29 of 30 and 17 of 20 | `signoff run --only mutants`, `port_inputs`, `crossbar_retime` |
 | Bank cells at synthesis | 46,000 ceiling | 22,574 | `make synth`, `bank_signoff` |
-| Top logic cells at synthesis | 40,000 ceiling | 30,562 (62,932 placed and routed in `top_route`) | `make synth LEVEL=babax_hn`, `top_route` |
+| Top logic cells at synthesis | 40,000 ceiling | 30,562 (60,891 placed and routed in `top_entry_moves`) | `make synth LEVEL=babax_hn`, `top_entry_moves` |
 | Bank outline | 1.6:1 at 54%, die 12,100 um2 at most | 137.8 x 86.9 um (11,981 um2), 1.60:1, 54.0% at floorplan | `hn_bank_stacks` |
-| Top outline | two rows of four banks, channels 12 um or less | 604.4 x 277.0 um, channels 9.94 um, strips 11.66 um, 80 um spine | `top_route` |
-| Routing, DRC, LVS | clean, layers to M5 (bank) and M7 (top) | bank: 0 router violations, routing, DRC and LVS pass; top: the same, DRC on 342 of 1,708 windows | `bank_signoff`, `top_route` |
-| Setup at SS | slack 0 or more, every mode | bank +0.5 ps, every mode; top -72.7 ps in `func` (18 endpoints) and `fold` (11), outputs -21.0 ps (4); flat: see own checks | `bank_signoff`, `top_route` |
-| Hold | slack 0 or more, every mode | bank +4.1 ps at FF, +17.6 ps at SS, every mode; top -4.2 ps at SS and -3.1 ps at FF (one request input into `g_port[9]`'s tail register, 1 to 3 endpoints) | `bank_signoff`, `top_route` |
-| Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank: mean arrival 239.9 ps at SS with the port's slope, skew 35.1 ps, port registers within 21.3 ps of the mean, clock-pin slew 27.8 ps at TT; top: banks' first clock cells 347.6 to 368.0 ps, home 380.3 to 622.1 ps, skew 172.3 ps, top port registers up to 84.0 ps from the mean (96 of 3,883), clock-pin slew 138.8 ps at TT on 10 pins | `bank_signoff`, `top_route`, own scripts |
-| SLVT share | 28% of cells at most | bank 2.2%, top 7.9%, home 3.5% | `scripts/layout_targets.py`, `top_route` |
-| IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.24% (`bank_signoff`); top `VDD` 1.40%, `VDD_SW` 1.56%, `VSS` 1.23% | sign-off runs, `top_route` |
-| Power at storm activity | recorded | bank 23.2 mW (`bank_signoff`), home 197.4 mW (TT, each bank at its own run's 23.17 mW) | sign-off runs, `top_route` |
-| Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF PASS (28 passed); top SIGNOFF FAIL (24 passed; failed: ir and levels, on pending rows whose checks now pass, removed since; open: slack, clocks, electrical) | `bank_signoff`, `top_route` |
+| Top outline | two rows of four banks, channels 12 um or less | 604.4 x 277.0 um, channels 9.94 um, strips 11.66 um, 80 um spine | `top_entry_moves` |
+| Routing, DRC, LVS | clean, layers to M5 (bank) and M7 (top) | bank: 0 router violations, routing, DRC and LVS pass; top: the same, DRC on 342 of 1,708 windows | `bank_signoff`, `top_entry_moves` |
+| Setup at SS | slack 0 or more, every mode | bank +0.5 ps, every mode; top -85.0 ps in `func` (37 endpoints), -30.6 ps in `fold` (18), -9.4 ps in `shift` (2), outputs -16.0 ps (10); flat: see own checks | `bank_signoff`, `top_entry_moves` |
+| Hold | slack 0 or more, every mode | bank +4.1 ps at FF, +17.6 ps at SS, every mode; top -23.5 ps at SS and -29.2 ps at FF (request inputs into `g_port[10]`'s tail registers, 38 and 49 endpoints) | `bank_signoff`, `top_entry_moves` |
+| Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank: mean arrival 239.9 ps at SS with the port's slope, skew 35.1 ps, port registers within 21.3 ps of the mean, clock-pin slew 27.8 ps at TT; top: banks' first clock cells 343.8 to 354.2 ps (7 of 16 after 350 ps), home 413.9 to 608.4 ps, skew 120.7 ps, top port registers up to 79.9 ps from the mean (3 of 3,876), clock-pin slew 80.7 ps at TT on 3 pins | `bank_signoff`, `top_entry_moves`, own scripts |
+| SLVT share | 28% of cells at most | bank 2.2%, top 9.7%, home 3.9% | `scripts/layout_targets.py`, `top_entry_moves` |
+| IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.24% (`bank_signoff`); top `VDD` 1.40%, `VDD_SW` 1.56%, `VSS` 1.23% | sign-off runs, `top_entry_moves` |
+| Power at storm activity | recorded | bank 23.2 mW (`bank_signoff`), home 198.0 mW (TT, each bank at its own run's 23.17 mW) | sign-off runs, `top_entry_moves` |
+| Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF PASS (28 passed); top SIGNOFF OPEN (26 passed; open: slack, clocks, electrical) | `bank_signoff`, `top_entry_moves` |
 | Own scripts | pass | see the table under Status | |
 
 The SRAMs have a typical-only, abstract model, so every timing and power figure
@@ -110,7 +91,7 @@ models, the RTL of both levels, the testbench (twelve runs, coverage above 90%
 at both levels), the reference model, scan stitching by location (four chains
 of 1,287 in the bank, eight in `clk` and one in `reg_clk` at the top), both
 levels through detailed routing, extraction and GDS, the top's designed clock
-trunk, the top's IR drop within 1.8% on every rail (`top_route`), the bank's sign-off (SIGNOFF PASS in all three modes, `bank_signoff`),
+trunk, the top's IR drop within 1.8% on every rail (`top_route`, `top_entry_moves`), the bank's sign-off (SIGNOFF PASS in all three modes, `bank_signoff`),
 and CI (`make ci`).
 
 The bank's floorplan was redesigned because its SRAM pairs left channels
@@ -121,66 +102,65 @@ ps, and -20 ps with stronger clock gates (`hn_bank_stacks`). A review of the new
 review); the grid's three pieces a net, the SRAM clock pins at the stacks'
 ends and the pins on strap tracks were fixed in the second run.
 
-The project's own checks, run on the final layouts of `top_route` (top) and
-`bank_signoff` (bank inside it), unless the row names another run:
+The project's own checks, run on the final layouts of `top_entry_moves` (top)
+and `bank_signoff` (bank inside it), unless the row names another run:
 
 | Check | Command | Result |
 |---|---|---|
 | scan shift through every chain | `make scan-shift LEVEL=...` | SCAN SHIFT PASS on the top's final netlist with the bank's (41 chains); the bank's own 4 chains of 1,287 passed on `bank_signoff` |
 | four-state reset, no control output unknown | `bash scripts/xcheck_reset.sh` | XRESET PASS (bank, top, both resets together) on the RTL of `port_inputs` |
-| power-off, no unknown past the clamps | `make power-off` | XPOWER PASS on the final netlists (no unknown data bit past the 968 clamps in 10,515 cycles, the outputs of banks 4 to 7 unknown in 3,214 of them); the 9 planted faults of `make power-faults` failed as they must on `top_clamp_buffers`' final netlist (third ECO attempt) and the bank's (296 s) |
+| power-off, no unknown past the clamps | `make power-off` | XPOWER PASS on the final netlists (no unknown data bit past the 968 clamps in 10,515 cycles, the outputs of banks 4 to 7 unknown in 3,214 of them; 704 s); the 9 planted faults of `make power-faults` failed as they must on this final netlist and the bank's |
 | UPF against the top's final layout | `make upf` | UPF CHECK PASS |
-| flat timing across the hierarchy, SS and FF, every mode | `bash scripts/flat_timing.sh` | FAIL: setup -106.2 ps at SS in `func` and `fold` (the top's worst input path against the flat mean clock arrival; head registers into the banks' request registers -35.1 ps); `shift` and hold pass (+0.3 ps at FF) |
-| insertion delay and skew over every register | part of `scripts/flat_timing.sh` | FAIL: `clk` 380.3 to 622.1 ps at SS (cap 595), skew 172.3 ps (cap 100); `reg_clk` 120.4 to 147.6 ps |
-| root to bank clock cells, flat and extracted | `scripts/bank_clock_pins.tcl` | FAIL: 347.6 to 368.0 ps at SS against 350 ps, 13 of 16 cells after it |
-| SLVT, utilization, aspect, channels, layers | `scripts/layout_targets.py` | PASS (11 checks) |
+| flat timing across the hierarchy, SS and FF, every mode | `bash scripts/flat_timing.sh` | FAIL: setup -85.0 ps at SS in `func` (115 endpoints), -75.4 ps in `fold`, -9.4 ps in `shift` (head registers into the banks' request registers -43.5 ps); hold -11.1 ps at SS and -3.6 ps at FF on the top's own paths, +16.4 ps across the boundary (540 s) |
+| insertion delay and skew over every register | part of `scripts/flat_timing.sh` | FAIL: `clk` 413.9 to 608.4 ps at SS (cap 595), skew 120.7 ps (cap 100); `reg_clk` 131.1 to 159.5 ps |
+| root to bank clock cells, flat and extracted | `scripts/bank_clock_pins.tcl` | FAIL: 343.8 to 354.2 ps at SS against 350 ps, 7 of 16 cells after it |
+| SLVT, utilization, aspect, channels, layers | `scripts/layout_targets.py` | PASS (11 checks; SLVT 9.7% at the top, 3.9% over the home) |
 | timing exceptions by endpoint, each a crossing between `clk` and `reg_clk` or an asynchronous input into a synchronizer | `make exceptions LEVEL=...` | PASS on the top's final netlist: 18 (8 path exceptions, 10 constants), 7,506 excepted endpoints over the three modes, none unproven; the bank's on `bank_signoff`: 4 constants, no path exception, none unproven |
-| IR drop by part of the top | `scripts/ir_regions.py` | PASS: `VDD_SW` banks 4 to 7 1.49 to 1.56%, `VDD` banks 0 to 3 1.32 to 1.40%, `VSS` banks 1.14 to 1.23%, spine 0.55% `VDD` |
-| hand-off views | `make views LEVEL=...` | CHECK VIEWS PASS on both final layouts (`top_route`, `bank_signoff`) |
+| IR drop by part of the top | `scripts/ir_regions.py` | PASS: `VDD_SW` banks 4 to 7 1.49 to 1.56%, `VDD` banks 0 to 3 1.32 to 1.40%, `VSS` banks 1.14 to 1.23%, spine 0.45% `VDD` |
+| hand-off views | `make views LEVEL=...` | CHECK VIEWS PASS on both final layouts (`top_entry_moves`, 482 s; `bank_signoff`) |
 | FILL beat 7 under STOREs to its line every four cycles | `bash scripts/bench_run.sh fill_tail_stream` | PASS on the RTL of `port_inputs`: 9 cycles (7 before `crossbar_retime`, 63 before the starvation guard's change, against 32) |
 
 Each ran alone on those layouts, outside `make signoff`.
 
 Open:
 
-- Top ECO round on `top_entry_moves`: the round's figures (+10.4 ps setup,
-  +12.0 ps hold) are before its reroute; the run's final stage and sign-off
-  are still to run. The EST-0104 stop was avoided by the order of two steps;
-  its cause inside the estimator was not read.
-- Top slack (`top_route`): setup -72.7 ps at SS on 18 endpoints, led by
-  request inputs that cross the spine to their port's head register
-  (409 ps of buffered wire for `creq1_data[17]`), outputs -21.0 ps on 4
-  response outputs behind bank 7's clamps, hold -4.2 ps on one request input.
-  The ECO round left -75.3 ps and +5.0 ps, and its full detailed route moved
-  hold by 8 to 10 ps. Flat, setup is -106.2 ps, since the input budgets count
-  from the flat mean clock arrival.
-- Top slew: 146 pins over 320 ps at SS (worst 1.435 ns) in `top_route`, 16
-  on nets driven by the dont_touch clamps of banks 4 to 7. The flow now puts a
-  buffer beside each clamp; in `top_clamp_buffers` the worst clamp net on the
-  global route went from 942.5 ps to 751.9 ps, since the route takes the
-  south copies' wires around the banks on the lower layers, which repair's
-  own estimate does not see. Two single-load nets that the route laid longer
-  than repair saw (about 600 ps) are open with it. The ECO round's slew repair
-  on extracted wires found 107 pins over the limit; after the round's reroute
-  the final stage of `top_clamp_buffers` still reports 107 pins over the limit
-  (worst 670.8 ps), not measured at sign-off.
-- Top clocks: port registers up to 84.0 ps from the mean arrival (limit
-  55.5 ps), clock-pin slew 138.8 ps at TT on 10 pins (limit 60 ps), flat
-  insertion 380.3 to 622.1 ps (limit 595 ps) and skew 172.3 ps (limit
-  100 ps); the trunk reaches the banks' first clock cells at 347.6 to
-  368.0 ps (limit 350 ps).
-- The top's whole sign-off run ended SIGNOFF FAIL on two pending rows whose
-  checks now pass (`ir`, `levels`); the rows were removed, and
-  `signoff run --only ir,levels` on the same layout then passed both (SIGNOFF
-  PARTIAL). The whole run was not repeated, so no whole run has yet shown the
-  top's verdict as OPEN.
+- Top slack (`top_entry_moves`): setup -85.0 ps at SS on 37 endpoints, led
+  by bank 7's clamp isolation register into the register port's read-hold
+  registers (250 ps of the path in one wire buffer; the net's routed length
+  was not read), outputs -16.0 ps on 10 response outputs of bank 4, hold
+  -23.5 ps at SS and -29.2 ps at FF on request inputs into port 10's tail
+  registers. The ECO round's own estimate (+10.4 ps setup, +12.0 ps hold)
+  did not hold through the whole global and detailed route that follows it,
+  which moved setup by 95 ps and hold by 36 to 41 ps; `top_clamp_buffers`
+  showed the same (-83.3 ps in its round, -136.5 ps final).
+- Top slew: 144 pins over 320 ps at SS (worst 834 ps on an L2 request output
+  of link 6), 59 at TT and 55 at FF, after the round repaired slew on the
+  extracted wires (92 to 21 pins on its estimate) and routed every net again.
+- Top clocks: three barrier registers of port 13, in the east edge strip,
+  79.9 ps from the mean arrival (limit 55.5 ps) with 80.7 ps of clock slew at
+  TT (limit 60 ps).
+- Flat timing: setup -85.0 ps at SS in `func` and -75.4 ps in `fold`, hold
+  -11.1 ps at SS; across the boundary the worst paths are port-buffer head
+  registers into the banks' request registers (-43.5 ps), whose last top gate
+  is an INVx1 driving the bank's input at 280 ps of slew.
+- Flat clock: insertion 413.9 to 608.4 ps (limit 595 ps), skew 120.7 ps
+  (limit 100 ps). The latest sinks are the banks' SRAM clock pins, 261 ps
+  after the trunk's bank buffer; the top's own registers span 109.0 ps, by
+  the place of each port buffer's gated group (group means 460.1 to
+  507.3 ps). The trunk's stages take 24 to 76 ps each against the
+  specification's estimate of about 19 ps of buffer delay per stage; the
+  banks' first clock cells are reached at 343.8 to 354.2 ps (limit 350 ps).
+- The EST-0104 stop of the top's ECO round was avoided by the order of two
+  steps; its cause inside the estimator was not read.
 - Update latency: an uncontended STORE that reaches its bank off the bank's
   phase takes 7 cycles since the crossbar registers its grant ahead of the
   bank (`crossbar_retime`), the whole limit. The latency run had counted one
   edge more than the specification's count and now counts to the edge that
   loads the response register.
 - Bank margins: the signed-off bank keeps +0.5 ps of setup at SS and +4.1 ps
-  of hold at FF; flat over `top_route`, hold is +0.3 ps at FF.
+  of hold at FF; flat over `top_entry_moves`, hold is -3.6 ps at FF on the
+  top's own paths, and the worst hold path across a bank boundary has
+  +16.4 ps (an L2 fill register of link 0 into bank 0).
 - The response queue's second entry cannot be written from the top, so two
   control mutants of the bank survive (`response_queue`); the top's park rule
   for replays cannot be reached with six PFT entries, so one control mutant of
