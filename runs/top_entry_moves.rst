@@ -328,3 +328,22 @@ the request paths into the banks as much as it gains in skew.
 
 The routed picture ``runs/babax_hn_route.png`` is this run's final database
 (``make route_image LEVEL=babax_hn``).
+
+Worst paths read on the final database
+--------------------------------------
+
+Read with the sign-off folder's SS parasitics and SS libraries (OpenROAD, one
+corner):
+
+- Hold at SS, ``creq10_data[40]`` into ``g_port[10].u_buffer.tail_data[40]_reg``
+  (-23.5 ps): the input's budget counts from the register nearest the mean
+  arrival (441.2 ps early), while port 10's tail registers are clocked at
+  553.9 ps late, 85.9 ps of it in their clock gate (``ICGx1_ASAP7_75t_R``,
+  61.8 ps of slew out) behind the column's gate tree. Before the round the
+  same register was clocked at 544.5 ps late (``5_2_route``, extracted).
+- Setup at SS, bank 7's isolation register into ``u_reg_port.read_hold[23]``
+  (-85.0 ps): the net ``bank_init_done[7]`` runs from the clamp buffer at
+  (570.6, 101.0) um west through buffers at x 501, 438, 394 and 350 um to
+  ``wire1119`` at (205.7, 132.6) um, which drives its two loads at x 120 um
+  in 249.5 ps. The routed length of that last net was not read (the
+  database call returned no number).
