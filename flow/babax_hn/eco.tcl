@@ -28,7 +28,121 @@ proc flow::eco_level_repair {} {
   set start [clock seconds]
   repair_design -slew_margin 10 -cap_margin 10 -max_utilization $flow::max_utilization
   utl::info FLW 84 "design repair on the extracted wires: $before slew violations before, [sta::max_slew_violation_count] after, [expr {[clock seconds] - $start}] s"
+  flow::eco_trunk_slvt
   flow::eco_far_clock_sinks
+  flow::eco_top_clock_shift
+  flow::eco_clock_balance
+}
+
+# clock insertion and skew, flat over both levels (scripts/flat_timing.sh on top_entry_moves'
+# layout, func at SS): 413.9 to 608.4 ps against 595, skew 120.7 ps against 100. The latest sinks
+# are the banks' SRAM clock pins, 261 ps after the bank pin (bank 6: pin at 347.1 ps); the earliest
+# are the top's gated port-buffer registers (g_port[0]'s head registers at 455.5 ps, mean of early and
+# late), whose groups' means spread from 460.1 to 507.3 ps by their distance from the tap; the top's
+# own skew was 109.0 ps. Three steps on the routed database:
+# - the trunk stages that every sink shares (pin to taps) become SLVT, the same footprint, 6 to 8 ps
+#   faster each at SS; every sink comes about 45 ps earlier and no two sinks move apart
+# - the top's registers, behind the taps, get one delay stage ahead of each column tree, each tap's
+#   clock-gate stage and the half-fed gate (BUFx2, about 28 ps at SS into one buffer input), which
+#   brings them up towards the banks' sinks
+# - each leaf driver (clock buffer or gate) whose registers' mean late arrival is more than half a
+#   stage below the top registers' mean gets delay stages ahead of its input, one per stage of
+#   deficit, at most two
+set ::flow::eco_clock_delay_cell BUFx2_ASAP7_75t_L
+set ::flow::eco_clock_delay_ps 28.0
+set ::flow::eco_top_clock_stages 1
+
+# a cell's VT is the last part of its name (_L, _R, _SL); the footprint is the same
+proc flow::eco_trunk_slvt {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![regexp {^clktrunk_(pin|corner|root|west|east|tap\d)(_\d+)?$} $name]} continue
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} faster]} continue
+    replace_cell [get_cells $name] $faster
+    incr count
+  }
+  utl::info FLW 87 "$count shared trunk stages made SLVT"
+}
+
+# count delay stages between an instance's input and the net that drove it, made in the database
+# beside the instance; the round's detailed placement legalizes them
+proc flow::eco_delay_ahead {inst input count prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::flow::eco_clock_delay_cell]
+  set iterm [$inst findITerm $input]
+  set net [$iterm getNet]
+  lassign [$inst getLocation] x y
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer [odb::dbInst_create $block $master ${prefix}_$stage]
+    set next [odb::dbNet_create $block ${prefix}_net_$stage]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation [expr {max(0, $x - ($stage + 1) * [$master getWidth])}] $y
+    $buffer setPlacementStatus PLACED
+    set net $next
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc flow::eco_top_clock_shift {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^clktrunk_(registers\d|gates\d|early_gate\d+)$} $name]} continue
+    flow::eco_delay_ahead $inst A $::flow::eco_top_clock_stages clock_shift_$count
+    incr count
+  }
+  utl::info FLW 88 "$count top register paths of the trunk got $::flow::eco_top_clock_stages delay stage(s) each"
+}
+
+proc flow::eco_clock_balance {} {
+  set groups {}
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set load [sta::sta_to_db_pin $pin]
+    if {$load eq "NULL" || [[[$load getInst] getMaster] isBlock]} continue
+    set net [$load getNet]
+    if {$net eq "NULL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late]} {
+      utl::error FLW 89 "[get_full_name $pin] has no clock arrival"
+    }
+    lappend arrivals $late
+    if {$driver ne ""} { dict lappend groups $driver $late }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set step $::flow::eco_clock_delay_ps
+  set delayed 0
+  set registers 0
+  set index 0
+  dict for {driver lates} $groups {
+    set group [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
+    set stages [expr {min(2, int(floor(($mean - $group) / $step + 0.5)))}]
+    if {$stages < 1} continue
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input CLK
+    } elseif {[string match BUF* $master]} {
+      set input A
+    } else {
+      continue
+    }
+    flow::eco_delay_ahead $driver $input $stages clock_balance_$index
+    incr index
+    incr delayed $stages
+    incr registers [llength $lates]
+  }
+  utl::info FLW 90 [format "top registers' mean clock arrival %.1f ps at SS; %d clock drivers of %d registers got %d delay stages" \
+    $mean $index $registers $delayed]
 }
 
 # registers that the placer put beside their pins in the edge strips take their clock from a tree
