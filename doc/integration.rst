@@ -16,8 +16,8 @@ The figures below come from the clean rebuild (run ``clean_rebuild``, commit
 wrote from its final database (run ``handoff_views``), unless a row names
 another run. The top of the current RTL was routed on the
 bank of ``bank_signoff`` and run through sign-off whole (run
-``top_entry_moves``, layout made at commit ``7ede990``): its outline and pin
-edges are the same, and its clock, IR and pending figures below come from that
+``top_clock_eco``, the routed database of ``top_entry_moves`` through the ECO
+stage of commit ``f022610``): its outline and pin edges are the same, and its clock, IR and pending figures below come from that
 run. ``make views`` passed its read-back
 check on that layout and on ``bank_signoff``'s; the view rows below were
 not yet rewritten from them and stay those of ``handoff_views``. Bank figures come from ``bank_signoff``. Every run is recorded in ``runs/``.
@@ -125,14 +125,14 @@ of skew. The trunk is derived in the specification, section Clocking.
 =========================================  =========  ========================  ========================
 Figure, SS unless stated                   Limit      Measured                  Run
 =========================================  =========  ========================  ========================
-``clk`` insertion, flat, every register    595 ps     413.9 to 608.4 ps         ``top_entry_moves``
-``clk`` skew, flat                         100 ps     120.7 ps                  ``top_entry_moves``
-``clk`` pin to bank clock cell, extracted  350 ps     343.8 to 354.2 ps         ``top_entry_moves``
+``clk`` insertion, flat, every register    595 ps     416.2 to 574.1 ps         ``top_clock_eco``
+``clk`` skew, flat                         100 ps     91.1 ps                   ``top_clock_eco``
+``clk`` pin to bank clock cell, extracted  350 ps     304.4 to 319.3 ps         ``top_clock_eco``
 bank registers after the bank's pin        200 ps     239.9 ps mean, pin slope  ``bank_signoff``
 skew inside the bank                                  35.1 ps                   ``bank_signoff``
-port-register skew, top                    55.5 ps    79.9 ps                   ``top_entry_moves``
-clock-pin slew at TT, top                  60 ps      80.7 ps on 3 pins         ``top_entry_moves``
-``reg_clk`` insertion, flat                           131.1 to 159.5 ps         ``top_entry_moves``
+port-register skew, top                    55.5 ps    72.4 ps                   ``top_clock_eco``
+clock-pin slew at TT, top                  60 ps      83.0 ps on 3 pins         ``top_clock_eco``
+``reg_clk`` insertion, flat                           131.1 to 159.5 ps         ``top_clock_eco``
 ``clk`` pin to bank pin, estimate                     374.5 to 377.5 ps         ``top_entry_moves``
 top registers after the tree, estimate                506.3 to 592.4 ps         ``top_entry_moves``
 =========================================  =========  ========================  ========================
@@ -141,7 +141,10 @@ The last two rows come from the current flow after its clock tree, on
 placement parasitics, and are not signed off. The trunk of the clean rebuild
 ran on minimum-width wire. The current flow routes it on M6 and M7 under a
 wide rule, which put the bank pins at 304 to 311 ps on the global route of
-run ``top_closure``.
+run ``top_closure``. The routed top's ECO round then makes the trunk's ten
+shared stages SLVT and puts a delay stage ahead of the top's own register
+paths and of leaf clock drivers whose registers come early; the extracted
+rows above are of the layout after it (``top_clock_eco``).
 
 The timing model gives its own clock tree path at the ``clk`` pin: 549.5 ps
 least and 465.3 ps greatest at SS, 384.4 ps and 354.8 ps at FF
@@ -368,24 +371,22 @@ Limits
 - The SRAMs have a typical-only, abstract model, taken at every corner with
   twice the usual derate. Every timing figure through an SRAM, the bank's
   power and the IR drops built on it are estimates.
-- The top is not signed off. Its whole sign-off run (``top_entry_moves``)
-  ended SIGNOFF OPEN, 26 checks passed; slack, clocks and electrical are open.
+- The top is not signed off. Its whole sign-off run (``top_clock_eco``)
+  ended SIGNOFF OPEN, 25 checks passed (``lock`` not applicable in the run's
+  own checkout); slack, clocks and electrical are open.
   The bank is signed off: SIGNOFF PASS in all three modes (``bank_signoff``).
 - The pending list holds the items below, each with the figure of its run.
 
 =======================  ==============================================================
 Pending item             Figure
 =======================  ==============================================================
-top slack                setup -85.0 ps at SS in ``func`` (37 endpoints) and -30.6 ps
-                         in ``fold`` (18), outputs -16.0 ps (10), hold -23.5 ps at SS
-                         and -29.2 ps at FF on request inputs (``top_entry_moves``)
-top clocks               port-register skew 79.9 ps at SS, clock-pin slew 80.7 ps at
-                         TT on 3 pins (``top_entry_moves``)
-top electrical           144 pins over 320 ps of slew at SS, worst 834 ps on an L2
-                         request output (``top_entry_moves``)
-flat timing              setup -85.0 ps at SS, hold -11.1 ps at SS and -3.6 ps at FF
-                         (``top_entry_moves``)
-clock insertion          413.9 to 608.4 ps against 595 ps, skew 120.7 ps; the trunk
-                         reaches the banks' first clock cells at 343.8 to 354.2 ps
-                         against 350 ps (``top_entry_moves``)
+top slack                setup -74.3 ps at SS in ``func`` (61 endpoints) and ``fold``
+                         (43), -56.1 ps in ``shift``, outputs -44.5 ps (9), hold
+                         -12.2 ps at SS and -7.5 ps at FF (``top_clock_eco``)
+top clocks               port-register skew 72.4 ps at SS, clock-pin slew 83.0 ps at
+                         TT on 3 pins (``top_clock_eco``)
+top electrical           116 pins over 320 ps of slew at SS, worst 793 ps on an L2
+                         request register (``top_clock_eco``)
+flat timing              setup -98.3 ps at SS, hold -12.2 ps at SS and -6.5 ps at FF
+                         (``top_clock_eco``)
 =======================  ==============================================================

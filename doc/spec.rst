@@ -1090,6 +1090,14 @@ from the tap rather than from the column's tree, because each gate's own
 subtree follows it. The PFT's wide registers are clock-gated by entry through
 ``hn_clock_gate``. ``reg_clk`` has a small tree at the west end.
 
+On the routed top the ECO round makes the ten trunk stages that every sink
+shares (pin to taps) SLVT, which keeps every sink's relative arrival and
+brings all of them earlier, puts one BUFx2 delay stage ahead of each trunk
+stage that feeds only the top's registers, and puts delay stages ahead of
+each leaf clock driver whose registers' mean arrival is more than half a
+stage below the top's mean. Flat over both levels this gave 416.2 to 574.1 ps
+of insertion and 91.1 ps of skew at SS (run ``top_clock_eco``).
+
 The trunk's own nets route on M6 and M7 under a non-default rule, 0.16 um wide
 with 0.072 um spacing. The kit allows only 0.032, 0.16 and 0.288 um wires on
 these layers, so 0.16 um is the narrowest wide wire, and a wire over 0.033 um

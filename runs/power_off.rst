@@ -251,7 +251,10 @@ On the final layout of ``top_entry_moves`` (commit ``7ede990``), with
 PASS: 10,515 cycles, 0 unknown data bits past released clamps, the outputs of
 banks 4 to 7 unknown in 3,214 cycles; 704 s), the UPF check passed on its
 database, and ``make power-faults`` again reported ``power faults: 9 passed,
-0 failed``.
+0 failed``. On ``top_clock_eco``'s final layout (the same routed database
+with the ECO round's clock steps) the power-off simulation passed again
+(10,515 cycles, 0 unknown data bits past released clamps; 714 s) and so did
+the UPF check; ``make power-faults`` was not run on it.
 
 Not checked
 -----------

@@ -157,3 +157,6 @@ top_entry_moves,5_3_eco_before,-42.0,-454.2,-13.7,,,,68805,0097474
 top_entry_moves,5_3_eco_repaired,10.4,0.0,12.0,,,,70497,b9f9373
 top_entry_moves,6_final,-85.0,-1393.6,-45.0,,0,155892.2,273741,7ede990
 top_entry_moves,signoff,-85.0,,-29.2,,,,,7ede990
+top_clock_eco,5_3_eco_repaired,3.7,0.0,12.1,,,,70799,f022610
+top_clock_eco,6_final,-74.3,-1825.1,-12.2,,0,155892.2,274116,f022610
+top_clock_eco,signoff,-74.3,,-12.2,,,,,f022610

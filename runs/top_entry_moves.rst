@@ -245,9 +245,9 @@ The worst setup path runs from bank 7's clamp isolation register through the
 clamp-enable buffers and a clamp AND to the register port's read-hold
 register, 250 ps of it in one wire buffer (``wire1119``, BUFx16f into
 21.5 fF) behind four others; the routed length of that net was not read. The
-clock items are now three barrier registers of port 13 in the east edge strip,
-late on their leaf's long wire. The worst slew pins are on L2 request
-outputs of link 6 and the clamp outputs' nets.
+clock items are now three barrier registers of port 13 in the east edge strip.
+The worst slew pin is the data pin of an L2 request register of link 6
+(``l2_6_req_data[32]_reg/D``, 834 ps).
 
 Own checks on the final layout
 ------------------------------
@@ -326,8 +326,6 @@ the bank register of the path above are clocked at 498.3 and 501.2 ps), only
 the SRAM clock pins are, so moving the banks earlier against the top costs
 the request paths into the banks as much as it gains in skew.
 
-The routed picture ``runs/babax_hn_route.png`` is this run's final database
-(``make route_image LEVEL=babax_hn``).
 
 Worst paths read on the final database
 --------------------------------------

@@ -9,9 +9,9 @@ switchable rail. The specification is [doc/spec.rst](doc/spec.rst), the port
 and protocol contract [doc/interface.rst](doc/interface.rst).
 The integration notes for placing the home in a cluster are [doc/integration.rst](doc/integration.rst).
 
-![routed top, run top_entry_moves](runs/babax_hn_route.png)
+![routed top, run top_clock_eco](runs/babax_hn_route.png)
 
-The routed top of run `top_entry_moves` (final database, `make route_image LEVEL=babax_hn`).
+The routed top of run `top_clock_eco` (final database, `make route_image LEVEL=babax_hn`).
 
 ## Targets and measured results
 
@@ -25,27 +25,30 @@ with the L2 returns budgeted at 800 ps and an ECO setup margin of 10 ps gave
 SIGNOFF PASS in all three modes, 28 checks passed, with +0.5 ps of setup at SS
 and +4.1 ps of hold at FF (`bank_signoff`, commit `300c8e8`, record
 `runs/hn_bank_budget.rst`). The top of this RTL is routed with the flow of this commit
-(`top_entry_moves`, record `runs/top_entry_moves.rst`: layout made at commit
-`7ede990`, whose flow differs from this commit's only in the Makefile's
-default thread count), and the sign-off command ran on it whole in all three
-modes, on `bank_signoff`'s views and GDS: SIGNOFF OPEN, 26 checks passed,
-with slack, clocks and electrical open, each on a pending row. Setup at SS is
--85.0 ps on 37 endpoints (bank 7's clamp isolation register into the register
-port's read-hold registers), output setup -16.0 ps on 10, hold -23.5 ps at SS
-and -29.2 ps at FF on request inputs into port 10's tail registers. The ECO
-round had reached +10.4 ps of setup and +12.0 ps of hold on its own estimate;
-the whole global and detailed route after it moved setup by 95 ps and hold by
-36 to 41 ps. 144 pins are over the slew limit at SS (worst 834 ps), and three
-barrier registers of port 13 sit 79.9 ps from the mean clock arrival with
-80.7 ps of clock slew at TT. IR drop is within 1.56% on every rail, gate
-simulation of the final netlist passes, and the power-off simulation, the UPF
-check and scan shift pass on the final layout. Flat over both levels, setup
-is -85.0 ps, and the clock reaches its sinks from 413.9 to 608.4 ps with
-120.7 ps of skew. The bank is signed off and the top is not; every miss is
-listed in `signoff/pending`. The earlier top runs stay in their records:
+(`top_clock_eco`, record `runs/top_clock_eco.rst`: the routed database of
+`top_entry_moves` through the ECO stage of commit `f022610`, whose flow is
+this commit's), and the sign-off command ran on it whole in all three modes,
+on `bank_signoff`'s views and GDS: SIGNOFF OPEN, 25 checks passed (`lock` not
+applicable in the run's own checkout; it passes here), with slack, clocks and
+electrical open, each on a pending row. The ECO round makes the trunk's
+shared stages SLVT and puts delay stages ahead of the top's register paths
+and of early leaf clock drivers; flat over both levels the clock now reaches
+its sinks from 416.2 to 574.1 ps with 91.1 ps of skew (limits 595 and 100 ps;
+`top_entry_moves`: 413.9 to 608.4 ps and 120.7 ps). Setup at SS is -74.3 ps
+on 61 endpoints in `func` and 43 in `fold` (head registers of the port
+buffers into the banks' request pins), -56.1 ps in `shift`, output setup
+-44.5 ps on 9; hold -12.2 ps at SS and -7.5 ps at FF. 116 pins are over the
+slew limit at SS (worst 793 ps), and three barrier registers of port 15 sit
+72.4 ps from the mean clock arrival with 83.0 ps of clock slew at TT. IR drop
+is within 1.56% on every rail, gate simulation of the final netlist passes,
+and scan shift, the power-off simulation and the UPF check pass on the final
+layout. Flat, setup is -98.3 ps. The bank
+is signed off and the top is not; every miss is listed in `signoff/pending`.
+The earlier top runs stay in their records: `top_entry_moves` (the same
+routed database through the ECO stage without the clock steps: SIGNOFF OPEN,
+26 passed, setup -85.0 ps, hold -29.2 ps, flat clock 413.9 to 608.4 ps),
 `top_route` (commit `cc4989f`, older flow: SIGNOFF FAIL, setup -72.7 ps,
-hold -4.2 ps, 146 slew pins, port registers 84.0 ps from the mean, flat skew
-172.3 ps) and `top_clamp_buffers` (not signed off). The figures below come
+hold -4.2 ps) and `top_clamp_buffers` (not signed off). The figures below come
 from the runs named in the last column (rows of `runs/runs.csv`, records in
 `runs/`).
 
@@ -57,17 +60,17 @@ from the runs named in the last column (rows of `runs/runs.csv`, records in
 | Line and branch coverage | 90% each | top 99.34% and 98.94%, bank 99.34% and 98.78% | `signoff run --only coverage`, `port_inputs`, `crossbar_retime` |
 | Testbench mutants | 85% of 30, 70% of 20 in control | top 30 of 30 (one more proved equivalent) and 19 of 20, bank 29 of 30 and 17 of 20 | `signoff run --only mutants`, `port_inputs`, `crossbar_retime` |
 | Bank cells at synthesis | 46,000 ceiling | 22,574 | `make synth`, `bank_signoff` |
-| Top logic cells at synthesis | 40,000 ceiling | 30,562 (60,891 placed and routed in `top_entry_moves`) | `make synth LEVEL=babax_hn`, `top_entry_moves` |
+| Top logic cells at synthesis | 40,000 ceiling | 30,562 (61,193 placed and routed in `top_clock_eco`) | `make synth LEVEL=babax_hn`, `top_clock_eco` |
 | Bank outline | 1.6:1 at 54%, die 12,100 um2 at most | 137.8 x 86.9 um (11,981 um2), 1.60:1, 54.0% at floorplan | `hn_bank_stacks` |
-| Top outline | two rows of four banks, channels 12 um or less | 604.4 x 277.0 um, channels 9.94 um, strips 11.66 um, 80 um spine | `top_entry_moves` |
-| Routing, DRC, LVS | clean, layers to M5 (bank) and M7 (top) | bank: 0 router violations, routing, DRC and LVS pass; top: the same, DRC on 342 of 1,708 windows | `bank_signoff`, `top_entry_moves` |
-| Setup at SS | slack 0 or more, every mode | bank +0.5 ps, every mode; top -85.0 ps in `func` (37 endpoints), -30.6 ps in `fold` (18), -9.4 ps in `shift` (2), outputs -16.0 ps (10); flat: see own checks | `bank_signoff`, `top_entry_moves` |
-| Hold | slack 0 or more, every mode | bank +4.1 ps at FF, +17.6 ps at SS, every mode; top -23.5 ps at SS and -29.2 ps at FF (request inputs into `g_port[10]`'s tail registers, 38 and 49 endpoints) | `bank_signoff`, `top_entry_moves` |
-| Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank: mean arrival 239.9 ps at SS with the port's slope, skew 35.1 ps, port registers within 21.3 ps of the mean, clock-pin slew 27.8 ps at TT; top: banks' first clock cells 343.8 to 354.2 ps (7 of 16 after 350 ps), home 413.9 to 608.4 ps, skew 120.7 ps, top port registers up to 79.9 ps from the mean (3 of 3,876), clock-pin slew 80.7 ps at TT on 3 pins | `bank_signoff`, `top_entry_moves`, own scripts |
-| SLVT share | 28% of cells at most | bank 2.2%, top 9.7%, home 3.9% | `scripts/layout_targets.py`, `top_entry_moves` |
-| IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.24% (`bank_signoff`); top `VDD` 1.40%, `VDD_SW` 1.56%, `VSS` 1.23% | sign-off runs, `top_entry_moves` |
-| Power at storm activity | recorded | bank 23.2 mW (`bank_signoff`), home 198.0 mW (TT, each bank at its own run's 23.17 mW) | sign-off runs, `top_entry_moves` |
-| Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF PASS (28 passed); top SIGNOFF OPEN (26 passed; open: slack, clocks, electrical) | `bank_signoff`, `top_entry_moves` |
+| Top outline | two rows of four banks, channels 12 um or less | 604.4 x 277.0 um, channels 9.94 um, strips 11.66 um, 80 um spine | `top_clock_eco` |
+| Routing, DRC, LVS | clean, layers to M5 (bank) and M7 (top) | bank: 0 router violations, routing, DRC and LVS pass; top: the same, DRC on 342 of 1,708 windows | `bank_signoff`, `top_clock_eco` |
+| Setup at SS | slack 0 or more, every mode | bank +0.5 ps, every mode; top -74.3 ps in `func` (61 endpoints) and `fold` (43), -56.1 ps in `shift` (10), outputs -44.5 ps (9); flat: see own checks | `bank_signoff`, `top_clock_eco` |
+| Hold | slack 0 or more, every mode | bank +4.1 ps at FF, +17.6 ps at SS, every mode; top -12.2 ps at SS (epoch counters into their snapshot registers' scan inputs, 128 endpoints) and -7.5 ps at FF (request inputs into `g_port[2]`'s tail registers, 35) | `bank_signoff`, `top_clock_eco` |
+| Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank: mean arrival 239.9 ps at SS with the port's slope, skew 35.1 ps, port registers within 21.3 ps of the mean, clock-pin slew 27.8 ps at TT; top: banks' first clock cells 304.4 to 319.3 ps, home 416.2 to 574.1 ps, skew 91.1 ps, top port registers up to 72.4 ps from the mean (3 of 3,876), clock-pin slew 83.0 ps at TT on 3 pins | `bank_signoff`, `top_clock_eco`, own scripts |
+| SLVT share | 28% of cells at most | bank 2.2%, top 9.7%, home 3.9% | `scripts/layout_targets.py`, `top_clock_eco` |
+| IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.24% (`bank_signoff`); top `VDD` 1.40%, `VDD_SW` 1.56%, `VSS` 1.23% | sign-off runs, `top_clock_eco` |
+| Power at storm activity | recorded | bank 23.2 mW (`bank_signoff`), home 198.1 mW (TT, each bank at its own run's 23.17 mW) | sign-off runs, `top_clock_eco` |
+| Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF PASS (28 passed); top SIGNOFF OPEN (25 passed, `lock` not applicable in the run's checkout; open: slack, clocks, electrical) | `bank_signoff`, `top_clock_eco` |
 | Own scripts | pass | see the table under Status | |
 
 The SRAMs have a typical-only, abstract model, so every timing and power figure
@@ -91,7 +94,7 @@ models, the RTL of both levels, the testbench (twelve runs, coverage above 90%
 at both levels), the reference model, scan stitching by location (four chains
 of 1,287 in the bank, eight in `clk` and one in `reg_clk` at the top), both
 levels through detailed routing, extraction and GDS, the top's designed clock
-trunk, the top's IR drop within 1.8% on every rail (`top_route`, `top_entry_moves`), the bank's sign-off (SIGNOFF PASS in all three modes, `bank_signoff`),
+trunk, the top's IR drop within 1.8% on every rail (`top_route`, `top_entry_moves`, `top_clock_eco`), the home's flat clock insertion and skew and the trunk's reach of the banks' first clock cells within 350 ps (own checks, `top_clock_eco`), the bank's sign-off (SIGNOFF PASS in all three modes, `bank_signoff`),
 and CI (`make ci`).
 
 The bank's floorplan was redesigned because its SRAM pairs left channels
@@ -102,54 +105,54 @@ ps, and -20 ps with stronger clock gates (`hn_bank_stacks`). A review of the new
 review); the grid's three pieces a net, the SRAM clock pins at the stacks'
 ends and the pins on strap tracks were fixed in the second run.
 
-The project's own checks, run on the final layouts of `top_entry_moves` (top)
+The project's own checks, run on the final layouts of `top_clock_eco` (top)
 and `bank_signoff` (bank inside it), unless the row names another run:
 
 | Check | Command | Result |
 |---|---|---|
 | scan shift through every chain | `make scan-shift LEVEL=...` | SCAN SHIFT PASS on the top's final netlist with the bank's (41 chains); the bank's own 4 chains of 1,287 passed on `bank_signoff` |
 | four-state reset, no control output unknown | `bash scripts/xcheck_reset.sh` | XRESET PASS (bank, top, both resets together) on the RTL of `port_inputs` |
-| power-off, no unknown past the clamps | `make power-off` | XPOWER PASS on the final netlists (no unknown data bit past the 968 clamps in 10,515 cycles, the outputs of banks 4 to 7 unknown in 3,214 of them; 704 s); the 9 planted faults of `make power-faults` failed as they must on this final netlist and the bank's |
+| power-off, no unknown past the clamps | `make power-off` | XPOWER PASS on the final netlists (no unknown data bit past the 968 clamps in 10,515 cycles, the outputs of banks 4 to 7 unknown in 3,214 of them; 714 s); the 9 planted faults of `make power-faults` failed as they must on `top_entry_moves`' final netlist and the bank's (not run on `top_clock_eco`'s) |
 | UPF against the top's final layout | `make upf` | UPF CHECK PASS |
-| flat timing across the hierarchy, SS and FF, every mode | `bash scripts/flat_timing.sh` | FAIL: setup -85.0 ps at SS in `func` (115 endpoints), -75.4 ps in `fold`, -9.4 ps in `shift` (head registers into the banks' request registers -43.5 ps); hold -11.1 ps at SS and -3.6 ps at FF on the top's own paths, +16.4 ps across the boundary (540 s) |
-| insertion delay and skew over every register | part of `scripts/flat_timing.sh` | FAIL: `clk` 413.9 to 608.4 ps at SS (cap 595), skew 120.7 ps (cap 100); `reg_clk` 131.1 to 159.5 ps |
-| root to bank clock cells, flat and extracted | `scripts/bank_clock_pins.tcl` | FAIL: 343.8 to 354.2 ps at SS against 350 ps, 7 of 16 cells after it |
+| flat timing across the hierarchy, SS and FF, every mode | `bash scripts/flat_timing.sh` | FAIL: setup -98.3 ps at SS in `func` (122 endpoints) and `fold` (104), -56.1 ps in `shift` (head registers of the port buffers into the banks' request registers, launched at 496.4 ps and captured at 461.3 ps); hold -12.2 ps at SS and -6.5 ps at FF on the top's own paths, +34.1 ps across the boundary (487 s) |
+| insertion delay and skew over every register | part of `scripts/flat_timing.sh` | PASS: `clk` 416.2 to 574.1 ps at SS (cap 595), skew 91.1 ps (cap 100); `reg_clk` 131.1 to 159.5 ps (`top_entry_moves`: FAIL, 413.9 to 608.4 ps, 120.7 ps) |
+| root to bank clock cells, flat and extracted | `scripts/bank_clock_pins.tcl` | PASS: 304.4 to 319.3 ps at SS against 350 ps (`top_entry_moves`: 343.8 to 354.2 ps, 7 of 16 after it) |
 | SLVT, utilization, aspect, channels, layers | `scripts/layout_targets.py` | PASS (11 checks; SLVT 9.7% at the top, 3.9% over the home) |
 | timing exceptions by endpoint, each a crossing between `clk` and `reg_clk` or an asynchronous input into a synchronizer | `make exceptions LEVEL=...` | PASS on the top's final netlist: 18 (8 path exceptions, 10 constants), 7,506 excepted endpoints over the three modes, none unproven; the bank's on `bank_signoff`: 4 constants, no path exception, none unproven |
-| IR drop by part of the top | `scripts/ir_regions.py` | PASS: `VDD_SW` banks 4 to 7 1.49 to 1.56%, `VDD` banks 0 to 3 1.32 to 1.40%, `VSS` banks 1.14 to 1.23%, spine 0.45% `VDD` |
-| hand-off views | `make views LEVEL=...` | CHECK VIEWS PASS on both final layouts (`top_entry_moves`, 482 s; `bank_signoff`) |
+| IR drop by part of the top | `scripts/ir_regions.py` | PASS: `VDD_SW` banks 4 to 7 1.49 to 1.56%, `VDD` banks 0 to 3 1.32 to 1.40%, `VSS` banks 1.14 to 1.23%, spine 0.47% `VDD` |
+| hand-off views | `make views LEVEL=...` | CHECK VIEWS PASS on both final layouts (`top_clock_eco`; `bank_signoff`) |
 | FILL beat 7 under STOREs to its line every four cycles | `bash scripts/bench_run.sh fill_tail_stream` | PASS on the RTL of `port_inputs`: 9 cycles (7 before `crossbar_retime`, 63 before the starvation guard's change, against 32) |
 
 Each ran alone on those layouts, outside `make signoff`.
 
 Open:
 
-- Top slack (`top_entry_moves`): setup -85.0 ps at SS on 37 endpoints, led
-  by bank 7's clamp isolation register into the register port's read-hold
-  registers (250 ps of the path in one wire buffer; the net's routed length
-  was not read), outputs -16.0 ps on 10 response outputs of bank 4, hold
-  -23.5 ps at SS and -29.2 ps at FF on request inputs into port 10's tail
-  registers. The ECO round's own estimate (+10.4 ps setup, +12.0 ps hold)
-  did not hold through the whole global and detailed route that follows it,
-  which moved setup by 95 ps and hold by 36 to 41 ps; `top_clamp_buffers`
-  showed the same (-83.3 ps in its round, -136.5 ps final).
-- Top slew: 144 pins over 320 ps at SS (worst 834 ps on an L2 request output
-  of link 6), 59 at TT and 55 at FF, after the round repaired slew on the
-  extracted wires (92 to 21 pins on its estimate) and routed every net again.
-- Top clocks: three barrier registers of port 13, in the east edge strip,
-  79.9 ps from the mean arrival (limit 55.5 ps) with 80.7 ps of clock slew at
+- Top slack (`top_clock_eco`): setup -74.3 ps at SS on 61 endpoints in
+  `func` and 43 in `fold`, led by head registers of the port buffers into the
+  banks' request pins; `shift` -56.1 ps on the register port's read-hold
+  registers; outputs -44.5 ps on 9 (the worst an L2 request output of link 4); hold -12.2 ps at SS
+  (epoch counters into their snapshot registers' scan inputs, 128 endpoints)
+  and -7.5 ps at FF (request inputs into port 2's tail registers). The ECO
+  round's own estimate (+3.7 ps setup, +12.1 ps hold) did not hold through
+  the whole global and detailed route that follows it, as in
+  `top_entry_moves` (+10.4 ps in its round, -85.0 ps at sign-off) and
+  `top_clamp_buffers`.
+- Flat timing: setup -98.3 ps at SS. The request paths into the banks run
+  from head registers clocked at about 496 ps into bank registers clocked at
+  about 461 ps since the round's clock steps, through up to six wire buffers
+  across the spine; with the home's skew limit the banks' registers cannot be
+  clocked much later than the top's, so these paths need a shorter data
+  path. Hold -12.2 ps at SS.
+- Top slew: 116 pins over 320 ps at SS (worst 793 ps on an L2 request output
+  of link 6), 56 at TT and 49 at FF.
+- Top clocks: three barrier registers of port 15, in the east edge strip,
+  72.4 ps from the mean arrival (limit 55.5 ps) with 83.0 ps of clock slew at
   TT (limit 60 ps).
-- Flat timing: setup -85.0 ps at SS in `func` and -75.4 ps in `fold`, hold
-  -11.1 ps at SS; across the boundary the worst paths are port-buffer head
-  registers into the banks' request registers (-43.5 ps), whose last top gate
-  is an INVx1 driving the bank's input at 280 ps of slew.
-- Flat clock: insertion 413.9 to 608.4 ps (limit 595 ps), skew 120.7 ps
-  (limit 100 ps). The latest sinks are the banks' SRAM clock pins, 261 ps
-  after the trunk's bank buffer; the top's own registers span 109.0 ps, by
-  the place of each port buffer's gated group (group means 460.1 to
-  507.3 ps). The trunk's stages take 24 to 76 ps each against the
-  specification's estimate of about 19 ps of buffer delay per stage; the
-  banks' first clock cells are reached at 343.8 to 354.2 ps (limit 350 ps).
+- Trunk: its stages take 24 to 76 ps each against the specification's
+  estimate of about 19 ps of buffer delay per stage (`top_entry_moves`); the
+  ECO round's SLVT stages bring the banks' first clock cells within the
+  350 ps budget (304.4 to 319.3 ps), and the flow's clock tree stage still
+  builds the trunk of LVT stages.
 - The EST-0104 stop of the top's ECO round was avoided by the order of two
   steps; its cause inside the estimator was not read.
 - Update latency: an uncontended STORE that reaches its bank off the bank's
@@ -158,9 +161,9 @@ Open:
   edge more than the specification's count and now counts to the edge that
   loads the response register.
 - Bank margins: the signed-off bank keeps +0.5 ps of setup at SS and +4.1 ps
-  of hold at FF; flat over `top_entry_moves`, hold is -3.6 ps at FF on the
+  of hold at FF; flat over `top_clock_eco`, hold is -6.5 ps at FF on the
   top's own paths, and the worst hold path across a bank boundary has
-  +16.4 ps (an L2 fill register of link 0 into bank 0).
+  +34.1 ps (an L2 fill register of link 0 into bank 0).
 - The response queue's second entry cannot be written from the top, so two
   control mutants of the bank survive (`response_queue`); the top's park rule
   for replays cannot be reached with six PFT entries, so one control mutant of
