@@ -185,6 +185,34 @@ proc vt::clock_driver {pin} {
   return ""
 }
 
+# the register clock pins behind a clock cell, through the clock buffers, inverters and gates
+# after it; the banks' pins are left out, since their registers sit a bank's insertion later
+proc vt::clock_sinks {cell} {
+  set sinks {}
+  set nets [list [[[sta::sta_to_db_inst [get_cells $cell]] getFirstOutput] getNet]]
+  for {set depth 0} {$depth < 10 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set master [[$inst getMaster] getName]
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin ne "" && [get_property $pin is_register_clock] && ![string match ICG* $master]} {
+          lappend sinks $pin
+        } elseif {[regexp {^(BUF|INV|ICG)} $master]} {
+          set output [$inst getFirstOutput]
+          if {$output ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
 # useful skew by flavour, for the misses that the data paths cannot close: the clock driver of a
 # setup miss's launching register goes a step faster (its registers launch earlier) or that of its
 # capturing register a step slower; the clock driver of a hold miss's capturing register a step
@@ -225,6 +253,12 @@ proc vt::repair_clock {} {
           if {$clock_pin ne "" && [get_property $clock_pin is_register_clock]} { set capture_clock $clock_pin }
         }
       }
+      if {$side eq "max" && $capture ne "" && [sta::sta_to_db_pin $capture] ne "NULL"
+          && [string match ICG* [[[[sta::sta_to_db_pin $capture] getInst] getMaster] getName]]} {
+        # a clock gate's enable: the gate itself a step faster shortens its setup time and brings
+        # its group earlier
+        lappend moves [list [[[sta::sta_to_db_pin $capture] getInst] getName] max]
+      }
       if {$side eq "max"} {
         if {$launch ne ""} { lappend moves [list [vt::clock_driver $launch] max] }
         if {$capture_clock ne ""} { lappend moves [list [vt::clock_driver $capture_clock] min] }
@@ -244,8 +278,7 @@ proc vt::repair_clock {} {
       lassign [vt::worst] setup2 hold2 tns2 hold_tns2
       set better [expr {$side eq "max" ? $tns2 > $tns : $hold_tns2 > $hold_tns}]
       set inside 1
-      foreach sink [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells $cell] -filter "direction == output"]]] {
-        if {![get_property $sink is_register_clock]} continue
+      foreach sink [vt::clock_sinks $cell] {
         set arrival [get_property $sink arrival_max_rise]
         if {[string is double -strict $arrival] && ($arrival < $earliest || $arrival > $latest)} { set inside 0 }
       }
