@@ -9,5 +9,7 @@ set vt_modes {shift fold func}
 # -9.7 to -3.9 ps at FF (input paths into the tail registers, the epoch counters into their
 # snapshot registers' scan inputs); the same swap on the gated trees' buffers took hold back to
 # -6.1 and -8.9 ps. The head gates stay: made SLVT too (top_vt), they took port 15's head registers
-# to 402.0 ps, the home's earliest sink, and its flat skew to 104.1 ps against 100 ps.
+# to 402.0 ps, the home's earliest sink, and its flat skew to 104.1 ps against 100 ps; a tail gate
+# whose registers would leave the top registers' clock range keeps its flavour too (top_vt_skew:
+# port 15's tail registers at 401.9 ps, skew 104.2 ps).
 set vt_clock_cells {*u_tail_gate.u_icg u_epoch.u_snapshot_gate.u_icg}

@@ -185,6 +185,27 @@ proc vt::clock_driver {pin} {
   return ""
 }
 
+# the range of clock arrivals that the top's registers span at SS (late arrival), banks left out
+proc vt::clock_range {} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} { lappend arrivals $arrival }
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# whether every register behind a clock cell has its clock within a range
+proc vt::inside {cell earliest latest} {
+  foreach sink [vt::clock_sinks $cell] {
+    set arrival [get_property $sink arrival_max_rise]
+    if {[string is double -strict $arrival] && ($arrival < $earliest || $arrival > $latest)} { return 0 }
+  }
+  return 1
+}
+
 # the register clock pins behind a clock cell, through the clock buffers, inverters and gates
 # after it; the banks' pins are left out, since their registers sit a bank's insertion later
 proc vt::clock_sinks {cell} {
@@ -224,15 +245,7 @@ proc vt::repair_clock {} {
   set kept 0
   # the home's insertion limits hold flat over every register, so no move may take a register's
   # clock outside the range that the top's registers span now (the range at SS, late arrival)
-  set arrivals {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival]} { lappend arrivals $arrival }
-  }
-  set earliest [tcl::mathfunc::min {*}$arrivals]
-  set latest [tcl::mathfunc::max {*}$arrivals]
+  lassign [vt::clock_range] earliest latest
   foreach side {max min} {
     set margin [expr {$side eq "max" ? $vt::setup_margin : $vt::hold_margin}]
     set scenes [expr {$side eq "max" ? "ss" : "ss ff"}]
@@ -277,11 +290,7 @@ proc vt::repair_clock {} {
       vt::full_update
       lassign [vt::worst] setup2 hold2 tns2 hold_tns2
       set better [expr {$side eq "max" ? $tns2 > $tns : $hold_tns2 > $hold_tns}]
-      set inside 1
-      foreach sink [vt::clock_sinks $cell] {
-        set arrival [get_property $sink arrival_max_rise]
-        if {[string is double -strict $arrival] && ($arrival < $earliest || $arrival > $latest)} { set inside 0 }
-      }
+      set inside [vt::inside $cell $earliest $latest]
       if {!$better || !$inside || $setup2 < min($setup, $vt::setup_floor) || $hold2 < min($hold, $vt::hold_floor)} {
         replace_cell [get_cells $cell] $was
         vt::full_update
@@ -354,18 +363,35 @@ proc vt::repair_slew {} {
 # clock cells that the level names (flow/<level>/vt.tcl) go to SLVT before the repairs; their
 # sinks come earlier together
 proc vt::clock_cells {patterns} {
-  set count 0
+  variable frozen
+  lassign [vt::clock_range] earliest latest
+  set was {}
   foreach pattern $patterns {
     foreach cell [get_cells -quiet $pattern] {
+      set name [get_full_name $cell]
       set master [get_property $cell ref_name]
+      if {[dict exists $frozen $name]} continue
       if {[regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} faster] && [vt::allowed $faster]} {
         replace_cell $cell $faster
-        incr count
+        dict set was $name $master
       }
     }
   }
   vt::full_update
-  utl::info FLW 92 "$count clock cells made SLVT"
+  # as for the clock drivers' moves, no register may leave the range that the top's registers
+  # spanned before the step (top_vt_skew: port 15's SLVT tail gate brought its registers to
+  # 401.9 ps, the home's earliest, and the flat skew to 104.2 ps)
+  set undone 0
+  dict for {name master} $was {
+    if {![vt::inside $name $earliest $latest]} {
+      replace_cell [get_cells $name] $master
+      dict set frozen $name "$master SLVT clock gate: its registers would leave the clock range"
+      incr undone
+    }
+  }
+  if {$undone > 0} { vt::full_update }
+  set count [expr {[dict size $was] - $undone}]
+  utl::info FLW 92 "$count clock cells made SLVT, $undone left as they were to keep the clock range"
   return $count
 }
 
