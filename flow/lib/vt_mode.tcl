@@ -185,14 +185,40 @@ proc vt::clock_driver {pin} {
   return ""
 }
 
-# the range of clock arrivals that the top's registers span at SS (late arrival), banks left out
+# a clock pin's arrival as the home's skew limit reads it: the mean of its early and late rising
+# arrival at SS, in ps (a pin's arrival properties take every scene, and FF's early arrival is not
+# the one that the limit reads); "" if the pin has no clock arrival at SS
+proc vt::ss_mean {pin} {
+  get_property $pin slack_max
+  set vertex [lindex [$pin vertices] 0]
+  set early ""
+  set late ""
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] ne "ss"} continue
+      set arrival [expr {[$path arrival] * 1e12}]
+      if {$side eq "min" && ($early eq "" || $arrival < $early)} { set early $arrival }
+      if {$side eq "max" && ($late eq "" || $arrival > $late)} { set late $arrival }
+    }
+    $paths finish
+  }
+  if {$early eq "" || $late eq ""} { return "" }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# the range of clock arrivals that the top's registers span (vt::ss_mean), banks left out
 proc vt::clock_range {} {
   set arrivals {}
   foreach pin [all_registers -clock clk -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival]} { lappend arrivals $arrival }
+    set arrival [vt::ss_mean $pin]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+  }
+  if {[llength $arrivals] == 0} {
+    utl::error FLW 100 "no register clock arrival at SS"
   }
   return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
@@ -200,8 +226,8 @@ proc vt::clock_range {} {
 # whether every register behind a clock cell has its clock within a range
 proc vt::inside {cell earliest latest} {
   foreach sink [vt::clock_sinks $cell] {
-    set arrival [get_property $sink arrival_max_rise]
-    if {[string is double -strict $arrival] && ($arrival < $earliest || $arrival > $latest)} { return 0 }
+    set arrival [vt::ss_mean $sink]
+    if {$arrival ne "" && ($arrival < $earliest || $arrival > $latest)} { return 0 }
   }
   return 1
 }
