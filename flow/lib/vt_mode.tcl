@@ -17,6 +17,7 @@ namespace eval vt {
 # a level's own modes, margins and clock cells
 set vt_modes {}
 set vt_clock_cells {}
+set vt_clock_mode func
 source flow/$flow::level/vt.tcl
 
 # the flavour of a cell name: its base and its threshold voltage (R, L or SL)
@@ -473,13 +474,20 @@ if {$vt::step eq "extract"} {
   set name $::env(FLOW_VT_TO)
   vt::report ${name}_before
   set start [clock seconds]
-  vt::clock_cells $vt_clock_cells
+  # clock moves only by the mode whose clock the home's insertion and skew limits read: in shift
+  # the gates pass the clock through, and the range of arrivals is another (top_vt_skew's guard,
+  # taken in its shift session, let port 15's tail gate go SLVT)
+  set mode [file rootname [file tail $::env(FLOW_SDC)]]
+  set clock_moves [expr {$mode eq $vt_clock_mode}]
+  if {$clock_moves} {
+    vt::clock_cells $vt_clock_cells
+  }
   set stronger [vt::repair_slew]
   set faster [vt::repair max]
   set slower [vt::repair min]
   # hold swaps may leave setup under its margin again where the floor allowed it
   set faster [expr {$faster + [vt::repair max]}]
-  set clocks [vt::repair_clock]
+  set clocks [expr {$clock_moves ? [vt::repair_clock] : 0}]
   utl::info FLW 94 "[file rootname [file tail $::env(FLOW_SDC)]]: $stronger slew drivers and $faster cells a step faster, $slower a step slower, $clocks clock drivers, [dict size $vt::frozen] left as they were, [expr {[clock seconds] - $start}] s"
   vt::report $name
   flow::save $name
