@@ -17,6 +17,7 @@ namespace eval vt {
 # a level's own modes, margins and clock cells
 set vt_modes {}
 set vt_clock_cells {}
+set vt_clock_mode func
 source flow/$flow::level/vt.tcl
 
 # the flavour of a cell name: its base and its threshold voltage (R, L or SL)
@@ -185,6 +186,81 @@ proc vt::clock_driver {pin} {
   return ""
 }
 
+# a clock pin's arrival as the home's skew limit reads it: the mean of its early and late rising
+# arrival at SS, in ps (a pin's arrival properties take every scene, and FF's early arrival is not
+# the one that the limit reads); "" if the pin has no clock arrival at SS
+proc vt::ss_mean {pin} {
+  get_property $pin slack_max
+  set vertex [lindex [$pin vertices] 0]
+  set early ""
+  set late ""
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] ne "ss"} continue
+      set arrival [expr {[$path arrival] * 1e12}]
+      if {$side eq "min" && ($early eq "" || $arrival < $early)} { set early $arrival }
+      if {$side eq "max" && ($late eq "" || $arrival > $late)} { set late $arrival }
+    }
+    $paths finish
+  }
+  if {$early eq "" || $late eq ""} { return "" }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# the range of clock arrivals that the top's registers span (vt::ss_mean), banks left out
+proc vt::clock_range {} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set arrival [vt::ss_mean $pin]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+  }
+  if {[llength $arrivals] == 0} {
+    utl::error FLW 100 "no register clock arrival at SS"
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# whether every register behind a clock cell has its clock within a range
+proc vt::inside {cell earliest latest} {
+  foreach sink [vt::clock_sinks $cell] {
+    set arrival [vt::ss_mean $sink]
+    if {$arrival ne "" && ($arrival < $earliest || $arrival > $latest)} { return 0 }
+  }
+  return 1
+}
+
+# the register clock pins behind a clock cell, through the clock buffers, inverters and gates
+# after it; the banks' pins are left out, since their registers sit a bank's insertion later
+proc vt::clock_sinks {cell} {
+  set sinks {}
+  set nets [list [[[sta::sta_to_db_inst [get_cells $cell]] getFirstOutput] getNet]]
+  for {set depth 0} {$depth < 10 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set master [[$inst getMaster] getName]
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin ne "" && [get_property $pin is_register_clock] && ![string match ICG* $master]} {
+          lappend sinks $pin
+        } elseif {[regexp {^(BUF|INV|ICG)} $master]} {
+          set output [$inst getFirstOutput]
+          if {$output ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
 # useful skew by flavour, for the misses that the data paths cannot close: the clock driver of a
 # setup miss's launching register goes a step faster (its registers launch earlier) or that of its
 # capturing register a step slower; the clock driver of a hold miss's capturing register a step
@@ -196,15 +272,7 @@ proc vt::repair_clock {} {
   set kept 0
   # the home's insertion limits hold flat over every register, so no move may take a register's
   # clock outside the range that the top's registers span now (the range at SS, late arrival)
-  set arrivals {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival]} { lappend arrivals $arrival }
-  }
-  set earliest [tcl::mathfunc::min {*}$arrivals]
-  set latest [tcl::mathfunc::max {*}$arrivals]
+  lassign [vt::clock_range] earliest latest
   foreach side {max min} {
     set margin [expr {$side eq "max" ? $vt::setup_margin : $vt::hold_margin}]
     set scenes [expr {$side eq "max" ? "ss" : "ss ff"}]
@@ -225,6 +293,12 @@ proc vt::repair_clock {} {
           if {$clock_pin ne "" && [get_property $clock_pin is_register_clock]} { set capture_clock $clock_pin }
         }
       }
+      if {$side eq "max" && $capture ne "" && [sta::sta_to_db_pin $capture] ne "NULL"
+          && [string match ICG* [[[[sta::sta_to_db_pin $capture] getInst] getMaster] getName]]} {
+        # a clock gate's enable: the gate itself a step faster shortens its setup time and brings
+        # its group earlier
+        lappend moves [list [[[sta::sta_to_db_pin $capture] getInst] getName] max]
+      }
       if {$side eq "max"} {
         if {$launch ne ""} { lappend moves [list [vt::clock_driver $launch] max] }
         if {$capture_clock ne ""} { lappend moves [list [vt::clock_driver $capture_clock] min] }
@@ -243,12 +317,7 @@ proc vt::repair_clock {} {
       vt::full_update
       lassign [vt::worst] setup2 hold2 tns2 hold_tns2
       set better [expr {$side eq "max" ? $tns2 > $tns : $hold_tns2 > $hold_tns}]
-      set inside 1
-      foreach sink [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells $cell] -filter "direction == output"]]] {
-        if {![get_property $sink is_register_clock]} continue
-        set arrival [get_property $sink arrival_max_rise]
-        if {[string is double -strict $arrival] && ($arrival < $earliest || $arrival > $latest)} { set inside 0 }
-      }
+      set inside [vt::inside $cell $earliest $latest]
       if {!$better || !$inside || $setup2 < min($setup, $vt::setup_floor) || $hold2 < min($hold, $vt::hold_floor)} {
         replace_cell [get_cells $cell] $was
         vt::full_update
@@ -321,18 +390,35 @@ proc vt::repair_slew {} {
 # clock cells that the level names (flow/<level>/vt.tcl) go to SLVT before the repairs; their
 # sinks come earlier together
 proc vt::clock_cells {patterns} {
-  set count 0
+  variable frozen
+  lassign [vt::clock_range] earliest latest
+  set was {}
   foreach pattern $patterns {
     foreach cell [get_cells -quiet $pattern] {
+      set name [get_full_name $cell]
       set master [get_property $cell ref_name]
+      if {[dict exists $frozen $name]} continue
       if {[regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} faster] && [vt::allowed $faster]} {
         replace_cell $cell $faster
-        incr count
+        dict set was $name $master
       }
     }
   }
   vt::full_update
-  utl::info FLW 92 "$count clock cells made SLVT"
+  # as for the clock drivers' moves, no register may leave the range that the top's registers
+  # spanned before the step (top_vt_skew: port 15's SLVT tail gate brought its registers to
+  # 401.9 ps, the home's earliest, and the flat skew to 104.2 ps)
+  set undone 0
+  dict for {name master} $was {
+    if {![vt::inside $name $earliest $latest]} {
+      replace_cell [get_cells $name] $master
+      dict set frozen $name "$master SLVT clock gate: its registers would leave the clock range"
+      incr undone
+    }
+  }
+  if {$undone > 0} { vt::full_update }
+  set count [expr {[dict size $was] - $undone}]
+  utl::info FLW 92 "$count clock cells made SLVT, $undone left as they were to keep the clock range"
   return $count
 }
 
@@ -388,13 +474,20 @@ if {$vt::step eq "extract"} {
   set name $::env(FLOW_VT_TO)
   vt::report ${name}_before
   set start [clock seconds]
-  vt::clock_cells $vt_clock_cells
+  # clock moves only by the mode whose clock the home's insertion and skew limits read: in shift
+  # the gates pass the clock through, and the range of arrivals is another (top_vt_skew's guard,
+  # taken in its shift session, let port 15's tail gate go SLVT)
+  set mode [file rootname [file tail $::env(FLOW_SDC)]]
+  set clock_moves [expr {$mode eq $vt_clock_mode}]
+  if {$clock_moves} {
+    vt::clock_cells $vt_clock_cells
+  }
   set stronger [vt::repair_slew]
   set faster [vt::repair max]
   set slower [vt::repair min]
   # hold swaps may leave setup under its margin again where the floor allowed it
   set faster [expr {$faster + [vt::repair max]}]
-  set clocks [vt::repair_clock]
+  set clocks [expr {$clock_moves ? [vt::repair_clock] : 0}]
   utl::info FLW 94 "[file rootname [file tail $::env(FLOW_SDC)]]: $stronger slew drivers and $faster cells a step faster, $slower a step slower, $clocks clock drivers, [dict size $vt::frozen] left as they were, [expr {[clock seconds] - $start}] s"
   vt::report $name
   flow::save $name
