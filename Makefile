@@ -9,11 +9,11 @@ NUM_THREADS ?= $(if $(filter babax_hn,$(LEVEL)),10,5)
 all: place
 
 include flow/$(LEVEL)/config.mk
-# the top's final stage starts from the threshold-voltage swaps on the ECO stage's routed database
-# (flow/lib/vt_eco.tcl). Set here rather than in its config.mk, which every stage's key holds, so
-# that adding the stage keeps the stages before it.
+# the top's final stage starts from the threshold-voltage swaps (flow/lib/vt_eco.tcl) on the net
+# ECO (flow/lib/net_eco.tcl) of the ECO stage's routed database. Set here rather than in its
+# config.mk, which every stage's key holds, so that adding the stages keeps the stages before them.
 ifeq ($(LEVEL),babax_hn)
-FINAL_FROM := 5_4_vt
+FINAL_FROM := 5_5_vt
 endif
 include flow/common.mk
 

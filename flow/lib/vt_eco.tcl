@@ -26,7 +26,7 @@ proc vt_session {step from to sdc} {
   set ::env(FLOW_VT_FROM) $from
   set ::env(FLOW_VT_TO) $to
   set ::env(FLOW_SDC) $sdc
-  set log $flow::build/logs/5_4_vt_$to.log
+  set log $flow::build/logs/5_5_vt_$to.log
   if {[catch {exec {*}$openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/lib/vt_mode.tcl > $log 2>@1} message]} {
     utl::error FLW 96 "session $to failed ($message), log in $log"
   }
@@ -43,7 +43,7 @@ set sessions [concat $vt_modes $vt_modes]
 set index 0
 foreach mode $sessions {
   incr index
-  set to [expr {$index == [llength $sessions] ? "5_4_vt" : "5_4_vt_${index}_$mode"}]
+  set to [expr {$index == [llength $sessions] ? "5_5_vt" : "5_5_vt_${index}_$mode"}]
   vt_session $mode $from $to $sdc_dir/$mode.sdc
   if {$from ne $::env(FLOW_PREVIOUS)} {
     file delete $flow::build/$from.odb

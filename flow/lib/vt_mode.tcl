@@ -4,7 +4,7 @@ source flow/lib/flow.tcl
 
 namespace eval vt {
   variable step $::env(FLOW_VT_STEP)
-  variable spef $::flow::build/5_4_vt_routed.spef
+  variable spef $::flow::build/5_5_vt_routed.spef
   # setup is judged at SS and hold at both corners, each against the stage's margins
   variable setup_margin 3.0
   variable hold_margin 3.0

@@ -1,0 +1,341 @@
+# the routed database's net ECO, between the ECO stage and the threshold-voltage stage: repairs that
+# need new cells, made on the extracted wires, with only the nets that they touch routed again.
+# An incremental route keeps every untouched net's wires as they were (top_vt_skew's trial: 34,459
+# of 64,420 nets kept their capacitance exactly and 61,801 within 2%), so what the routed database
+# had already closed stays closed. In this order:
+# - slew and capacitance at their sign-off limits less 10%, on the extracted wires;
+# - hold at its margin, for the nets that the slew repair made faster;
+# - the drivers of block input pins whose slack at this level does not cover what their slew costs
+#   inside the block, a drive stronger, or their nets split;
+# - nets over the slew limit on the extracted wires that the repair left as they were, split by
+#   buffers on the line from their driver to their far loads;
+# - the level's own edits (flow::nets_level_edits in flow/<level>/nets.tcl), made in the database;
+# - the new and changed cells legalized with every other cell locked, the touched nets' wires
+#   removed, an incremental global route and a detailed route.
+# The resizer's edits come before the database edits: made after them, the repair stopped with
+# EST-0104 (inconsistent parasitics state) in the trial.
+source flow/lib/flow.tcl
+
+namespace eval nets {
+  variable slew_margin 10
+  variable hold_margin 3
+  # the repair judges the nets by the placement estimate, which read the top's long nets 1.3 to 2.1
+  # times faster than extraction did (top_route); in the trial on top_vt_range's database it left
+  # 40 pins over the limit on the extracted wires, among them a 333 um clamp output net at 710 ps
+  # and a 210 um net behind an AO21x1 at 691 ps, each with the same driver and loads as before.
+  # Such a net gets buffers on the line from its driver to its far loads: wire slew grows with
+  # the square of the length, so k segments for a slew s take k = ceil(sqrt(s / split_slew)), two
+  # at least.
+  variable split_slew 250.0
+  variable split_buffer BUFx8_ASAP7_75t_L
+}
+# A block's timing view gives its input pins scalar setup and recovery constraints, read with the
+# block's own input transition (constraints/hn_bank/ports.sdc drives every input by a BUFx2), so the
+# top's timing does not see what a slow transition costs in the block's first cell. Flat timing on
+# top_vt_range (func at SS): the core reset reached bank 7's rst_n at 264 ps of slew and took
+# 233.5 ps in the bank's first buffer, the sweep start reached bank 3 at 283 ps and took 274.1 ps,
+# a request bit reached bank 3 at 163 ps and took 94.3 ps, where those cells take 20 to 45 ps at
+# the block's own transition: -50.9, -32.2 and -25.2 ps flat, met at the top. The cost grows faster
+# than the slew: (slew - base)^2 / scale with base 30 ps and scale 240 ps gives 74, 228 and 267 ps
+# for those three, against 74, about 200 and about 230 ps measured. A block input whose top slack
+# is less than that unseen cost gets its driver a drive stronger, the weakest that covers it; where
+# none does, its net is split like a slew violation.
+set ::flow::nets_block_slew_base 30.0
+set ::flow::nets_block_slew_scale 240.0
+proc flow::nets_level_edits {} {}
+if {[file exists flow/$flow::level/nets.tcl]} {
+  source flow/$flow::level/nets.tcl
+}
+
+set openroad [auto_execok openroad]
+if {$openroad eq ""} {
+  utl::error FLW 101 "openroad is not on PATH for the stage's extraction"
+}
+file mkdir $flow::build/logs
+set start [clock seconds]
+set spef $flow::build/5_4_nets_input.spef
+set ::env(FLOW_EXTRACT_FROM) $::env(FLOW_PREVIOUS)
+set ::env(FLOW_EXTRACT_SPEF) $spef
+set log $flow::build/logs/5_4_nets_extract.log
+if {[catch {exec {*}$openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/lib/extract.tcl > $log 2>@1} message]} {
+  utl::error FLW 102 "extraction failed ($message), log in $log"
+}
+utl::info FLW 103 "extraction: [expr {[clock seconds] - $start}] s"
+
+flow::load $::env(FLOW_PREVIOUS) 1
+source flow/$flow::level/place.tcl
+remove_fillers
+# the placement estimate for the nets that the repairs make or change, the extracted wires for the
+# rest; the constraints read again after the parasitics, as sign-off reads them
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner $spef
+}
+flow::clock_tree_built
+flow::report 5_4_nets_before
+
+# nets with a pin over the slew limit on the extracted wires, and their worst slew
+proc nets::slew_violations {} {
+  set block [ord::get_db_block]
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators -digits 1
+  set text [utl::redirectStringEnd]
+  set nets {}
+  set pins 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \(VIOLATED\)} $line -> name limit slew slack]} continue
+    incr pins
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && $pin ne ""} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    } else {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        utl::error FLW 115 "slew report line names no pin or port: $line"
+      }
+      set net [$bterm getNet]
+    }
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] < $slew} {
+      dict set nets $name $slew
+    }
+  }
+  if {$pins != [sta::max_slew_violation_count]} {
+    utl::error FLW 116 "$pins slew violations read from the report, [sta::max_slew_violation_count] counted"
+  }
+  return $nets
+}
+set long_nets [nets::slew_violations]
+utl::info FLW 117 "[dict size $long_nets] nets over the slew limit on the extracted wires"
+
+set block [ord::get_db_block]
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc nets::pins {net} {
+  lsort [concat [lmap iterm [$net getITerms] { $iterm getName }] [lmap bterm [$net getBTerms] { $bterm getName }]]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set connections [$net getName] [nets::pins $net]
+}
+set_global_routing_layer_adjustment $flow::signal_layers $flow::routing_adjustment
+global_route -start_incremental {*}$flow::route_options
+
+set before [sta::max_slew_violation_count]
+repair_design -slew_margin $nets::slew_margin -cap_margin $nets::slew_margin -max_utilization $flow::max_utilization
+utl::info FLW 104 "design repair on the extracted wires: $before slew violations before, [sta::max_slew_violation_count] after (placement estimate for the new nets)"
+repair_timing -hold -hold_margin $nets::hold_margin -max_utilization $flow::max_utilization
+
+# the stronger cells of the same function and flavour, drive 12 at most, weakest first
+proc nets::stronger {master} {
+  if {![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> function drive fast flavour]} {
+    return {}
+  }
+  set found {}
+  foreach cell [get_lib_cells */${function}x*_ASAP7_75t_$flavour] {
+    set name [get_name $cell]
+    if {![regexp "^${function}x(\\d+)(f?)_ASAP7_75t_$flavour\$" $name -> other other_fast]} continue
+    if {$other > 12 || $other < $drive || ($other == $drive && ($fast ne "" || $other_fast eq ""))} continue
+    set allowed 1
+    foreach pattern $::env(FLOW_DONT_USE) {
+      if {[string match $pattern $name]} { set allowed 0 }
+    }
+    if {$allowed} {
+      dict set found $name [expr {$other * 2 + ($other_fast ne "")}]
+    }
+  }
+  set names {}
+  foreach {name rank} [lsort -integer -index 1 -stride 2 $found] {
+    lappend names $name
+  }
+  return $names
+}
+
+proc nets::unseen {slew} {
+  set over [expr {max(0.0, $slew - $::flow::nets_block_slew_base)}]
+  expr {$over * $over / $::flow::nets_block_slew_scale}
+}
+proc nets::block_input_short {pin} {
+  set slew [get_property $pin slew_max]
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slew] || ![string is double -strict $slack] || $slack > 1e6} {
+    return ""
+  }
+  if {$slack >= [nets::unseen $slew]} {
+    return ""
+  }
+  return [list $slew $slack]
+}
+set resized 0
+set block_nets 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::error FLW 105 "no timing pin for [$iterm getName]"
+    }
+    set short [nets::block_input_short $pin]
+    if {$short eq ""} continue
+    lassign $short slew slack
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    set choice ""
+    if {$driver ne ""} {
+      set master [[$driver getMaster] getName]
+      foreach choice [nets::stronger $master] {
+        replace_cell [sta::find_instance [$driver getName]] $choice
+        if {[nets::block_input_short $pin] eq ""} break
+      }
+    }
+    set after [nets::block_input_short $pin]
+    if {$choice ne ""} {
+      incr resized
+      utl::info FLW 107 [format "%s: %.1f ps of slew, slack %.1f ps; driver %s %s -> %s, now %.1f ps, slack %.1f ps" \
+        [$iterm getName] $slew $slack [$driver getName] $master $choice [get_property $pin slew_max] [get_property $pin slack_max]]
+    }
+    if {$after ne ""} {
+      # no stronger driver covers it: the net is split
+      set name [$net getName]
+      set worst [lindex $after 0]
+      if {![dict exists $long_nets $name] || [dict get $long_nets $name] < $worst} {
+        dict set long_nets $name $worst
+      }
+      incr block_nets
+      utl::info FLW 122 [format "%s: %.1f ps of slew, slack %.1f ps; its net %s is split" [$iterm getName] {*}$after $name]
+    }
+  }
+}
+utl::info FLW 123 "$block_nets block inputs' nets to split"
+utl::info FLW 108 "$resized drivers of block inputs made stronger"
+
+# a net that the repair left over the limit: buffers on the line from its driver to the centroid of
+# its loads beyond the first segment; the loads within the first segment stay on the driver
+proc nets::point {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc nets::split_net {net slew} {
+  variable split_slew
+  variable split_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $split_buffer]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { set driver $bterm } else { lappend loads $bterm }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    utl::error FLW 118 "[$net getName]: no driver or no load"
+  }
+  lassign [nets::point $driver] dx dy
+  set reach 0
+  foreach load $loads {
+    lassign [nets::point $load] x y
+    set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
+  }
+  set segments [expr {max(2, int(ceil(sqrt($slew / $split_slew))))}]
+  set far {}
+  set cx 0
+  set cy 0
+  foreach load $loads {
+    lassign [nets::point $load] x y
+    if {abs($x - $dx) + abs($y - $dy) > $reach / double($segments)} {
+      lappend far $load
+      incr cx $x
+      incr cy $y
+    }
+  }
+  set cx [expr {$cx / [llength $far]}]
+  set cy [expr {$cy / [llength $far]}]
+  set from $net
+  for {set index 1} {$index < $segments} {incr index} {
+    set name [$net getName]
+    regsub -all {[^A-Za-z0-9_]} $name _ stem
+    set buffer [odb::dbInst_create $block $master split_${stem}_$index]
+    set next [odb::dbNet_create $block split_${stem}_net_$index]
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation [expr {$dx + ($cx - $dx) * $index / $segments}] [expr {$dy + ($cy - $dy) * $index / $segments}]
+    $buffer setPlacementStatus PLACED
+    set from $next
+  }
+  foreach load $far {
+    $load disconnect
+    $load connect $from
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  utl::info FLW 119 [format "%s: %.1f ps over %.1f um, %d of %d loads behind %d buffers" [$net getName] $slew \
+    [expr {$reach / double($dbu)}] [llength $far] [llength $loads] [expr {$segments - 1}]]
+}
+set split 0
+dict for {name slew} $long_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict get $connections $name] ne [nets::pins $net]} continue
+  if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+    utl::warn FLW 120 [format "%s: %.1f ps, left (dont_touch or not a signal net)" $name $slew]
+    continue
+  }
+  nets::split_net $net $slew
+  incr split
+}
+utl::info FLW 121 "$split nets split by buffers"
+
+flow::nets_level_edits
+
+# new and changed cells legalized beside the rest, which stay where they are
+set statuses {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    dict set statuses $name [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  } else {
+    incr changed
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $statuses $name]} { $inst setPlacementStatus [dict get $statuses $name] }
+}
+check_placement -verbose
+
+# a net is routed again if its pins changed or one of its cells moved or changed
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne [nets::pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$touched} break
+    set inst [$iterm getInst]
+    set touched [expr {![dict exists $placed [$inst getName]] \
+      || [dict get $placed [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}]
+  }
+  if {$touched} {
+    incr rerouted
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+utl::info FLW 109 "$changed cells new or changed, $rerouted nets to route again, [expr {[clock seconds] - $start}] s"
+global_route -end_incremental {*}$flow::route_options -congestion_report_file $flow::reports/5_4_nets_congestion.rpt
+detailed_route -output_drc $flow::reports/5_4_nets_drc.rpt -verbose 1 -droute_end_iter 64
+check_antennas -report_file $flow::reports/5_4_nets_antennas.rpt
+filler_placement $flow::filler_cells
+check_placement -verbose
+utl::info FLW 110 "net ECO stage: [expr {[clock seconds] - $start}] s"
+flow::save 5_4_nets
