@@ -1098,18 +1098,39 @@ each leaf clock driver whose registers' mean arrival is more than half a
 stage below the top's mean. Flat over both levels this gave 416.2 to 574.1 ps
 of insertion and 91.1 ps of skew at SS (run ``top_clock_eco``).
 
-After the ECO round, the threshold-voltage stage (``5_4_vt``) swaps cells
+After the ECO round, the net ECO stage (``5_4_nets``) makes the repairs
+that need new cells on the extracted wires and routes again only the nets
+that they touch, so every other net keeps its wires: slew and capacitance at
+their limits less 10%, hold at a 3 ps margin, the nets that the repair left
+over the slew limit split by buffers toward their far loads, and the drivers
+of bank input pins whose top slack does not cover what their slew costs
+inside the bank. The bank's timing view gives its inputs scalar setup and
+recovery constraints, read at the bank's own input transition (a BUFx2), so
+the top's timing does not see a slow edge at a bank pin; the stage counts it
+as (slew - 30 ps)^2 / 240 ps, which covers the flat figures of run
+``top_vt_range`` (74 ps at 163 ps of slew against 74 ps read flat, 228 ps at
+264 ps against about 200 ps). The same
+stage moves the far-sink clock buffers of the ECO round beside their
+registers and feeds them one tree level up, so that the edge strips'
+registers keep the top registers' arrival with a sharp clock edge.
+
+The threshold-voltage stage (``5_5_vt``) then swaps cells
 between their RVT, LVT and SLVT flavours on the routed database, which keeps
 every wire, since the flavours share outline and pins. It makes the port
 buffers' tail gates and the epoch's snapshot gate SLVT, each an ICGx1 ahead
-of its gated group; the head gates keep their flavour, since with them SLVT
-too (run ``top_vt``) port 15's head registers came to 402.0 ps and the flat
-skew to 104.1 ps against 100 ps. Where a miss's data path has no faster
-flavour left, the stage moves a clock driver of its registers a flavour
-faster or slower, and keeps the move only if no register's clock leaves the
-range that the top's registers span. The port budgets count from the port
-registers' mean arrival, which moves with the gates: 9.5 ps earlier at SS in
-``top_vt``.
+of its gated group, unless that takes its registers out of the range of clock
+arrivals that the top's registers span; the head gates keep their flavour,
+since with them SLVT too (run ``top_vt``) port 15's head registers came to
+402.0 ps and the flat skew to 104.1 ps against 100 ps. Where a miss's data
+path has no faster flavour left, the stage moves a clock driver of its
+registers a flavour faster or slower, in ``func`` only, whose clock the
+home's limits read, and keeps the move only if none of the registers that
+the driver reaches through later buffers and gates leaves that range. The
+range is read as the home's skew limit reads it, each register's mean of
+early and late arrival at SS, over the top's registers and not the banks'
+clock pins. A clock-gate enable's miss may take the gate itself a flavour
+faster. The port budgets count from the port registers' mean arrival, which
+moves with the gates: 9.5 ps earlier at SS in ``top_vt``.
 
 The trunk's own nets route on M6 and M7 under a non-default rule, 0.16 um wide
 with 0.072 um spacing. The kit allows only 0.032, 0.16 and 0.288 um wires on

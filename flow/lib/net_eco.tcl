@@ -3,12 +3,11 @@
 # An incremental route keeps every untouched net's wires as they were (top_vt_skew's trial: 34,459
 # of 64,420 nets kept their capacitance exactly and 61,801 within 2%), so what the routed database
 # had already closed stays closed. In this order:
-# - slew and capacitance at their sign-off limits less 10%, on the extracted wires;
-# - hold at its margin, for the nets that the slew repair made faster;
+# - hold at its margin;
 # - the drivers of block input pins whose slack at this level does not cover what their slew costs
 #   inside the block, a drive stronger, or their nets split;
-# - nets over the slew limit on the extracted wires that the repair left as they were, split by
-#   buffers on the line from their driver to their far loads;
+# - nets over the slew limit less 10% on the extracted wires, split by buffers on the line from
+#   their driver to their far loads;
 # - the level's own edits (flow::nets_level_edits in flow/<level>/nets.tcl), made in the database;
 # - the new and changed cells legalized with every other cell locked, the touched nets' wires
 #   removed, an incremental global route and a detailed route.
@@ -19,13 +18,16 @@ source flow/lib/flow.tcl
 namespace eval nets {
   variable slew_margin 10
   variable hold_margin 3
-  # the repair judges the nets by the placement estimate, which read the top's long nets 1.3 to 2.1
-  # times faster than extraction did (top_route); in the trial on top_vt_range's database it left
-  # 40 pins over the limit on the extracted wires, among them a 333 um clamp output net at 710 ps
-  # and a 210 um net behind an AO21x1 at 691 ps, each with the same driver and loads as before.
-  # Such a net gets buffers on the line from its driver to its far loads: wire slew grows with
-  # the square of the length, so k segments for a slew s take k = ceil(sqrt(s / split_slew)), two
-  # at least.
+  # Slew is judged on the extracted wires, not repaired by repair_design: that judges the nets by
+  # the placement estimate, which reads the top's long nets 1.3 to 2.1 times faster than extraction
+  # (top_route). On top_vt_range's database it left 40 pins over the limit, among them a 333 um
+  # clamp output net at 710 ps, each with the same driver and loads as before; on top_clock_eco's
+  # (run top_nets, first attempt) it put a BUFx16f 9.7 um from the spine buffer that drove a 150 um
+  # wire to an output buffer at the north edge, which kept the slow edge and added a stage:
+  # crsp_n4_data[34] went to -54.8 ps after the threshold-voltage stage. A net with a pin over the
+  # limit less the margin gets buffers on the line from its driver to its far loads: wire slew
+  # grows with the square of the length, so k segments for a slew s take
+  # k = ceil(sqrt(s / split_slew)), two at least.
   variable split_slew 250.0
   variable split_buffer BUFx8_ASAP7_75t_L
 }
@@ -39,9 +41,12 @@ namespace eval nets {
 # than the slew: (slew - base)^2 / scale with base 30 ps and scale 240 ps gives 74, 228 and 267 ps
 # for those three, against 74, about 200 and about 230 ps measured. A block input whose top slack
 # is less than that unseen cost gets its driver a drive stronger, the weakest that covers it; where
-# none does, its net is split like a slew violation.
+# none does, its net is split like a slew violation. An edge that costs under 10 ps is left: the
+# miss is then the path's, which the threshold-voltage stage takes (a buffer added for it would only
+# add delay; the first attempt of top_nets split two such nets, at 32.7 and 47.3 ps of slew).
 set ::flow::nets_block_slew_base 30.0
 set ::flow::nets_block_slew_scale 240.0
+set ::flow::nets_block_slew_least 10.0
 proc flow::nets_level_edits {} {}
 if {[file exists flow/$flow::level/nets.tcl]} {
   source flow/$flow::level/nets.tcl
@@ -74,9 +79,13 @@ foreach corner {ss ff} {
 flow::clock_tree_built
 flow::report 5_4_nets_before
 
-# nets with a pin over the slew limit on the extracted wires, and their worst slew
+# nets with a pin over the slew limit less the margin on the extracted wires, and their worst slew;
+# the libraries' limit is 320 ps on every pin and the constraints set none, so the design's limit is
+# set to the margin's for the report and back to the libraries' after it
+set nets::slew_limit 320.0
 proc nets::slew_violations {} {
   set block [ord::get_db_block]
+  set_max_transition [expr {$nets::slew_limit * (100 - $nets::slew_margin) / 100.0}] [current_design]
   utl::redirectStringBegin
   report_check_types -max_slew -violators -digits 1
   set text [utl::redirectStringEnd]
@@ -85,9 +94,14 @@ proc nets::slew_violations {} {
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \(VIOLATED\)} $line -> name limit slew slack]} continue
     incr pins
+    # an instance's pin, or else a port
+    set iterm NULL
     set pin [sta::find_pin $name]
     if {$pin ne "NULL" && $pin ne ""} {
-      set net [[sta::sta_to_db_pin $pin] getNet]
+      set iterm [sta::sta_to_db_pin $pin]
+    }
+    if {$iterm ne "NULL" && $iterm ne ""} {
+      set net [$iterm getNet]
     } else {
       set bterm [$block findBTerm $name]
       if {$bterm eq "NULL"} {
@@ -103,10 +117,11 @@ proc nets::slew_violations {} {
   if {$pins != [sta::max_slew_violation_count]} {
     utl::error FLW 116 "$pins slew violations read from the report, [sta::max_slew_violation_count] counted"
   }
+  set_max_transition $nets::slew_limit [current_design]
   return $nets
 }
 set long_nets [nets::slew_violations]
-utl::info FLW 117 "[dict size $long_nets] nets over the slew limit on the extracted wires"
+utl::info FLW 117 "[dict size $long_nets] nets over the slew limit less $nets::slew_margin% on the extracted wires ([sta::max_slew_violation_count] pins over the limit)"
 
 set block [ord::get_db_block]
 set placed {}
@@ -124,9 +139,6 @@ foreach net [$block getNets] {
 set_global_routing_layer_adjustment $flow::signal_layers $flow::routing_adjustment
 global_route -start_incremental {*}$flow::route_options
 
-set before [sta::max_slew_violation_count]
-repair_design -slew_margin $nets::slew_margin -cap_margin $nets::slew_margin -max_utilization $flow::max_utilization
-utl::info FLW 104 "design repair on the extracted wires: $before slew violations before, [sta::max_slew_violation_count] after (placement estimate for the new nets)"
 repair_timing -hold -hold_margin $nets::hold_margin -max_utilization $flow::max_utilization
 
 # the stronger cells of the same function and flavour, drive 12 at most, weakest first
@@ -164,7 +176,8 @@ proc nets::block_input_short {pin} {
   if {![string is double -strict $slew] || ![string is double -strict $slack] || $slack > 1e6} {
     return ""
   }
-  if {$slack >= [nets::unseen $slew]} {
+  set cost [nets::unseen $slew]
+  if {$cost < $::flow::nets_block_slew_least || $slack >= $cost} {
     return ""
   }
   return [list $slew $slack]
