@@ -1100,11 +1100,13 @@ of insertion and 91.1 ps of skew at SS (run ``top_clock_eco``).
 
 After the ECO round, the net ECO stage (``5_4_nets``) makes the repairs
 that need new cells on the extracted wires and routes again only the nets
-that they touch, so every other net keeps its wires: slew and capacitance at
-their limits less 10%, hold at a 3 ps margin, the nets that the repair left
-over the slew limit split by buffers toward their far loads, and the drivers
-of bank input pins whose top slack does not cover what their slew costs
-inside the bank. The bank's timing view gives its inputs scalar setup and
+that they touch, so every other net keeps its wires: hold at a 3 ps margin,
+every net with a pin over the slew limit less 10% on the extracted wires
+split by buffers on the line toward its far loads (the resizer's own repair
+judges nets by the placement estimate, which reads the top's long nets up to
+2.1 times fast, and placed its buffers beside the driver), and the drivers of
+bank input pins whose top slack does not cover what their slew costs inside
+the bank. The bank's timing view gives its inputs scalar setup and
 recovery constraints, read at the bank's own input transition (a BUFx2), so
 the top's timing does not see a slow edge at a bank pin; the stage counts it
 as (slew - 30 ps)^2 / 240 ps, which covers the flat figures of run
