@@ -1,4 +1,14 @@
-# the top's own edits in the net ECO stage (flow/lib/net_eco.tcl)
+# the top's own settings and edits in the net ECO stage (flow/lib/net_eco.tcl)
+
+# The top keeps the slew splits and the bank-input step off. With them (run top_nets, second
+# attempt: 364 nets split, 236 drivers of bank inputs made stronger, 1,648 nets routed again), the
+# incremental route laid the new pieces of the spine's long nets round the congestion: a 66 um
+# piece from place21080 to its split buffer came out at 43.2 fF where the 66 um after the buffer
+# had 18.2 fF, the buffer took 226.7 ps, and l2_0_req_data[58] went to -88.0 ps in func (-94.1 ps
+# in fold) after the threshold-voltage stage, against setup met without the stage (top_vt_range);
+# 41 slew pins were left. The clock moves and the hold repair stay.
+set nets::block_inputs 0
+set nets::split_nets 0
 
 # The ECO stage's far-sink clock buffers (flow::eco_far_clock_sinks in flow/babax_hn/eco.tcl) sat
 # beside the leaf buffer that fed them and drove the long wire to their registers in the edge

@@ -30,6 +30,9 @@ namespace eval nets {
   # k = ceil(sqrt(s / split_slew)), two at least.
   variable split_slew 250.0
   variable split_buffer BUFx8_ASAP7_75t_L
+  # a level may turn the block-input step and the slew splits off (flow/<level>/nets.tcl)
+  variable block_inputs 1
+  variable split_nets 1
 }
 # A block's timing view gives its input pins scalar setup and recovery constraints, read with the
 # block's own input transition (constraints/hn_bank/ports.sdc drives every input by a BUFx2), so the
@@ -184,46 +187,48 @@ proc nets::block_input_short {pin} {
 }
 set resized 0
 set block_nets 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    set pin [sta::find_pin [$iterm getName]]
-    if {$pin eq "NULL" || $pin eq ""} {
-      utl::error FLW 105 "no timing pin for [$iterm getName]"
-    }
-    set short [nets::block_input_short $pin]
-    if {$short eq ""} continue
-    lassign $short slew slack
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} { set driver [$other getInst] }
-    }
-    set choice ""
-    if {$driver ne ""} {
-      set master [[$driver getMaster] getName]
-      foreach choice [nets::stronger $master] {
-        replace_cell [sta::find_instance [$driver getName]] $choice
-        if {[nets::block_input_short $pin] eq ""} break
+if {$nets::block_inputs} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin eq "NULL" || $pin eq ""} {
+        utl::error FLW 105 "no timing pin for [$iterm getName]"
       }
-    }
-    set after [nets::block_input_short $pin]
-    if {$choice ne ""} {
-      incr resized
-      utl::info FLW 107 [format "%s: %.1f ps of slew, slack %.1f ps; driver %s %s -> %s, now %.1f ps, slack %.1f ps" \
-        [$iterm getName] $slew $slack [$driver getName] $master $choice [get_property $pin slew_max] [get_property $pin slack_max]]
-    }
-    if {$after ne ""} {
-      # no stronger driver covers it: the net is split
-      set name [$net getName]
-      set worst [lindex $after 0]
-      if {![dict exists $long_nets $name] || [dict get $long_nets $name] < $worst} {
-        dict set long_nets $name $worst
+      set short [nets::block_input_short $pin]
+      if {$short eq ""} continue
+      lassign $short slew slack
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
       }
-      incr block_nets
-      utl::info FLW 122 [format "%s: %.1f ps of slew, slack %.1f ps; its net %s is split" [$iterm getName] {*}$after $name]
+      set choice ""
+      if {$driver ne ""} {
+        set master [[$driver getMaster] getName]
+        foreach choice [nets::stronger $master] {
+          replace_cell [sta::find_instance [$driver getName]] $choice
+          if {[nets::block_input_short $pin] eq ""} break
+        }
+      }
+      set after [nets::block_input_short $pin]
+      if {$choice ne ""} {
+        incr resized
+        utl::info FLW 107 [format "%s: %.1f ps of slew, slack %.1f ps; driver %s %s -> %s, now %.1f ps, slack %.1f ps" \
+          [$iterm getName] $slew $slack [$driver getName] $master $choice [get_property $pin slew_max] [get_property $pin slack_max]]
+      }
+      if {$after ne ""} {
+        # no stronger driver covers it: the net is split
+        set name [$net getName]
+        set worst [lindex $after 0]
+        if {![dict exists $long_nets $name] || [dict get $long_nets $name] < $worst} {
+          dict set long_nets $name $worst
+        }
+        incr block_nets
+        utl::info FLW 122 [format "%s: %.1f ps of slew, slack %.1f ps; its net %s is split" [$iterm getName] {*}$after $name]
+      }
     }
   }
 }
@@ -293,15 +298,17 @@ proc nets::split_net {net slew} {
     [expr {$reach / double($dbu)}] [llength $far] [llength $loads] [expr {$segments - 1}]]
 }
 set split 0
-dict for {name slew} $long_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [dict get $connections $name] ne [nets::pins $net]} continue
-  if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
-    utl::warn FLW 120 [format "%s: %.1f ps, left (dont_touch or not a signal net)" $name $slew]
-    continue
+if {$nets::split_nets} {
+  dict for {name slew} $long_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict get $connections $name] ne [nets::pins $net]} continue
+    if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      utl::warn FLW 120 [format "%s: %.1f ps, left (dont_touch or not a signal net)" $name $slew]
+      continue
+    }
+    nets::split_net $net $slew
+    incr split
   }
-  nets::split_net $net $slew
-  incr split
 }
 utl::info FLW 121 "$split nets split by buffers"
 
