@@ -16,9 +16,9 @@ The figures below come from the clean rebuild (run ``clean_rebuild``, commit
 wrote from its final database (run ``handoff_views``), unless a row names
 another run. The top of the current RTL was routed on the
 bank of ``bank_signoff`` and run through sign-off whole (run
-``top_vt_skew``, the routed database of ``top_entry_moves`` through the ECO
-stage of commit ``f022610`` and the threshold-voltage stage of commit
-``fe85401``): its outline and pin edges are the same, and its clock, IR and pending figures below come from that
+``top_nets``, the routed database of ``top_entry_moves`` through the ECO
+stage of commit ``f022610`` and the net ECO and threshold-voltage stages of
+commit ``275c58d``): its outline and pin edges are the same, and its clock, IR and pending figures below come from that
 run. ``make views`` passed its read-back
 check on that layout and on ``bank_signoff``'s; the view rows below were
 not yet rewritten from them and stay those of ``handoff_views``. Bank figures come from ``bank_signoff``. Every run is recorded in ``runs/``.
@@ -126,14 +126,14 @@ of skew. The trunk is derived in the specification, section Clocking.
 =========================================  =========  ========================  ========================
 Figure, SS unless stated                   Limit      Measured                  Run
 =========================================  =========  ========================  ========================
-``clk`` insertion, flat, every register    595 ps     401.9 to 574.1 ps         ``top_vt_skew``
-``clk`` skew, flat                         100 ps     104.2 ps                  ``top_vt_skew``
-``clk`` pin to bank clock cell, extracted  350 ps     304.4 to 319.3 ps         ``top_vt_skew``
+``clk`` insertion, flat, every register    595 ps     414.5 to 573.6 ps         ``top_nets``
+``clk`` skew, flat                         100 ps     86.9 ps                   ``top_nets``
+``clk`` pin to bank clock cell, extracted  350 ps     304.5 to 319.5 ps         ``top_nets``
 bank registers after the bank's pin        200 ps     239.9 ps mean, pin slope  ``bank_signoff``
 skew inside the bank                                  35.1 ps                   ``bank_signoff``
-port-register skew, top                    55.5 ps    79.0 ps                   ``top_vt_skew``
-clock-pin slew at TT, top                  60 ps      83.0 ps on 3 pins         ``top_vt_skew``
-``reg_clk`` insertion, flat                           131.1 to 159.5 ps         ``top_vt_skew``
+port-register skew, top                    55.5 ps    61.0 ps                   ``top_nets``
+clock-pin slew at TT, top                  60 ps      within 60 ps              ``top_nets``
+``reg_clk`` insertion, flat                           131.1 to 159.5 ps         ``top_nets``
 ``clk`` pin to bank pin, estimate                     374.5 to 377.5 ps         ``top_entry_moves``
 top registers after the tree, estimate                506.3 to 592.4 ps         ``top_entry_moves``
 =========================================  =========  ========================  ========================
@@ -149,8 +149,12 @@ to 574.1 ps flat and 91.1 ps of skew (``top_clock_eco``). The
 threshold-voltage stage after it makes clock gates SLVT: with every gate
 (``top_vt``) port 15's head registers came to 402.0 ps and the flat skew to
 104.1 ps, with the tail and snapshot gates only (``top_vt_skew``) port 15's
-tail registers to 401.9 ps and the skew to 104.2 ps. The extracted rows above
-are of the layout after both steps (``top_vt_skew``).
+tail registers to 401.9 ps and the skew to 104.2 ps. The stage now keeps a
+gate RVT where SLVT would take its registers out of the top registers' clock
+range (``top_vt_range``: 414.5 to 574.1 ps, 91.1 ps), and the net ECO stage
+before it moves the far-sink clock buffers beside port 15's and port 13's
+edge-strip registers (``top_nets``). The extracted rows above are of the
+layout after these steps (``top_nets``).
 
 The timing model gives its own clock tree path at the ``clk`` pin: 549.5 ps
 least and 465.3 ps greatest at SS, 384.4 ps and 354.8 ps at FF
@@ -377,22 +381,23 @@ Limits
 - The SRAMs have a typical-only, abstract model, taken at every corner with
   twice the usual derate. Every timing figure through an SRAM, the bank's
   power and the IR drops built on it are estimates.
-- The top is not signed off. Its whole sign-off run (``top_vt_skew``)
-  ended SIGNOFF OPEN, 25 checks passed (``lock`` not applicable in the run's
-  own checkout); slack, clocks and electrical are open.
+- The top is not signed off. Its whole sign-off run (``top_nets``) ended
+  SIGNOFF FAIL, 25 checks passed: slack on its pending row, which nothing
+  under it fails any more (setup, outputs and hold are met in every mode),
+  and routing on six spacing markers at one spot beside the clock trunk;
+  clocks and electrical are open.
   The bank is signed off: SIGNOFF PASS in all three modes (``bank_signoff``).
 - The pending list holds the items below, each with the figure of its run.
 
 =======================  ==============================================================
 Pending item             Figure
 =======================  ==============================================================
-top slack                setup -7.5 ps at SS in ``func`` (1 endpoint), outputs
-                         -6.1 ps (2) in ``func``, hold -0.6 ps at FF in every mode
-                         (2) (``top_vt_skew``)
-top clocks               port-register skew 79.0 ps at SS and 63.2 ps at TT,
-                         clock-pin slew 83.0 ps at TT on 3 pins (``top_vt_skew``)
+top routing              6 spacing markers on M6 and M7 at one spot beside the
+                         clock trunk's corner (``top_nets``)
+top clocks               port-register skew 61.0 ps at SS on 4 L2 fill registers
+                         of link 1 (``top_nets``)
 top electrical           68 pins over 320 ps of slew at SS, worst 713 ps on an L2
-                         request register (``top_vt_skew``)
-flat timing              setup -50.8 ps at SS, hold met, ``clk`` skew 104.2 ps
-                         (``top_vt_skew``)
+                         request register (``top_nets``)
+flat timing              setup -51.1 ps at SS (reset and sweep start into the
+                         banks), hold met (``top_nets``)
 =======================  ==============================================================

@@ -1104,7 +1104,8 @@ that they touch, so every other net keeps its wires: hold at a 3 ps margin,
 every net with a pin over the slew limit less 10% on the extracted wires
 split by buffers on the line toward its far loads (the resizer's own repair
 judges nets by the placement estimate, which reads the top's long nets up to
-2.1 times fast, and placed its buffers beside the driver), and the drivers of
+2.1 times fast, and put a buffer beside the driver of a 150 um wire in
+run ``top_nets``), and the drivers of
 bank input pins whose top slack does not cover what their slew costs inside
 the bank. The bank's timing view gives its inputs scalar setup and
 recovery constraints, read at the bank's own input transition (a BUFx2), so
@@ -1114,7 +1115,12 @@ as (slew - 30 ps)^2 / 240 ps, which covers the flat figures of run
 264 ps against about 200 ps). The same
 stage moves the far-sink clock buffers of the ECO round beside their
 registers and feeds them one tree level up, so that the edge strips'
-registers keep the top registers' arrival with a sharp clock edge.
+registers keep the top registers' arrival with a sharp clock edge. The top
+runs the stage with the splits and the bank-input step off: with them (run
+``top_nets``, second attempt) the incremental route laid the new pieces of
+the spine's long nets round its congestion, and an output path lost 88 ps.
+So at the top the stage makes the hold repair (35 buffers) and the clock
+moves, and the slew pins and the banks' slow input edges stay open.
 
 The threshold-voltage stage (``5_5_vt``) then swaps cells
 between their RVT, LVT and SLVT flavours on the routed database, which keeps

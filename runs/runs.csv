@@ -166,3 +166,9 @@ top_vt,signoff,-11.6,,-2.8,,,,,05c0ee8
 top_vt_skew,5_4_vt,-7.5,-15.6,-1.2,,,,274116,fe85401
 top_vt_skew,6_final,-7.5,-16.0,-1.5,,0,155892.2,274116,fe85401
 top_vt_skew,signoff,-7.5,,-0.6,,,,,fe85401
+top_vt_range,5_4_vt,0.5,0.0,-1.8,,,,274116,6b9f767
+top_vt_range,6_final,-12.4,-77.6,-10.6,,0,155892.2,274116,6b9f767
+top_vt_range,signoff,1.1,,-1.9,,,,,6b9f767
+top_nets,5_5_vt,0.4,0.0,3.1,,,,274419,275c58d
+top_nets,6_final,-13.3,-90.0,-10.0,,0,155892.2,274419,275c58d
+top_nets,signoff,1.0,,2.3,,,,,275c58d

@@ -9,9 +9,9 @@ switchable rail. The specification is [doc/spec.rst](doc/spec.rst), the port
 and protocol contract [doc/interface.rst](doc/interface.rst).
 The integration notes for placing the home in a cluster are [doc/integration.rst](doc/integration.rst).
 
-![routed top, run top_vt_skew](runs/babax_hn_route.png)
+![routed top, run top_nets](runs/babax_hn_route.png)
 
-The routed top of run `top_vt_skew` (final database, `make route_image LEVEL=babax_hn`).
+The routed top of run `top_nets` (final database, `make route_image LEVEL=babax_hn`).
 
 ## Targets and measured results
 
@@ -25,33 +25,39 @@ with the L2 returns budgeted at 800 ps and an ECO setup margin of 10 ps gave
 SIGNOFF PASS in all three modes, 28 checks passed, with +0.5 ps of setup at SS
 and +4.1 ps of hold at FF (`bank_signoff`, commit `300c8e8`, record
 `runs/hn_bank_budget.rst`). The top of this RTL is routed with the flow of this commit
-(`top_vt_skew`, record `runs/top_vt_skew.rst`: the ECO stage's routed
-database of `top_clock_eco`, flow of commit `f022610`, through the
-threshold-voltage stage `5_4_vt` of commit `fe85401`, whose flow is this
-commit's), and the sign-off command ran on it whole in all three modes, on
-`bank_signoff`'s views and GDS: SIGNOFF OPEN, 25 checks passed (`lock` not
-applicable in the run's own checkout; it passes here), with slack, clocks and
-electrical open, each on a pending row. The ECO round makes the trunk's
+(`top_nets`, record `runs/top_nets.rst`: the ECO stage's routed database of
+`top_clock_eco`, flow of commit `f022610`, through the net ECO stage
+`5_4_nets` and the threshold-voltage stage `5_5_vt` of commit `275c58d`,
+whose flow is this commit's), and the sign-off command ran on it whole in all
+three modes, on `bank_signoff`'s views and GDS: SIGNOFF FAIL, 25 checks
+passed; slack failed only on its pending row, which nothing under it fails
+any more (the row is removed), and routing failed on six spacing markers at
+one spot where three nets that the net ECO stage routed again pass the clock
+trunk's wide corner (now a pending row); clocks and electrical are open on
+their pending rows. Setup, output setup and hold are met in every mode at SS
+and FF (+1.0 ps setup, +2.3 ps hold at FF). The ECO round makes the trunk's
 shared stages SLVT and puts delay stages ahead of the top's register paths
-and of early leaf clock drivers. The threshold-voltage stage then swaps cells
-between their RVT, LVT and SLVT flavours, which share outline and pins, so
-the routed wires stay: the tail and snapshot clock gates go to SLVT, slew
-drivers and the cells of setup misses a flavour faster, those of hold misses
-a flavour slower, and where a data path has nothing left, a clock driver of
-its registers moves a flavour, each mode by its own constraints. Setup at SS
-is -7.5 ps on one clock-gate enable in `func`, output setup -6.1 ps on 2 in
-`func`, hold -0.6 ps at FF on 2 request inputs in every mode (`top_clock_eco`:
--74.3 ps setup, -44.5 ps outputs, -12.2 ps hold). 68 pins are over the slew
-limit at SS (worst 713 ps; 116 before), and three barrier registers of port
-15 sit 79.0 ps from the mean clock arrival with 83.0 ps of clock slew at TT.
-IR drop is within 1.56% on every rail, gate simulation of the final netlist
-passes, and scan shift, the power-off simulation and the UPF check pass on
-the final layout. The bank is signed off and the top is not; every miss is
-listed in `signoff/pending`.
-The earlier top runs stay in their records: `top_vt` (the same routed
-database through the stage's first version, all clock gates SLVT: SIGNOFF
-OPEN, 26 passed, setup -4.1 ps, outputs -11.6 ps, hold -2.8 ps, flat `clk`
-skew 104.1 ps), `top_clock_eco` (the same
+and of early leaf clock drivers. The net ECO stage then adds 35 hold
+buffers and moves the far-sink clock buffers beside their registers, fed one
+tree level up, and routes only the nets that it touched; the
+threshold-voltage stage swaps cells between their RVT, LVT and SLVT
+flavours, which share outline and pins, so the routed wires stay. Four L2
+fill registers of link 1 sit 61.0 ps from the port registers' mean clock
+arrival at SS (limit 55.5 ps; port 15's barrier registers, 74.0 ps in
+`top_vt_range`, are within it now, and so is the clock-pin slew at TT), and
+68 pins are over the slew limit at SS (worst 713 ps). IR drop is within
+1.56% on every rail, gate simulation of the final netlist passes, and scan
+shift, the power-off simulation and the UPF check pass on the final layout.
+Flat over both levels the `clk` tree spans 414.5 to 573.6 ps with 86.9 ps of
+skew, within 595 ps and 100 ps. The bank is signed off and the top is not;
+every miss is listed in `signoff/pending`.
+The earlier top runs stay in their records: `top_vt_range` (the same
+routed database through the threshold-voltage stage with its clock-range
+guard, no net ECO: SIGNOFF OPEN, 25 passed, setup met, hold -1.9 ps at FF,
+port-register skew 74.0 ps; record `runs/top_nets.rst`), `top_vt_skew` (SIGNOFF OPEN, 25 passed, setup
+-7.5 ps, hold -0.6 ps, flat `clk` skew 104.2 ps), `top_vt` (the stage's
+first version: SIGNOFF OPEN, 26 passed, setup -4.1 ps, outputs -11.6 ps),
+`top_clock_eco` (the same
 routed database without the threshold-voltage stage: SIGNOFF OPEN, 25 passed,
 setup -74.3 ps, hold -12.2 ps), `top_entry_moves` (the same
 routed database through the ECO stage without the clock steps: SIGNOFF OPEN,
@@ -69,16 +75,16 @@ from the runs named in the last column (rows of `runs/runs.csv`, records in
 | Line and branch coverage | 90% each | top 99.34% and 98.94%, bank 99.34% and 98.78% | `signoff run --only coverage`, `port_inputs`, `crossbar_retime` |
 | Testbench mutants | 85% of 30, 70% of 20 in control | top 30 of 30 (one more proved equivalent) and 19 of 20, bank 29 of 30 and 17 of 20 | `signoff run --only mutants`, `port_inputs`, `crossbar_retime` |
 | Bank cells at synthesis | 46,000 ceiling | 22,574 | `make synth`, `bank_signoff` |
-| Top logic cells at synthesis | 40,000 ceiling | 30,562 (61,193 placed and routed in `top_vt_skew`) | `make synth LEVEL=babax_hn`, `top_vt_skew` |
+| Top logic cells at synthesis | 40,000 ceiling | 30,562 (61,447 placed and routed in `top_nets`) | `make synth LEVEL=babax_hn`, `top_nets` |
 | Bank outline | 1.6:1 at 54%, die 12,100 um2 at most | 137.8 x 86.9 um (11,981 um2), 1.60:1, 54.0% at floorplan | `hn_bank_stacks` |
-| Top outline | two rows of four banks, channels 12 um or less | 604.4 x 277.0 um, channels 9.94 um, strips 11.66 um, 80 um spine | `top_vt_skew` |
-| Routing, DRC, LVS | clean, layers to M5 (bank) and M7 (top) | bank: 0 router violations, routing, DRC and LVS pass; top: the same, DRC on 342 of 1,708 windows | `bank_signoff`, `top_vt_skew` |
-| Setup at SS | slack 0 or more, every mode | bank +0.5 ps, every mode; top -7.5 ps in `func` (1 endpoint, a clock-gate enable), met in `fold` and `shift`, outputs -6.1 ps in `func` (2); flat: see own checks | `bank_signoff`, `top_vt_skew` |
-| Hold | slack 0 or more, every mode | bank +4.1 ps at FF, +17.6 ps at SS, every mode; top met at SS, -0.6 ps at FF in every mode (request inputs into `g_port[2]`'s tail registers, 2 endpoints) | `bank_signoff`, `top_vt_skew` |
-| Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank: mean arrival 239.9 ps at SS with the port's slope, skew 35.1 ps, port registers within 21.3 ps of the mean, clock-pin slew 27.8 ps at TT; top: banks' first clock cells 304.4 to 319.3 ps, home 401.9 to 574.1 ps, skew 104.2 ps (the SLVT tail gate of port 15 brought its tail registers to 401.9 ps; `top_clock_eco`: 416.2 to 574.1 ps, 91.1 ps), top port registers up to 79.0 ps from the mean at SS and 63.2 ps at TT (3 of 3,876), clock-pin slew 83.0 ps at TT on 3 pins | `bank_signoff`, `top_vt_skew`, own scripts |
-| SLVT share | 28% of cells at most | bank 2.2%, top 10.5%, home 4.1% | `scripts/layout_targets.py`, `top_vt_skew` |
-| IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.24% (`bank_signoff`); top `VDD` 1.40%, `VDD_SW` 1.56%, `VSS` 1.23% | sign-off runs, `top_vt_skew` |
-| Power at storm activity | recorded | bank 23.2 mW (`bank_signoff`), home 198.1 mW (TT, each bank at its own run's 23.17 mW) | sign-off runs, `top_vt_skew` |
+| Top outline | two rows of four banks, channels 12 um or less | 604.4 x 277.0 um, channels 9.94 um, strips 11.66 um, 80 um spine | `top_nets` |
+| Routing, DRC, LVS | clean, layers to M5 (bank) and M7 (top) | bank: 0 router violations, routing, DRC and LVS pass; top: 0 router violations, DRC (342 of 1,708 windows) and LVS pass, routing FAIL on 6 spacing markers at one spot on M6 and M7 beside the clock trunk's corner (`top_vt_range`: pass) | `bank_signoff`, `top_nets` |
+| Setup at SS | slack 0 or more, every mode | bank +0.5 ps, every mode; top met in every mode, +1.0 ps, outputs included; flat: see own checks | `bank_signoff`, `top_nets` |
+| Hold | slack 0 or more, every mode | bank +4.1 ps at FF, +17.6 ps at SS, every mode; top met at SS and FF in every mode, +2.3 ps; flat +2.3 ps at FF | `bank_signoff`, `top_nets` |
+| Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank: mean arrival 239.9 ps at SS with the port's slope, skew 35.1 ps, port registers within 21.3 ps of the mean, clock-pin slew 27.8 ps at TT; top: banks' first clock cells 304.5 to 319.5 ps, home 414.5 to 573.6 ps, skew 86.9 ps (`top_vt_skew`: 401.9 to 574.1 ps, 104.2 ps), top port registers up to 61.0 ps from the mean at SS (4 of 3,876, L2 fill registers of link 1) and within 55.5 ps at TT, clock-pin slew within 60 ps at TT (`top_vt_range`: 74.0 ps, 83.0 ps) | `bank_signoff`, `top_nets`, own scripts |
+| SLVT share | 28% of cells at most | bank 2.2%, top 10.4%, home 4.1% | `scripts/layout_targets.py`, `top_nets` |
+| IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.24% (`bank_signoff`); top `VDD` 1.40%, `VDD_SW` 1.56%, `VSS` 1.23% | sign-off runs, `top_nets` |
+| Power at storm activity | recorded | bank 23.2 mW (`bank_signoff`), home 198.1 mW (TT, each bank at its own run's 23.17 mW) | sign-off runs, `top_nets` |
 | Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF PASS (28 passed); top SIGNOFF OPEN (25 passed, `lock` not applicable in the run's checkout; open: slack, clocks, electrical) | `bank_signoff`, `top_vt_skew` |
 | Own scripts | pass | see the table under Status | |
 
@@ -103,7 +109,7 @@ models, the RTL of both levels, the testbench (twelve runs, coverage above 90%
 at both levels), the reference model, scan stitching by location (four chains
 of 1,287 in the bank, eight in `clk` and one in `reg_clk` at the top), both
 levels through detailed routing, extraction and GDS, the top's designed clock
-trunk, the top's IR drop within 1.8% on every rail (`top_route`, `top_entry_moves`, `top_clock_eco`, `top_vt`, `top_vt_skew`), the trunk's reach of the banks' first clock cells within 350 ps (own checks, `top_clock_eco`, `top_vt`, `top_vt_skew`), the bank's sign-off (SIGNOFF PASS in all three modes, `bank_signoff`),
+trunk, the top's IR drop within 1.8% on every rail (`top_route`, `top_entry_moves`, `top_clock_eco`, `top_vt`, `top_vt_skew`, `top_vt_range`, `top_nets`), the trunk's reach of the banks' first clock cells within 350 ps (own checks, `top_clock_eco`, `top_vt`, `top_vt_skew`, `top_vt_range`), the top's slack in every mode at SS and FF, setup, outputs and hold (`top_nets`), the home's flat `clk` insertion and skew within 595 ps and 100 ps (`top_vt_range`, `top_nets`), the bank's sign-off (SIGNOFF PASS in all three modes, `bank_signoff`),
 and CI (`make ci`).
 
 The bank's floorplan was redesigned because its SRAM pairs left channels
@@ -114,59 +120,55 @@ ps, and -20 ps with stronger clock gates (`hn_bank_stacks`). A review of the new
 review); the grid's three pieces a net, the SRAM clock pins at the stacks'
 ends and the pins on strap tracks were fixed in the second run.
 
-The project's own checks, run on the final layouts of `top_vt_skew` (top)
+The project's own checks, run on the final layouts of `top_nets` (top)
 and `bank_signoff` (bank inside it), unless the row names another run:
 
 | Check | Command | Result |
 |---|---|---|
 | scan shift through every chain | `make scan-shift LEVEL=...` | SCAN SHIFT PASS on the top's final netlist with the bank's (41 chains); the bank's own 4 chains of 1,287 passed on `bank_signoff` |
 | four-state reset, no control output unknown | `bash scripts/xcheck_reset.sh` | XRESET PASS (bank, top, both resets together) on the RTL of `port_inputs` |
-| power-off, no unknown past the clamps | `make power-off` | XPOWER PASS on the final netlists (no unknown data bit past the 968 clamps in 10,515 cycles, the outputs of banks 4 to 7 unknown in 3,214 of them; 816 s); the 9 planted faults of `make power-faults` failed as they must on `top_vt_skew`'s final netlist and the bank's |
+| power-off, no unknown past the clamps | `make power-off` | XPOWER PASS on the final netlists (no unknown data bit past the 968 clamps in 10,515 cycles, the outputs of banks 4 to 7 unknown in 3,214 of them; 492 s); the 9 planted faults of `make power-faults` failed as they must on `top_nets`'s final netlist and the bank's |
 | UPF against the top's final layout | `make upf` | UPF CHECK PASS |
-| flat timing across the hierarchy, SS and FF, every mode | `bash scripts/flat_timing.sh` | FAIL: setup -50.8 ps at SS in `func` (40 endpoints) and `fold` (39): the core reset synchronizer into bank 7's entry resets (recovery, through a BUFx3 RVT driving 47 fF at 264 ps of slew) and the power controller's sweep start into the banks' sweep registers (-32.3 ps); `shift` met; hold met at SS and FF (+0.6 ps at FF) (469 s; `top_clock_eco`: setup -98.3 ps, hold -12.2 ps) |
-| insertion delay and skew over every register | part of `scripts/flat_timing.sh` | FAIL: `clk` 401.9 to 574.1 ps at SS (cap 595), skew 104.2 ps (cap 100), from port 15's tail registers, whose clock gate the threshold-voltage stage made SLVT, to port 15's barrier registers; `reg_clk` 131.1 to 159.5 ps (`top_clock_eco`: PASS, 416.2 to 574.1 ps, 91.1 ps) |
-| root to bank clock cells, flat and extracted | `scripts/bank_clock_pins.tcl` | PASS: 304.4 to 319.3 ps at SS against 350 ps (`top_entry_moves`: 343.8 to 354.2 ps, 7 of 16 after it) |
-| SLVT, utilization, aspect, channels, layers | `scripts/layout_targets.py` | PASS (11 checks; SLVT 10.5% at the top, 4.1% over the home) |
+| flat timing across the hierarchy, SS and FF, every mode | `bash scripts/flat_timing.sh` | FAIL: setup -51.1 ps at SS in `func` and `fold` (36 endpoints each): the core reset synchronizer into bank 7's entry resets (recovery, through a BUFx3 RVT driving 47 fF at 264 ps of slew) and the power controller's sweep start into bank 3's sweep registers (-32.5 ps); `shift` met; hold met at SS and FF (+2.3 ps at FF) (406 s; `top_vt_range`: setup -50.9 ps, hold met) |
+| insertion delay and skew over every register | part of `scripts/flat_timing.sh` | PASS: `clk` 414.5 to 573.6 ps at SS (cap 595), skew 86.9 ps (cap 100), from `l2_0_req_data[6]_reg` to bank 5's SRAM clock pin; `reg_clk` 131.1 to 159.5 ps (`top_vt_skew`: FAIL, 401.9 to 574.1 ps, 104.2 ps) |
+| root to bank clock cells, flat and extracted | `scripts/bank_clock_pins.tcl` | PASS: 304.5 to 319.5 ps at SS against 350 ps (`top_entry_moves`: 343.8 to 354.2 ps, 7 of 16 after it) |
+| SLVT, utilization, aspect, channels, layers | `scripts/layout_targets.py` | PASS (11 checks; SLVT 10.4% at the top, 4.1% over the home) |
 | timing exceptions by endpoint, each a crossing between `clk` and `reg_clk` or an asynchronous input into a synchronizer | `make exceptions LEVEL=...` | PASS on the top's final netlist: 18 (8 path exceptions, 10 constants), 7,506 excepted endpoints over the three modes, none unproven; the bank's on `bank_signoff`: 4 constants, no path exception, none unproven |
 | IR drop by part of the top | `scripts/ir_regions.py` | PASS: `VDD_SW` banks 4 to 7 1.49 to 1.56%, `VDD` banks 0 to 3 1.32 to 1.40%, `VSS` banks 1.14 to 1.23%, spine 0.47% `VDD` |
-| hand-off views | `make views LEVEL=...` | CHECK VIEWS PASS on both final layouts (`top_vt_skew`; `bank_signoff`) |
+| hand-off views | `make views LEVEL=...` | CHECK VIEWS PASS on both final layouts (`top_nets`; `bank_signoff`) |
 | FILL beat 7 under STOREs to its line every four cycles | `bash scripts/bench_run.sh fill_tail_stream` | PASS on the RTL of `port_inputs`: 9 cycles (7 before `crossbar_retime`, 63 before the starvation guard's change, against 32) |
 
 Each ran alone on those layouts, outside `make signoff`.
 
 Open:
 
-- Top slack (`top_vt_skew`): setup -7.5 ps at SS on one endpoint in `func`
-  (bank 7's clamp isolation register into port 1's head clock-gate enable,
-  an RVT gate); output setup -6.1 ps on 2 in `func` (bank 4's responses to
-  `crsp_n4_data`); hold -0.6 ps at FF on 2 request inputs into port 2's tail
-  registers, in every mode. The stage's guard on the clock range refused the
-  move of bank 4's clock driver because it reads the bank's clock pin as a
-  register's; a change that leaves the banks' pins out and lets a clock-gate
-  enable take its gate a flavour faster reached +0.2 ps setup and +0.3 ps hold
-  in one `func` session of a trial, and -2.3 ps and -1.3 ps through the whole
-  stage; it is not in this commit's flow. The ECO round's own estimate does
-  not hold through the whole global and detailed route that follows it
-  (`top_clock_eco`: +3.7 ps in its round, -74.3 ps at sign-off); the
-  threshold-voltage stage now works on the routed wires after it.
-- Flat timing (`top_vt_skew`): setup -50.8 ps at SS, the core reset
+- Top routing (`top_nets`): six spacing markers on M6 and M7 at one spot
+  (148.5 to 149.5, 137.8 to 138.4 um), where three nets that the net ECO
+  stage routed again (`crsp_n0_data[64]`, `net30705`, `net31563`) pass the
+  clock trunk's wide corner and west wires. The stage's detailed route
+  reported 0 violations; the runs without the stage passed this check. The
+  three nets need routing again away from the trunk; why the router accepted
+  them was not read.
+- Flat timing (`top_nets`): setup -51.1 ps at SS, the core reset
   synchronizer into bank 7's entry resets and the power controller's sweep
-  start into the banks' sweep registers, paths that the top's timing reads
-  against the bank views' budgets; hold met. Flat `clk` skew 104.2 ps against
-  100 ps: the stage's SLVT tail gate of port 15 brought its tail registers to
-  401.9 ps (`top_vt`, with the head gates SLVT too: 402.0 ps, 104.1 ps;
-  `top_clock_eco`: 416.2 to 574.1 ps, 91.1 ps, PASS). The gates' step takes
-  no guard on the clock range yet.
-- Top slew (`top_vt_skew`): 68 pins over 320 ps at SS (worst 713 ps on an L2 request register
-  of link 6), 53 at TT and 43 at FF, on nets of 150 to 350 um behind SLVT
-  drivers or the banks' outputs; they need buffers, and so a route.
-- Top clocks: three barrier registers of port 15, in the east edge strip
-  behind a clock buffer over 100 um away, 79.0 ps from the mean arrival at SS
-  and 63.2 ps at TT (limit 55.5 ps) with 83.0 ps of clock slew at TT (limit
-  60 ps). A trial that moved the far-sink clock buffers beside their loads
-  and routed only the touched nets again took that slew to 11.4 ps but the
-  registers' clock 4.5 ps later (port 13's 40.7 ps later), so the buffer
-  also needs a source earlier in the tree.
+  start into bank 3's sweep registers: a slow edge at the bank pin (264 ps)
+  costs about 200 ps in the bank's first buffer, and the bank view's scalar
+  input constraints do not show it to the top's timing. The net ECO stage has
+  a step for such pins (a stronger driver or a split net), which the top
+  keeps off: with it and the slew splits (second attempt of `top_nets`) the
+  incremental route laid the new pieces round the spine's congestion. Hold
+  is met flat, and the flat `clk` tree is within its limits.
+- Top slew (`top_nets`): 68 pins over 320 ps at SS (worst 713 ps on an L2
+  request register of link 6), 53 at TT and 43 at FF, on nets of 150 to
+  350 um. The resizer's repair on the placement estimate (first attempt of
+  `top_nets`) left 25 pins and put a buffer beside the driver of an output
+  path (-54.8 ps); splitting the nets on the extracted slews (second attempt)
+  left 41 pins and -88.0 ps on an output, each through the incremental route.
+- Top clocks (`top_nets`): four L2 fill registers of link 1 at 526.3 ps,
+  61.0 ps from the port registers' mean arrival at SS (limit 55.5 ps); TT and
+  the clock-pin slew pass. They were within the limit in `top_vt_range`; the
+  far-sink buffer that now takes its input one tree level up loads a net
+  above them, which is the likely cause (not yet read on the tree).
 - Trunk: its stages take 24 to 76 ps each against the specification's
   estimate of about 19 ps of buffer delay per stage (`top_entry_moves`); the
   ECO round's SLVT stages bring the banks' first clock cells within the
@@ -180,7 +182,7 @@ Open:
   edge more than the specification's count and now counts to the edge that
   loads the response register.
 - Bank margins: the signed-off bank keeps +0.5 ps of setup at SS and +4.1 ps
-  of hold at FF; flat over `top_vt_skew`, hold is +0.6 ps at FF.
+  of hold at FF; flat over `top_nets`, hold is +2.3 ps at FF.
 - The response queue's second entry cannot be written from the top, so two
   control mutants of the bank survive (`response_queue`); the top's park rule
   for replays cannot be reached with six PFT entries, so one control mutant of
@@ -221,7 +223,7 @@ it from committed files.
 | `make ci` | the test command: CI's gate (below) |
 | `make place` | bank: synthesis, floorplan, power grid, placement with scan flops, timing at SS |
 | `make place LEVEL=babax_hn` | top, with the bank's views from `make LEVEL=babax_hn top_views` |
-| `make gds`, `make gds LEVEL=babax_hn` | scan stitching, clock tree, global and detailed route, the ECO stage `5_3_eco`, extraction, GDS; the ECO stage flips any cell standing against its row's orientation (none since the floorplan places the clamps in their row's orientation), and on the bank, which has `flow/hn_bank/eco.tcl`, it also repairs setup at SS and hold at FF on the extracted routed database and routes it again in detail (about 27 minutes at 8 threads); on the top the net ECO stage `5_4_nets` follows, which adds the buffers and stronger drivers that slew, hold and the banks' input edges need and routes only the nets that they touch (`make nets LEVEL=babax_hn`), then the threshold-voltage stage `5_5_vt`, which swaps flavours on the routed database by each mode's constraints (`make vt LEVEL=babax_hn`, about 25 minutes at 10 threads) |
+| `make gds`, `make gds LEVEL=babax_hn` | scan stitching, clock tree, global and detailed route, the ECO stage `5_3_eco`, extraction, GDS; the ECO stage flips any cell standing against its row's orientation (none since the floorplan places the clamps in their row's orientation), and on the bank, which has `flow/hn_bank/eco.tcl`, it also repairs setup at SS and hold at FF on the extracted routed database and routes it again in detail (about 27 minutes at 8 threads); on the top the net ECO stage `5_4_nets` follows, which adds the buffers and stronger drivers that slew, hold and the banks' input edges need and routes only the nets that they touch (`make nets LEVEL=babax_hn`, about 25 minutes at 10 threads; the top runs it with the hold repair and the clock-buffer moves only), then the threshold-voltage stage `5_5_vt`, which swaps flavours on the routed database by each mode's constraints (`make vt LEVEL=babax_hn`, about 12 to 25 minutes at 10 threads) |
 | `make signoff` | every level to GDS, `signoff run --record` on each, and the project's own checks (about 4.5 hours from an empty build at 8 threads); commit `runs/signoff.csv` with its results |
 | `make exceptions`, `make exceptions LEVEL=babax_hn` | every timing exception of the level with the endpoints that it covers in each mode and its verdict, in `runs/hn_bank_exceptions.rst` and `runs/top_exceptions.rst` (under a minute) |
 | `make power`, `make power-faults` | the UPF against the top's final database and the power-off simulation of the top's and the bank's final netlists (about 8 minutes); then the nine planted faults that each must fail one of them (about 5 minutes) |
