@@ -381,11 +381,10 @@ Limits
 - The SRAMs have a typical-only, abstract model, taken at every corner with
   twice the usual derate. Every timing figure through an SRAM, the bank's
   power and the IR drops built on it are estimates.
-- The top is not signed off. Its whole sign-off run (``top_nets``) ended
-  SIGNOFF FAIL, 25 checks passed: slack on its pending row, which nothing
-  under it fails any more (setup, outputs and hold are met in every mode),
-  and routing on six spacing markers at one spot beside the clock trunk;
-  clocks and electrical are open.
+- The top is not signed off. Its last whole sign-off run (``top_nets``)
+  ended SIGNOFF OPEN, 27 checks passed; routing (six spacing markers at one
+  spot beside the clock trunk), clocks and electrical are open. Setup,
+  output setup and hold are met in every mode.
   The bank is signed off: SIGNOFF PASS in all three modes (``bank_signoff``).
 - The pending list holds the items below, each with the figure of its run.
 

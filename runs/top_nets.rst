@@ -188,7 +188,8 @@ Sign-off
 ``signoff run --record signoff/babax_hn.toml`` on the final layout, whole,
 all three modes, on ``bank_signoff``'s views and GDS, in the project's
 checkout (1,942 s): SIGNOFF FAIL, 25 passed; failed: routing, slack; open:
-clocks, electrical.
+clocks, electrical. Then again with the pending rows brought up to date
+(below): SIGNOFF OPEN, 27 passed.
 
 ========================== ====================================== ======================================
 Item                       ``top_vt_range``                       ``top_nets``
@@ -220,7 +221,12 @@ The tool's own lines for the items that are not passed:
            fail rules/Metal_Spacing/M6: 3 in .../routing/violations.txt: clktrunk_net_corner and crsp_n0_data[64] at 148.819 137.840 um, clktrunk_net_corner and net30705 at 148.810 138.032 um, clktrunk_net_west and net31563 at 148.464 138.416 um
            fail rules/Metal_Spacing/M7: 1 in .../routing/violations.txt: clktrunk_net_corner and crsp_n0_data[64] at 149.488 137.846 um
 
-The slack row was removed from ``signoff/pending``. The routing markers lie
+The slack row was removed from ``signoff/pending`` and the routing markers
+got a row of their own; the whole run again on the same layout, without
+``--record``, in a folder of its own (``signoff run signoff/babax_hn.toml
+--out build/so/nets_whole``, 2,042 s): SIGNOFF OPEN, 27 passed; open:
+routing, clocks, electrical; slack 54 of 54 items passed, record 19 of 19.
+ The routing markers lie
 at one spot in the spine where three nets that the net ECO stage routed again
 pass the trunk's wide corner and west wires. The stage's detailed route
 reported 0 violations there, and the sign-off routing check passed on the
@@ -228,9 +234,10 @@ runs without the stage, so the router and the check read that spot
 differently; the cause was not read, and the item is a pending row. The
 port-register skew moved from port 15's barrier registers (now within the
 limit) to four L2 fill registers of link 1 at 526.3 ps; they were within the
-limit in ``top_vt_range``. The far-sink buffer that now takes its input one
-tree level up adds load to a net above them, which is the likely cause; the
-tree was not read.
+limit in ``top_vt_range``. Traced on the final database, their leaf buffer
+hangs from ``clknet_2_0_0_clktrunk_net_registers2``, which now also feeds two
+of the moved far-sink buffers (5 pins, 3 on ``5_3_eco``), with their wires
+to the edge strips; that load is the likely cause (not timed apart).
 
 Own checks on the final layout
 ------------------------------
@@ -297,9 +304,10 @@ Next
 
 - Route the three nets at the trunk's corner again away from the trunk, and
   read why the router accepted them.
-- Read the clock tree above link 1's L2 fill registers: the far-sink buffers
-  might take their input from a net that does not also feed other port
-  registers, or the stage's clock moves could count the port-register skew.
+- Feed the far-sink buffers from a net that does not also feed other port
+  registers' leaves (``clknet_2_0_0`` feeds link 1's L2 fill registers), or
+  let the threshold-voltage stage's clock moves count the port-register
+  skew.
 - The slew pins and the banks' slow input edges need buffers whose new wires
   the incremental route does not lay round the spine's congestion: a layer
   range for the new nets, or a full reroute after the stage with the

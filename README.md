@@ -29,12 +29,14 @@ and +4.1 ps of hold at FF (`bank_signoff`, commit `300c8e8`, record
 `top_clock_eco`, flow of commit `f022610`, through the net ECO stage
 `5_4_nets` and the threshold-voltage stage `5_5_vt` of commit `275c58d`,
 whose flow is this commit's), and the sign-off command ran on it whole in all
-three modes, on `bank_signoff`'s views and GDS: SIGNOFF FAIL, 25 checks
-passed; slack failed only on its pending row, which nothing under it fails
-any more (the row is removed), and routing failed on six spacing markers at
-one spot where three nets that the net ECO stage routed again pass the clock
-trunk's wide corner (now a pending row); clocks and electrical are open on
-their pending rows. Setup, output setup and hold are met in every mode at SS
+three modes, on `bank_signoff`'s views and GDS. The first whole run (with
+`--record`) gave SIGNOFF FAIL, 25 passed: slack failed only on its pending
+row, which nothing under it fails any more, and routing on six spacing
+markers at one spot where three nets that the net ECO stage routed again
+pass the clock trunk's wide corner. With the slack row removed and the
+routing markers on a pending row of their own, the second whole run on the
+same layout gave SIGNOFF OPEN, 27 checks passed; open: routing, clocks,
+electrical. Setup, output setup and hold are met in every mode at SS
 and FF (+1.0 ps setup, +2.3 ps hold at FF). The ECO round makes the trunk's
 shared stages SLVT and puts delay stages ahead of the top's register paths
 and of early leaf clock drivers. The net ECO stage then adds 35 hold
@@ -53,7 +55,7 @@ skew, within 595 ps and 100 ps. The bank is signed off and the top is not;
 every miss is listed in `signoff/pending`.
 The earlier top runs stay in their records: `top_vt_range` (the same
 routed database through the threshold-voltage stage with its clock-range
-guard, no net ECO: SIGNOFF OPEN, 25 passed, setup met, hold -1.9 ps at FF,
+guard, no net ECO, in its own checkout: SIGNOFF OPEN, 25 passed, setup met, hold -1.9 ps at FF,
 port-register skew 74.0 ps; record `runs/top_nets.rst`), `top_vt_skew` (SIGNOFF OPEN, 25 passed, setup
 -7.5 ps, hold -0.6 ps, flat `clk` skew 104.2 ps), `top_vt` (the stage's
 first version: SIGNOFF OPEN, 26 passed, setup -4.1 ps, outputs -11.6 ps),
@@ -85,7 +87,7 @@ from the runs named in the last column (rows of `runs/runs.csv`, records in
 | SLVT share | 28% of cells at most | bank 2.2%, top 10.4%, home 4.1% | `scripts/layout_targets.py`, `top_nets` |
 | IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.24% (`bank_signoff`); top `VDD` 1.40%, `VDD_SW` 1.56%, `VSS` 1.23% | sign-off runs, `top_nets` |
 | Power at storm activity | recorded | bank 23.2 mW (`bank_signoff`), home 198.1 mW (TT, each bank at its own run's 23.17 mW) | sign-off runs, `top_nets` |
-| Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF PASS (28 passed); top SIGNOFF OPEN (25 passed, `lock` not applicable in the run's checkout; open: slack, clocks, electrical) | `bank_signoff`, `top_vt_skew` |
+| Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF PASS (28 passed); top SIGNOFF OPEN (27 passed; open: routing, clocks, electrical) | `bank_signoff`, `top_nets` |
 | Own scripts | pass | see the table under Status | |
 
 The SRAMs have a typical-only, abstract model, so every timing and power figure
@@ -167,8 +169,8 @@ Open:
 - Top clocks (`top_nets`): four L2 fill registers of link 1 at 526.3 ps,
   61.0 ps from the port registers' mean arrival at SS (limit 55.5 ps); TT and
   the clock-pin slew pass. They were within the limit in `top_vt_range`; the
-  far-sink buffer that now takes its input one tree level up loads a net
-  above them, which is the likely cause (not yet read on the tree).
+  net above their leaf buffer now also feeds two of the moved far-sink
+  buffers (5 pins, 3 before), the likely cause (traced, not timed apart).
 - Trunk: its stages take 24 to 76 ps each against the specification's
   estimate of about 19 ps of buffer delay per stage (`top_entry_moves`); the
   ECO round's SLVT stages bring the banks' first clock cells within the
