@@ -230,8 +230,15 @@ routing, clocks, electrical; slack 54 of 54 items passed, record 19 of 19.
 at one spot in the spine where three nets that the net ECO stage routed again
 pass the trunk's wide corner and west wires. The stage's detailed route
 reported 0 violations there, and the sign-off routing check passed on the
-runs without the stage, so the router and the check read that spot
-differently; the cause was not read, and the item is a pending row. The
+runs without the stage. Read from the final DEF: ``crsp_n0_data[64]``'s M6
+wire runs at y = 137.808 um (upper edge 137.824 um), and the trunk corner's
+0.16 um M6 wire is centred at 137.936 um (lower edge 137.856 um), so 0.032 um
+apart, the narrow-wire spacing, where the kit asks 0.072 um beside a wire
+over 0.033 um wide; ``net30705`` and ``net31563`` run the same way past the
+corner and west wires. The incremental detailed route held its new wires to
+the narrow-wire spacing against the trunk's existing wide wires, which the
+whole routes of the earlier stages, routing the trunk too, kept clear. The
+item is a pending row. The
 port-register skew moved from port 15's barrier registers (now within the
 limit) to four L2 fill registers of link 1 at 526.3 ps; they were within the
 limit in ``top_vt_range``. Traced on the final database, their leaf buffer
@@ -302,8 +309,10 @@ Weaknesses found
 Next
 ----
 
-- Route the three nets at the trunk's corner again away from the trunk, and
-  read why the router accepted them.
+- Keep the net ECO stage's new wires clear of the trunk's wide wires, for
+  example by obstructions over those wires, widened by the wide-wire
+  spacing, on M6 and M7 for the incremental route only, and route the three
+  nets again.
 - Feed the far-sink buffers from a net that does not also feed other port
   registers' leaves (``clknet_2_0_0`` feeds link 1's L2 fill registers), or
   let the threshold-voltage stage's clock moves count the port-register

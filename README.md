@@ -147,10 +147,12 @@ Open:
 - Top routing (`top_nets`): six spacing markers on M6 and M7 at one spot
   (148.5 to 149.5, 137.8 to 138.4 um), where three nets that the net ECO
   stage routed again (`crsp_n0_data[64]`, `net30705`, `net31563`) pass the
-  clock trunk's wide corner and west wires. The stage's detailed route
-  reported 0 violations; the runs without the stage passed this check. The
-  three nets need routing again away from the trunk; why the router accepted
-  them was not read.
+  clock trunk's wide corner and west wires. `crsp_n0_data[64]`'s M6 wire
+  lies 0.032 um from the trunk's 0.16 um wire, where the kit asks 0.072 um
+  beside a wide wire: the stage's incremental detailed route, which reported
+  0 violations, held its new wires to the narrow-wire spacing against the
+  trunk's existing wide wires. The runs without the stage passed this check.
+  The stage's new wires need keeping clear of the trunk.
 - Flat timing (`top_nets`): setup -51.1 ps at SS, the core reset
   synchronizer into bank 7's entry resets and the power controller's sweep
   start into bank 3's sweep registers: a slow edge at the bank pin (264 ps)
