@@ -51,6 +51,8 @@ module hn_bank_rsp #(
   logic                    send_queue;
   logic [PFT_ENTRIES-1:0]  ready_pick;
   logic [PFT_ENTRIES-1:0]  later;
+  logic [PFT_ENTRIES-1:0]  last_started;
+  logic                    choosing;
   logic [63:0]             beat_data;
   logic [15:0]             fill_dest;
   logic [127:0]            queue_message;
@@ -92,12 +94,14 @@ module hn_bank_rsp #(
 
   queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n) !push || !queue_full || pop);
 
-  // fill engine: one line at a time, beats in order, entries taken round robin
+  // fill engine: one line at a time, beats in order, entries taken round robin from the entry
+  // started last. A FILL runs from the edge at which its beat 0 leaves; until then the choice is
+  // made again in every cycle among the ready entries, and the line and the block check follow it.
   always_comb begin
     later = '0;
     for (int k = 0; k < PFT_ENTRIES; k++) begin
       for (int j = 0; j < k; j++) begin
-        if (fill_select[j]) begin
+        if (last_started[j]) begin
           later[k] = 1'b1;
         end
       end
@@ -131,19 +135,23 @@ module hn_bank_rsp #(
   assign send_fill = fill_go && (queue_empty || last_from_queue);
   assign send_queue = !queue_empty && !send_fill;
 
+  // no FILL runs: choose again
+  assign choosing = fill_beat == 3'd0 && !send_fill;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_active <= 1'b0;
       fill_beat <= 3'd0;
       fill_select <= '0;
-    end else if (!fill_active) begin
-      if (|entry_ready) begin
-        fill_active <= 1'b1;
-        fill_select <= ready_pick;
-      end
-      fill_beat <= 3'd0;
+      last_started <= '0;
+    end else if (choosing) begin
+      fill_active <= |entry_ready;
+      fill_select <= ready_pick;
     end else if (send_fill) begin
       fill_beat <= fill_beat + 3'd1;
+      if (fill_beat == 3'd0) begin
+        last_started <= fill_select;
+      end
       if (fill_beat == 3'd7) begin
         fill_active <= 1'b0;
       end
@@ -151,7 +159,7 @@ module hn_bank_rsp #(
   end
 
   always_ff @(posedge clk) begin
-    if (!fill_active) begin
+    if (choosing) begin
       for (int k = 0; k < PFT_ENTRIES; k++) begin
         if (ready_pick[k]) begin
           fill_line <= entry_line[k];

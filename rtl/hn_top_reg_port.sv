@@ -40,7 +40,7 @@ module hn_top_reg_port (
       end else if (reg_ack && !reg_req) begin
         request_level <= 1'b0;
       end
-      // once raised, the acknowledge holds until the host has dropped its request, even if a core reset drops the clk side
+      // once raised, the acknowledge holds until the host has dropped its request
       if (reg_ack) begin
         reg_ack <= request_level | ack_synced;
       end else begin
@@ -71,15 +71,17 @@ module hn_top_reg_port (
     .q(ack_synced)
   );
 
-  // clk side
+  // clk side: the transfer's handshake is reset by the register port's reset alone, as its pin
+  // arrives, and not by a core reset, so that a core reset neither cuts an acknowledge already
+  // raised nor makes an access twice; an access waits for the core's reset to end
   hn_sync #(
     .WIDTH(1),
     .RESET_VALUE(1'b0)
-  ) u_request_sync (
+  ) u_ready_sync (
     .clk(clk),
-    .rst_n(rst_n),
-    .d(request_level),
-    .q(request_synced)
+    .rst_n(1'b1),
+    .d(reg_rst_in_n),
+    .q(port_ready)
   );
 
   // requests count only while reg_rst_n, as it arrives at the pin, is high: at power-up the
@@ -87,26 +89,27 @@ module hn_top_reg_port (
   hn_sync #(
     .WIDTH(1),
     .RESET_VALUE(1'b0)
-  ) u_ready_sync (
+  ) u_request_sync (
     .clk(clk),
-    .rst_n(rst_n),
-    .d(reg_rst_in_n),
-    .q(port_ready)
+    .rst_n(port_ready),
+    .d(request_level),
+    .q(request_synced)
   );
 
-  assign access = request_synced & ~request_seen & port_ready;
+  assign access = request_synced & ~request_seen & port_ready & rst_n;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_ready) begin
       request_seen <= 1'b0;
       ack_level <= 1'b0;
     end else begin
-      request_seen <= request_synced;
-      ack_level <= request_synced & (ack_level | (~request_seen & port_ready));
+      request_seen <= request_synced & (request_seen | rst_n);
+      ack_level <= request_synced & (ack_level | access);
     end
   end
 
-  // no reset: an acknowledge already in the synchronizer when a core reset starts still returns the data read
+  // no reset: loaded by an access alone, and the next access waits until the host has taken this
+  // one's acknowledge and dropped its request, so the data stand still while reg_clk loads them
   always_ff @(posedge clk) begin
     if (access) begin
       read_hold <= access_read_data;
