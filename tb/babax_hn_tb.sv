@@ -302,7 +302,6 @@ module babax_hn_tb;
 
   // run control
   realtime ack_time;
-  realtime write_ack_time;
   realtime rst_time;
   logic [33:0] trace_line = '1;
   int      trace_bank = -1;
@@ -375,6 +374,10 @@ module babax_hn_tb;
 
   // contract limit on the same wait, which the stream of fill_tail_stream breaks
   localparam int BEAT7_CONTRACT = 32;
+
+  // cycles from the last fill beat at the pins to beat 0 of its FILL when no other FILL runs:
+  // three registers to the entry, the choice, the output register and a cycle behind a queued response
+  localparam int FILL_START_AFTER_READY = 6;
 
   // L2 slice models
   logic [31:0] l2mem [wa_t];
@@ -1327,6 +1330,39 @@ module babax_hn_tb;
     end
   end
 
+  // the reg_clk edge that takes a request into the port, and the third clk edge after it, at
+  // which the port makes the access. The host's request is sampled at the falling edge, half a
+  // reg_clk period before the port takes it: at the rising edge the bench would race the host.
+  int      reg_requests = 0;
+  int      reg_ack_rises = 0;
+  bit      reg_req_low = 1'b1;
+  bit      reg_ack_low = 1'b1;
+  realtime request_time = 0.0;
+  realtime access_time = 0.0;
+  int      access_edges = 3;
+
+  always @(negedge reg_clk) begin
+    if (reg_req === 1'b1 && reg_req_low) begin
+      request_time = $realtime + 5.0;
+      access_edges = 0;
+      reg_requests++;
+    end
+    if (reg_ack === 1'b1 && reg_ack_low) begin
+      reg_ack_rises++;
+    end
+    reg_req_low = reg_req !== 1'b1;
+    reg_ack_low = reg_ack !== 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (access_edges < 3 && $realtime > request_time) begin
+      access_edges++;
+      if (access_edges == 3) begin
+        access_time = $realtime;
+      end
+    end
+  end
+
   hn_tb_rail rail (
     .pwr_sw_off(pwr_sw_off),
     .pwr_sw_good(pwr_sw_good)
@@ -1743,6 +1779,24 @@ module babax_hn_tb;
     repeat (cycles) @(posedge reg_clk);
     #2.2;
     reg_rst_n = 1'b1;
+  endtask
+
+  // Stretch one low phase of clk so that its rising edges fall phase ns after the reg_clk edge at
+  // time target. Returns at a falling edge, so that a caller's next wait for a rising edge is not a race.
+  task automatic align_clk(realtime target, realtime phase, output realtime period);
+    realtime rise;
+    realtime delay;
+    @(posedge clk);
+    rise = $realtime;
+    @(posedge clk);
+    period = $realtime - rise;
+    clk_stopped = 1'b1;
+    rise = $realtime + period;
+    delay = target + phase - rise;
+    delay = delay - period * $floor(delay / period);
+    #(rise + delay - $realtime);
+    clk_stopped = 1'b0;
+    @(negedge clk);
   endtask
 
   task automatic wait_init(int limit = 2000);
@@ -2775,6 +2829,12 @@ module babax_hn_tb;
     logic [31:0] value;
     logic [31:0] previous;
     logic [31:0] expected;
+    logic [31:0] data;
+    int rises;
+    bit made_before;
+    string timing;
+    realtime period;
+    int errors_before;
     bit done;
     line_pool(pool, 1, 100, 210);
 
@@ -2864,45 +2924,53 @@ module babax_hn_tb;
     $display("resets: reg_rst_n in each cycle of a register write, the next transfer served");
 
     // rst_n in each cycle of a register write and a register read
+    errors_before = errors;
     for (int k = 0; k < n_offsets; k++) begin
-      expected = 32'((k * 5 + 3) % 15 + 1);
-      fork
-        reg_transfer(1'b1, REG_THRESHOLD, expected, value, done);
-        begin
-          repeat (k * 9 + 3) @(posedge clk);
-          pulse_rst(8);
+      for (int w = 1; w >= 0; w--) begin
+        data = 32'((k * 5 + 3 + w) % 15 + 1);
+        if (!w) begin
+          reg_write(REG_THRESHOLD, data);
         end
-      join
-      if (!done) begin
-        error($sformatf("register write cut by rst_n in clk cycle %0d was not acknowledged", k * 9 + 3));
-      end
-      // a write acknowledged before the reset is cleared by it; one acknowledged within the
-      // acknowledge synchronizer's latency after the reset began may have been made before it
-      write_ack_time = ack_time;
-      if (write_ack_time < rst_time) begin
-        expected = 32'h0;
-      end
-      reg_read(REG_THRESHOLD, value);
-      if (write_ack_time >= rst_time && write_ack_time - rst_time < 35.0 && value == 32'h0) begin
-        expected = 32'h0;
-      end
-      if (value != expected) begin
-        error($sformatf("register write met rst_n in clk cycle %0d (acknowledged %0.1f ns after the reset began): THRESHOLD reads %h, expected %h",
-                        k * 9 + 3, write_ack_time - rst_time, value, expected));
-      end
-      fork
-        reg_transfer(1'b0, REG_ID, 32'h0, value, done);
-        begin
-          repeat (k * 9 + 3) @(posedge clk);
-          pulse_rst(8);
+        rises = reg_ack_rises;
+        @(posedge reg_clk);
+        align_clk($realtime + 30.0, 0.6, period);
+        fork
+          reg_transfer(w, REG_THRESHOLD, data, value, done);
+          begin
+            repeat (k * 9 + 3) @(posedge clk);
+            pulse_rst(8);
+          end
+        join
+        made_before = access_time < rst_time;
+        timing = made_before ? $sformatf("%0.1f ns after its access", rst_time - access_time) : "before its access";
+        if (!done) begin
+          error($sformatf("register %s met rst_n in clk cycle %0d, %s: expected an acknowledge, saw none", w ? "write" : "read", k * 9 + 3, timing));
         end
-      join
-      if (!done || value != ID_VALUE) begin
-        error($sformatf("register read met rst_n in clk cycle %0d (acknowledged %0.1f ns after the reset began): ID %h",
-                        k * 9 + 3, ack_time - rst_time, value));
+        if (w) begin
+          reg_read(REG_THRESHOLD, value);
+          expected = made_before ? 32'h0 : data;
+          if (value != expected) begin
+            error($sformatf("register write of %h met rst_n in clk cycle %0d, %s: THRESHOLD reads %h afterwards, expected %h",
+                            data, k * 9 + 3, timing, value, expected));
+          end
+        end else begin
+          expected = made_before ? data : 32'h0;
+          if (value != expected) begin
+            error($sformatf("register read of THRESHOLD (%h) met rst_n in clk cycle %0d, %s: read %h, expected %h",
+                            data, k * 9 + 3, timing, value, expected));
+          end
+        end
+        if (reg_ack_rises - rises != w + 1) begin
+          error($sformatf("register %s met rst_n in clk cycle %0d, %s: expected %0d acknowledges, saw %0d",
+                          w ? "write and its read-back" : "read", k * 9 + 3, timing, w + 1, reg_ack_rises - rises));
+        end
       end
     end
-    $display("resets: rst_n in each cycle of a register transfer, acknowledged with its data, taking effect unless made before the reset");
+    if (errors == errors_before) begin
+      $display("resets: rst_n in each cycle of a register transfer, made and acknowledged once, cleared by the reset if made before it");
+    end
+
+    reg_reset_sweep();
 
     wait_init();
     boot();
@@ -2936,6 +3004,102 @@ module babax_hn_tb;
     clk_stopped = 1'b0;
     reg_expect(REG_THRESHOLD, 32'd9);
     $display("resets: reg_rst_n with clk stopped, the cut transfer stayed unacknowledged and the next one was served");
+  endtask
+
+  // A core reset 0.2 to 11.3 ns after the access edge of a register read or write of THRESHOLD,
+  // lasting 8 to 20 cycles, with the first clk edge after the request's reg_clk edge at three
+  // phases. The read returns the value from before the reset and the write is cleared by it.
+  task automatic reg_reset_sweep();
+    logic [31:0] data;
+    logic [31:0] value;
+    realtime phase;
+    realtime offset;
+    realtime period;
+    string timing;
+    int length;
+    int requests;
+    int rises;
+    int cases;
+    int read_misses;
+    int write_misses;
+    int ack_misses;
+    bit done;
+
+    cases = 0;
+    read_misses = 0;
+    write_misses = 0;
+    ack_misses = 0;
+    for (int j = 0; j < 3; j++) begin
+      phase = 0.15 + 0.35 * j;
+      for (int i = 0; i < 28; i++) begin
+        offset = 0.2 + 0.13 * j + 0.4 * i;
+        for (int w = 0; w < 2; w++) begin
+          length = 8 + (i * 5 + j * 3 + w * 7) % 13;
+          data = 32'((i * 7 + j * 3 + w) % 15 + 1);
+          timing = $sformatf("rst_n %0.2f ns after the access edge for %0d cycles, clk %0.2f ns after reg_clk", offset, length, phase);
+          rises = reg_ack_rises;
+          if (!w) begin
+            reg_write(REG_THRESHOLD, data);
+          end
+          requests = reg_requests;
+
+          // fields now, the request at the next reg_clk edge, taken by the port at the one after
+          @(posedge reg_clk);
+          reg_we = w;
+          reg_addr = REG_THRESHOLD;
+          reg_wdata = data;
+          align_clk($realtime + 20.0, phase, period);
+          fork
+            reg_transfer(w, REG_THRESHOLD, data, value, done, 1'b1);
+            begin
+              wait (reg_requests == requests + 1 && access_edges == 3);
+              #(offset);
+              rst_n = 1'b0;
+              rst_time = $realtime;
+              repeat (length) @(posedge clk);
+              #0.3;
+              rst_n = 1'b1;
+            end
+          join
+          cases++;
+
+          if (access_time - request_time - 2.0 * period - phase > 0.002 || access_time - request_time - 2.0 * period - phase < -0.002) begin
+            error($sformatf("register reset sweep: expected the access edge %0.3f ns after the request edge, the bench placed it %0.3f ns after",
+                            2.0 * period + phase, access_time - request_time));
+          end
+          if (w) begin
+            reg_read(REG_THRESHOLD, value);
+            if (value != 32'h0) begin
+              write_misses++;
+              if (write_misses <= 3) begin
+                error($sformatf("register write of %h, %s: THRESHOLD reads %h afterwards, expected 00000000", data, timing, value));
+              end
+            end
+          end else if (value != data) begin
+            read_misses++;
+            if (read_misses <= 3) begin
+              error($sformatf("register read of THRESHOLD (%h), %s: read %h, expected %h", data, timing, value, data));
+            end
+          end
+
+          // the transfer, and the write before a read or the read after a write
+          if (!done || reg_ack_rises - rises != 2) begin
+            ack_misses++;
+            if (ack_misses <= 3) begin
+              error($sformatf("register %s, %s: expected two transfers acknowledged once each, saw %0d acknowledges%s",
+                              w ? "write" : "read", timing, reg_ack_rises - rises, done ? "" : ", none for the transfer that met the reset"));
+            end
+          end
+        end
+      end
+    end
+
+    if (read_misses > 0 || write_misses > 0 || ack_misses > 0) begin
+      error($sformatf("register reset sweep: of %0d transfers made before a core reset, %0d reads returned other than the value before it, %0d writes survived it and %0d were not acknowledged once",
+                      cases, read_misses, write_misses, ack_misses));
+    end else begin
+      $display("resets: %0d register transfers met rst_n 0.2 to 11.3 ns after their access; reads returned the value before it, writes were cleared, one acknowledge each", cases);
+    end
   endtask
 
   // barrier, epoch counters, registers, reserved opcode
@@ -3715,6 +3879,166 @@ module babax_hn_tb;
     $display("fill order: bank 5 sent the FILLs of entries %p in round-robin order", order);
   endtask
 
+  // Bank 0 starts a FILL through entry 0 alone, then takes READs of lines P, B and A into
+  // entries 0, 1 and 2. A's beats arrive first and B's four cycles after them, while STOREs to
+  // A hold A's beat 0. B comes next after entry 0 and must start as soon as it is ready.
+  task automatic fill_choice();
+    line_t line_w;
+    line_t line_p;
+    line_t line_b;
+    line_t line_a;
+    line_t lines [3];
+    int readers [3];
+    int index [3];
+    held_read_t held [3];
+    longint start_cycle;
+    longint b_ready;
+    longint b_start;
+    longint a_start;
+    int b_beats;
+    int updates_before;
+    int updates_after;
+    longint updates [$];
+    bit seen;
+    bit passed;
+    logic [127:0] r;
+
+    drain();
+    line_w = make_line(0, 150, 480);
+    line_p = make_line(0, 151, 480);
+    line_b = make_line(0, 152, 480);
+    line_a = make_line(0, 153, 480);
+
+    // line W through entry 0, alone
+    hold_line[line_w] = 1'b1;
+    push_read(3, line_w);
+    wait_l2_read(line_w, 1, 100, seen);
+    foreach (held_reads[h]) begin
+      if (held_reads[h].line == line_w && held_reads[h].index != 3'd0) begin
+        error($sformatf("fill choice: READ of line %h in an idle bank 0 took PFT entry %0d, expected entry 0", line_w, held_reads[h].index));
+      end
+    end
+    release_line(line_w);
+    wait_read(3, line_w);
+    drain();
+
+    // P, B and A two cycles apart
+    lines = '{line_p, line_b, line_a};
+    readers = '{4, 1, 2};
+    for (int i = 0; i < 3; i++) begin
+      hold_line[lines[i]] = 1'b1;
+      push_read(readers[i], lines[i]);
+      tick(2);
+    end
+    passed = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      wait_l2_read(lines[i], 1, 100, seen);
+      index[i] = -1;
+      foreach (held_reads[h]) begin
+        if (held_reads[h].line == lines[i]) begin
+          index[i] = held_reads[h].index;
+          held[i] = held_reads[h];
+        end
+      end
+      if (index[i] != i) begin
+        error($sformatf("fill choice: READ of line %h took PFT entry %0d, expected entry %0d", lines[i], index[i], i));
+        passed = 1'b0;
+      end
+    end
+    if (!passed) begin
+      return;
+    end
+
+    // beats of A and B one a cycle, A0 B0 A1 B1 A2 B2 A3 B3 A4 A5 A6 A7 B4 B5 B6 B7; P stays held
+    start_cycle = cycle;
+    for (int k = 0; k < n_beats; k++) begin
+      beat_queue[held[2].slice].push_back('{due: start_cycle + 2 + (k < 4 ? 2 * k : k + 4), index: held[2].index,
+                                            beat: k[2:0], data: held[2].data[64*k +: 64]});
+      beat_queue[held[1].slice].push_back('{due: start_cycle + 2 + (k < 4 ? 2 * k + 1 : k + 8), index: held[1].index,
+                                            beat: k[2:0], data: held[1].data[64*k +: 64]});
+    end
+    for (int h = 0; h < held_reads.size(); h++) begin
+      if (held_reads[h].line == line_a || held_reads[h].line == line_b) begin
+        held_reads.delete(h);
+        h--;
+      end
+    end
+    hold_line.delete(line_a);
+    hold_line.delete(line_b);
+
+    // STOREs to A in every acceptance slot
+    for (int i = 0; i < 8; i++) begin
+      for (int c = 5; c <= 10; c++) begin
+        push_store(c, line_wa(line_a, (i * 6 + c) % 16), rnd());
+      end
+    end
+
+    // last beat of B in, beat 0 of B and of A out, UPDATEs of A
+    b_ready = -1;
+    b_start = -1;
+    a_start = -1;
+    b_beats = 0;
+    for (int n = 0; n < 300 && (b_start < 0 || a_start < 0); n++) begin
+      tick();
+      if (l2_fill_valid[0] && l2_fill_data[0][69:67] == 3'(index[1])) begin
+        b_beats++;
+        if (b_beats == n_beats) begin
+          b_ready = cycle;
+        end
+      end
+      r = rsp_n_data[0];
+      if (rsp_n_valid[0] && r[111:108] == RSP_FILL && r[73:71] == 3'd0) begin
+        if (r[107:74] == line_b) begin
+          b_start = cycle;
+        end
+        if (r[107:74] == line_a) begin
+          a_start = cycle;
+        end
+      end
+      if (rsp_n_valid[0] && r[111:108] == RSP_UPDATE && r[107:74] == line_a) begin
+        updates.push_back(cycle);
+      end
+    end
+
+    // the STOREs to A still streamed on both sides of B's beat 0
+    updates_before = 0;
+    updates_after = 0;
+    foreach (updates[i]) begin
+      if (updates[i] < b_start && updates[i] >= b_start - 2) begin
+        updates_before++;
+      end
+      if (updates[i] > b_start && updates[i] <= b_start + 2) begin
+        updates_after++;
+      end
+    end
+    passed = 1'b0;
+    if (b_start < 0 || a_start < 0 || b_ready < 0) begin
+      error($sformatf("fill choice: expected beat 0 of lines B and A and the last beat of B within 300 cycles, saw them at cycles %0d, %0d and %0d (-1: not seen)",
+                      b_start, a_start, b_ready));
+    end else if (b_start > a_start) begin
+      error($sformatf("fill choice: bank 0 started entry 2 (line A, held by STOREs) at cycle %0d and entry 1 (line B, ready since cycle %0d) only at cycle %0d; after entry 0, entry 1 should start first",
+                      a_start, b_ready, b_start));
+    end else if (b_start - b_ready > FILL_START_AFTER_READY) begin
+      error($sformatf("fill choice: bank 0 started entry 1 %0d cycles after its last beat arrived, expected %0d at most",
+                      b_start - b_ready, FILL_START_AFTER_READY));
+    end else if (updates_before == 0 || updates_after == 0) begin
+      error($sformatf("fill choice: expected UPDATEs of line A within two cycles before and after beat 0 of B, saw %0d before and %0d after",
+                      updates_before, updates_after));
+    end else begin
+      passed = 1'b1;
+    end
+
+    release_line(line_p);
+    wait_read(4, line_p);
+    wait_read(1, line_b);
+    wait_read(2, line_a);
+    drain();
+    if (passed) begin
+      $display("fill choice: bank 0 started entry 1 %0d cycles after its last beat arrived, between UPDATEs of line A, and entry 2 %0d cycles after it",
+               b_start - b_ready, a_start - b_start);
+    end
+  endtask
+
   // run selection
   initial begin
     int seed;
@@ -3801,6 +4125,7 @@ module babax_hn_tb;
         run_resources();
         fill_tail_guard();
         fill_order();
+        fill_choice();
       end
       "fill_tail_stream": fill_tail_stream();
       "fold": begin
