@@ -25,6 +25,7 @@ module hn_top_reg_port (
   logic        ack_level;
   logic [31:0] read_hold;
   logic        port_ready;
+  logic        core_ready;
 
   // reg_clk side
   assign start = reg_req & ~request_level & ~reg_ack & ~ack_synced;
@@ -96,14 +97,26 @@ module hn_top_reg_port (
     .q(request_synced)
   );
 
-  assign access = request_synced & ~request_seen & port_ready & rst_n;
+  // the core reset asserts at any phase of clk, so the access and its handshake registers take
+  // it through two stages and all see the same value in a cycle
+  hn_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b0)
+  ) u_core_sync (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(rst_n),
+    .q(core_ready)
+  );
+
+  assign access = request_synced & ~request_seen & port_ready & core_ready;
 
   always_ff @(posedge clk) begin
     if (!port_ready) begin
       request_seen <= 1'b0;
       ack_level <= 1'b0;
     end else begin
-      request_seen <= request_synced & (request_seen | rst_n);
+      request_seen <= request_synced & (request_seen | core_ready);
       ack_level <= request_synced & (ack_level | access);
     end
   end

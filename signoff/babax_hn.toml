@@ -113,7 +113,7 @@ reason = "the register access is held in reg_clk from the request level until th
 scheme = "qualified"
 from = ["u_reg_port.read_hold[*]_reg"]
 to = ["reg_rdata[*]_reg"]
-reason = "read data is held in clk before the acknowledge level rises; reg_clk loads it only from the synchronised acknowledge"
+reason = "read data is loaded in clk at the edge that raises the acknowledge level and not again until the host has dropped its request after the acknowledge, which a core reset does not cut; reg_clk loads it only from the synchronised acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
