@@ -228,7 +228,7 @@ Power-up:
    ``init_done``.
 5. Write ``UNFOLD`` and wait for ``POWER_STATUS[6]`` to clear.
 
-A boot runs the power-up from step 2. The home takes a fall of
+A boot runs the power-up from step 1. The home takes a fall of
 ``pwr_sw_good`` only as the loss of its bank reset completed bit, which
 refuses ``ISO_CLEAR`` until a new ``BANK_RESET`` has ended on a good rail. It
 neither folds nor isolates on its own, so the switch must keep ``VDD_SW`` on

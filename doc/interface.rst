@@ -65,7 +65,7 @@ FILL beat k (k = 0 to 7)        ``wa`` is the line with ``wa[3:0] = 2k``, mask
                                 word 2k+1
 UPDATE                          ``wa`` and mask of the STORE, ``data[31:0]``
                                 the STORE data, ``data[35:32]`` the writer,
-                                ``data[36]`` 1
+                                ``data[36]`` 1, ``data[63:37]`` 0
 INVALIDATE from a STORE         as UPDATE: the writer applies the word and
                                 keeps the line, every other addressee drops it
 INVALIDATE from a victim or     ``wa`` is the line with ``wa[3:0] = 0``, mask
@@ -83,7 +83,7 @@ Bits       Field        Meaning
 [74:37]    wa           READ: the line with ``wa[3:0] = 0``; WRITE: the word
 [36:33]    mask         byte enables of a WRITE, 0 for a READ
 [32]       reserved     0
-[31:0]     data         WRITE data
+[31:0]     data         WRITE data, 0 for a READ
 =========  ===========  =======================================================
 
 =========  ===========  =======================================================
@@ -180,10 +180,11 @@ capture.
 Reset          Minimum     Effect
 =============  ==========  ==============================================
 ``rst_n``      8 ``clk``   clears every ``clk`` register of the top and the
-               cycles      banks, the power controller included; drops every
-                           queued request, response and L2 credit
-``reg_rst_n``  4 ``reg_    clears the ``reg_clk`` side of the register port
-               clk``       only
+               cycles      banks, the power controller included and the
+                           register port excepted, and drops every queued
+                           request, response and L2 credit
+``reg_rst_n``  4 ``reg_    clears the register port only
+               clk``
                cycles
 =============  ==========  ==============================================
 
@@ -193,13 +194,13 @@ accepted in the first cycle in which ``creqN_ready`` is 1. L2 is reset with
 the home: every slice starts with 16 credits for its port, and fill beats or
 credits that arrive while ``rst_n`` is asserted are dropped.
 
-A register transfer whose access had not been made in ``clk`` when a core
-reset began is acknowledged only after the reset ends, and then takes effect.
-One whose access had been made is acknowledged with the data it read, and the
-reset then clears what it wrote. A register transfer cut by ``reg_rst_n``
-is not acknowledged. It takes effect if its request had already reached the
-``clk`` side, and the ``clk`` side finishes its half of the handshake on its
-own, so the host repeats the transfer after the reset.
+The register port makes no access from the third ``clk`` edge after ``rst_n``
+falls until the reset ends. A register transfer whose access was made before
+then is acknowledged with the data it read, and the reset then clears what it
+wrote. If the access had not been made by then, it is made after the reset
+ends, and the transfer is acknowledged and takes effect. A register transfer
+cut by ``reg_rst_n`` is not acknowledged. It takes effect if its access had
+already been made in ``clk``, so the host repeats the transfer after the reset.
 
 Core request port
 -----------------
@@ -273,8 +274,9 @@ EVICT
 
 BARRIER
   Waits at the head of its core's port buffer until every bank has sent the
-  responses and L2 writes of that core's earlier STOREs. Then
-  ``crsp_bar_ack[c]`` is 1 for one cycle and the barrier leaves the buffer.
+  responses and L2 writes of that core's earlier STOREs. The barrier then
+  leaves the buffer at the edge that raises ``crsp_bar_ack[c]``, which is 1
+  for one cycle for each barrier.
   A barrier sends nothing to L2 or to other cores.
 
 The L1 applies an UPDATE or INVALIDATE with writer to a line it holds, or to
@@ -343,7 +345,8 @@ Index   Name                Access  Reset       Contents
                                                 [31:4] read 0
 0x02    ``EPOCH_LENGTH``    RW      0           [31:0] epoch in ``clk`` cycles,
                                                 0 for no epoch ends
-0x03    ``POWER_CMD``       W                   one command bit, see below
+0x03    ``POWER_CMD``       W                   one command bit (see below),
+                                                reads 0
 0x04    ``POWER_STATUS``    R                   see below
 0x05    ``ERROR``           R/W1C   0           [15:0] reserved opcode by core,
                                                 [23:16] parity error by bank
@@ -354,7 +357,8 @@ Index   Name                Access  Reset       Contents
                                                 the last epoch
 ======  ==================  ======  ==========  ==================================
 
-Other indexes read 0 and ignore writes.
+Other indexes read 0 and ignore writes. Bits that no table names read 0. In
+``ERROR``, an error in the cycle of a clearing write stays set.
 
 =====  ==================  ==================================================
 Bit    ``POWER_CMD``       Taken only when
@@ -370,9 +374,10 @@ Bit    ``POWER_CMD``       Taken only when
                            to 7 in reset for 16 cycles, then releases them
 =====  ==================  ==================================================
 
-A write with other than exactly one of bits 6:0 set, or a command that is not taken,
-changes nothing and sets ``POWER_STATUS[8]``, which the next command that is
-taken clears. ``SW_OFF_SET`` also puts banks 4 to 7 back in reset.
+A write that does not set exactly one bit, one of bits 6:0, or a command that
+is not taken, changes nothing and sets ``POWER_STATUS[8]``, which the next
+command that is taken clears. ``SW_OFF_SET`` also puts banks 4 to 7 back in
+reset.
 
 ``POWER_STATUS`` shows the controller's registers, not the outputs that
 ``scan_mode`` forces.
@@ -396,11 +401,12 @@ Bit      ``POWER_STATUS``
 The reset state is folded with isolation on, the rail requested on and banks
 4 to 7 in reset. Boot runs the power-up sequence:
 
-1. Wait for ``POWER_STATUS[3]`` (power good).
-2. Write ``BANK_RESET``, and wait for ``POWER_STATUS[5]``.
-3. Write ``ISO_CLEAR``.
-4. Wait for ``POWER_STATUS[23:20]`` all 1 (``init_done[7:4]``).
-5. Write ``UNFOLD``, and wait for ``POWER_STATUS[6]`` to clear.
+1. Write ``SW_OFF_CLEAR``.
+2. Wait for ``POWER_STATUS[3]`` (power good).
+3. Write ``BANK_RESET``, and wait for ``POWER_STATUS[5]``.
+4. Write ``ISO_CLEAR``.
+5. Wait for ``POWER_STATUS[23:20]`` all 1 (``init_done[7:4]``).
+6. Write ``UNFOLD``, and wait for ``POWER_STATUS[6]`` to clear.
 
 Power-down is ``FOLD`` (wait for bit 6 to clear), ``ISO_SET`` and
 ``SW_OFF_SET``.

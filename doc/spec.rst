@@ -35,9 +35,9 @@ Clocks and modes
 ----------------
 
 ``clk`` runs at 900 MHz (1.111 ns) and at 10 ns in scan shift. ``reg_clk``
-runs at 100 MHz (10 ns) and is asynchronous to ``clk``. Every register but the
-four stages of the two reset synchronizers uses a synchronous reset, because
-the ASAP7 scan flops have no asynchronous reset.
+runs at 100 MHz (10 ns) and is asynchronous to ``clk``. Every register with a
+reset, but the four stages of the two reset synchronizers, uses a synchronous
+reset, because the ASAP7 scan flops have no asynchronous reset.
 Scan chains stay within one clock and one power domain.
 
 =========  ==========================================================
@@ -100,7 +100,8 @@ Port                                       Dir  Width    Function
 ``bank_id``                                in   2        ``line[1:0]`` of this bank, static
 ``fold``                                   in   1        folded mapping, changes only while idle
 ``threshold``                              in   4        switching threshold, quasi-static
-``req_valid``, ``req_data``                in   1, 84    request with its core number
+``req_valid``, ``req_data``                in   1, 84    core number in bits 83:80, the core
+                                                         request in bits 79:0
 ``req_ready``                              out  1        any request may be granted at the next edge
 ``rd_ok``                                  out  1        a READ may be granted at the next edge
 ``rsp_valid``, ``rsp_data``                out  1, 128   response output register
@@ -355,9 +356,10 @@ in a two-entry queue in decision order. FILL beats come from one started entry
 at a time, in beat order. An entry is ready to start when all eight beats are
 in. While no FILL runs, the bank starts the ready entry with the lowest index
 above the entry that it started last, else the lowest ready index, so a ready
-entry waits behind at most |pft_entries| minus one other FILLs. The queue has
-priority, but a ready FILL beat goes in any cycle after one in which the queue
-sent, so FILL beats get at least every other cycle. Requests produce at most
+entry waits behind at most |pft_entries| minus one other FILLs. After reset
+the bank starts the lowest ready index. The queue has priority, but a ready
+FILL beat goes in any cycle after one in which the queue sent, so FILL beats
+get at least every other cycle. Requests produce at most
 one queued response every two cycles, so two entries never overflow and a
 queued response waits at most one cycle. A beat is built from the entry's data
 as it stands in the cycle it is loaded into the output register, so a beat
@@ -528,9 +530,10 @@ late, from the arbiter's register, and holds the BARRIER in the cycle after
 that register shows a grant and no longer, so it first looks at ``drained``
 in the cycle after edge k+2, with no cycle to spare. ``crsp_bar_ack[c]`` is then
 1 for one cycle and the BARRIER leaves the buffer. The acknowledge therefore
-follows the response of each earlier STORE by at least one cycle. A BARRIER
-right behind a READ on an idle home is acknowledged 5 cycles after the READ's
-transfer, or 6 when the READ arrives off its bank's phase.
+follows the response of each earlier STORE by at least one cycle. For a
+BARRIER right behind a READ on an idle home, ``crsp_bar_ack[c]`` is loaded at
+the fourth edge after the READ's transfer edge, or the fifth when the READ
+arrives off its bank's phase.
 
 Epoch counters
 ~~~~~~~~~~~~~~
@@ -551,15 +554,21 @@ The port is a 4-phase handshake in ``reg_clk``, and the register access is
 made in ``clk``. The ``reg_clk`` side captures ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` and raises a request level, which reaches ``clk`` through a
 two-stage synchronizer. On the rising edge of the synchronized level, found by
-an edge register cleared by reset, the ``clk`` side makes the access, holds
-the read data in a register and raises an acknowledge level. That level
-returns through a two-stage synchronizer in ``reg_clk`` and raises
-``reg_ack``, and ``reg_rdata`` is driven from the held data. When ``reg_req``
-falls, the request level falls, the ``clk`` side drops its acknowledge, and
-``reg_ack`` falls. The address, write data and read data are held stable while
-the level that qualifies them crosses, so they need no synchronizer. A
-transfer takes about 8 ``reg_clk`` cycles. After ``reg_rst_n`` the ``reg_clk``
-side takes a new request only once the synchronized acknowledge is 0.
+an edge register, the ``clk`` side makes the access once the core is out of
+reset, holds the read data in a register and raises an acknowledge level.
+That level returns through a two-stage synchronizer in ``reg_clk`` and raises
+``reg_ack``, and ``reg_rdata`` is loaded from the held data at the same edge.
+When ``reg_req`` falls, the request level falls, the ``clk`` side drops its
+acknowledge, and ``reg_ack`` falls. A transfer takes about 8 ``reg_clk``
+cycles. After ``reg_rst_n`` the ``reg_clk`` side takes a new request only once
+the synchronized acknowledge is 0.
+
+The address and write data are captured when a transfer starts and held until
+its acknowledge has fallen. The read data are loaded in ``clk`` only by the
+access, at the edge that raises the acknowledge level, and the next access
+waits until the host has dropped its request after the acknowledge, which a
+core reset does not cut. None of these values changes while the level that
+qualifies it crosses, so they need no synchronizer.
 
 Power controller
 ~~~~~~~~~~~~~~~~
@@ -667,7 +676,7 @@ environment. Each pin puts the two-stage reset synchronizer of its own clock
 into reset asynchronously, so the reset reaches the logic as soon as the pin
 is low, and the synchronizer releases it at the second edge after the pin
 rises. Every
-other register takes the synchronizer's output as a synchronous reset. The
+other register takes a synchronizer's output as a synchronous reset. The
 contract is in the interface manual, section Clocks and resets.
 
 A synchronizer that took the pin only at its clock edges would hold random
@@ -681,10 +690,12 @@ resets high through shift and capture.
 
 The core reset clears every ``clk`` register of the top and of the banks,
 including the power controller, and drops every queued request, response and
-L2 credit. Its minimum is 8 ``clk`` cycles. The assertion goes from the second
-stage's set to every register on the net that the release uses, which is
-timed from that stage's clock in one cycle, so the reset reaches every
-register within two cycles of the pin and clears it at the next edge. After
+L2 credit. The exception is the ``clk`` side of the register port, whose
+handshake only the register port reset clears. The core reset's minimum is 8
+``clk`` cycles. The assertion goes from the second stage's set to every
+register on the net that the release uses, which is timed from that stage's
+clock in one cycle, so the reset reaches every register within two cycles of
+the pin and clears it at the next edge. After
 the pin rises the synchronizer holds the reset for two more edges.
 
 Each bank takes its ``rst_n`` through a reset stage of its own, a register
@@ -702,39 +713,40 @@ after the reset ends, and ``creqN_ready`` stays 0 until ``init_done`` of banks
 0 to 3, the banks of the folded mapping in which the home leaves reset, about
 270 cycles.
 
-The register port reset clears the ``reg_clk`` side of the register port and
-nothing else. Its minimum is 4 ``reg_clk`` cycles: one to reach every
-register, one edge to clear it and two of margin. The synchronizer holds the
-reset for two edges after the pin rises.
+The register port reset clears the register port and nothing else. Its
+minimum is 4 ``reg_clk`` cycles: one to reach every register, one edge to
+clear it and two of margin. The synchronizer holds the reset for two edges
+after the pin rises.
 
-At power-up the two resets can end in either order. The request level is
-unknown until ``reg_clk`` has run under reset, which takes longer than the
-core reset's minimum, so the ``clk`` side could take a random level as a
-request. The ``clk`` side therefore also passes ``reg_rst_n``, as it arrives
-at the pin, through a two-stage synchronizer of its own, and makes no access
-and raises no acknowledge while that copy is 0. A register port reset alone
-blocks new accesses the same way until it ends.
+The ``clk`` side of the register port passes ``reg_rst_n``, as it arrives at
+the pin, through a two-stage synchronizer of its own with no reset, and this
+copy resets the request synchronizer, the edge register and the acknowledge
+level. While the copy is 0 the ``clk`` side makes no access and raises no
+acknowledge. At power-up the two resets can end in either order, and the
+request level is unknown until ``reg_clk`` has run under reset, which takes
+longer than the core reset's minimum. The copy keeps the ``clk`` side from
+taking that random level as a request.
 
 A reset of one domain alone behaves as follows.
 
-- A core reset alone clears the ``clk`` side of the register port, including
-  its synchronizers and edge register. A transfer in progress sees its request
-  level rise again once the reset ends, so the access is made and acknowledged
-  after the reset. An access already made before it is undone by the reset and
-  made again.
+- The register port makes no access from the third ``clk`` edge after ``rst_n``
+  falls until the reset ends. A register transfer whose access was made before
+  then is acknowledged with the data it read, and the reset then clears what
+  it wrote. If the access had not been made by then, it is made after the
+  reset ends, and the transfer is acknowledged and takes effect.
 - A register port reset alone drops the request level and ``reg_ack``. The
   transfer is lost for the host. If its request level had already crossed, the
-  access was made in ``clk``, and the ``clk`` side then finishes its half of
-  the handshake on its own, unless the reset was seen before the access,
-  which is then not made. The host repeats a transfer cut this way. A
+  access was made in ``clk``, unless the reset reached the ``clk`` side
+  first. The host repeats a transfer cut this way. A
   repeated POWER_CMD is refused when its conditions no longer hold, which
   ``POWER_STATUS[8]`` shows.
 
 No port accepts a transfer while the logic behind it is in reset.
-``creqN_ready`` is 0 during the core reset and the clear, ``reg_ack`` does not
-rise while the ``clk`` side is in reset, fill beats and credits that arrive in
-reset are dropped, and banks 4 to 7 in reset have their ``req_ready`` clamped
-or held at 0.
+``creqN_ready`` is 0 during the core reset and the clear, fill beats and
+credits that arrive in reset are dropped, and banks 4 to 7 in reset have their
+``req_ready`` clamped or held at 0. During a core reset
+``reg_ack`` rises only for an access made before the register port stopped
+its accesses.
 
 Banks 4 to 7 have a reset of their own from the power controller. It holds
 them from the reset state and from SW_OFF_SET until BANK_RESET ends after 16
@@ -751,13 +763,12 @@ Boot and power-up
 ~~~~~~~~~~~~~~~~~
 
 The controller leaves reset folded and isolated, with the rail requested on
-and banks 4 to 7 in reset, so a boot is a power-up. A core reset while the
-rail is off therefore turns the rail on and leaves the home in a state from
-which the same sequence runs. Software waits for power good
-(``POWER_STATUS[3]``), writes BANK_RESET and waits for bit 5, writes
-ISO_CLEAR, waits for ``init_done[7:4]`` (bits 23:20), writes UNFOLD and waits
-for bit 6 to clear. For a power-up after a power-down, SW_OFF_CLEAR comes
-first.
+and banks 4 to 7 in reset, so a boot is a power-up. Like every other
+power-up, a boot begins with SW_OFF_CLEAR, because a SW_OFF_SET whose transfer
+a core reset crosses can take effect after the reset. Software then waits for
+power good (``POWER_STATUS[3]``), writes BANK_RESET and waits for bit 5,
+writes ISO_CLEAR, waits for ``init_done[7:4]`` (bits 23:20), writes UNFOLD
+and waits for bit 6 to clear.
 
 Power-down
 ~~~~~~~~~~
@@ -1231,7 +1242,7 @@ Figure                         Target      Source                 Result
 =============================  ==========  =====================  ============
 ``requests_per_cycle``         4.0         ``workload``           4.000
 ``random_requests_per_cycle``  recorded    ``random``             3.265
-``max_update_latency_cycles``  7 at most   ``latency``            8
+``max_update_latency_cycles``  7 at most   ``latency``            7
 =============================  ==========  =====================  ============
 
 Two Murphi models, one of the messages and one of the bank pipeline cycle by
