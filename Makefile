@@ -1,10 +1,10 @@
 # implementation flow: make <target> LEVEL=hn_bank|babax_hn
 
 LEVEL ?= hn_bank
-# the thread count of each level's recorded runs (bank 5, top 10): placement and routing repeat
+# the thread count of each level's recorded runs (bank 5, top 12): placement and routing repeat
 # exactly only at the same count, and every stage key holds it, so a call without NUM_THREADS
 # rebuilds nothing that those runs made
-NUM_THREADS ?= $(if $(filter babax_hn,$(LEVEL)),10,5)
+NUM_THREADS ?= $(if $(filter babax_hn,$(LEVEL)),12,5)
 
 all: place
 
