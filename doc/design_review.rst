@@ -533,3 +533,34 @@ specification, on its databases up to global route (run ``hn_bank_stacks``).
      - bench passes, 4.0 requests a cycle, latency 7; the synthesis estimate
        of the worst request input path goes from +118.6 ps to +272.5 ps;
        layout timing not yet rerun
+   * - C7
+     - A ready FILL waited behind a held one against the start order. The
+       fill engine chose an entry in the first cycle in which any was ready
+       and kept it until its beat 7 left, so an entry that became ready
+       while the chosen one's beat 0 was held by STOREs of its line was
+       never considered, and the round robin counted from the entry chosen
+       rather than the entry started.
+     - moderate
+     - The choice is made again in every cycle among the ready entries until
+       beat 0 leaves, counted from a register of the entry started last, and
+       the line and the block check follow it. The block check and the
+       starvation guard act on the entry that starts.
+     - ``resources`` (``fill_choice``, ``fill_order``), run
+       ``start_order_reset``
+     - passes; fails on the RTL before the change
+   * - C8
+     - A core reset cleared the ``clk`` side of the register port's
+       handshake, so an acknowledge already raised was cut short and the
+       access was made again after the reset. The repeated access reloaded
+       the read data while ``reg_clk`` could be loading ``reg_rdata`` from
+       them, and a write made before the reset took effect after it.
+     - serious
+     - The handshake is reset by the register port's reset alone, as its pin
+       arrives, and the access takes the core reset through a two-stage
+       synchronizer. A transfer whose access was made before the reset
+       reached the port is acknowledged once with the data it read, and the
+       reset clears what it wrote.
+     - ``resets`` (exact outcome by access edge, 168-transfer sweep of reset
+       starts, lengths and ``reg_clk`` phases), four-state reset check, run
+       ``start_order_reset``
+     - passes; fails on the RTL before the change

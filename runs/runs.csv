@@ -172,3 +172,8 @@ top_vt_range,signoff,1.1,,-1.9,,,,,6b9f767
 top_nets,5_5_vt,0.4,0.0,3.1,,,,274419,275c58d
 top_nets,6_final,-13.3,-90.0,-10.0,,0,155892.2,274419,275c58d
 top_nets,signoff,1.0,,2.3,,,,,275c58d
+bank_start_order,3_place,1.9,0.0,-2.7,,,6794.4,24631,a4b9825
+bank_start_order,4_cts,-10.0,-169.0,4.9,,,7011.4,26222,a4b9825
+bank_start_order,5_1_grt,-5.1,-64.7,-5.7,0,,7043.7,26467,a4b9825
+bank_start_order,5_3_eco,10.1,0.0,3.5,,0,,27637,a4b9825
+bank_start_order,6_final,1.1,0.0,-2.5,,0,11095.3,63301,a4b9825

@@ -20,15 +20,15 @@ hn_bank,bench_cycles,2486
 hn_bank,bench_max_update_latency_cycles,7
 hn_bank,bench_random_requests_per_cycle,3.265
 hn_bank,bench_requests_per_cycle,4
-hn_bank,cell_area_um2,4230.88
+hn_bank,cell_area_um2,4241.99
 hn_bank,core_area_um2,11500.2
 hn_bank,die_area_um2,11981
 hn_bank,excepted_endpoints,0
 hn_bank,exceptions,4
-hn_bank,hold_slack_ns,0.004096
+hn_bank,hold_slack_ns,0.002729
 hn_bank,period_ns,1.111
-hn_bank,power_mw,23.1689
-hn_bank,setup_slack_ns,0.000514
-hn_bank,synth_cells,22574
-hn_bank,timed_endpoints,32384
-hn_bank,wire_length_um,235009
+hn_bank,power_mw,23.2215
+hn_bank,setup_slack_ns,0.005282
+hn_bank,synth_cells,22606
+hn_bank,timed_endpoints,32414
+hn_bank,wire_length_um,239756

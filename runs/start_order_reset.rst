@@ -1,0 +1,128 @@
+FILL start order and the register port across a core reset
+===========================================================
+
+Two faults of the RTL were mended at commit ``a4b9825`` (and ``ed45a78`` for
+the register port's core-reset synchronizer), each with a directed test that
+fails on the RTL before the mend (``fc7b74d``) and passes on the mended RTL.
+Both levels are laid out anew from the mended RTL with the flow of this
+commit; the top's layout runs at 12 threads from this change on.
+
+FILL start order
+----------------
+
+The bank's fill engine chose an entry in the first cycle in which any entry
+was ready and kept it until its beat 7 left. When that entry's beat 0 was held
+by the block check (a STORE of its line in the pipeline) or by the queue, an
+entry that became ready later was never considered, and the round robin
+counted from the entry chosen rather than the entry started. The choice is now
+made again in every cycle among the ready entries until beat 0 leaves,
+counted from a register of the entry started last, and the line and the block
+check follow the choice. The block check and the starvation guard act on the
+entry that finally starts, since both read the registered choice of the cycle
+in which beat 0 leaves.
+
+The test ``fill_choice`` (run ``resources``) sends a lone FILL through entry 0
+of bank 0, then READs of lines P, B and A into entries 0, 1 and 2, with A's
+beats in four cycles before B's and STOREs to A in every acceptance slot. On
+``fc7b74d``:
+
+.. code-block:: text
+
+   ERROR [resources] cycle 4985 (5543320): fill choice: bank 0 started entry 2 (line A, held by
+   STOREs) at cycle 4967 and entry 1 (line B, ready since cycle 4956) only at cycle 4985; after
+   entry 0, entry 1 should start first
+
+On the mended RTL B's beat 0 leaves 5 cycles after its last beat reaches the
+pins, between UPDATEs of A, and A starts 26 cycles after B.
+
+Register port across a core reset
+---------------------------------
+
+A core reset cleared the ``clk`` side of the register port's handshake (the
+request synchronizer, the edge register and the acknowledge level), so an
+acknowledge already raised was cut short and the access was made again after
+the reset. The repeated access reloaded ``read_hold`` while ``reg_clk`` could
+be loading ``reg_rdata`` from it, and a write made before the reset took effect
+after it. The handshake is now reset by the register port's reset alone, as
+its pin arrives through the ``clk`` side's own synchronizer, and the access
+takes the core reset through a two-stage synchronizer, so that the access,
+the edge register and the acknowledge level see the same value in a cycle
+(the reset asserts at any phase of ``clk``). A transfer whose access was made
+before the reset reached the port is acknowledged once with the data it read,
+and the reset clears what it wrote; any other is made after the reset.
+
+The ``resets`` run now judges each transfer across a core reset by its access
+edge, and sweeps 168 reads and writes of THRESHOLD with the reset 0.2 to
+11.3 ns after the access, 8 to 20 cycles long, at three phases of ``clk``
+against ``reg_clk``. On ``fc7b74d`` it ends with 10 errors, the first and the
+last:
+
+.. code-block:: text
+
+   ERROR [resets] cycle 7084 (7883700): register write of 00000005 met rst_n in clk cycle 30,
+   5.8 ns after its access: THRESHOLD reads 00000005 afterwards, expected 00000000
+   ERROR [resets] cycle 43895 (48983700): register reset sweep: of 168 transfers made before a
+   core reset, 61 reads returned other than the value before it, 84 writes survived it and 0
+   were not acknowledged once
+
+Function checks on the mended RTL
+---------------------------------
+
+=================  ==================================  ==================================
+Check              Bank (``signoff run``)              Top (``signoff run``)
+=================  ==================================  ==================================
+bench              12 runs pass                        12 runs pass
+coverage           99.34% of lines, 98.78% of          99.34% of lines, 98.94% of
+                   branches                            branches
+mutants            29 of 30, 17 of 20 in control       30 of 30, 19 of 20 in control
+four-state reset   XRESET PASS (``scripts/xcheck_reset.sh``, both levels and both resets)
+=================  ======================================================================
+
+The resets run went from 11,215 to 45,339 cycles; the whole bench simulates
+in about 13 to 16 s.
+
+Weaknesses
+----------
+
+- When the choice moves from an entry whose beat 0 is held to a free one, the
+  starvation guard's count runs on, so the guard can withhold acceptance for
+  a few cycles for an entry that is not blocked. It costs cycles only.
+- The sweep places the access edge from the port's timing (the request's
+  ``reg_clk`` edge and three ``clk`` edges) rather than observing it, and
+  checks that placement itself; resets that start before the access are
+  covered only by the three cases of the rewritten part.
+
+Bank layout (``bank_start_order``)
+----------------------------------
+
+``make gds LEVEL=hn_bank`` at 5 threads rebuilt the bank from synthesis with
+the mended RTL (commit ``a4b9825``; the bank's inputs are the same at every
+later commit of this record), and ``signoff run --record signoff/hn_bank.toml``
+ran on the result:
+
+.. code-block:: text
+
+   SIGNOFF PASS hn_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========================  ==================  ========================
+Figure                     ``bank_signoff``    ``bank_start_order``
+=========================  ==================  ========================
+cells at synthesis         22,574              22,606
+setup at SS, ps            +0.5                +5.3
+hold at FF, ps             +4.1                +2.7
+hold at SS, ps             +17.6               +13.3
+clock arrival at SS, ps    239.9               229.7
+clock skew, ps             35.1                29.5
+port-register skew, ps     21.3                15.7
+IR drop                    0.24%               0.29%
+power at TT, mW            23.2                23.2
+=========================  ==================  ========================
+
+The flow's own stage figures (setup and hold WNS at SS on the flow's
+parasitics): 3_place +1.9 / -2.7 ps, 4_cts -10.0 / +4.9 ps, 5_1_grt -5.1 /
+-5.7 ps with no overflow, detailed route 0 violations in 45.7 minutes; the ECO
+stage found -9.5 ps setup at SS and -4.0 ps hold at FF on the extracted routed
+database and ended at +10.1 ps and +3.5 ps (62 hold buffers, 299 cells new or
+resized), routed again in detail to 0 violations; the whole stage took
+3,381 s. Scan shift through the 4 chains and the exceptions list (4
+constants, no path exception, none unproven) pass on the final netlist.
