@@ -1210,7 +1210,8 @@ Run                    Content
                        started FILL
 ``resources``          ``rd_ok`` with one free entry, a fully pinned set,
                        steady STOREs against a FILL, the start order of four
-                       ready entries of bank 5
+                       ready entries of bank 5, an entry that becomes ready
+                       while STOREs hold the chosen entry's beat 0
 ``fold``               fold and unfold in mid-traffic with sharers in both
                        halves, every line in slice ``line[2:0]``, a STORE
                        granted at the edge at which the hold begins
@@ -1222,7 +1223,9 @@ Run                    Content
 ``credits``            a slice withholding credits mid-storm
 ``resets``             each reset alone in mid-traffic and at its minimum
                        length, both together from a random state, each reset
-                       in each cycle of a register transfer, an access in the
+                       in each cycle of a register transfer, core resets of 8
+                       to 20 cycles starting 0.2 to 11.3 ns after a register
+                       access at three ``reg_clk`` phases, an access in the
                        first cycle after each reset, ``rst_n`` asserted with
                        ``clk`` stopped
 ``barrier_registers``  barrier acknowledge and its delay behind a READ,

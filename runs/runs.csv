@@ -177,3 +177,7 @@ bank_start_order,4_cts,-10.0,-169.0,4.9,,,7011.4,26222,a4b9825
 bank_start_order,5_1_grt,-5.1,-64.7,-5.7,0,,7043.7,26467,a4b9825
 bank_start_order,5_3_eco,10.1,0.0,3.5,,0,,27637,a4b9825
 bank_start_order,6_final,1.1,0.0,-2.5,,0,11095.3,63301,a4b9825
+top_start_order,1_synth,,,,,,,30634,f327d36
+top_start_order,3_place,33.7,0.0,-3.0,,,105300.2,53983,f327d36
+top_start_order,4_cts,59.5,0.0,-0.9,,,105711.9,57138,f327d36
+top_start_order,5_1_grt,-56.5,-90.0,-9.3,0,,106044.1,59099,f327d36
