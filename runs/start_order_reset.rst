@@ -126,3 +126,32 @@ database and ended at +10.1 ps and +3.5 ps (62 hold buffers, 299 cells new or
 resized), routed again in detail to 0 violations; the whole stage took
 3,381 s. Scan shift through the 4 chains and the exceptions list (4
 constants, no path exception, none unproven) pass on the final netlist.
+
+Top layout (``top_start_order``, not finished)
+----------------------------------------------
+
+``make top_views LEVEL=babax_hn`` wrote the bank's views from
+``bank_start_order``'s final database (one corner a session), and
+``make gds LEVEL=babax_hn`` started from synthesis at 12 threads with the flow
+of commit ``f327d36``. The run was stopped in detailed routing, at one
+violation left after its 13th iteration, when this record was committed, so the
+top of the mended RTL has no ECO, final stage, GDS or sign-off figure.
+
+=====================  ==============  ==============  ===============
+Stage (flow, SS)       setup WNS, ps   setup TNS, ps   hold WNS, ps
+=====================  ==============  ==============  ===============
+1_synth                30,634 cells
+3_place                +33.7           0.0             -3.0
+4_cts                  +59.5           0.0             -0.9
+5_1_grt, first route   -23.8           -73.2           -36.3
+5_1_grt, second route  -31.6           -61.4           -9.5
+5_1_grt                -56.5           -90.0           -9.3
+=====================  ==============  ==============  ===============
+
+Global route ended with no overflow (2,796,910 um). The design repair on the
+first route took 2,031 s and on the second 960 s. The worst endpoint at
+5_1_grt runs from ``g_port[8].u_buffer.head_data[49]_reg`` through about
+750 ps of buffered spine wire into ``g_bank[3].u_bank/req_data[49]``, which the
+ECO stage repairs on the extracted wires. Detailed routing went from 44,425
+violations after the first iteration to 1 after the 13th, in about 104
+minutes at 12 threads.

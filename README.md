@@ -11,25 +11,35 @@ The integration notes for placing the home in a cluster are [doc/integration.rst
 
 ![routed top, run top_nets](runs/babax_hn_route.png)
 
-The routed top of run `top_nets` (final database, `make route_image LEVEL=babax_hn`).
+The routed top of run `top_nets` (RTL of commit `fc7b74d`, final database, `make route_image LEVEL=babax_hn`); the top of this RTL is not routed yet.
 
 ## Targets and measured results
 
-The RTL of this commit carries two changes that came from the top's worst
-setup paths. The crossbar drives the banks from its grant registers, one edge
-after the grant, and each bank offers its slot one edge earlier
-(`crossbar_retime`); the port buffers decode their head flags from their own
-registers, so no opcode decode lies between a request pin and a register
-(`port_inputs`). The bank of this RTL is signed off: `make gds LEVEL=hn_bank`
-with the L2 returns budgeted at 800 ps and an ECO setup margin of 10 ps gave
-SIGNOFF PASS in all three modes, 28 checks passed, with +0.5 ps of setup at SS
-and +4.1 ps of hold at FF (`bank_signoff`, commit `300c8e8`, record
-`runs/hn_bank_budget.rst`). The top of this RTL is routed with the flow of this commit
+The RTL of this commit carries two mends (record `runs/start_order_reset.rst`).
+Each bank's fill engine chooses among the ready entries again in every cycle
+until the chosen entry's beat 0 leaves, counting from the entry that it
+started last, so a ready FILL no longer waits behind one whose beat 0 is
+held. The register port's `clk` side keeps its handshake through a core
+reset, so the reset neither cuts an acknowledge already raised nor makes the
+access again, and the read data stand still while `reg_clk` loads them. The
+bank of this RTL is signed off: `make gds LEVEL=hn_bank` gave SIGNOFF PASS in
+all three modes, 28 checks passed, with +5.3 ps of setup at SS and +2.7 ps of
+hold at FF (`bank_start_order`, commit `a4b9825`). The top of this RTL is not
+laid out yet. Its layout run (`top_start_order`, flow of this commit at 12
+threads, on `bank_start_order`'s views) reached global routing with no overflow (setup -56.5 ps at SS on the route's estimate) and was stopped in detailed routing, at one violation left, when this commit was made, so the top has no
+sign-off figure of this RTL. **Every top figure below comes from `top_nets`, a
+layout of the RTL of commit `fc7b74d`, before both mends, with the banks of
+`bank_signoff`.** Before the mends the RTL had already taken two changes from
+the top's worst setup paths: the crossbar drives the banks from its grant
+registers, one edge after the grant, and each bank offers its slot one edge
+earlier (`crossbar_retime`), and the port buffers decode their head flags
+from their own registers (`port_inputs`).
+The top of that RTL was routed with the flow of commit `275c58d`
 (`top_nets`, record `runs/top_nets.rst`: the ECO stage's routed database of
 `top_clock_eco`, flow of commit `f022610`, through the net ECO stage
 `5_4_nets` and the threshold-voltage stage `5_5_vt` of commit `275c58d`,
-whose flow is this commit's), and the sign-off command ran on it whole in all
-three modes, on `bank_signoff`'s views and GDS. The first whole run (with
+whose stages this commit keeps, at 10 threads), and the sign-off command ran
+on it whole in all three modes, on `bank_signoff`'s views and GDS. The first whole run (with
 `--record`) gave SIGNOFF FAIL, 25 passed: slack failed only on its pending
 row, which nothing under it fails any more, and routing on six spacing
 markers at one spot where three nets that the net ECO stage routed again
@@ -76,18 +86,18 @@ from the runs named in the last column (rows of `runs/runs.csv`, records in
 | Requests on random lines | recorded | 3.265 a cycle | testbench `random`, `crossbar_retime` |
 | Line and branch coverage | 90% each | top 99.34% and 98.94%, bank 99.34% and 98.78% | `signoff run --only coverage`, `port_inputs`, `crossbar_retime` |
 | Testbench mutants | 85% of 30, 70% of 20 in control | top 30 of 30 (one more proved equivalent) and 19 of 20, bank 29 of 30 and 17 of 20 | `signoff run --only mutants`, `port_inputs`, `crossbar_retime` |
-| Bank cells at synthesis | 46,000 ceiling | 22,574 | `make synth`, `bank_signoff` |
+| Bank cells at synthesis | 46,000 ceiling | 22,606 | `make synth`, `bank_start_order` |
 | Top logic cells at synthesis | 40,000 ceiling | 30,562 (61,447 placed and routed in `top_nets`) | `make synth LEVEL=babax_hn`, `top_nets` |
 | Bank outline | 1.6:1 at 54%, die 12,100 um2 at most | 137.8 x 86.9 um (11,981 um2), 1.60:1, 54.0% at floorplan | `hn_bank_stacks` |
 | Top outline | two rows of four banks, channels 12 um or less | 604.4 x 277.0 um, channels 9.94 um, strips 11.66 um, 80 um spine | `top_nets` |
-| Routing, DRC, LVS | clean, layers to M5 (bank) and M7 (top) | bank: 0 router violations, routing, DRC and LVS pass; top: 0 router violations, DRC (342 of 1,708 windows) and LVS pass, routing FAIL on 6 spacing markers at one spot on M6 and M7 beside the clock trunk's corner (`top_vt_range`: pass) | `bank_signoff`, `top_nets` |
-| Setup at SS | slack 0 or more, every mode | bank +0.5 ps, every mode; top met in every mode, +1.0 ps, outputs included; flat: see own checks | `bank_signoff`, `top_nets` |
-| Hold | slack 0 or more, every mode | bank +4.1 ps at FF, +17.6 ps at SS, every mode; top met at SS and FF in every mode, +2.3 ps; flat +2.3 ps at FF | `bank_signoff`, `top_nets` |
-| Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank: mean arrival 239.9 ps at SS with the port's slope, skew 35.1 ps, port registers within 21.3 ps of the mean, clock-pin slew 27.8 ps at TT; top: banks' first clock cells 304.5 to 319.5 ps, home 414.5 to 573.6 ps, skew 86.9 ps (`top_vt_skew`: 401.9 to 574.1 ps, 104.2 ps), top port registers up to 61.0 ps from the mean at SS (4 of 3,876, L2 fill registers of link 1) and within 55.5 ps at TT, clock-pin slew within 60 ps at TT (`top_vt_range`: 74.0 ps, 83.0 ps) | `bank_signoff`, `top_nets`, own scripts |
+| Routing, DRC, LVS | clean, layers to M5 (bank) and M7 (top) | bank: 0 router violations, routing, DRC and LVS pass; top: 0 router violations, DRC (342 of 1,708 windows) and LVS pass, routing FAIL on 6 spacing markers at one spot on M6 and M7 beside the clock trunk's corner (`top_vt_range`: pass) | `bank_start_order`, `top_nets` |
+| Setup at SS | slack 0 or more, every mode | bank +5.3 ps, every mode; top met in every mode, +1.0 ps, outputs included; flat: see own checks | `bank_start_order`, `top_nets` |
+| Hold | slack 0 or more, every mode | bank +2.7 ps at FF, +13.3 ps at SS, every mode; top met at SS and FF in every mode, +2.3 ps; flat +2.3 ps at FF (`bank_signoff` inside) | `bank_start_order`, `top_nets` |
+| Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank: mean arrival 229.7 ps at SS with the port's slope, skew 29.5 ps, port registers within 15.7 ps of the mean, clock-pin slew 34.1 ps; top: banks' first clock cells 304.5 to 319.5 ps, home 414.5 to 573.6 ps, skew 86.9 ps (`top_vt_skew`: 401.9 to 574.1 ps, 104.2 ps), top port registers up to 61.0 ps from the mean at SS (4 of 3,876, L2 fill registers of link 1) and within 55.5 ps at TT, clock-pin slew within 60 ps at TT (`top_vt_range`: 74.0 ps, 83.0 ps) | `bank_start_order`, `top_nets`, own scripts |
 | SLVT share | 28% of cells at most | bank 2.2%, top 10.4%, home 4.1% | `scripts/layout_targets.py`, `top_nets` |
-| IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.24% (`bank_signoff`); top `VDD` 1.40%, `VDD_SW` 1.56%, `VSS` 1.23% | sign-off runs, `top_nets` |
-| Power at storm activity | recorded | bank 23.2 mW (`bank_signoff`), home 198.1 mW (TT, each bank at its own run's 23.17 mW) | sign-off runs, `top_nets` |
-| Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF PASS (28 passed); top SIGNOFF OPEN (27 passed; open: routing, clocks, electrical) | `bank_signoff`, `top_nets` |
+| IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.29% (`bank_start_order`); top `VDD` 1.40%, `VDD_SW` 1.56%, `VSS` 1.23% | sign-off runs, `top_nets` |
+| Power at storm activity | recorded | bank 23.2 mW (`bank_start_order`), home 198.1 mW (`top_nets`, TT, each bank at `bank_signoff`'s 23.17 mW) | sign-off runs, `top_nets` |
+| Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF PASS (28 passed); top of this RTL not run; top of `fc7b74d` SIGNOFF OPEN (27 passed; open: routing, clocks, electrical) | `bank_start_order`, `top_nets` |
 | Own scripts | pass | see the table under Status | |
 
 The SRAMs have a typical-only, abstract model, so every timing and power figure
@@ -103,15 +113,17 @@ reset synchronizers (`top_reset_sync`), the bank's reset stage and its
 starvation guard (`hn_bank_stacks`), the top's copies of `fold` beside each
 consumer and the port buffers' clock-gate enables (`top_fold_copies`), the
 crossbar driving the banks from its grant registers, with each bank offering
-its slot one edge earlier (`crossbar_retime`), and the port buffers' head
-flags decoded from their own registers (`port_inputs`).
+its slot one edge earlier (`crossbar_retime`), the port buffers' head
+flags decoded from their own registers (`port_inputs`), and the bank's FILL
+choice kept open until beat 0 leaves and the register port's handshake kept
+through a core reset (`start_order_reset`, review rows C7 and C8).
 
 Closed: the specification and interface manual, the review table, both Murphi
 models, the RTL of both levels, the testbench (twelve runs, coverage above 90%
 at both levels), the reference model, scan stitching by location (four chains
 of 1,287 in the bank, eight in `clk` and one in `reg_clk` at the top), both
 levels through detailed routing, extraction and GDS, the top's designed clock
-trunk, the top's IR drop within 1.8% on every rail (`top_route`, `top_entry_moves`, `top_clock_eco`, `top_vt`, `top_vt_skew`, `top_vt_range`, `top_nets`), the trunk's reach of the banks' first clock cells within 350 ps (own checks, `top_clock_eco`, `top_vt`, `top_vt_skew`, `top_vt_range`), the top's slack in every mode at SS and FF, setup, outputs and hold (`top_nets`), the home's flat `clk` insertion and skew within 595 ps and 100 ps (`top_vt_range`, `top_nets`), the bank's sign-off (SIGNOFF PASS in all three modes, `bank_signoff`),
+trunk, the top's IR drop within 1.8% on every rail (`top_route`, `top_entry_moves`, `top_clock_eco`, `top_vt`, `top_vt_skew`, `top_vt_range`, `top_nets`), the trunk's reach of the banks' first clock cells within 350 ps (own checks, `top_clock_eco`, `top_vt`, `top_vt_skew`, `top_vt_range`), the top's slack in every mode at SS and FF, setup, outputs and hold (`top_nets`), the home's flat `clk` insertion and skew within 595 ps and 100 ps (`top_vt_range`, `top_nets`), the bank's sign-off (SIGNOFF PASS in all three modes, `bank_start_order` on the RTL of this commit),
 and CI (`make ci`).
 
 The bank's floorplan was redesigned because its SRAM pairs left channels
@@ -127,23 +139,29 @@ and `bank_signoff` (bank inside it), unless the row names another run:
 
 | Check | Command | Result |
 |---|---|---|
-| scan shift through every chain | `make scan-shift LEVEL=...` | SCAN SHIFT PASS on the top's final netlist with the bank's (41 chains); the bank's own 4 chains of 1,287 passed on `bank_signoff` |
-| four-state reset, no control output unknown | `bash scripts/xcheck_reset.sh` | XRESET PASS (bank, top, both resets together) on the RTL of `port_inputs` |
+| scan shift through every chain | `make scan-shift LEVEL=...` | SCAN SHIFT PASS on the top's final netlist with the bank's (41 chains); the bank's own 4 chains of 1,287 passed on `bank_start_order` |
+| four-state reset, no control output unknown | `bash scripts/xcheck_reset.sh` | XRESET PASS (bank, top, both resets together) on the RTL of this commit |
 | power-off, no unknown past the clamps | `make power-off` | XPOWER PASS on the final netlists (no unknown data bit past the 968 clamps in 10,515 cycles, the outputs of banks 4 to 7 unknown in 3,214 of them; 492 s); the 9 planted faults of `make power-faults` failed as they must on `top_nets`'s final netlist and the bank's |
 | UPF against the top's final layout | `make upf` | UPF CHECK PASS |
 | flat timing across the hierarchy, SS and FF, every mode | `bash scripts/flat_timing.sh` | FAIL: setup -51.1 ps at SS in `func` and `fold` (36 endpoints each): the core reset synchronizer into bank 7's entry resets (recovery, through a BUFx3 RVT driving 47 fF at 264 ps of slew) and the power controller's sweep start into bank 3's sweep registers (-32.5 ps); `shift` met; hold met at SS and FF (+2.3 ps at FF) (406 s; `top_vt_range`: setup -50.9 ps, hold met) |
 | insertion delay and skew over every register | part of `scripts/flat_timing.sh` | PASS: `clk` 414.5 to 573.6 ps at SS (cap 595), skew 86.9 ps (cap 100), from `l2_0_req_data[6]_reg` to bank 5's SRAM clock pin; `reg_clk` 131.1 to 159.5 ps (`top_vt_skew`: FAIL, 401.9 to 574.1 ps, 104.2 ps) |
 | root to bank clock cells, flat and extracted | `scripts/bank_clock_pins.tcl` | PASS: 304.5 to 319.5 ps at SS against 350 ps (`top_entry_moves`: 343.8 to 354.2 ps, 7 of 16 after it) |
 | SLVT, utilization, aspect, channels, layers | `scripts/layout_targets.py` | PASS (11 checks; SLVT 10.4% at the top, 4.1% over the home) |
-| timing exceptions by endpoint, each a crossing between `clk` and `reg_clk` or an asynchronous input into a synchronizer | `make exceptions LEVEL=...` | PASS on the top's final netlist: 18 (8 path exceptions, 10 constants), 7,506 excepted endpoints over the three modes, none unproven; the bank's on `bank_signoff`: 4 constants, no path exception, none unproven |
+| timing exceptions by endpoint, each a crossing between `clk` and `reg_clk` or an asynchronous input into a synchronizer | `make exceptions LEVEL=...` | PASS on the top's final netlist: 18 (8 path exceptions, 10 constants), 7,506 excepted endpoints over the three modes, none unproven; the bank's on `bank_start_order`: 4 constants, no path exception, none unproven |
 | IR drop by part of the top | `scripts/ir_regions.py` | PASS: `VDD_SW` banks 4 to 7 1.49 to 1.56%, `VDD` banks 0 to 3 1.32 to 1.40%, `VSS` banks 1.14 to 1.23%, spine 0.47% `VDD` |
-| hand-off views | `make views LEVEL=...` | CHECK VIEWS PASS on both final layouts (`top_nets`; `bank_signoff`) |
-| FILL beat 7 under STOREs to its line every four cycles | `bash scripts/bench_run.sh fill_tail_stream` | PASS on the RTL of `port_inputs`: 9 cycles (7 before `crossbar_retime`, 63 before the starvation guard's change, against 32) |
+| hand-off views | `make views LEVEL=...` | CHECK VIEWS PASS on both final layouts (`top_nets`; `bank_start_order`) |
+| FILL beat 7 under STOREs to its line every four cycles | `bash scripts/bench_run.sh fill_tail_stream` | PASS on the RTL of this commit: 9 cycles (as on the RTL of `port_inputs`; 7 before `crossbar_retime`, 63 before the starvation guard's change, against 32) |
 
 Each ran alone on those layouts, outside `make signoff`.
 
 Open:
 
+- The top of this RTL (`top_start_order`): laid out through global routing only (3_place +33.7 ps,
+  4_cts +59.5 ps, 5_1_grt -56.5 ps with no overflow, the worst path from
+  port 8's head along the spine into bank 3's `req_data`); detailed routing,
+  the ECO, net ECO and threshold-voltage stages, GDS, the whole sign-off and
+  the own checks on this RTL have not run. The top's figures in this README
+  are those of `top_nets` (RTL of `fc7b74d`).
 - Top routing (`top_nets`): six spacing markers on M6 and M7 at one spot
   (148.5 to 149.5, 137.8 to 138.4 um), where three nets that the net ECO
   stage routed again (`crsp_n0_data[64]`, `net30705`, `net31563`) pass the
@@ -185,8 +203,13 @@ Open:
   bank (`crossbar_retime`), the whole limit. The latency run had counted one
   edge more than the specification's count and now counts to the edge that
   loads the response register.
-- Bank margins: the signed-off bank keeps +0.5 ps of setup at SS and +4.1 ps
-  of hold at FF; flat over `top_nets`, hold is +2.3 ps at FF.
+- Bank margins: the signed-off bank keeps +5.3 ps of setup at SS and +2.7 ps
+  of hold at FF (`bank_start_order`); flat over `top_nets` and
+  `bank_signoff`, hold is +2.3 ps at FF.
+- Fill engine: when the choice moves from an entry whose beat 0 is held to a
+  free one, the starvation guard's count runs on, so the guard can withhold
+  acceptance for a few cycles for an entry that is not blocked
+  (`start_order_reset`).
 - The response queue's second entry cannot be written from the top, so two
   control mutants of the bank survive (`response_queue`); the top's park rule
   for replays cannot be reached with six PFT entries, so one control mutant of
