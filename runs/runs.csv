@@ -181,3 +181,6 @@ top_start_order,1_synth,,,,,,,30634,f327d36
 top_start_order,3_place,33.7,0.0,-3.0,,,105300.2,53983,f327d36
 top_start_order,4_cts,59.5,0.0,-0.9,,,105711.9,57138,f327d36
 top_start_order,5_1_grt,-56.5,-90.0,-9.3,0,,106044.1,59099,f327d36
+top_start_order,5_2_route,,,,,1,,,f327d36
+top_start_order,5_3_eco_before,-102.5,-477.4,-19.6,,,,68705,f327d36
+top_start_order,5_3_eco_repaired,10.7,0.0,12.0,,,,70599,f327d36

@@ -133,9 +133,13 @@ Top layout (``top_start_order``, not finished)
 ``make top_views LEVEL=babax_hn`` wrote the bank's views from
 ``bank_start_order``'s final database (one corner a session), and
 ``make gds LEVEL=babax_hn`` started from synthesis at 12 threads with the flow
-of commit ``f327d36``. The run was stopped in detailed routing, at one
-violation left after its 13th iteration, when this record was committed, so the
-top of the mended RTL has no ECO, final stage, GDS or sign-off figure.
+of commit ``f327d36``. Its first call was stopped in detailed routing, at one
+violation left after the 13th iteration, by the end of a session, before the
+stage saved its database. A second call of the same target, from the saved
+``5_1_grt`` database, ran detailed routing to its end and then the ECO stage,
+which was stopped after its round, in its reroute, by the end of that session,
+before it saved its database. So the top of the mended RTL has no ECO, final stage, GDS or
+sign-off figure; the routed database ``5_2_route`` is in the build cache.
 
 =====================  ==============  ==============  ===============
 Stage (flow, SS)       setup WNS, ps   setup TNS, ps   hold WNS, ps
@@ -154,4 +158,37 @@ first route took 2,031 s and on the second 960 s. The worst endpoint at
 750 ps of buffered spine wire into ``g_bank[3].u_bank/req_data[49]``, which the
 ECO stage repairs on the extracted wires. Detailed routing went from 44,425
 violations after the first iteration to 1 after the 13th, in about 104
-minutes at 12 threads.
+minutes at 12 threads (first call).
+
+Second call of detailed routing (same inputs, 12 threads): 1 violation after
+the 12th iteration (about 66 minutes), then the same single violation through
+the 64th iteration, the last that the stage allows; the 49th iteration alone
+took about three hours, with three threads busy. The stage ended after
+4 h 31 min with one violation: metal spacing on M3 between net ``_14333_`` and
+``VDD`` at (272.625, 141.193) to (272.628, 141.227) um, and no antenna
+violation. The ECO stage routes every wire again in detail after its round,
+so this violation does not reach the final database; a new call of the routing
+stage would cost the same 4.5 hours, since a run repeats at a fixed thread
+count.
+
+The ECO stage's round on the extracted routed database (12 threads):
+
+=====================  ==============  ==============  ===============
+ECO round (SS; FF)     setup WNS, ps   setup TNS, ps   hold WNS, ps
+=====================  ==============  ==============  ===============
+before                 -102.5; +110.7  -477.4          -19.6; -17.0
+repaired               +10.7; +139.3   0.0             +12.0; +12.0
+=====================  ==============  ==============  ===============
+
+Before the round the worst setup endpoints were the register port's
+``read_hold`` registers (-33.3 ps at ``read_hold[14]``, eight below zero, on
+the path-delay group) and, in ``clk``, bank 3's ``req_data[49]`` pin at
+-102.5 ps and bank 6's at -59.7 ps, the spine paths of ``5_1_grt``. The round's design
+repair on the extracted wires took the slew violations from 155 to 26 (16 s),
+made 4 shared trunk stages SLVT, gave 2 far clock loads a buffer of their own,
+put one delay stage on 9 top register paths of the trunk and 60 delay stages
+ahead of 60 clock drivers of 867 registers (mean arrival 483.0 ps at SS), and
+left 1,985 cells new or resized and 3,842 nets with new guides (68,705 cells
+before, 70,599 after). These are the round's estimates; its whole global and
+detailed reroute, the net ECO, threshold-voltage and final stages, GDS and the
+sign-off have not run on this RTL.

@@ -26,7 +26,9 @@ bank of this RTL is signed off: `make gds LEVEL=hn_bank` gave SIGNOFF PASS in
 all three modes, 28 checks passed, with +5.3 ps of setup at SS and +2.7 ps of
 hold at FF (`bank_start_order`, commit `a4b9825`). The top of this RTL is not
 laid out yet. Its layout run (`top_start_order`, flow of this commit at 12
-threads, on `bank_start_order`'s views) reached global routing with no overflow (setup -56.5 ps at SS on the route's estimate) and was stopped in detailed routing, at one violation left, when this commit was made, so the top has no
+threads, on `bank_start_order`'s views) reached global routing with no overflow (setup -56.5 ps at SS on the route's estimate), and detailed routing ended after its 64 iterations with one M3 spacing violation (4.5 hours; the ECO stage routes every wire again). The ECO stage's round took the extracted routed
+database from -102.5 ps of setup and -19.6 ps of hold at SS to +10.7 ps and
++12.0 ps on its estimate; the stage was stopped in its reroute when this commit was made, so the top has no
 sign-off figure of this RTL. **Every top figure below comes from `top_nets`, a
 layout of the RTL of commit `fc7b74d`, before both mends, with the banks of
 `bank_signoff`.** Before the mends the RTL had already taken two changes from
@@ -156,11 +158,14 @@ Each ran alone on those layouts, outside `make signoff`.
 
 Open:
 
-- The top of this RTL (`top_start_order`): laid out through global routing only (3_place +33.7 ps,
-  4_cts +59.5 ps, 5_1_grt -56.5 ps with no overflow, the worst path from
-  port 8's head along the spine into bank 3's `req_data`); detailed routing,
-  the ECO, net ECO and threshold-voltage stages, GDS, the whole sign-off and
-  the own checks on this RTL have not run. The top's figures in this README
+- The top of this RTL (`top_start_order`): laid out through detailed routing
+  (3_place +33.7 ps, 4_cts +59.5 ps, 5_1_grt -56.5 ps with no overflow, the
+  worst path from port 8's head along the spine into bank 3's `req_data`;
+  detailed routing left one M3 spacing violation after 64 iterations, one of
+  which took about three hours). The ECO stage's round reached +10.7 ps setup
+  and +12.0 ps hold on its estimate (from -102.5 ps and -19.6 ps), but the
+  stage's reroute, the net ECO and threshold-voltage stages, GDS, the whole
+  sign-off and the own checks on this RTL have not run. The top's figures in this README
   are those of `top_nets` (RTL of `fc7b74d`).
 - Top routing (`top_nets`): six spacing markers on M6 and M7 at one spot
   (148.5 to 149.5, 137.8 to 138.4 um), where three nets that the net ECO
