@@ -14,14 +14,13 @@ that describe it.
 The figures below come from the clean rebuild (run ``clean_rebuild``, commit
 ``a7fdedf``) with the previous bank, or from the views that ``make views``
 wrote from its final database (run ``handoff_views``), unless a row names
-another run. The top of the current RTL was routed on the
-bank of ``bank_signoff`` and run through sign-off whole (run
-``top_nets``, the routed database of ``top_entry_moves`` through the ECO
-stage of commit ``f022610`` and the net ECO and threshold-voltage stages of
-commit ``275c58d``): its outline and pin edges are the same, and its clock, IR and pending figures below come from that
-run. ``make views`` passed its read-back
-check on that layout and on ``bank_signoff``'s; the view rows below were
-not yet rewritten from them and stay those of ``handoff_views``. Bank figures come from ``bank_signoff``. Every run is recorded in ``runs/``.
+another run. The top of the current RTL was laid out anew on the bank of
+``bank_start_order`` and run through sign-off whole (run
+``top_start_order``, flow of commit ``f327d36``): its outline and pin edges
+are the same, and its clock, IR and pending figures below come from that
+run. ``make views`` passed its read-back check on that layout; the view rows
+below were not yet rewritten from it and stay those of ``handoff_views``.
+Bank figures come from ``bank_start_order``. Every run is recorded in ``runs/``.
 
 Outline and pins
 ----------------
@@ -126,14 +125,14 @@ of skew. The trunk is derived in the specification, section Clocking.
 =========================================  =========  ========================  ========================
 Figure, SS unless stated                   Limit      Measured                  Run
 =========================================  =========  ========================  ========================
-``clk`` insertion, flat, every register    595 ps     414.5 to 573.6 ps         ``top_nets``
-``clk`` skew, flat                         100 ps     86.9 ps                   ``top_nets``
-``clk`` pin to bank clock cell, extracted  350 ps     304.5 to 319.5 ps         ``top_nets``
-bank registers after the bank's pin        200 ps     239.9 ps mean, pin slope  ``bank_signoff``
-skew inside the bank                                  35.1 ps                   ``bank_signoff``
-port-register skew, top                    55.5 ps    61.0 ps                   ``top_nets``
-clock-pin slew at TT, top                  60 ps      within 60 ps              ``top_nets``
-``reg_clk`` insertion, flat                           131.1 to 159.5 ps         ``top_nets``
+``clk`` insertion, flat, every register    595 ps     392.7 to 537.1 ps         ``top_start_order``
+``clk`` skew, flat                         100 ps     76.0 ps                   ``top_start_order``
+``clk`` pin to bank clock cell, extracted  350 ps     297.5 to 303.7 ps         ``top_start_order``
+bank registers after the bank's pin        200 ps     229.7 ps mean, pin slope  ``bank_start_order``
+skew inside the bank                                  29.5 ps                   ``bank_start_order``
+port-register skew, top                    55.5 ps    34.0 ps                   ``top_start_order``
+clock-pin slew at TT, top                  60 ps      55.1 ps                   ``top_start_order``
+``reg_clk`` insertion, flat                           116.5 to 142.8 ps         ``top_start_order``
 ``clk`` pin to bank pin, estimate                     374.5 to 377.5 ps         ``top_entry_moves``
 top registers after the tree, estimate                506.3 to 592.4 ps         ``top_entry_moves``
 =========================================  =========  ========================  ========================
@@ -153,8 +152,8 @@ tail registers to 401.9 ps and the skew to 104.2 ps. The stage now keeps a
 gate RVT where SLVT would take its registers out of the top registers' clock
 range (``top_vt_range``: 414.5 to 574.1 ps, 91.1 ps), and the net ECO stage
 before it moves the far-sink clock buffers beside port 15's and port 13's
-edge-strip registers (``top_nets``). The extracted rows above are of the
-layout after these steps (``top_nets``).
+edge-strip registers (``top_nets``). The extracted rows above are of a
+layout after these steps (``top_start_order``).
 
 The timing model gives its own clock tree path at the ``clk`` pin: 549.5 ps
 least and 465.3 ps greatest at SS, 384.4 ps and 354.8 ps at FF
@@ -381,22 +380,22 @@ Limits
 - The SRAMs have a typical-only, abstract model, taken at every corner with
   twice the usual derate. Every timing figure through an SRAM, the bank's
   power and the IR drops built on it are estimates.
-- The top is not signed off. Its last whole sign-off run (``top_nets``)
-  ended SIGNOFF OPEN, 27 checks passed; routing (six spacing markers at one
-  spot beside the clock trunk), clocks and electrical are open. Setup,
-  output setup and hold are met in every mode.
-  The bank is signed off: SIGNOFF PASS in all three modes (``bank_signoff``).
+- The top is not signed off. Its last whole sign-off run
+  (``top_start_order``, with the pending rows brought to that layout) ended
+  SIGNOFF OPEN, 28 checks passed; slack (setup -11.0 ps at SS, hold -4.0 ps
+  at FF, five endpoints) and electrical are open. Routing, DRC, LVS, clocks
+  and IR drop pass.
+  The bank is signed off: SIGNOFF PASS in all three modes (``bank_start_order``).
 - The pending list holds the items below, each with the figure of its run.
 
 =======================  ==============================================================
 Pending item             Figure
 =======================  ==============================================================
-top routing              6 spacing markers on M6 and M7 at one spot beside the
-                         clock trunk's corner (``top_nets``)
-top clocks               port-register skew 61.0 ps at SS on 4 L2 fill registers
-                         of link 1 (``top_nets``)
-top electrical           68 pins over 320 ps of slew at SS, worst 713 ps on an L2
-                         request register (``top_nets``)
-flat timing              setup -51.1 ps at SS (reset and sweep start into the
-                         banks), hold met (``top_nets``)
+top slack                setup -11.0 ps at SS on 2 endpoints (an input into port
+                         15's head), hold -4.0 ps at FF on 3 (``top_start_order``)
+top electrical           79 pins over 320 ps of slew at SS, worst 668.5 ps on an L2
+                         request register (``top_start_order``)
+flat timing              setup -38.2 ps at SS (port 0's head registers and the core
+                         reset into banks 6 and 7), hold -3.8 ps at FF on top paths
+                         (``top_start_order``)
 =======================  ==============================================================

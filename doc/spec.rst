@@ -1130,7 +1130,7 @@ registers keep the top registers' arrival with a sharp clock edge. The top
 runs the stage with the splits and the bank-input step off: with them (run
 ``top_nets``, second attempt) the incremental route laid the new pieces of
 the spine's long nets round its congestion, and an output path lost 88 ps.
-So at the top the stage makes the hold repair (35 buffers) and the clock
+So at the top the stage makes the hold repair (35 buffers in ``top_nets``) and the clock
 moves, and the slew pins and the banks' slow input edges stay open.
 
 The threshold-voltage stage (``5_5_vt``) then swaps cells

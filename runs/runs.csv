@@ -184,3 +184,7 @@ top_start_order,5_1_grt,-56.5,-90.0,-9.3,0,,106044.1,59099,f327d36
 top_start_order,5_2_route,,,,,1,,,f327d36
 top_start_order,5_3_eco_before,-102.5,-477.4,-19.6,,,,68705,f327d36
 top_start_order,5_3_eco_repaired,10.7,0.0,12.0,,,,70599,f327d36
+top_start_order,5_3_eco,-72.1,-1875.8,-6.8,,0,106215.1,60993,f327d36
+top_start_order,5_5_vt,-11.8,-19.6,-4.7,,,,274384,f327d36
+top_start_order,6_final,3.0,0.0,-15.5,,0,155892.2,274384,f327d36
+top_start_order,signoff,-11.0,,-4.0,,,,,f327d36

@@ -127,8 +127,8 @@ resized), routed again in detail to 0 violations; the whole stage took
 3,381 s. Scan shift through the 4 chains and the exceptions list (4
 constants, no path exception, none unproven) pass on the final netlist.
 
-Top layout (``top_start_order``, not finished)
-----------------------------------------------
+Top layout (``top_start_order``)
+--------------------------------
 
 ``make top_views LEVEL=babax_hn`` wrote the bank's views from
 ``bank_start_order``'s final database (one corner a session), and
@@ -136,10 +136,10 @@ Top layout (``top_start_order``, not finished)
 of commit ``f327d36``. Its first call was stopped in detailed routing, at one
 violation left after the 13th iteration, by the end of a session, before the
 stage saved its database. A second call of the same target, from the saved
-``5_1_grt`` database, ran detailed routing to its end and then the ECO stage,
-which was stopped after its round, in its reroute, by the end of that session,
-before it saved its database. So the top of the mended RTL has no ECO, final stage, GDS or
-sign-off figure; the routed database ``5_2_route`` is in the build cache.
+``5_1_grt`` database, ran detailed routing to its end and then the ECO stage's
+round, and was stopped in the stage's reroute by the end of that session. A
+third call, from the saved ``5_2_route`` database, ran the ECO stage, the net
+ECO stage, the threshold-voltage stage, the final stage and GDS.
 
 =====================  ==============  ==============  ===============
 Stage (flow, SS)       setup WNS, ps   setup TNS, ps   hold WNS, ps
@@ -150,6 +150,10 @@ Stage (flow, SS)       setup WNS, ps   setup TNS, ps   hold WNS, ps
 5_1_grt, first route   -23.8           -73.2           -36.3
 5_1_grt, second route  -31.6           -61.4           -9.5
 5_1_grt                -56.5           -90.0           -9.3
+5_3_eco (routed)       -72.1           -1,875.8        -6.8
+5_5_vt, before (func)  -18.6           -30.2           -4.7 (FF)
+5_5_vt (func)          -11.8           -19.6           -4.7 (FF)
+6_final                +3.0            0.0             -15.5
 =====================  ==============  ==============  ===============
 
 Global route ended with no overflow (2,796,910 um). The design repair on the
@@ -167,11 +171,10 @@ took about three hours, with three threads busy. The stage ended after
 4 h 31 min with one violation: metal spacing on M3 between net ``_14333_`` and
 ``VDD`` at (272.625, 141.193) to (272.628, 141.227) um, and no antenna
 violation. The ECO stage routes every wire again in detail after its round,
-so this violation does not reach the final database; a new call of the routing
-stage would cost the same 4.5 hours, since a run repeats at a fixed thread
-count.
+so this violation did not reach the final database.
 
-The ECO stage's round on the extracted routed database (12 threads):
+The ECO stage's round on the extracted routed database (12 threads, the same
+figures in the second and third calls):
 
 =====================  ==============  ==============  ===============
 ECO round (SS; FF)     setup WNS, ps   setup TNS, ps   hold WNS, ps
@@ -189,6 +192,90 @@ made 4 shared trunk stages SLVT, gave 2 far clock loads a buffer of their own,
 put one delay stage on 9 top register paths of the trunk and 60 delay stages
 ahead of 60 clock drivers of 867 registers (mean arrival 483.0 ps at SS), and
 left 1,985 cells new or resized and 3,842 nets with new guides (68,705 cells
-before, 70,599 after). These are the round's estimates; its whole global and
-detailed reroute, the net ECO, threshold-voltage and final stages, GDS and the
-sign-off have not run on this RTL.
+before, 70,599 after).
+
+Third call (12 threads): the whole global route after the round took 660 s,
+detailed routing 70.5 minutes to 0 violations and no antenna violation; the
+ECO stage took 5,566 s. On the net ECO stage's extraction the routed database
+read -72.1 ps of setup at SS (TNS -1,875.8 ps) and -6.8 ps of hold, with
+261 pins over the slew limit. The net ECO stage (hold repair and clock-buffer
+moves only, as at ``top_nets``) moved two far-sink clock buffers beside their
+loads, changed 41 cells, routed 84 nets again to 0 violations, 1,469 s. The
+threshold-voltage stage swapped flavours by each mode (func: 185 cells a step
+faster, 13 a step slower, 4 clock drivers), took back 5 swaps that would have
+moved registers out of the clock range or made setup worse, and ended with
+-11.8 ps of setup in func (2 endpoints, ``creq15_data[77]`` into port 15's
+head) and -4.7 ps of hold at FF, 897 s. The final stage's report reads +3.0 ps
+and -15.5 ps with both corners in one session.
+
+Top sign-off (``top_start_order``)
+----------------------------------
+
+``signoff run --record signoff/babax_hn.toml`` ran whole on the final layout,
+all three modes, with ``bank_start_order``'s views and GDS (2,767 s):
+
+.. code-block:: text
+
+   SIGNOFF FAIL babax_hn (not signed off): 25 passed; failed: routing, slack, clocks; open: electrical
+
+Routing and clocks failed only on their pending rows, under which nothing
+fails any more: routing has 0 violations, 0 opens and 0 shorts; the port
+registers' clock arrivals lie within 34.0 ps of their mean at SS (limit
+55.5 ps) and the clock-pin slew within 55.1 ps at TT (limit 60 ps). Both rows
+were removed. Slack failed on setup -11.0 ps at SS in func and fold (2 of
+15,082 endpoints: ``creq15_data[77]`` into port 15's ``head_valid`` and
+``tail_valid``; every cell on the path is SLVT, and a wire buffer of 124.5 ps
+and an OR3x1 of 127.4 ps carry the input's long wires) and hold -4.0 ps at FF
+in every mode (3 endpoints: ``l2_2_fill_data[33]`` into link 2's
+``low_fill_data[33]``, clocked 62.7 ps after the register that sets the
+input's budget; port 12's ``granted_last`` into link 1's
+``high_fill_data[63]``; port 10's head into port 12's ``tail_valid``); these
+went onto a pending row of their own. Electrical stays open on its row: 79
+pins over the 320 ps slew limit at SS (worst 668.5 ps at
+``l2_6_req_data[32]_reg/D``), 66 at TT, 59 at FF.
+
+Other figures of the run: DRC pass (342 of 1,708 windows), LVS pass, IR drop
+``VDD_SW`` 1.56%, ``VDD`` 1.41%, ``VSS`` 1.24% (limit 1.8%), power 198.5 mW at
+TT on the workload (each bank at its own run's 23.22 mW), 30,634 cells at
+synthesis, 2,685,864 um of wire, 18 exceptions over 7,506 endpoints.
+
+A second whole run on the same layout, with the pending rows changed as
+above (``signoff run signoff/babax_hn.toml`` in a folder of its own, without
+``--record``; its record check compared its figures with the first run's,
+19 of 19 equal; 2,570 s):
+
+.. code-block:: text
+
+   SIGNOFF OPEN babax_hn (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Own checks on ``top_start_order``
+---------------------------------
+
+Each ran alone on the final layouts of ``top_start_order`` and
+``bank_start_order``:
+
+=======================  ==============================================================
+Check                    Result
+=======================  ==============================================================
+scan shift               SCAN SHIFT PASS, 41 chains, 14 power checks
+power-off simulation     XPOWER PASS (832 s)
+UPF                      UPF CHECK PASS
+exceptions               18 (8 path exceptions, 10 constants), 7,506 excepted
+                         endpoints, none unproven
+layout targets           PASS, 11 checks; SLVT 9.4% at the top, 2.4% in the bank,
+                         4.0% over the home
+flat timing              FAIL: setup -38.2 ps at SS in func and fold (29 endpoints:
+                         port 0's head registers into the request registers of banks
+                         6 and 7, an RVT register and RVT wire buffers; the core reset
+                         synchronizer into bank 7's entry resets, -26.2 ps), shift met;
+                         hold -3.8 ps at FF (2 endpoints, top paths)
+flat clock tree          PASS: ``clk`` 392.7 to 537.1 ps at SS, skew 76.0 ps;
+                         ``reg_clk`` 116.5 to 142.8 ps
+bank clock cells         PASS: 16 within 350 ps (297.5 to 303.7 ps at SS)
+IR by region             IR REGIONS PASS: ``VDD_SW`` banks 1.49 to 1.56%, ``VDD`` banks
+                         1.32 to 1.41%, ``VSS`` banks 1.14 to 1.24%
+hand-off views           CHECK VIEWS PASS
+=======================  ==============================================================
+
+``make power-faults`` on the same final netlists: each of the 9 planted
+faults failed the UPF check or the power-off simulation, as it must.

@@ -9,9 +9,9 @@ switchable rail. The specification is [doc/spec.rst](doc/spec.rst), the port
 and protocol contract [doc/interface.rst](doc/interface.rst).
 The integration notes for placing the home in a cluster are [doc/integration.rst](doc/integration.rst).
 
-![routed top, run top_nets](runs/babax_hn_route.png)
+![routed top, run top_start_order](runs/babax_hn_route.png)
 
-The routed top of run `top_nets` (RTL of commit `fc7b74d`, final database, `make route_image LEVEL=babax_hn`); the top of this RTL is not routed yet.
+The routed top of run `top_start_order` (final database, `make route_image LEVEL=babax_hn`).
 
 ## Targets and measured results
 
@@ -21,65 +21,40 @@ until the chosen entry's beat 0 leaves, counting from the entry that it
 started last, so a ready FILL no longer waits behind one whose beat 0 is
 held. The register port's `clk` side keeps its handshake through a core
 reset, so the reset neither cuts an acknowledge already raised nor makes the
-access again, and the read data stand still while `reg_clk` loads them. The
-bank of this RTL is signed off: `make gds LEVEL=hn_bank` gave SIGNOFF PASS in
-all three modes, 28 checks passed, with +5.3 ps of setup at SS and +2.7 ps of
-hold at FF (`bank_start_order`, commit `a4b9825`). The top of this RTL is not
-laid out yet. Its layout run (`top_start_order`, flow of this commit at 12
-threads, on `bank_start_order`'s views) reached global routing with no overflow (setup -56.5 ps at SS on the route's estimate), and detailed routing ended after its 64 iterations with one M3 spacing violation (4.5 hours; the ECO stage routes every wire again). The ECO stage's round took the extracted routed
-database from -102.5 ps of setup and -19.6 ps of hold at SS to +10.7 ps and
-+12.0 ps on its estimate; the stage was stopped in its reroute when this commit was made, so the top has no
-sign-off figure of this RTL. **Every top figure below comes from `top_nets`, a
-layout of the RTL of commit `fc7b74d`, before both mends, with the banks of
-`bank_signoff`.** Before the mends the RTL had already taken two changes from
-the top's worst setup paths: the crossbar drives the banks from its grant
-registers, one edge after the grant, and each bank offers its slot one edge
-earlier (`crossbar_retime`), and the port buffers decode their head flags
-from their own registers (`port_inputs`).
-The top of that RTL was routed with the flow of commit `275c58d`
-(`top_nets`, record `runs/top_nets.rst`: the ECO stage's routed database of
-`top_clock_eco`, flow of commit `f022610`, through the net ECO stage
-`5_4_nets` and the threshold-voltage stage `5_5_vt` of commit `275c58d`,
-whose stages this commit keeps, at 10 threads), and the sign-off command ran
-on it whole in all three modes, on `bank_signoff`'s views and GDS. The first whole run (with
-`--record`) gave SIGNOFF FAIL, 25 passed: slack failed only on its pending
-row, which nothing under it fails any more, and routing on six spacing
-markers at one spot where three nets that the net ECO stage routed again
-pass the clock trunk's wide corner. With the slack row removed and the
-routing markers on a pending row of their own, the second whole run on the
-same layout gave SIGNOFF OPEN, 27 checks passed; open: routing, clocks,
-electrical. Setup, output setup and hold are met in every mode at SS
-and FF (+1.0 ps setup, +2.3 ps hold at FF). The ECO round makes the trunk's
-shared stages SLVT and puts delay stages ahead of the top's register paths
-and of early leaf clock drivers. The net ECO stage then adds 35 hold
-buffers and moves the far-sink clock buffers beside their registers, fed one
-tree level up, and routes only the nets that it touched; the
-threshold-voltage stage swaps cells between their RVT, LVT and SLVT
-flavours, which share outline and pins, so the routed wires stay. Four L2
-fill registers of link 1 sit 61.0 ps from the port registers' mean clock
-arrival at SS (limit 55.5 ps; port 15's barrier registers, 74.0 ps in
-`top_vt_range`, are within it now, and so is the clock-pin slew at TT), and
-68 pins are over the slew limit at SS (worst 713 ps). IR drop is within
-1.56% on every rail, gate simulation of the final netlist passes, and scan
-shift, the power-off simulation and the UPF check pass on the final layout.
-Flat over both levels the `clk` tree spans 414.5 to 573.6 ps with 86.9 ps of
-skew, within 595 ps and 100 ps. The bank is signed off and the top is not;
-every miss is listed in `signoff/pending`.
-The earlier top runs stay in their records: `top_vt_range` (the same
-routed database through the threshold-voltage stage with its clock-range
-guard, no net ECO, in its own checkout: SIGNOFF OPEN, 25 passed, setup met, hold -1.9 ps at FF,
-port-register skew 74.0 ps; record `runs/top_nets.rst`), `top_vt_skew` (SIGNOFF OPEN, 25 passed, setup
--7.5 ps, hold -0.6 ps, flat `clk` skew 104.2 ps), `top_vt` (the stage's
-first version: SIGNOFF OPEN, 26 passed, setup -4.1 ps, outputs -11.6 ps),
-`top_clock_eco` (the same
-routed database without the threshold-voltage stage: SIGNOFF OPEN, 25 passed,
-setup -74.3 ps, hold -12.2 ps), `top_entry_moves` (the same
-routed database through the ECO stage without the clock steps: SIGNOFF OPEN,
-26 passed, setup -85.0 ps, hold -29.2 ps, flat clock 413.9 to 608.4 ps),
-`top_route` (commit `cc4989f`, older flow: SIGNOFF FAIL, setup -72.7 ps,
-hold -4.2 ps) and `top_clamp_buffers` (not signed off). The figures below come
-from the runs named in the last column (rows of `runs/runs.csv`, records in
-`runs/`).
+access again, and the read data stand still while `reg_clk` loads them. Both
+levels were laid out anew from this RTL and run through the whole sign-off in
+all three modes; the RTL, constraints and flow of this commit are those of
+both runs. The bank: SIGNOFF PASS, 28 checks passed, +5.3 ps of setup at SS and
++2.7 ps of hold at FF (`bank_start_order`, commit `a4b9825`). The top
+(`top_start_order`, flow of commit `f327d36`, which this commit keeps, at 12
+threads, with `bank_start_order`'s views and GDS): **SIGNOFF OPEN, not signed
+off**. The first whole run (with `--record`) gave SIGNOFF FAIL, 25 passed:
+routing and clocks failed only on pending rows under which nothing fails any
+more (0 routing violations; port registers within 34.0 ps of their mean clock
+arrival at SS, clock-pin slew 55.1 ps at TT), and slack failed on setup
+-11.0 ps at SS (2 endpoints, `creq15_data[77]` into port 15's head) and hold
+-4.0 ps at FF (3 endpoints). With those two rows removed and the slack misses
+on a pending row of their own, the second whole run on the same layout gave
+SIGNOFF OPEN, 28 checks passed; open: slack, electrical. Electrical stays open: 79 pins over
+the slew limit at SS (worst 668.5 ps). DRC and LVS pass, IR drop is within
+1.56% on every rail, and scan shift, the power-off simulation and the UPF
+check pass on the final layout. Flat over both levels the `clk` tree spans
+392.7 to 537.1 ps with 76.0 ps of skew, within 595 ps and 100 ps, and flat
+setup misses by 38.2 ps (port 0's head registers into banks 6 and 7's request
+registers). Every miss is listed in `signoff/pending`.
+
+The top's flow ends in three ECO stages on the routed database: the ECO
+round (design repair on the extracted wires, SLVT trunk stages, delay stages
+ahead of early leaf clock drivers, then a whole reroute), the net ECO stage
+(hold buffers and far-sink clock buffers beside their registers, routing only
+the nets it touched) and the threshold-voltage stage (flavour swaps by each
+mode's constraints, which keep outline and pins, so the wires stay). Earlier
+top runs, on the RTL before the mends (commit `fc7b74d` and before), stay in
+their records: `top_nets` (SIGNOFF OPEN, 27 passed; open: routing, clocks,
+electrical; setup +1.0 ps, hold +2.3 ps; record `runs/top_nets.rst`),
+`top_vt_range`, `top_vt_skew`, `top_vt`, `top_clock_eco`, `top_entry_moves`,
+`top_route` and `top_clamp_buffers`. The figures below come from the runs
+named in the last column (rows of `runs/runs.csv`, records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -89,17 +64,17 @@ from the runs named in the last column (rows of `runs/runs.csv`, records in
 | Line and branch coverage | 90% each | top 99.34% and 98.94%, bank 99.34% and 98.78% | `signoff run --only coverage`, `port_inputs`, `crossbar_retime` |
 | Testbench mutants | 85% of 30, 70% of 20 in control | top 30 of 30 (one more proved equivalent) and 19 of 20, bank 29 of 30 and 17 of 20 | `signoff run --only mutants`, `port_inputs`, `crossbar_retime` |
 | Bank cells at synthesis | 46,000 ceiling | 22,606 | `make synth`, `bank_start_order` |
-| Top logic cells at synthesis | 40,000 ceiling | 30,562 (61,447 placed and routed in `top_nets`) | `make synth LEVEL=babax_hn`, `top_nets` |
+| Top logic cells at synthesis | 40,000 ceiling | 30,634 (61,032 placed and routed) | `make synth LEVEL=babax_hn`, `top_start_order` |
 | Bank outline | 1.6:1 at 54%, die 12,100 um2 at most | 137.8 x 86.9 um (11,981 um2), 1.60:1, 54.0% at floorplan | `hn_bank_stacks` |
-| Top outline | two rows of four banks, channels 12 um or less | 604.4 x 277.0 um, channels 9.94 um, strips 11.66 um, 80 um spine | `top_nets` |
-| Routing, DRC, LVS | clean, layers to M5 (bank) and M7 (top) | bank: 0 router violations, routing, DRC and LVS pass; top: 0 router violations, DRC (342 of 1,708 windows) and LVS pass, routing FAIL on 6 spacing markers at one spot on M6 and M7 beside the clock trunk's corner (`top_vt_range`: pass) | `bank_start_order`, `top_nets` |
-| Setup at SS | slack 0 or more, every mode | bank +5.3 ps, every mode; top met in every mode, +1.0 ps, outputs included; flat: see own checks | `bank_start_order`, `top_nets` |
-| Hold | slack 0 or more, every mode | bank +2.7 ps at FF, +13.3 ps at SS, every mode; top met at SS and FF in every mode, +2.3 ps; flat +2.3 ps at FF (`bank_signoff` inside) | `bank_start_order`, `top_nets` |
-| Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank: mean arrival 229.7 ps at SS with the port's slope, skew 29.5 ps, port registers within 15.7 ps of the mean, clock-pin slew 34.1 ps; top: banks' first clock cells 304.5 to 319.5 ps, home 414.5 to 573.6 ps, skew 86.9 ps (`top_vt_skew`: 401.9 to 574.1 ps, 104.2 ps), top port registers up to 61.0 ps from the mean at SS (4 of 3,876, L2 fill registers of link 1) and within 55.5 ps at TT, clock-pin slew within 60 ps at TT (`top_vt_range`: 74.0 ps, 83.0 ps) | `bank_start_order`, `top_nets`, own scripts |
-| SLVT share | 28% of cells at most | bank 2.2%, top 10.4%, home 4.1% | `scripts/layout_targets.py`, `top_nets` |
-| IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.29% (`bank_start_order`); top `VDD` 1.40%, `VDD_SW` 1.56%, `VSS` 1.23% | sign-off runs, `top_nets` |
-| Power at storm activity | recorded | bank 23.2 mW (`bank_start_order`), home 198.1 mW (`top_nets`, TT, each bank at `bank_signoff`'s 23.17 mW) | sign-off runs, `top_nets` |
-| Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF PASS (28 passed); top of this RTL not run; top of `fc7b74d` SIGNOFF OPEN (27 passed; open: routing, clocks, electrical) | `bank_start_order`, `top_nets` |
+| Top outline | two rows of four banks, channels 12 um or less | 604.4 x 277.0 um, channels 9.94 um, strips 11.66 um, 80 um spine | `top_start_order` |
+| Routing, DRC, LVS | clean, layers to M5 (bank) and M7 (top) | bank: 0 router violations, routing, DRC and LVS pass; top: 0 router violations, routing (0 violations, opens and shorts), DRC (342 of 1,708 windows) and LVS pass | `bank_start_order`, `top_start_order` |
+| Setup at SS | slack 0 or more, every mode | bank +5.3 ps, every mode; top -11.0 ps in `func` and `fold` (2 endpoints, `creq15_data[77]` into port 15's head), `shift` met; flat -38.2 ps: see own checks | `bank_start_order`, `top_start_order` |
+| Hold | slack 0 or more, every mode | bank +2.7 ps at FF, +13.3 ps at SS, every mode; top -4.0 ps at FF in every mode (3 endpoints), met at SS (+3.1 ps); flat -3.8 ps at FF | `bank_start_order`, `top_start_order` |
+| Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank: mean arrival 229.7 ps at SS with the port's slope, skew 29.5 ps, port registers within 15.7 ps of the mean, clock-pin slew 34.1 ps; top: banks' first clock cells 297.5 to 303.7 ps, home 392.7 to 537.1 ps, skew 76.0 ps, top port registers within 34.0 ps of the mean at SS (limit 55.5 ps), clock-pin slew 55.1 ps at TT (limit 60 ps) | `bank_start_order`, `top_start_order`, own scripts |
+| SLVT share | 28% of cells at most | bank 2.4%, top 9.4%, home 4.0% | `scripts/layout_targets.py`, `top_start_order` |
+| IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.29% (`bank_start_order`); top `VDD` 1.41%, `VDD_SW` 1.56%, `VSS` 1.24% | sign-off runs, `top_start_order` |
+| Power at storm activity | recorded | bank 23.2 mW (`bank_start_order`), home 198.5 mW (`top_start_order`, TT, each bank at `bank_start_order`'s 23.22 mW) | sign-off runs |
+| Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF PASS (28 passed); top SIGNOFF OPEN (28 passed; open: slack, electrical), not signed off | `bank_start_order`, `top_start_order` |
 | Own scripts | pass | see the table under Status | |
 
 The SRAMs have a typical-only, abstract model, so every timing and power figure
@@ -125,7 +100,12 @@ models, the RTL of both levels, the testbench (twelve runs, coverage above 90%
 at both levels), the reference model, scan stitching by location (four chains
 of 1,287 in the bank, eight in `clk` and one in `reg_clk` at the top), both
 levels through detailed routing, extraction and GDS, the top's designed clock
-trunk, the top's IR drop within 1.8% on every rail (`top_route`, `top_entry_moves`, `top_clock_eco`, `top_vt`, `top_vt_skew`, `top_vt_range`, `top_nets`), the trunk's reach of the banks' first clock cells within 350 ps (own checks, `top_clock_eco`, `top_vt`, `top_vt_skew`, `top_vt_range`), the top's slack in every mode at SS and FF, setup, outputs and hold (`top_nets`), the home's flat `clk` insertion and skew within 595 ps and 100 ps (`top_vt_range`, `top_nets`), the bank's sign-off (SIGNOFF PASS in all three modes, `bank_start_order` on the RTL of this commit),
+trunk, the top's routing, DRC and LVS, the top's IR drop within 1.8% on every
+rail, the top's clocks (port-register arrivals and clock-pin slew), the
+trunk's reach of the banks' first clock cells within 350 ps and the home's
+flat `clk` insertion and skew within 595 ps and 100 ps (`top_start_order`),
+the bank's sign-off (SIGNOFF PASS in all three modes, `bank_start_order` on
+the RTL of this commit),
 and CI (`make ci`).
 
 The bank's floorplan was redesigned because its SRAM pairs left channels
@@ -136,70 +116,60 @@ ps, and -20 ps with stronger clock gates (`hn_bank_stacks`). A review of the new
 review); the grid's three pieces a net, the SRAM clock pins at the stacks'
 ends and the pins on strap tracks were fixed in the second run.
 
-The project's own checks, run on the final layouts of `top_nets` (top)
-and `bank_signoff` (bank inside it), unless the row names another run:
+The project's own checks, run on the final layouts of `top_start_order` (top)
+and `bank_start_order` (bank inside it), unless the row names another run:
 
 | Check | Command | Result |
 |---|---|---|
 | scan shift through every chain | `make scan-shift LEVEL=...` | SCAN SHIFT PASS on the top's final netlist with the bank's (41 chains); the bank's own 4 chains of 1,287 passed on `bank_start_order` |
 | four-state reset, no control output unknown | `bash scripts/xcheck_reset.sh` | XRESET PASS (bank, top, both resets together) on the RTL of this commit |
-| power-off, no unknown past the clamps | `make power-off` | XPOWER PASS on the final netlists (no unknown data bit past the 968 clamps in 10,515 cycles, the outputs of banks 4 to 7 unknown in 3,214 of them; 492 s); the 9 planted faults of `make power-faults` failed as they must on `top_nets`'s final netlist and the bank's |
+| power-off, no unknown past the clamps | `make power-off` | XPOWER PASS on the final netlists (no unknown data bit past the 968 clamps in 10,515 cycles, the outputs of banks 4 to 7 unknown in 3,214 of them; 832 s); the 9 planted faults of `make power-faults` failed as they must on these netlists |
 | UPF against the top's final layout | `make upf` | UPF CHECK PASS |
-| flat timing across the hierarchy, SS and FF, every mode | `bash scripts/flat_timing.sh` | FAIL: setup -51.1 ps at SS in `func` and `fold` (36 endpoints each): the core reset synchronizer into bank 7's entry resets (recovery, through a BUFx3 RVT driving 47 fF at 264 ps of slew) and the power controller's sweep start into bank 3's sweep registers (-32.5 ps); `shift` met; hold met at SS and FF (+2.3 ps at FF) (406 s; `top_vt_range`: setup -50.9 ps, hold met) |
-| insertion delay and skew over every register | part of `scripts/flat_timing.sh` | PASS: `clk` 414.5 to 573.6 ps at SS (cap 595), skew 86.9 ps (cap 100), from `l2_0_req_data[6]_reg` to bank 5's SRAM clock pin; `reg_clk` 131.1 to 159.5 ps (`top_vt_skew`: FAIL, 401.9 to 574.1 ps, 104.2 ps) |
-| root to bank clock cells, flat and extracted | `scripts/bank_clock_pins.tcl` | PASS: 304.5 to 319.5 ps at SS against 350 ps (`top_entry_moves`: 343.8 to 354.2 ps, 7 of 16 after it) |
-| SLVT, utilization, aspect, channels, layers | `scripts/layout_targets.py` | PASS (11 checks; SLVT 10.4% at the top, 4.1% over the home) |
+| flat timing across the hierarchy, SS and FF, every mode | `bash scripts/flat_timing.sh` | FAIL: setup -38.2 ps at SS in `func` and `fold` (29 endpoints each): port 0's head registers into the request registers of banks 6 and 7 (an RVT register and RVT wire buffers over the spine) and the core reset synchronizer into bank 7's entry resets (recovery, -26.2 ps); `shift` met; hold -3.8 ps at FF in every mode (2 endpoints, top paths that the top's sign-off also misses) (about 345 s) |
+| insertion delay and skew over every register | part of `scripts/flat_timing.sh` | PASS: `clk` 392.7 to 537.1 ps at SS (cap 595), skew 76.0 ps (cap 100), from `g_port[1].u_buffer.tail_data[40]_reg` to bank 6's SRAM clock pin; `reg_clk` 116.5 to 142.8 ps |
+| root to bank clock cells, flat and extracted | `scripts/bank_clock_pins.tcl` | PASS: 297.5 to 303.7 ps at SS against 350 ps |
+| SLVT, utilization, aspect, channels, layers | `scripts/layout_targets.py` | PASS (11 checks; SLVT 9.4% at the top, 2.4% in the bank, 4.0% over the home) |
 | timing exceptions by endpoint, each a crossing between `clk` and `reg_clk` or an asynchronous input into a synchronizer | `make exceptions LEVEL=...` | PASS on the top's final netlist: 18 (8 path exceptions, 10 constants), 7,506 excepted endpoints over the three modes, none unproven; the bank's on `bank_start_order`: 4 constants, no path exception, none unproven |
-| IR drop by part of the top | `scripts/ir_regions.py` | PASS: `VDD_SW` banks 4 to 7 1.49 to 1.56%, `VDD` banks 0 to 3 1.32 to 1.40%, `VSS` banks 1.14 to 1.23%, spine 0.47% `VDD` |
-| hand-off views | `make views LEVEL=...` | CHECK VIEWS PASS on both final layouts (`top_nets`; `bank_start_order`) |
+| IR drop by part of the top | `scripts/ir_regions.py` | PASS: `VDD_SW` banks 4 to 7 1.49 to 1.56%, `VDD` banks 0 to 3 1.32 to 1.41%, `VSS` banks 1.14 to 1.24%, spine 0.53% `VDD` |
+| hand-off views | `make views LEVEL=...` | CHECK VIEWS PASS on both final layouts |
 | FILL beat 7 under STOREs to its line every four cycles | `bash scripts/bench_run.sh fill_tail_stream` | PASS on the RTL of this commit: 9 cycles (as on the RTL of `port_inputs`; 7 before `crossbar_retime`, 63 before the starvation guard's change, against 32) |
 
-Each ran alone on those layouts, outside `make signoff`.
+Each ran by its own command on those layouts, outside `make signoff`.
 
 Open:
 
-- The top of this RTL (`top_start_order`): laid out through detailed routing
-  (3_place +33.7 ps, 4_cts +59.5 ps, 5_1_grt -56.5 ps with no overflow, the
-  worst path from port 8's head along the spine into bank 3's `req_data`;
-  detailed routing left one M3 spacing violation after 64 iterations, one of
-  which took about three hours). The ECO stage's round reached +10.7 ps setup
-  and +12.0 ps hold on its estimate (from -102.5 ps and -19.6 ps), but the
-  stage's reroute, the net ECO and threshold-voltage stages, GDS, the whole
-  sign-off and the own checks on this RTL have not run. The top's figures in this README
-  are those of `top_nets` (RTL of `fc7b74d`).
-- Top routing (`top_nets`): six spacing markers on M6 and M7 at one spot
-  (148.5 to 149.5, 137.8 to 138.4 um), where three nets that the net ECO
-  stage routed again (`crsp_n0_data[64]`, `net30705`, `net31563`) pass the
-  clock trunk's wide corner and west wires. `crsp_n0_data[64]`'s M6 wire
-  lies 0.032 um from the trunk's 0.16 um wire, where the kit asks 0.072 um
-  beside a wide wire: the stage's incremental detailed route, which reported
-  0 violations, held its new wires to the narrow-wire spacing against the
-  trunk's existing wide wires. The runs without the stage passed this check.
-  The stage's new wires need keeping clear of the trunk.
-- Flat timing (`top_nets`): setup -51.1 ps at SS, the core reset
-  synchronizer into bank 7's entry resets and the power controller's sweep
-  start into bank 3's sweep registers: a slow edge at the bank pin (264 ps)
-  costs about 200 ps in the bank's first buffer, and the bank view's scalar
-  input constraints do not show it to the top's timing. The net ECO stage has
-  a step for such pins (a stronger driver or a split net), which the top
-  keeps off: with it and the slew splits (second attempt of `top_nets`) the
-  incremental route laid the new pieces round the spine's congestion. Hold
-  is met flat, and the flat `clk` tree is within its limits.
-- Top slew (`top_nets`): 68 pins over 320 ps at SS (worst 713 ps on an L2
-  request register of link 6), 53 at TT and 43 at FF, on nets of 150 to
-  350 um. The resizer's repair on the placement estimate (first attempt of
-  `top_nets`) left 25 pins and put a buffer beside the driver of an output
-  path (-54.8 ps); splitting the nets on the extracted slews (second attempt)
-  left 41 pins and -88.0 ps on an output, each through the incremental route.
-- Top clocks (`top_nets`): four L2 fill registers of link 1 at 526.3 ps,
-  61.0 ps from the port registers' mean arrival at SS (limit 55.5 ps); TT and
-  the clock-pin slew pass. They were within the limit in `top_vt_range`; the
-  net above their leaf buffer now also feeds two of the moved far-sink
-  buffers (5 pins, 3 before), the likely cause (traced, not timed apart).
+- Top slack (`top_start_order`): setup -11.0 ps at SS in `func` and `fold`
+  on 2 endpoints, `creq15_data[77]` into port 15's `head_valid` and
+  `tail_valid`; every cell on the path is SLVT already, and a wire buffer of
+  124.5 ps and an OR3x1 of 127.4 ps carry the input's long wires. Hold
+  -4.0 ps at FF in every mode on 3 endpoints: `l2_2_fill_data[33]` into link
+  2's `low_fill_data[33]`, clocked 62.7 ps after the register that sets the
+  input's budget, behind one input buffer; port 12's `granted_last` into link
+  1's `high_fill_data[63]`; port 10's head into port 12's `tail_valid`. The
+  threshold-voltage stage saw them on its own extraction (-11.8 ps and
+  -4.7 ps) and had no flavour step left that helps, and no stage after it adds
+  buffers.
+- Flat timing (`top_start_order`): setup -38.2 ps at SS, port 0's head
+  registers into the request registers of banks 6 and 7 (an RVT register and
+  RVT wire buffers over about 440 ps of spine wire) and the core reset
+  synchronizer into bank 7's entry resets (-26.2 ps, recovery). The bank
+  view's input constraints are scalar, so the top reads these paths as met
+  and its threshold-voltage stage leaves their cells as they are. Hold
+  -3.8 ps at FF flat, on top paths.
+- Top slew (`top_start_order`): 79 pins over 320 ps at SS (worst 668.5 ps at
+  `l2_6_req_data[32]_reg/D`), 66 at TT and 59 at FF, on nets of 150 to
+  350 um that the ECO stage's design repair left over the limit. Splitting
+  them in the net ECO stage (second attempt of `top_nets`) left 41 pins and
+  -88.0 ps on an output through the incremental route, so the top keeps the
+  splits off.
+- The top's routing stage ran all 64 of its iterations with one M3 spacing
+  violation left (4.5 hours, one iteration about three hours); the ECO
+  stage's whole reroute then routed to 0 violations in 70.5 minutes. A new
+  top layout from synthesis costs about 8.5 hours at 12 threads.
 - Trunk: its stages take 24 to 76 ps each against the specification's
   estimate of about 19 ps of buffer delay per stage (`top_entry_moves`); the
   ECO round's SLVT stages bring the banks' first clock cells within the
-  350 ps budget (304.4 to 319.3 ps), and the flow's clock tree stage still
+  350 ps budget (297.5 to 303.7 ps in `top_start_order`), and the flow's clock tree stage still
   builds the trunk of LVT stages.
 - The EST-0104 stop of the top's ECO round was avoided by the order of two
   steps; its cause inside the estimator was not read.
@@ -209,8 +179,8 @@ Open:
   edge more than the specification's count and now counts to the edge that
   loads the response register.
 - Bank margins: the signed-off bank keeps +5.3 ps of setup at SS and +2.7 ps
-  of hold at FF (`bank_start_order`); flat over `top_nets` and
-  `bank_signoff`, hold is +2.3 ps at FF.
+  of hold at FF (`bank_start_order`); flat over `top_start_order` and
+  `bank_start_order`, the flat hold misses at FF end on top registers.
 - Fill engine: when the choice moves from an entry whose beat 0 is held to a
   free one, the starvation guard's count runs on, so the guard can withhold
   acceptance for a few cycles for an entry that is not blocked
