@@ -9,11 +9,12 @@ NUM_THREADS ?= $(if $(filter babax_hn,$(LEVEL)),12,5)
 all: place
 
 include flow/$(LEVEL)/config.mk
-# the top's final stage starts from the threshold-voltage swaps (flow/lib/vt_eco.tcl) on the net
-# ECO (flow/lib/net_eco.tcl) of the ECO stage's routed database. Set here rather than in its
-# config.mk, which every stage's key holds, so that adding the stages keeps the stages before them.
+# the top's final stage starts from the closing stage (flow/lib/close_eco.tcl), after the
+# threshold-voltage swaps (flow/lib/vt_eco.tcl) on the net ECO (flow/lib/net_eco.tcl) of the ECO
+# stage's routed database. Set here rather than in its config.mk, which every stage's key holds,
+# so that adding the stages keeps the stages before them.
 ifeq ($(LEVEL),babax_hn)
-FINAL_FROM := 5_5_vt
+FINAL_FROM := 5_6_close
 endif
 include flow/common.mk
 

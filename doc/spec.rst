@@ -1148,8 +1148,26 @@ the driver reaches through later buffers and gates leaves that range. The
 range is read as the home's skew limit reads it, each register's mean of
 early and late arrival at SS, over the top's registers and not the banks'
 clock pins. A clock-gate enable's miss may take the gate itself a flavour
-faster. The port budgets count from the port registers' mean arrival, which
-moves with the gates: 9.5 ps earlier at SS in ``top_vt``.
+faster. The port budgets count from the register whose clock arrives nearest
+the registers' mean, chosen when the constraints are read. A clock move that
+shifts that register would shift every port budget within the session,
+whereas sign-off chooses the register again on the saved layout, where a few
+moved registers hardly shift the mean; so the stage moves no clock cell that
+drives a budget's reference register. Each mode's session reads the
+constraints anew.
+
+The closing stage (``5_6_close``) follows, since the threshold-voltage stage
+only swaps flavours and a miss that no flavour closes would otherwise reach
+the final database. On the extracted wires of the swapped database it
+repairs hold at a 6 ps margin with the resizer's delay buffers, puts a
+buffer halfway along each wire that takes more than 40 ps on a path under
+5 ps of setup at SS, and splits each net with a pin over its library's slew
+limit whose driver has at least 60 ps of setup and 30 ps of hold slack, so
+that a new piece routed round the spine's congestion cannot take a path
+under the limit. It legalizes the new cells with every other cell locked,
+routes again only the nets that they touch, and then runs the
+threshold-voltage sessions again, each mode by its own constraints, on the
+extraction of the new route.
 
 The trunk's own nets route on M6 and M7 under a non-default rule, 0.16 um wide
 with 0.072 um spacing. The kit allows only 0.032, 0.16 and 0.288 um wires on

@@ -128,13 +128,16 @@ $(eval $(call stage,5_1_grt,4_cts,grt))
 $(eval $(call stage,5_2_route,5_1_grt,route))
 # the routed database's ECO stage; a level with flow/<level>/eco.tcl also gets a timing round there
 ECO_INPUTS := flow/lib/eco_timing.tcl $(wildcard flow/$(LEVEL)/eco.tcl)
-$(if $(filter 5_3_eco 5_4_nets 5_5_vt,$(FINAL_FROM)),$(eval $(call stage,5_3_eco,5_2_route,eco,$(ECO_INPUTS))))
-# the net ECO on the ECO stage's routed database (new cells, only their nets routed again), and
-# threshold-voltage swaps on its result, for a level whose FINAL_FROM names them
-NETS_INPUTS := flow/lib/extract.tcl $(wildcard flow/$(LEVEL)/nets.tcl)
-$(if $(filter 5_4_nets 5_5_vt,$(FINAL_FROM)),$(eval $(call stage,5_4_nets,5_3_eco,net_eco,$(NETS_INPUTS))))
-VT_INPUTS := flow/lib/vt_mode.tcl $(wildcard flow/$(LEVEL)/vt.tcl)
-$(if $(filter 5_5_vt,$(FINAL_FROM)),$(eval $(call stage,5_5_vt,5_4_nets,vt_eco,$(VT_INPUTS))))
+$(if $(filter 5_3_eco 5_4_nets 5_5_vt 5_6_close,$(FINAL_FROM)),$(eval $(call stage,5_3_eco,5_2_route,eco,$(ECO_INPUTS))))
+# the net ECO on the ECO stage's routed database (new cells, only their nets routed again),
+# threshold-voltage swaps on its result, and the closing stage's buffers and swaps on theirs, for a
+# level whose FINAL_FROM names them
+NETS_INPUTS := flow/lib/extract.tcl flow/lib/reroute.tcl $(wildcard flow/$(LEVEL)/nets.tcl)
+$(if $(filter 5_4_nets 5_5_vt 5_6_close,$(FINAL_FROM)),$(eval $(call stage,5_4_nets,5_3_eco,net_eco,$(NETS_INPUTS))))
+VT_INPUTS := flow/lib/vt_sessions.tcl flow/lib/vt_mode.tcl $(wildcard flow/$(LEVEL)/vt.tcl)
+$(if $(filter 5_5_vt 5_6_close,$(FINAL_FROM)),$(eval $(call stage,5_5_vt,5_4_nets,vt_eco,$(VT_INPUTS))))
+CLOSE_INPUTS := flow/lib/extract.tcl flow/lib/reroute.tcl $(VT_INPUTS) $(wildcard flow/$(LEVEL)/close.tcl)
+$(if $(filter 5_6_close,$(FINAL_FROM)),$(eval $(call stage,5_6_close,5_5_vt,close_eco,$(CLOSE_INPUTS))))
 $(eval $(call stage,6_final,$(FINAL_FROM),final))
 
 # GDS: the routed DEF streamed with the cells' and macros' layouts by the platform's merge script
@@ -157,6 +160,7 @@ route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
 nets: $(BUILD)/5_4_nets.odb
 vt: $(BUILD)/5_5_vt.odb
+close: $(BUILD)/5_6_close.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -221,7 +225,7 @@ route_image: $(ROUTE_IMAGE)
 clean_level:
 	rm -rf $(BUILD)
 
-.PHONY: cts grt route eco nets vt final gds detours
+.PHONY: cts grt route eco nets vt close final gds detours
 .PHONY: FORCE ci-place signoff-early synth floorplan global_place place groute image route_image clean_level
 .SECONDARY:
 .DELETE_ON_ERROR:

@@ -14,6 +14,7 @@
 # The resizer's edits come before the database edits: made after them, the repair stopped with
 # EST-0104 (inconsistent parasitics state) in the trial.
 source flow/lib/flow.tcl
+source flow/lib/reroute.tcl
 
 namespace eval nets {
   variable slew_margin 10
@@ -25,11 +26,8 @@ namespace eval nets {
   # (run top_nets, first attempt) it put a BUFx16f 9.7 um from the spine buffer that drove a 150 um
   # wire to an output buffer at the north edge, which kept the slow edge and added a stage:
   # crsp_n4_data[34] went to -54.8 ps after the threshold-voltage stage. A net with a pin over the
-  # limit less the margin gets buffers on the line from its driver to its far loads: wire slew
-  # grows with the square of the length, so k segments for a slew s take
-  # k = ceil(sqrt(s / split_slew)), two at least.
-  variable split_slew 250.0
-  variable split_buffer BUFx8_ASAP7_75t_L
+  # limit less the margin gets buffers on the line from its driver to its far loads
+  # (nets::split_net in flow/lib/reroute.tcl).
   # a level may turn the block-input step and the slew splits off (flow/<level>/nets.tcl)
   variable block_inputs 1
   variable split_nets 1
@@ -55,90 +53,14 @@ if {[file exists flow/$flow::level/nets.tcl]} {
   source flow/$flow::level/nets.tcl
 }
 
-set openroad [auto_execok openroad]
-if {$openroad eq ""} {
-  utl::error FLW 101 "openroad is not on PATH for the stage's extraction"
-}
-file mkdir $flow::build/logs
 set start [clock seconds]
-set spef $flow::build/5_4_nets_input.spef
-set ::env(FLOW_EXTRACT_FROM) $::env(FLOW_PREVIOUS)
-set ::env(FLOW_EXTRACT_SPEF) $spef
-set log $flow::build/logs/5_4_nets_extract.log
-if {[catch {exec {*}$openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/lib/extract.tcl > $log 2>@1} message]} {
-  utl::error FLW 102 "extraction failed ($message), log in $log"
-}
-utl::info FLW 103 "extraction: [expr {[clock seconds] - $start}] s"
+nets::load_extracted 5_4_nets
 
-flow::load $::env(FLOW_PREVIOUS) 1
-source flow/$flow::level/place.tcl
-remove_fillers
-# the placement estimate for the nets that the repairs make or change, the extracted wires for the
-# rest; the constraints read again after the parasitics, as sign-off reads them
-estimate_parasitics -placement
-foreach corner {ss ff} {
-  read_spef -corner $corner $spef
-}
-flow::clock_tree_built
-flow::report 5_4_nets_before
-
-# nets with a pin over the slew limit less the margin on the extracted wires, and their worst slew;
-# the libraries' limit is 320 ps on every pin and the constraints set none, so the design's limit is
-# set to the margin's for the report and back to the libraries' after it
-set nets::slew_limit 320.0
-proc nets::slew_violations {} {
-  set block [ord::get_db_block]
-  set_max_transition [expr {$nets::slew_limit * (100 - $nets::slew_margin) / 100.0}] [current_design]
-  utl::redirectStringBegin
-  report_check_types -max_slew -violators -digits 1
-  set text [utl::redirectStringEnd]
-  set nets {}
-  set pins 0
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \(VIOLATED\)} $line -> name limit slew slack]} continue
-    incr pins
-    # an instance's pin, or else a port
-    set iterm NULL
-    set pin [sta::find_pin $name]
-    if {$pin ne "NULL" && $pin ne ""} {
-      set iterm [sta::sta_to_db_pin $pin]
-    }
-    if {$iterm ne "NULL" && $iterm ne ""} {
-      set net [$iterm getNet]
-    } else {
-      set bterm [$block findBTerm $name]
-      if {$bterm eq "NULL"} {
-        utl::error FLW 115 "slew report line names no pin or port: $line"
-      }
-      set net [$bterm getNet]
-    }
-    set name [$net getName]
-    if {![dict exists $nets $name] || [dict get $nets $name] < $slew} {
-      dict set nets $name $slew
-    }
-  }
-  if {$pins != [sta::max_slew_violation_count]} {
-    utl::error FLW 116 "$pins slew violations read from the report, [sta::max_slew_violation_count] counted"
-  }
-  set_max_transition $nets::slew_limit [current_design]
-  return $nets
-}
-set long_nets [nets::slew_violations]
+set long_nets [nets::slew_violations $nets::slew_margin]
 utl::info FLW 117 "[dict size $long_nets] nets over the slew limit less $nets::slew_margin% on the extracted wires ([sta::max_slew_violation_count] pins over the limit)"
 
 set block [ord::get_db_block]
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-proc nets::pins {net} {
-  lsort [concat [lmap iterm [$net getITerms] { $iterm getName }] [lmap bterm [$net getBTerms] { $bterm getName }]]
-}
-set connections {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  dict set connections [$net getName] [nets::pins $net]
-}
+nets::snapshot
 set_global_routing_layer_adjustment $flow::signal_layers $flow::routing_adjustment
 global_route -start_incremental {*}$flow::route_options
 
@@ -235,73 +157,13 @@ if {$nets::block_inputs} {
 utl::info FLW 123 "$block_nets block inputs' nets to split"
 utl::info FLW 108 "$resized drivers of block inputs made stronger"
 
-# a net that the repair left over the limit: buffers on the line from its driver to the centroid of
-# its loads beyond the first segment; the loads within the first segment stay on the driver
-proc nets::point {term} {
-  set box [$term getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc nets::split_net {net slew} {
-  variable split_slew
-  variable split_buffer
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $split_buffer]
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} { set driver $bterm } else { lappend loads $bterm }
-  }
-  if {$driver eq "" || [llength $loads] == 0} {
-    utl::error FLW 118 "[$net getName]: no driver or no load"
-  }
-  lassign [nets::point $driver] dx dy
-  set reach 0
-  foreach load $loads {
-    lassign [nets::point $load] x y
-    set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
-  }
-  set segments [expr {max(2, int(ceil(sqrt($slew / $split_slew))))}]
-  set far {}
-  set cx 0
-  set cy 0
-  foreach load $loads {
-    lassign [nets::point $load] x y
-    if {abs($x - $dx) + abs($y - $dy) > $reach / double($segments)} {
-      lappend far $load
-      incr cx $x
-      incr cy $y
-    }
-  }
-  set cx [expr {$cx / [llength $far]}]
-  set cy [expr {$cy / [llength $far]}]
-  set from $net
-  for {set index 1} {$index < $segments} {incr index} {
-    set name [$net getName]
-    regsub -all {[^A-Za-z0-9_]} $name _ stem
-    set buffer [odb::dbInst_create $block $master split_${stem}_$index]
-    set next [odb::dbNet_create $block split_${stem}_net_$index]
-    [$buffer findITerm A] connect $from
-    [$buffer findITerm Y] connect $next
-    $buffer setLocation [expr {$dx + ($cx - $dx) * $index / $segments}] [expr {$dy + ($cy - $dy) * $index / $segments}]
-    $buffer setPlacementStatus PLACED
-    set from $next
-  }
-  foreach load $far {
-    $load disconnect
-    $load connect $from
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  utl::info FLW 119 [format "%s: %.1f ps over %.1f um, %d of %d loads behind %d buffers" [$net getName] $slew \
-    [expr {$reach / double($dbu)}] [llength $far] [llength $loads] [expr {$segments - 1}]]
-}
+# a net that the repair left over the limit: buffers on the line from its driver to its far loads
+# (nets::split_net)
 set split 0
 if {$nets::split_nets} {
   dict for {name slew} $long_nets {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [dict get $connections $name] ne [nets::pins $net]} continue
+    if {$net eq "NULL" || ![nets::unchanged $net]} continue
     if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
       utl::warn FLW 120 [format "%s: %.1f ps, left (dont_touch or not a signal net)" $name $slew]
       continue
@@ -314,48 +176,8 @@ utl::info FLW 121 "$split nets split by buffers"
 
 flow::nets_level_edits
 
-# new and changed cells legalized beside the rest, which stay where they are
-set statuses {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    dict set statuses $name [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  } else {
-    incr changed
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $statuses $name]} { $inst setPlacementStatus [dict get $statuses $name] }
-}
-check_placement -verbose
-
-# a net is routed again if its pins changed or one of its cells moved or changed
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne [nets::pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {$touched} break
-    set inst [$iterm getInst]
-    set touched [expr {![dict exists $placed [$inst getName]] \
-      || [dict get $placed [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}]
-  }
-  if {$touched} {
-    incr rerouted
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-}
-utl::info FLW 109 "$changed cells new or changed, $rerouted nets to route again, [expr {[clock seconds] - $start}] s"
-global_route -end_incremental {*}$flow::route_options -congestion_report_file $flow::reports/5_4_nets_congestion.rpt
-detailed_route -output_drc $flow::reports/5_4_nets_drc.rpt -verbose 1 -droute_end_iter 64
-check_antennas -report_file $flow::reports/5_4_nets_antennas.rpt
-filler_placement $flow::filler_cells
-check_placement -verbose
+# new and changed cells legalized beside the rest, which stay where they are, and the nets that
+# they touch routed again
+nets::route_changes 5_4_nets $start
 utl::info FLW 110 "net ECO stage: [expr {[clock seconds] - $start}] s"
 flow::save 5_4_nets

@@ -1,10 +1,11 @@
-# one session of the threshold-voltage stage (flow/lib/vt_eco.tcl): FLOW_VT_STEP is "extract",
-# or a mode whose constraints (FLOW_SDC) the swaps are judged by, from FLOW_VT_FROM to FLOW_VT_TO
+# one session of the threshold-voltage swaps (flow/lib/vt_sessions.tcl): FLOW_VT_STEP is "extract",
+# or a mode whose constraints (FLOW_SDC) the swaps are judged by, from FLOW_VT_FROM to FLOW_VT_TO,
+# on the parasitics in FLOW_VT_SPEF
 source flow/lib/flow.tcl
 
 namespace eval vt {
   variable step $::env(FLOW_VT_STEP)
-  variable spef $::flow::build/5_5_vt_routed.spef
+  variable spef $::env(FLOW_VT_SPEF)
   # setup is judged at SS and hold at both corners, each against the stage's margins
   variable setup_margin 3.0
   variable hold_margin 3.0
@@ -261,6 +262,33 @@ proc vt::clock_sinks {cell} {
   return $sinks
 }
 
+# the registers that the port budgets are set against (at_mean_arrival in the constraints: the
+# register nearest the mean clock arrival, chosen when the constraints are read). A clock move that
+# shifts one of them shifts every port budget with it in this session, though sign-off chooses the
+# register nearest the mean again on the saved layout, where a move of a few registers hardly
+# shifts the mean. In top_start_order's first func session the SLVT tail gates and clock drivers
+# brought the reference 19.1 ps earlier than the register that the next session chose: port 15's
+# head and tail valid registers read +0.5 ps in the session and -18.6 ps in the next, and no step
+# after the stage repaired the difference. Such a move is left out.
+proc vt::references {} {
+  set names {}
+  foreach key [array names ::clock_arrival::chosen] {
+    lappend names [get_full_name $::clock_arrival::chosen($key)]
+  }
+  if {[llength $names] == 0} {
+    utl::error FLW 124 "the constraints chose no register for the port budgets"
+  }
+  return $names
+}
+
+proc vt::feeds_reference {cell} {
+  set references [vt::references]
+  foreach sink [vt::clock_sinks $cell] {
+    if {[get_full_name $sink] in $references} { return 1 }
+  }
+  return 0
+}
+
 # useful skew by flavour, for the misses that the data paths cannot close: the clock driver of a
 # setup miss's launching register goes a step faster (its registers launch earlier) or that of its
 # capturing register a step slower; the clock driver of a hold miss's capturing register a step
@@ -309,6 +337,10 @@ proc vt::repair_clock {} {
     foreach move [lsort -unique $moves] {
       lassign $move cell step
       if {$cell eq "" || [dict exists $frozen $cell]} continue
+      if {[vt::feeds_reference $cell]} {
+        dict set frozen $cell "clock driver of a port budget's reference register"
+        continue
+      }
       set was [get_property [get_cells $cell] ref_name]
       set next [vt::next $was $step]
       if {$next eq ""} continue
@@ -414,11 +446,15 @@ proc vt::clock_cells {patterns} {
       replace_cell [get_cells $name] $master
       dict set frozen $name "$master SLVT clock gate: its registers would leave the clock range"
       incr undone
+    } elseif {[vt::feeds_reference $name]} {
+      replace_cell [get_cells $name] $master
+      dict set frozen $name "$master SLVT clock gate: it drives a port budget's reference register"
+      incr undone
     }
   }
   if {$undone > 0} { vt::full_update }
   set count [expr {[dict size $was] - $undone}]
-  utl::info FLW 92 "$count clock cells made SLVT, $undone left as they were to keep the clock range"
+  utl::info FLW 92 "$count clock cells made SLVT, $undone left as they were to keep the clock range or a port budget's reference"
   return $count
 }
 

@@ -225,7 +225,7 @@ it from committed files.
 | `make ci` | the test command: CI's gate (below) |
 | `make place` | bank: synthesis, floorplan, power grid, placement with scan flops, timing at SS |
 | `make place LEVEL=babax_hn` | top, with the bank's views from `make LEVEL=babax_hn top_views` |
-| `make gds`, `make gds LEVEL=babax_hn` | scan stitching, clock tree, global and detailed route, the ECO stage `5_3_eco`, extraction, GDS; the ECO stage flips any cell standing against its row's orientation (none since the floorplan places the clamps in their row's orientation), and on the bank, which has `flow/hn_bank/eco.tcl`, it also repairs setup at SS and hold at FF on the extracted routed database and routes it again in detail (about 27 minutes at 8 threads); on the top the net ECO stage `5_4_nets` follows, which adds the buffers and stronger drivers that slew, hold and the banks' input edges need and routes only the nets that they touch (`make nets LEVEL=babax_hn`, about 25 minutes at 10 threads; the top runs it with the hold repair and the clock-buffer moves only), then the threshold-voltage stage `5_5_vt`, which swaps flavours on the routed database by each mode's constraints (`make vt LEVEL=babax_hn`, about 12 to 25 minutes at 10 threads) |
+| `make gds`, `make gds LEVEL=babax_hn` | scan stitching, clock tree, global and detailed route, the ECO stage `5_3_eco`, extraction, GDS; the ECO stage flips any cell standing against its row's orientation (none since the floorplan places the clamps in their row's orientation), and on the bank, which has `flow/hn_bank/eco.tcl`, it also repairs setup at SS and hold at FF on the extracted routed database and routes it again in detail (about 27 minutes at 8 threads); on the top the net ECO stage `5_4_nets` follows, which adds the buffers and stronger drivers that slew, hold and the banks' input edges need and routes only the nets that they touch (`make nets LEVEL=babax_hn`, about 25 minutes at 10 threads; the top runs it with the hold repair and the clock-buffer moves only), then the threshold-voltage stage `5_5_vt`, which swaps flavours on the routed database by each mode's constraints (`make vt LEVEL=babax_hn`, about 17 minutes at 12 threads), and the closing stage `5_6_close`, which repairs what the swaps left with hold buffers, buffers halfway along the long wires of paths under its setup margin and splits of the slew nets whose drivers have room, routes only the nets that they touch, and runs the swaps again on the new route (`make close LEVEL=babax_hn`) |
 | `make signoff` | every level to GDS, `signoff run --record` on each, and the project's own checks (about 4.5 hours from an empty build at 8 threads); commit `runs/signoff.csv` with its results |
 | `make exceptions`, `make exceptions LEVEL=babax_hn` | every timing exception of the level with the endpoints that it covers in each mode and its verdict, in `runs/hn_bank_exceptions.rst` and `runs/top_exceptions.rst` (under a minute) |
 | `make power`, `make power-faults` | the UPF against the top's final database and the power-off simulation of the top's and the bank's final netlists (about 8 minutes); then the nine planted faults that each must fail one of them (about 5 minutes) |
