@@ -39,6 +39,8 @@ if {[file exists flow/$flow::level/close.tcl]} {
 
 set start [clock seconds]
 nets::load_extracted 5_6_close
+# the last threshold-voltage session writes a report of this name before its swaps
+file rename -force $flow::reports/5_6_close_before.rpt $flow::reports/5_6_close_input.rpt
 proc close::worst {} {
   format "setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
     [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}] \
@@ -54,6 +56,23 @@ global_route -start_incremental {*}$flow::route_options
 
 repair_timing -hold -hold_margin $close::hold_margin -max_utilization $flow::max_utilization
 utl::info FLW 129 "after the hold repair: [close::worst]"
+
+# A split that moves an output port behind its buffer leaves the driver's net under the port's
+# name, and the netlist writer then names the port for that net as well: in top_close's first
+# call the six bank-response outputs split for slew came out driven by their clamp buffer and by
+# the split buffer at once, each in a loop through itself (sign-off's structure, equivalence and
+# RTL checks, and the power-off simulation, failed on them). That net is renamed after the split.
+proc close::split {net slew prefix} {
+  set block [ord::get_db_block]
+  set name [$net getName]
+  nets::split_net $net $slew $prefix
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    regsub -all {[^A-Za-z0-9_]} $name _ stem
+    $net rename ${prefix}_${stem}_net_0
+    utl::info FLW 137 "$name: the port moved behind the split, its driver's net renamed ${prefix}_${stem}_net_0"
+  }
+}
 
 # the wires of a path: each input pin of a cell on it with the delay from its net's driver, read
 # from the path report with its input pins
@@ -99,7 +118,7 @@ dict for {name entry} $setup_nets {
   lassign $entry pin delay endpoint
   utl::info FLW 130 [format "%s: %.1f ps of wire to %s on the path to %s" $name $delay $pin $endpoint]
   # two segments: one buffer halfway
-  nets::split_net $net $nets::split_slew close_setup
+  close::split $net $nets::split_slew close_setup
   incr split
 }
 utl::info FLW 131 "[llength $endpoints] endpoints under $close::setup_margin ps at SS, $split of their wires split"
@@ -138,7 +157,7 @@ dict for {name slew} $long_nets {
     incr slew_left
     continue
   }
-  nets::split_net $net $slew close_slew
+  close::split $net $slew close_slew
   incr slew_split
 }
 utl::info FLW 134 "[dict size $long_nets] nets over the slew limit, $slew_split split, $slew_left left"
