@@ -1165,7 +1165,10 @@ buffer halfway along each wire that takes more than 40 ps on a path under
 limit whose driver has at least 60 ps of setup and 30 ps of hold slack, so
 that a new piece routed round the spine's congestion cannot take a path
 under the limit. It legalizes the new cells with every other cell locked,
-routes again only the nets that they touch, and then runs the
+routes again only the nets that they touch, each under a rule that keeps
+0.072 um from every wire on M6 and M7 (the router kept a rerouted wire at the
+default 0.032 um from the clock trunk's 0.16 um wires, which the kit's
+spacing table holds to 0.072 um), and then runs the
 threshold-voltage sessions again, each mode by its own constraints, on the
 extraction of the new route.
 

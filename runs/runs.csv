@@ -188,3 +188,7 @@ top_start_order,5_3_eco,-72.1,-1875.8,-6.8,,0,106215.1,60993,f327d36
 top_start_order,5_5_vt,-11.8,-19.6,-4.7,,,,274384,f327d36
 top_start_order,6_final,3.0,0.0,-15.5,,0,155892.2,274384,f327d36
 top_start_order,signoff,-11.0,,-4.0,,,,,f327d36
+top_close,5_5_vt,-8.6,-8.6,-4.6,,,,274384,496f230
+top_close,5_6_close,5.0,0.0,5.3,,0,,274523,496f230
+top_close,6_final,5.0,0.0,5.3,,0,155892.2,274523,496f230
+top_close,signoff,5.8,,5.5,,,,,496f230

@@ -3,16 +3,16 @@ babax_hn,bench_cycles,2486
 babax_hn,bench_max_update_latency_cycles,7
 babax_hn,bench_random_requests_per_cycle,3.265
 babax_hn,bench_requests_per_cycle,4
-babax_hn,cell_area_um2,10369.7
+babax_hn,cell_area_um2,10383.8
 babax_hn,core_area_um2,165523
 babax_hn,die_area_um2,167422
 babax_hn,excepted_endpoints,7506
 babax_hn,exceptions,18
-babax_hn,hold_slack_ns,-0.003966
+babax_hn,hold_slack_ns,0.005512
 babax_hn,max_delays_ns,11.111
 babax_hn,period_ns,1.111
-babax_hn,power_mw,198.469
-babax_hn,setup_slack_ns,-0.011048
+babax_hn,power_mw,198.462
+babax_hn,setup_slack_ns,0.005807
 babax_hn,synth_cells,30634
 babax_hn,timed_endpoints,52354
 babax_hn,wire_length_um,2.68586e+06

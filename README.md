@@ -9,9 +9,9 @@ switchable rail. The specification is [doc/spec.rst](doc/spec.rst), the port
 and protocol contract [doc/interface.rst](doc/interface.rst).
 The integration notes for placing the home in a cluster are [doc/integration.rst](doc/integration.rst).
 
-![routed top, run top_start_order](runs/babax_hn_route.png)
+![routed top, run top_close](runs/babax_hn_route.png)
 
-The routed top of run `top_start_order` (final database, `make route_image LEVEL=babax_hn`).
+The routed top of run `top_close`, first call (final database, `make route_image LEVEL=babax_hn`).
 
 ## Targets and measured results
 
@@ -23,36 +23,42 @@ held. The register port's `clk` side keeps its handshake through a core
 reset, so the reset neither cuts an acknowledge already raised nor makes the
 access again, and the read data stand still while `reg_clk` loads them. Both
 levels were laid out anew from this RTL and run through the whole sign-off in
-all three modes; the RTL, constraints and flow of this commit are those of
-both runs. The bank: SIGNOFF PASS, 28 checks passed, +5.3 ps of setup at SS and
-+2.7 ps of hold at FF (`bank_start_order`, commit `a4b9825`). The top
-(`top_start_order`, flow of commit `f327d36`, which this commit keeps, at 12
-threads, with `bank_start_order`'s views and GDS): **SIGNOFF OPEN, not signed
-off**. The first whole run (with `--record`) gave SIGNOFF FAIL, 25 passed:
-routing and clocks failed only on pending rows under which nothing fails any
-more (0 routing violations; port registers within 34.0 ps of their mean clock
-arrival at SS, clock-pin slew 55.1 ps at TT), and slack failed on setup
--11.0 ps at SS (2 endpoints, `creq15_data[77]` into port 15's head) and hold
--4.0 ps at FF (3 endpoints). With those two rows removed and the slack misses
-on a pending row of their own, the second whole run on the same layout gave
-SIGNOFF OPEN, 28 checks passed; open: slack, electrical. Electrical stays open: 79 pins over
-the slew limit at SS (worst 668.5 ps). DRC and LVS pass, IR drop is within
-1.56% on every rail, and scan shift, the power-off simulation and the UPF
-check pass on the final layout. Flat over both levels the `clk` tree spans
-392.7 to 537.1 ps with 76.0 ps of skew, within 595 ps and 100 ps, and flat
-setup misses by 38.2 ps (port 0's head registers into banks 6 and 7's request
-registers). Every miss is listed in `signoff/pending`.
+all three modes. The bank: SIGNOFF PASS, 28 checks passed, +5.3 ps of setup
+at SS and +2.7 ps of hold at FF (`bank_start_order`, commit `a4b9825`; its
+RTL, constraints and flow are those of this commit). The top is **not signed
+off**. Its layout `top_start_order` (flow of commit `f327d36`) missed setup by
+11.0 ps and hold by 4.0 ps; run `top_close` takes that layout's routed
+database through the net ECO and threshold-voltage stages again and a new
+closing stage (record `runs/top_close.rst`). The closing stage's first call
+(flow of commit `496f230`, 12 threads, with `bank_start_order`'s views and
+GDS) met timing in the top's sign-off: slack passed in all three modes,
+setup +5.8 ps at SS and hold +5.5 ps at FF, and 14, 11 and 15 pins were left
+over the slew limit at SS, TT and FF (79, 66 and 59 before). But that run gave
+**SIGNOFF FAIL**, 24 passed: its netlist gave six split bank-response outputs
+two drivers each, in a loop (structure, equivalence and RTL equivalence
+failed, and so did the power-off simulation), and two rerouted wires ran
+0.032 um from the clock trunk on M6 (routing failed). Both were mended in the
+flow (commit `962b983`, the flow of this commit); the third call of the
+closing stage, with the mends, had not reached sign-off at this commit.
+Clocks, DRC, LVS and IR passed in the first call's sign-off (port registers
+within 33.6 ps of their mean at SS, IR drop within 1.56%). Flat over both
+levels, hold is met (+3.5 ps at FF), the `clk` tree spans 392.5 to 537.2 ps
+with 76.3 ps of skew, within 595 ps and 100 ps, and flat setup misses by
+37.8 ps (port 0's head registers into banks 6 and 7's request registers).
+Every miss is listed in `signoff/pending` or below under Open.
 
-The top's flow ends in three ECO stages on the routed database: the ECO
+The top's flow ends in four ECO stages on the routed database: the ECO
 round (design repair on the extracted wires, SLVT trunk stages, delay stages
 ahead of early leaf clock drivers, then a whole reroute), the net ECO stage
 (hold buffers and far-sink clock buffers beside their registers, routing only
-the nets it touched) and the threshold-voltage stage (flavour swaps by each
-mode's constraints, which keep outline and pins, so the wires stay). Earlier
+the nets it touched), the threshold-voltage stage (flavour swaps by each
+mode's constraints, which keep outline and pins, so the wires stay) and the
+closing stage (hold buffers, buffers on the long wires of setup paths and
+splits of slew nets, routing only the nets it touched, then the swaps again). Earlier
 top runs, on the RTL before the mends (commit `fc7b74d` and before), stay in
 their records: `top_nets` (SIGNOFF OPEN, 27 passed; open: routing, clocks,
 electrical; setup +1.0 ps, hold +2.3 ps; record `runs/top_nets.rst`),
-`top_vt_range`, `top_vt_skew`, `top_vt`, `top_clock_eco`, `top_entry_moves`,
+`top_start_order` (record `runs/start_order_reset.rst`), `top_vt_range`, `top_vt_skew`, `top_vt`, `top_clock_eco`, `top_entry_moves`,
 `top_route` and `top_clamp_buffers`. The figures below come from the runs
 named in the last column (rows of `runs/runs.csv`, records in `runs/`).
 
@@ -67,14 +73,14 @@ named in the last column (rows of `runs/runs.csv`, records in `runs/`).
 | Top logic cells at synthesis | 40,000 ceiling | 30,634 (61,032 placed and routed) | `make synth LEVEL=babax_hn`, `top_start_order` |
 | Bank outline | 1.6:1 at 54%, die 12,100 um2 at most | 137.8 x 86.9 um (11,981 um2), 1.60:1, 54.0% at floorplan | `hn_bank_stacks` |
 | Top outline | two rows of four banks, channels 12 um or less | 604.4 x 277.0 um, channels 9.94 um, strips 11.66 um, 80 um spine | `top_start_order` |
-| Routing, DRC, LVS | clean, layers to M5 (bank) and M7 (top) | bank: 0 router violations, routing, DRC and LVS pass; top: 0 router violations, routing (0 violations, opens and shorts), DRC (342 of 1,708 windows) and LVS pass | `bank_start_order`, `top_start_order` |
-| Setup at SS | slack 0 or more, every mode | bank +5.3 ps, every mode; top -11.0 ps in `func` and `fold` (2 endpoints, `creq15_data[77]` into port 15's head), `shift` met; flat -38.2 ps: see own checks | `bank_start_order`, `top_start_order` |
-| Hold | slack 0 or more, every mode | bank +2.7 ps at FF, +13.3 ps at SS, every mode; top -4.0 ps at FF in every mode (3 endpoints), met at SS (+3.1 ps); flat -3.8 ps at FF | `bank_start_order`, `top_start_order` |
-| Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank: mean arrival 229.7 ps at SS with the port's slope, skew 29.5 ps, port registers within 15.7 ps of the mean, clock-pin slew 34.1 ps; top: banks' first clock cells 297.5 to 303.7 ps, home 392.7 to 537.1 ps, skew 76.0 ps, top port registers within 34.0 ps of the mean at SS (limit 55.5 ps), clock-pin slew 55.1 ps at TT (limit 60 ps) | `bank_start_order`, `top_start_order`, own scripts |
-| SLVT share | 28% of cells at most | bank 2.4%, top 9.4%, home 4.0% | `scripts/layout_targets.py`, `top_start_order` |
-| IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.29% (`bank_start_order`); top `VDD` 1.41%, `VDD_SW` 1.56%, `VSS` 1.24% | sign-off runs, `top_start_order` |
-| Power at storm activity | recorded | bank 23.2 mW (`bank_start_order`), home 198.5 mW (`top_start_order`, TT, each bank at `bank_start_order`'s 23.22 mW) | sign-off runs |
-| Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF PASS (28 passed); top SIGNOFF OPEN (28 passed; open: slack, electrical), not signed off | `bank_start_order`, `top_start_order` |
+| Routing, DRC, LVS | clean, layers to M5 (bank) and M7 (top) | bank: 0 router violations, routing, DRC and LVS pass; top: 0 router violations, DRC (342 of 1,708 windows) and LVS pass; routing FAIL in `top_close`'s first call (2 places on M6 where a rerouted wire runs 0.032 um from the clock trunk, against 0.072 um), mended in the flow and not yet run again; `top_start_order` passed routing | `bank_start_order`, `top_close` first call |
+| Setup at SS | slack 0 or more, every mode | bank +5.3 ps, every mode; top +5.8 ps, every mode (slack check passed; -11.0 ps in `top_start_order`); flat -37.8 ps: see own checks | `bank_start_order`, `top_close` first call |
+| Hold | slack 0 or more, every mode | bank +2.7 ps at FF, +13.3 ps at SS, every mode; top +5.5 ps at FF, every mode (-4.0 ps in `top_start_order`); flat +3.5 ps at FF | `bank_start_order`, `top_close` first call |
+| Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank: mean arrival 229.7 ps at SS with the port's slope, skew 29.5 ps, port registers within 15.7 ps of the mean, clock-pin slew 34.1 ps; top: banks' first clock cells 297.5 to 303.7 ps (`top_start_order`), home 392.5 to 537.2 ps, skew 76.3 ps, top port registers within 33.6 ps of the mean at SS (limit 55.5 ps), clock-pin slew 55.1 ps at TT (limit 60 ps) | `bank_start_order`, `top_close` first call, own scripts |
+| SLVT share | 28% of cells at most | bank 2.4%, top 9.4%, home 4.0% | `scripts/layout_targets.py`, `top_close` first call |
+| IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.29% (`bank_start_order`); top `VDD` 1.41%, `VDD_SW` 1.56%, `VSS` 1.24% | sign-off runs, `top_close` first call |
+| Power at storm activity | recorded | bank 23.2 mW (`bank_start_order`), home 198.5 mW (`top_close` first call, TT, each bank at `bank_start_order`'s 23.22 mW) | sign-off runs |
+| Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF PASS (28 passed); top SIGNOFF FAIL (24 passed; failed: structure, equiv, rtl, routing on the two defects of the closing stage's first call, since mended in the flow; open: electrical), not signed off | `bank_start_order`, `top_close` first call |
 | Own scripts | pass | see the table under Status | |
 
 The SRAMs have a typical-only, abstract model, so every timing and power figure
@@ -100,10 +106,12 @@ models, the RTL of both levels, the testbench (twelve runs, coverage above 90%
 at both levels), the reference model, scan stitching by location (four chains
 of 1,287 in the bank, eight in `clk` and one in `reg_clk` at the top), both
 levels through detailed routing, extraction and GDS, the top's designed clock
-trunk, the top's routing, DRC and LVS, the top's IR drop within 1.8% on every
+trunk, the top's DRC and LVS, the top's IR drop within 1.8% on every
 rail, the top's clocks (port-register arrivals and clock-pin slew), the
-trunk's reach of the banks' first clock cells within 350 ps and the home's
-flat `clk` insertion and skew within 595 ps and 100 ps (`top_start_order`),
+top's setup and hold in every mode and flat hold (`top_close`, first call),
+the trunk's reach of the banks' first clock cells within 350 ps
+(`top_start_order`) and the home's flat `clk` insertion and skew within
+595 ps and 100 ps (`top_close`, first call),
 the bank's sign-off (SIGNOFF PASS in all three modes, `bank_start_order` on
 the RTL of this commit),
 and CI (`make ci`).
@@ -116,21 +124,22 @@ ps, and -20 ps with stronger clock gates (`hn_bank_stacks`). A review of the new
 review); the grid's three pieces a net, the SRAM clock pins at the stacks'
 ends and the pins on strap tracks were fixed in the second run.
 
-The project's own checks, run on the final layouts of `top_start_order` (top)
-and `bank_start_order` (bank inside it), unless the row names another run:
+The project's own checks, run on the final layouts of `top_close`'s first
+call (top) and `bank_start_order` (bank inside it), unless the row names
+another run:
 
 | Check | Command | Result |
 |---|---|---|
 | scan shift through every chain | `make scan-shift LEVEL=...` | SCAN SHIFT PASS on the top's final netlist with the bank's (41 chains); the bank's own 4 chains of 1,287 passed on `bank_start_order` |
 | four-state reset, no control output unknown | `bash scripts/xcheck_reset.sh` | XRESET PASS (bank, top, both resets together) on the RTL of this commit |
-| power-off, no unknown past the clamps | `make power-off` | XPOWER PASS on the final netlists (no unknown data bit past the 968 clamps in 10,515 cycles, the outputs of banks 4 to 7 unknown in 3,214 of them; 832 s); the 9 planted faults of `make power-faults` failed as they must on these netlists |
+| power-off, no unknown past the clamps | `make power-off` | XPOWER FAIL on `top_close`'s first netlists: responses of banks 5 and 7 unknown while valid from cycle 2190, after the unfold (the six split outputs driven twice, in a loop; mended in the flow, not yet run again; 787 s). It passed on `top_start_order`'s (10,515 cycles, 832 s), and the 9 planted faults of `make power-faults` failed as they must on those |
 | UPF against the top's final layout | `make upf` | UPF CHECK PASS |
-| flat timing across the hierarchy, SS and FF, every mode | `bash scripts/flat_timing.sh` | FAIL: setup -38.2 ps at SS in `func` and `fold` (29 endpoints each): port 0's head registers into the request registers of banks 6 and 7 (an RVT register and RVT wire buffers over the spine) and the core reset synchronizer into bank 7's entry resets (recovery, -26.2 ps); `shift` met; hold -3.8 ps at FF in every mode (2 endpoints, top paths that the top's sign-off also misses) (about 345 s) |
-| insertion delay and skew over every register | part of `scripts/flat_timing.sh` | PASS: `clk` 392.7 to 537.1 ps at SS (cap 595), skew 76.0 ps (cap 100), from `g_port[1].u_buffer.tail_data[40]_reg` to bank 6's SRAM clock pin; `reg_clk` 116.5 to 142.8 ps |
-| root to bank clock cells, flat and extracted | `scripts/bank_clock_pins.tcl` | PASS: 297.5 to 303.7 ps at SS against 350 ps |
+| flat timing across the hierarchy, SS and FF, every mode | `bash scripts/flat_timing.sh` | FAIL on setup alone: -37.8 ps at SS in `func` and `fold` (24 endpoints each): port 0's head registers into the request registers of banks 6 and 7 (an RVT register and RVT wire buffers over the spine) and the core reset synchronizer into bank 7's entry resets (recovery); `shift` met; hold met in every mode, +3.5 ps at FF (about 10 minutes) |
+| insertion delay and skew over every register | part of `scripts/flat_timing.sh` | PASS: `clk` 392.5 to 537.2 ps at SS (cap 595), skew 76.3 ps (cap 100), from `g_port[1].u_buffer.tail_data[40]_reg` to bank 6's SRAM clock pin; `reg_clk` 116.5 to 142.8 ps |
+| root to bank clock cells, flat and extracted | `scripts/bank_clock_pins.tcl` | PASS on `top_start_order`: 297.5 to 303.7 ps at SS against 350 ps (not run on `top_close`) |
 | SLVT, utilization, aspect, channels, layers | `scripts/layout_targets.py` | PASS (11 checks; SLVT 9.4% at the top, 2.4% in the bank, 4.0% over the home) |
 | timing exceptions by endpoint, each a crossing between `clk` and `reg_clk` or an asynchronous input into a synchronizer | `make exceptions LEVEL=...` | PASS on the top's final netlist: 18 (8 path exceptions, 10 constants), 7,506 excepted endpoints over the three modes, none unproven; the bank's on `bank_start_order`: 4 constants, no path exception, none unproven |
-| IR drop by part of the top | `scripts/ir_regions.py` | PASS: `VDD_SW` banks 4 to 7 1.49 to 1.56%, `VDD` banks 0 to 3 1.32 to 1.41%, `VSS` banks 1.14 to 1.24%, spine 0.53% `VDD` |
+| IR drop by part of the top | `scripts/ir_regions.py` | PASS on `top_start_order`: `VDD_SW` banks 4 to 7 1.49 to 1.56%, `VDD` banks 0 to 3 1.32 to 1.41%, `VSS` banks 1.14 to 1.24%, spine 0.53% `VDD` (not run on `top_close`) |
 | hand-off views | `make views LEVEL=...` | CHECK VIEWS PASS on both final layouts |
 | FILL beat 7 under STOREs to its line every four cycles | `bash scripts/bench_run.sh fill_tail_stream` | PASS on the RTL of this commit: 9 cycles (as on the RTL of `port_inputs`; 7 before `crossbar_retime`, 63 before the starvation guard's change, against 32) |
 
@@ -138,30 +147,30 @@ Each ran by its own command on those layouts, outside `make signoff`.
 
 Open:
 
-- Top slack (`top_start_order`): setup -11.0 ps at SS in `func` and `fold`
-  on 2 endpoints, `creq15_data[77]` into port 15's `head_valid` and
-  `tail_valid`; every cell on the path is SLVT already, and a wire buffer of
-  124.5 ps and an OR3x1 of 127.4 ps carry the input's long wires. Hold
-  -4.0 ps at FF in every mode on 3 endpoints: `l2_2_fill_data[33]` into link
-  2's `low_fill_data[33]`, clocked 62.7 ps after the register that sets the
-  input's budget, behind one input buffer; port 12's `granted_last` into link
-  1's `high_fill_data[63]`; port 10's head into port 12's `tail_valid`. The
-  threshold-voltage stage saw them on its own extraction (-11.8 ps and
-  -4.7 ps) and had no flavour step left that helps, and no stage after it adds
-  buffers.
-- Flat timing (`top_start_order`): setup -38.2 ps at SS, port 0's head
+- Top sign-off (`top_close`): the closing stage's first call (flow of
+  commit `496f230`) met slack in every mode but failed structure,
+  equivalence and RTL equivalence (six split bank-response outputs,
+  `crsp_n4_data[110]` and others, written with two drivers each in a loop),
+  routing (2 rerouted wires 0.032 um from the clock trunk on M6) and the
+  power-off simulation. The flow of this commit renames the split net and
+  routes the rerouted nets under a 0.072 um spacing rule on M6 and M7; its
+  layout (the stage's third call) has not been through sign-off, the flat
+  script or the own checks. The net ECO stage's splits, which no level runs,
+  still share the split procedure without the rename.
+- Flat timing (`top_close`, first call): setup -37.8 ps at SS, port 0's head
   registers into the request registers of banks 6 and 7 (an RVT register and
   RVT wire buffers over about 440 ps of spine wire) and the core reset
-  synchronizer into bank 7's entry resets (-26.2 ps, recovery). The bank
+  synchronizer into bank 7's entry resets (recovery). The bank
   view's input constraints are scalar, so the top reads these paths as met
-  and its threshold-voltage stage leaves their cells as they are. Hold
-  -3.8 ps at FF flat, on top paths.
-- Top slew (`top_start_order`): 79 pins over 320 ps at SS (worst 668.5 ps at
-  `l2_6_req_data[32]_reg/D`), 66 at TT and 59 at FF, on nets of 150 to
-  350 um that the ECO stage's design repair left over the limit. Splitting
-  them in the net ECO stage (second attempt of `top_nets`) left 41 pins and
-  -88.0 ps on an output through the incremental route, so the top keeps the
-  splits off.
+  and its threshold-voltage stage leaves their cells as they are.
+- Top slew (`top_close`, first call): 14 pins over 320 ps at SS (worst
+  434.5 ps at `wire1156/A`), 11 at TT and 15 at FF. The closing stage split
+  45 of 50 nets over the limit and left 5 whose drivers had under 60 ps of
+  setup slack (among them `net21042`, 56 loads of the register port's read
+  path).
+- The closing stage is not used at the bank, whose flow ends in its ECO
+  stage: the bank is signed off, and a change to its final database would
+  change its views and so lay out the whole top again.
 - The top's routing stage ran all 64 of its iterations with one M3 spacing
   violation left (4.5 hours, one iteration about three hours); the ECO
   stage's whole reroute then routed to 0 violations in 70.5 minutes. A new
@@ -179,8 +188,8 @@ Open:
   edge more than the specification's count and now counts to the edge that
   loads the response register.
 - Bank margins: the signed-off bank keeps +5.3 ps of setup at SS and +2.7 ps
-  of hold at FF (`bank_start_order`); flat over `top_start_order` and
-  `bank_start_order`, the flat hold misses at FF end on top registers.
+  of hold at FF (`bank_start_order`); flat over `top_close`'s first call
+  and `bank_start_order`, the least hold slack at FF is +3.5 ps.
 - Fill engine: when the choice moves from an entry whose beat 0 is held to a
   free one, the starvation guard's count runs on, so the guard can withhold
   acceptance for a few cycles for an entry that is not blocked
