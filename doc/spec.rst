@@ -1226,9 +1226,10 @@ Run                    Content
                        back to back with requests of other cores granted
                        after the last replay, round-robin order of 16 cores
                        at each bank
-``switching``          switching with waiters in flight, two cores storing
-                       to one shared word, a STORE at the threshold during a
-                       started FILL
+``switching``          switching with waiters in flight, READs that join a
+                       waiting entry from another core and from the last
+                       writer, two cores storing to one shared word, a STORE
+                       at the threshold during a started FILL
 ``resources``          ``rd_ok`` with one free entry, a fully pinned set,
                        steady STOREs against a FILL, the start order of four
                        ready entries of bank 5, an entry that becomes ready
@@ -1240,7 +1241,7 @@ Run                    Content
                        ``scan_mode``, a core reset while folded with the rail
                        off, ``init_done[7:4]`` during and after the clear of
                        a second power-up, a power-down whose fold begins its
-                       hold at a grant
+                       hold at a grant, a rail fault with the switch on
 ``credits``            a slice withholding credits mid-storm
 ``resets``             each reset alone in mid-traffic and at its minimum
                        length, both together from a random state, each reset

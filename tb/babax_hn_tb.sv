@@ -2237,6 +2237,67 @@ module babax_hn_tb;
     drain();
     $display("R3 threshold 2: the waiter kept its place, got its FILL and was invalidated after it");
 
+    // threshold 2, a READ of another core joins the waiting entry between the writer's STOREs
+    l = make_line(5, 20, 113);
+    push_read(1, l);
+    wait_read(1, l);
+    hold_line[l] = 1'b1;
+    push_read(2, l);
+    wait_l2_read(l, 2, 100, seen);
+    push_store(1, line_wa(l, 5), 32'h4444_0001);
+    wait_core_idle(1);
+    check_store(1, RSP_UPDATE, 16'h0002, "joining READ, first STORE");
+    push_read(3, l);
+    wait_core_idle(3);
+    tick(20);
+    if (l2_read_count(l) != 2) begin
+      error("joining READ: core 3's READ did not join the waiting entry");
+    end
+    push_store(1, line_wa(l, 5), 32'h4444_0002);
+    wait_core_idle(1);
+    check_store(1, RSP_UPDATE, 16'h0002, "joining READ of another core, which clears the counter, then the writer's STORE");
+    push_store(1, line_wa(l, 5), 32'h4444_0003);
+    wait_core_idle(1);
+    check_store(1, RSP_INVALIDATE, 16'h0002, "joining READ of another core, second STORE after it at the threshold");
+    release_line(l);
+    wait_read(2, l);
+    wait_read(3, l);
+    for (int c = 2; c <= 3; c++) begin
+      if (!l1_holds(c, l) || l1_word(c, line_wa(l, 5)) != 32'h4444_0003) begin
+        error($sformatf("joining READ: waiter %0d lost its FILL or the merged STOREs", c));
+      end
+    end
+    drain();
+
+    // threshold 2, the last writer evicts the line and joins the waiting entry, which keeps the counter
+    m = make_line(5, 22, 113);
+    push_read(1, m);
+    wait_read(1, m);
+    hold_line[m] = 1'b1;
+    push_read(2, m);
+    wait_l2_read(m, 2, 100, seen);
+    push_store(1, line_wa(m, 6), 32'h4444_0011);
+    wait_core_idle(1);
+    check_store(1, RSP_UPDATE, 16'h0002, "last writer's joining READ, first STORE");
+    push_evict(1, m);
+    push_read(1, m);
+    wait_core_idle(1);
+    tick(20);
+    if (l2_read_count(m) != 2) begin
+      error("last writer's joining READ: core 1's second READ did not join the waiting entry");
+    end
+    release_line(m);
+    wait_read(1, m);
+    wait_read(2, m);
+    push_store(1, line_wa(m, 6), 32'h4444_0012);
+    wait_core_idle(1);
+    check_store(1, RSP_INVALIDATE, 16'h0006, "last writer's joining READ, which keeps the counter, then its STORE at the threshold");
+    if (l1_holds(2, m)) begin
+      error("last writer's joining READ: core 2 still holds the line after the INVALIDATE");
+    end
+    drain();
+    $display("threshold 2: a joining READ cleared the counter unless its core was the last writer");
+
     // case 1: two cores store one shared word in the same cycle
     reg_write(REG_THRESHOLD, 32'd0);
     line_pool(pool, 1, 140, 111);
@@ -2724,6 +2785,10 @@ module babax_hn_tb;
       error("SW_OFF_SET did not raise pwr_sw_off");
     end
     wait_status(32'h0000_0018, 32'h0000_0010, 40, "power off and banks 4 to 7 in reset");
+    reg_read(REG_POWER_STATUS, status);
+    if (status[5]) begin
+      error($sformatf("R7: bank reset still shown completed after power-down, status %h", status));
+    end
     power_cmd(CMD_ISO_CLEAR, 1'b0, "ISO_CLEAR with the rail off");
     power_cmd(CMD_BANK_RESET, 1'b0, "BANK_RESET with the rail off");
     power_cmd(CMD_UNFOLD, 1'b0, "UNFOLD with the rail off");
@@ -2760,6 +2825,29 @@ module babax_hn_tb;
     traffic(pool, 100, 20, 15, 3, 2);
     drain();
     $display("power-down with STOREs granted around the edge at which the fold's hold began, and power-up, in both phases");
+
+    // rail fault: power good falls with the switch on, so a new bank reset must come before ISO_CLEAR
+    power_cmd(CMD_FOLD, 1'b1, "FOLD");
+    wait_status(32'h0000_0041, 32'h0000_0001, 40, "folded");
+    power_cmd(CMD_ISO_SET, 1'b1, "ISO_SET");
+    upper_isolated = 1'b1;
+    reg_read(REG_POWER_STATUS, status);
+    if ((status & 32'h0000_003E) != 32'h0000_002A) begin
+      error($sformatf("rail fault: before the fault, POWER_STATUS %h: expected isolated, rail on and good, bank reset completed", status));
+    end
+    rail.fault = 1'b1;
+    wait_status(32'h0000_0008, 32'h0000_0000, 40, "power good fallen in the rail fault");
+    reg_read(REG_POWER_STATUS, status);
+    if (status[5] || status[2]) begin
+      error($sformatf("rail fault: POWER_STATUS %h after power good fell: expected no completed bank reset and pwr_sw_off 0", status));
+    end
+    rail.fault = 1'b0;
+    wait_status(32'h0000_0008, 32'h0000_0008, 40, "power good after the rail fault");
+    power_cmd(CMD_ISO_CLEAR, 1'b0, "ISO_CLEAR after a rail fault, before a bank reset");
+    boot();
+    traffic(pool, 100, 20, 15, 3, 2);
+    drain();
+    $display("rail fault: the bank reset completed before it no longer counted, and ISO_CLEAR waited for a new one");
   endtask
 
   // R8: credits withheld mid-storm

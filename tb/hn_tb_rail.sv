@@ -6,18 +6,21 @@ module hn_tb_rail (
   output logic pwr_sw_good
 );
 
+  // a rail fault takes power good down with the switch on
+  bit fault = 1'b0;
+
   initial begin
     pwr_sw_good = 1'b0;
     forever begin
       #5.0;
-      if (pwr_sw_off === 1'b1 && pwr_sw_good) begin
+      if ((pwr_sw_off === 1'b1 || fault) && pwr_sw_good) begin
         #25.0;
-        if (pwr_sw_off === 1'b1) begin
+        if (pwr_sw_off === 1'b1 || fault) begin
           pwr_sw_good = 1'b0;
         end
-      end else if (pwr_sw_off === 1'b0 && !pwr_sw_good) begin
+      end else if (pwr_sw_off === 1'b0 && !fault && !pwr_sw_good) begin
         #75.0;
-        if (pwr_sw_off === 1'b0) begin
+        if (pwr_sw_off === 1'b0 && !fault) begin
           pwr_sw_good = 1'b1;
         end
       end
