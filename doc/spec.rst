@@ -1318,6 +1318,10 @@ timing exceptions            ``make exceptions``: every path exception with
                              or an asynchronous input into the first flop of
                              an ``hn_sync``, and every constant shown by
                              another mode or a tie cell
+planted RTL faults           ``scripts/bench_mutants.sh``: each fault listed in
+                             ``tests/cases/bench_mutants.txt`` is planted alone
+                             in a copy of the RTL, and its testbench run must
+                             pass without it and fail with it
 ===========================  =================================================
 
 IR drop on each rail, with the bump map as the top's sources, and clock-pin

@@ -65,8 +65,9 @@ step bank_clock_pins env FLAT_TOP_NETLIST=build/signoff/babax_hn/layout/final.v 
   sta -no_init -no_splash -exit scripts/bank_clock_pins.tcl
 step ir_regions openroad -python scripts/ir_regions.py build/babax_hn/6_final.odb build/signoff/babax_hn --limit 1.8
 
-# testbench runs outside the sign-off's twelve
+# testbench runs outside the sign-off's twelve, and its runs against planted RTL faults
 step fill_tail_stream bash scripts/bench_run.sh fill_tail_stream
+step bench_mutants bash scripts/bench_mutants.sh
 
 echo "own checks: $failed failed" | tee -a "$summary"
 test "$failed" -eq 0

@@ -67,8 +67,8 @@ named in the last column (rows of `runs/runs.csv`, records in `runs/`).
 | Sustained requests in the update storm | 4.0 a cycle | 4.000 | testbench `workload` |
 | Update latency, uncontended | 7 cycles at most | 7 off the bank's phase and 6 in it, to the edge that loads the response register (the run counted one edge more before `crossbar_retime`) | testbench `latency`, `crossbar_retime` |
 | Requests on random lines | recorded | 3.265 a cycle | testbench `random`, `crossbar_retime` |
-| Line and branch coverage | 90% each | top 99.34% and 98.94%, bank 99.34% and 98.78% | `signoff run --only coverage`, `port_inputs`, `crossbar_retime` |
-| Testbench mutants | 85% of 30, 70% of 20 in control | top 30 of 30 (one more proved equivalent) and 19 of 20, bank 29 of 30 and 17 of 20 | `signoff run --only mutants`, `port_inputs`, `crossbar_retime` |
+| Line and branch coverage | 90% each | top 99.34% and 98.94%, bank 99.34% and 98.78% | `signoff run --only coverage`, `bench_faults` |
+| Testbench mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20 (three more proved equivalent), bank 29 of 30 and 17 of 20 | `signoff run --only mutants`, `bench_faults` |
 | Bank cells at synthesis | 46,000 ceiling | 22,606 | `make synth`, `bank_start_order` |
 | Top logic cells at synthesis | 40,000 ceiling | 30,634 (61,032 placed and routed) | `make synth LEVEL=babax_hn`, `top_start_order` |
 | Bank outline | 1.6:1 at 54%, die 12,100 um2 at most | 137.8 x 86.9 um (11,981 um2), 1.60:1, 54.0% at floorplan | `hn_bank_stacks` |
@@ -142,6 +142,7 @@ another run:
 | IR drop by part of the top | `scripts/ir_regions.py` | PASS on `top_start_order`: `VDD_SW` banks 4 to 7 1.49 to 1.56%, `VDD` banks 0 to 3 1.32 to 1.41%, `VSS` banks 1.14 to 1.24%, spine 0.53% `VDD` (not run on `top_close`) |
 | hand-off views | `make views LEVEL=...` | CHECK VIEWS PASS on both final layouts |
 | FILL beat 7 under STOREs to its line every four cycles | `bash scripts/bench_run.sh fill_tail_stream` | PASS on the RTL of this commit: 9 cycles (as on the RTL of `port_inputs`; 7 before `crossbar_retime`, 63 before the starvation guard's change, against 32) |
+| planted RTL faults against the testbench | `bash scripts/bench_mutants.sh` | BENCH MUTANTS PASS on the RTL and testbench of this commit: 2 of 2 caught (`count_join` by `switching`, `reset_done_clear` by `power`); both survive the testbench of commit `f371e79` (`bench_faults`) |
 
 Each ran by its own command on those layouts, outside `make signoff`.
 
@@ -198,6 +199,10 @@ Open:
   control mutants of the bank survive (`response_queue`); the top's park rule
   for replays cannot be reached with six PFT entries, so one control mutant of
   the top survives (`crossbar_retime`).
+- The tests that `bench_faults` added to the `switching` and `power` runs
+  have run on the RTL only. The gate simulations of the last recorded
+  sign-offs (`bank_start_order`, `top_close` first call) ran the testbench
+  without them.
 - Release 1.0 has not been made: `make signoff` has not run from a clean
   checkout on this commit.
 
@@ -208,7 +213,7 @@ Open:
 | `rtl/` | SystemVerilog of both levels, one module per file; `hn_pkg.sv` holds the field map |
 | `tb/` | the self-checking top-level testbench and simulation models of the kit cells it needs |
 | `model/` | the Murphi models (`make model`) and the Python reference model |
-| `tests/cases/` | inputs written here: reference vectors and negative-test constraints |
+| `tests/cases/` | inputs written here: reference vectors, negative-test constraints and planted RTL faults |
 | `doc/` | specification, interface manual, protocol models, design review |
 | `constraints/` | SDC by level and mode (`func`, `fold`, `shift`) |
 | `flow/` | the make and Tcl flow: synthesis, floorplan, power grid, placement, scan, clock tree, routing, views, per level |
