@@ -65,7 +65,7 @@ Seen to fail
 
 ``scripts/bench_mutants.sh`` plants each fault of
 ``tests/cases/bench_mutants.txt`` alone in a copy of the tree and builds the
-bench the way ``scripts/bench_run.sh`` does. On the testbench of this change:
+bench the way ``scripts/bench_run.sh`` does. On the testbench of commit ``dd57a0b``:
 
 .. code-block:: text
 
@@ -87,8 +87,9 @@ Results
 -------
 
 ``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants``
-at both levels, on the tree of commit ``f371e79`` and on this change. The
-draw is the same in both, and neither fault is in it.
+at both levels, on the tree of commit ``f371e79`` and on that of commit
+``dd57a0b``, which holds the new tests. The draw is the same in both, and
+neither fault is in it.
 
 ============  ========================  ==================  ==================
 Level         Item                      Before              After
