@@ -1165,12 +1165,22 @@ buffer halfway along each wire that takes more than 40 ps on a path under
 limit whose driver has at least 60 ps of setup and 30 ps of hold slack, so
 that a new piece routed round the spine's congestion cannot take a path
 under the limit. It legalizes the new cells with every other cell locked,
-routes again only the nets that they touch, each under a rule that keeps
-0.072 um from every wire on M6 and M7 (the router kept a rerouted wire at the
-default 0.032 um from the clock trunk's 0.16 um wires, which the kit's
-spacing table holds to 0.072 um), and then runs the
+routes again only the nets that they touch, and then runs the
 threshold-voltage sessions again, each mode by its own constraints, on the
 extraction of the new route.
+
+Both stages that route only the nets they touch, the net ECO stage and the
+closing stage, measure each such net's wires after the route against the
+clock trunk's wires: the router keeps a new wire only at the default
+0.032 um from a 0.16 um trunk wire that it does not route again, where the
+kit's spacing table asks 0.072 um. A net that comes closer takes a rule of
+the default widths with 0.072 um spacing on M6 and M7 and is routed again,
+at most three times, and a net still too close stops the stage. Only those
+nets take the rule: given to every routed-again net, it sent the new pieces
+off M6 and M7 or round, and setup went from met to -146.1 ps at SS on the
+stage's own extraction (``top_close``, third call). When a
+split moves an output port behind its new buffer, the driver's net is
+renamed, so that each net keeps one driver in the written netlist.
 
 The trunk's own nets route on M6 and M7 under a non-default rule, 0.16 um wide
 with 0.072 um spacing. The kit allows only 0.032, 0.16 and 0.288 um wires on

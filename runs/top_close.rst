@@ -198,4 +198,19 @@ nets were renamed (``FLW-0137``), and the 232 nets routed again took the
 spacing rule (``FLW-0139``). Its detailed route went from 4,105 violations
 after the first iteration to 186 and then 26; the stage, its final stage,
 sign-off, the flat script and the own checks had not finished when this
-record was written, so no figure of the third call's layout stands here.
+record was written.
+
+After the record was written, the third call's closing stage ended with 0
+router violations (3,160 s), and its final stage and GDS were made. The
+figures below are read from that run's stage reports in the build folder,
+which did not outlast the machine; no sign-off, flat-timing or own-check run
+was made on that layout. On the stage's own extraction, after its
+threshold-voltage sessions, setup was -146.1 ps at SS in ``func`` (TNS
+-676.2 ps), hold +3.8 ps at FF, and 30 pins over the slew limit. The worst
+paths ran through slew-split input nets, such as ``creq8_data[9]`` ->
+``input25734`` -> ``close_slew_net25733_1`` and 311.7 ps of wire into port
+8's ``tail_data[9]`` (the register's setup time at that slew 164.1 ps), and
+the same on ports 12 and 7. With the 0.072 um rule on every net routed
+again, the split pieces were routed off M6 and M7 or round. So the rule on
+every rerouted net is no mend for the two places beside the trunk; run
+``top_rule_spacing`` (record ``runs/top_rule_spacing.rst``) takes it off.

@@ -37,6 +37,7 @@ background=$!
 
 step reference_model python3 model/hn_ref.py --selftest
 step exceptions_selftest python3 scripts/exceptions.py --selftest
+step route_spacing openroad -no_init -no_splash -exit scripts/check_route_spacing.tcl
 step reset_xcheck bash scripts/xcheck_reset.sh
 step bank_place make ci-place LEVEL=hn_bank NUM_THREADS=8
 step bank_macros_supply openroad -python scripts/check_macros_supply.py build/hn_bank/3_4_scan.odb

@@ -57,23 +57,6 @@ global_route -start_incremental {*}$flow::route_options
 repair_timing -hold -hold_margin $close::hold_margin -max_utilization $flow::max_utilization
 utl::info FLW 129 "after the hold repair: [close::worst]"
 
-# A split that moves an output port behind its buffer leaves the driver's net under the port's
-# name, and the netlist writer then names the port for that net as well: in top_close's first
-# call the six bank-response outputs split for slew came out driven by their clamp buffer and by
-# the split buffer at once, each in a loop through itself (sign-off's structure, equivalence and
-# RTL checks, and the power-off simulation, failed on them). That net is renamed after the split.
-proc close::split_keeping_port {net slew prefix} {
-  set block [ord::get_db_block]
-  set name [$net getName]
-  nets::split_net $net $slew $prefix
-  set bterm [$block findBTerm $name]
-  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
-    regsub -all {[^A-Za-z0-9_]} $name _ stem
-    $net rename ${prefix}_${stem}_net_0
-    utl::info FLW 137 "$name: the port moved behind the split, its driver's net renamed ${prefix}_${stem}_net_0"
-  }
-}
-
 # the wires of a path: each input pin of a cell on it with the delay from its net's driver, read
 # from the path report with its input pins
 proc close::long_wires {end} {
@@ -118,7 +101,7 @@ dict for {name entry} $setup_nets {
   lassign $entry pin delay endpoint
   utl::info FLW 130 [format "%s: %.1f ps of wire to %s on the path to %s" $name $delay $pin $endpoint]
   # two segments: one buffer halfway
-  close::split_keeping_port $net $nets::split_slew close_setup
+  nets::split_net $net $nets::split_slew close_setup
   incr split
 }
 utl::info FLW 131 "[llength $endpoints] endpoints under $close::setup_margin ps at SS, $split of their wires split"
@@ -157,55 +140,10 @@ dict for {name slew} $long_nets {
     incr slew_left
     continue
   }
-  close::split_keeping_port $net $slew close_slew
+  nets::split_net $net $slew close_slew
   incr slew_split
 }
 utl::info FLW 134 "[dict size $long_nets] nets over the slew limit, $slew_split split, $slew_left left"
-
-# The detailed router keeps a new wire only at the default spacing from a wire of a net with a
-# non-default rule that it does not route again: in top_close's first call a rerouted wire ran
-# 0.032 um from the 0.16 um clock trunk on M6, where the kit's spacing table asks 0.072 um of a
-# wire over 0.033 um wide (sign-off's routing check, 2 places; the router reported none). Each net
-# routed again takes a rule of its own, the layers' default widths with the widest spacing that a
-# non-default rule of the design sets on each layer, which the router keeps from every wire.
-proc close::spacing_rule {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set layers {}
-  foreach rule [$block getNonDefaultRules] {
-    foreach layer [[ord::get_db_tech] getLayers] {
-      set layer_rule [$rule getLayerRule $layer]
-      if {$layer_rule eq "NULL"} continue
-      set name [$layer getName]
-      set spacing [expr {[$layer_rule getSpacing] / double($dbu)}]
-      if {$spacing <= 0} continue
-      if {![dict exists $layers $name] || [dict get $layers $name] < $spacing} {
-        dict set layers $name $spacing
-      }
-    }
-  }
-  if {[dict size $layers] == 0} { return "" }
-  set widths {}
-  set spacings {}
-  dict for {name spacing} $layers {
-    lappend widths $name [expr {[[[ord::get_db_tech] findLayer $name] getWidth] / double($dbu)}]
-    lappend spacings $name $spacing
-  }
-  create_ndr -name close_spacing -width $widths -spacing $spacings
-  utl::info FLW 138 "rule for the nets routed again: widths $widths, spacing $spacings um"
-  return [$block findNonDefaultRule close_spacing]
-}
-set rule [close::spacing_rule]
-if {$rule ne ""} {
-  set ruled 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [nets::unchanged $net]} continue
-    if {[$net getNonDefaultRule] ne "NULL"} continue
-    $net setNonDefaultRule $rule
-    incr ruled
-  }
-  utl::info FLW 139 "$ruled new or changed nets take the spacing rule"
-}
 
 nets::route_changes 5_6_close $start
 utl::info FLW 135 "closing stage's repairs and route: [expr {[clock seconds] - $start}] s"

@@ -37,9 +37,14 @@ over the slew limit at SS, TT and FF (79, 66 and 59 before). But that run gave
 **SIGNOFF FAIL**, 24 passed: its netlist gave six split bank-response outputs
 two drivers each, in a loop (structure, equivalence and RTL equivalence
 failed, and so did the power-off simulation), and two rerouted wires ran
-0.032 um from the clock trunk on M6 (routing failed). Both were mended in the
-flow (commit `962b983`, the flow of this commit); the third call of the
-closing stage, with the mends, had not reached sign-off at this commit.
+0.032 um from the clock trunk on M6 (routing failed). The flow of this
+commit mends both where they arise: the shared split procedure of the net
+ECO and closing stages renames the driver's net of an output port that a
+split moves behind its buffer, and after each of their incremental routes the
+nets routed again are measured against the trunk's wires, and those too close
+are routed again under a 0.072 um rule of their own (record
+`runs/top_rule_spacing.rst`). No top layout made with this flow has reached
+sign-off at this commit.
 Clocks, DRC, LVS and IR passed in the first call's sign-off (port registers
 within 33.6 ps of their mean at SS, IR drop within 1.56%). Flat over both
 levels, hold is met (+3.5 ps at FF), the `clk` tree spans 392.5 to 537.2 ps
@@ -108,8 +113,7 @@ of 1,287 in the bank, eight in `clk` and one in `reg_clk` at the top), both
 levels through detailed routing, extraction and GDS, the top's designed clock
 trunk, the top's DRC and LVS, the top's IR drop within 1.8% on every
 rail, the top's clocks (port-register arrivals and clock-pin slew), the
-top's setup and hold in every mode and flat hold (`top_close`, first call),
-the trunk's reach of the banks' first clock cells within 350 ps
+trunk's reach of the banks' first clock cells within 350 ps
 (`top_start_order`) and the home's flat `clk` insertion and skew within
 595 ps and 100 ps (`top_close`, first call),
 the bank's sign-off (SIGNOFF PASS in all three modes, `bank_start_order` on
@@ -148,16 +152,22 @@ Each ran by its own command on those layouts, outside `make signoff`.
 
 Open:
 
-- Top sign-off (`top_close`): the closing stage's first call (flow of
-  commit `496f230`) met slack in every mode but failed structure,
+- Top sign-off: the top has no layout that meets setup and hold with its
+  function checks passing. The closing stage's first call (`top_close`,
+  flow of commit `496f230`) met slack in every mode but failed structure,
   equivalence and RTL equivalence (six split bank-response outputs,
   `crsp_n4_data[110]` and others, written with two drivers each in a loop),
   routing (2 rerouted wires 0.032 um from the clock trunk on M6) and the
-  power-off simulation. The flow of this commit renames the split net and
-  routes the rerouted nets under a 0.072 um spacing rule on M6 and M7; its
-  layout (the stage's third call) has not been through sign-off, the flat
-  script or the own checks. The net ECO stage's splits, which no level runs,
-  still share the split procedure without the rename.
+  power-off simulation; its third call (flow of commit `962b983`, the rule on
+  every rerouted net) read -146.1 ps of setup at SS on its own extraction and
+  was not signed off. The new top layout with the flow of this commit,
+  `top_rule_spacing`, has not reached sign-off (its record says which stages
+  it reached).
+- Top setup and hold: the first call's sign-off met them in every mode
+  (+5.8 ps at SS, +5.5 ps at FF) and the flat script met hold (+3.5 ps), but
+  on the netlist with the six doubly driven outputs, so they are not closed;
+  `top_start_order`, whose netlist passed its checks, missed setup by 11.0 ps
+  and hold by 4.0 ps.
 - Flat timing (`top_close`, first call): setup -37.8 ps at SS, port 0's head
   registers into the request registers of banks 6 and 7 (an RVT register and
   RVT wire buffers over about 440 ps of spine wire) and the core reset
@@ -172,10 +182,12 @@ Open:
 - The closing stage is not used at the bank, whose flow ends in its ECO
   stage: the bank is signed off, and a change to its final database would
   change its views and so lay out the whole top again.
-- The top's routing stage ran all 64 of its iterations with one M3 spacing
-  violation left (4.5 hours, one iteration about three hours); the ECO
-  stage's whole reroute then routed to 0 violations in 70.5 minutes. A new
-  top layout from synthesis costs about 8.5 hours at 12 threads.
+- The top's first detailed route stops after 24 iterations
+  (`flow/babax_hn/stage_route.tcl`): in `top_start_order` it ran all 64 of the
+  shared stage's iterations with one M3 spacing violation left from the 13th
+  (4.5 hours, one iteration about three hours), and the ECO stage's whole
+  reroute then routed to 0 violations in 70.5 minutes. A new top layout from
+  synthesis to sign-off takes more than one working session at 12 threads.
 - Trunk: its stages take 24 to 76 ps each against the specification's
   estimate of about 19 ps of buffer delay per stage (`top_entry_moves`); the
   ECO round's SLVT stages bring the banks' first clock cells within the
@@ -253,7 +265,10 @@ check, takes the bank through synthesis,
 placement and the scan swap, checks constraints, macros, supplies and the
 floorplan targets on the placed bank, shows each of the project's own layout
 checks failing once on a planted fault, checks the exceptions list's verdicts
-on made-up cases and shows it calling three bad constraint files on the placed
+on made-up cases, checks the flow's spacing measure of routed-again nets
+against the clock trunk's wide wires on drawn cases (`scripts/check_route_spacing.tcl`,
+cases in `tests/cases/route_spacing.txt`, six of them with shapes nearer than 0.072 um to
+the trunk, which it must report), shows the exceptions list calling three bad constraint files on the placed
 bank unproven (`make exceptions-faults`), and runs `signoff run --early` on the
 placed bank and on the top's synthesized netlist. It ends with a line `ci: N
 passed, N failed`.
