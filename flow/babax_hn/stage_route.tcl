@@ -4,7 +4,9 @@
 # final database. In top_start_order this route reached one violation after its 12th and 13th
 # iteration (66 and 104 minutes, two calls) and kept that one to the 64th, the shared stage's limit;
 # the 49th iteration alone took about three hours. With one violation left, the iterations after
-# the first twenty or so route again only the wires round it.
+# the first twenty or so route again only the wires round it. The script is the shared one
+# (flow/lib/route.tcl) with this limit, kept apart so that the bank's routing stage keeps its key
+# and with it the signed-off bank layout.
 source flow/lib/flow.tcl
 flow::load 5_1_grt 1
 
