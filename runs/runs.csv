@@ -192,3 +192,12 @@ top_close,5_5_vt,-8.6,-8.6,-4.6,,,,274384,496f230
 top_close,5_6_close,5.0,0.0,5.3,,0,,274523,496f230
 top_close,6_final,5.0,0.0,5.3,,0,155892.2,274523,496f230
 top_close,signoff,5.8,,5.5,,,,,496f230
+bank_rule_spacing,3_place,1.9,0.0,-2.7,,,6794.4,24631,f4c73bd
+bank_rule_spacing,4_cts,-10.0,-169.0,4.9,,,7011.4,26222,f4c73bd
+bank_rule_spacing,5_1_grt,-5.1,-64.7,-5.7,0,,7043.7,26467,f4c73bd
+bank_rule_spacing,6_final,5.2,0.0,2.6,,0,11095.3,63301,f4c73bd
+bank_rule_spacing,signoff,5.3,,2.7,,,,,f4c73bd
+top_rule_spacing,1_synth,,,,,,,30634,f4c73bd
+top_rule_spacing,3_place,33.7,0.0,-3.0,,,105300.2,53983,f4c73bd
+top_rule_spacing,4_cts,59.5,0.0,-0.9,,,105711.9,57138,f4c73bd
+top_rule_spacing,5_1_grt,-56.5,-90.0,-9.3,0,,106044.1,59099,f4c73bd

@@ -131,7 +131,11 @@ Stage (flow, SS)       setup WNS, ps   setup TNS, ps   hold WNS, ps
 =====================  ==============  ==============  ===============
 1_synth                30,634 cells
 3_place                +33.7           0.0             -3.0
+4_cts                  +59.5           0.0             -0.9
+5_1_grt                -56.5           -90.0           -9.3
 =====================  ==============  ==============  ===============
 
-The stages up to ``3_place`` give the figures of ``top_start_order`` to the
-tenth of a picosecond and the cell.
+The stages up to ``5_1_grt`` give the figures of ``top_start_order`` to the
+tenth of a picosecond and the cell (59,099 cells, no overflow; design repair
+on the first route 2,156 s, on the second 974 s), as the bank's stages give
+those of ``bank_start_order``: the layouts repeat at a fixed thread count.

@@ -24,8 +24,10 @@ reset, so the reset neither cuts an acknowledge already raised nor makes the
 access again, and the read data stand still while `reg_clk` loads them. Both
 levels were laid out anew from this RTL and run through the whole sign-off in
 all three modes. The bank: SIGNOFF PASS, 28 checks passed, +5.3 ps of setup
-at SS and +2.7 ps of hold at FF (`bank_start_order`, commit `a4b9825`; its
-RTL, constraints and flow are those of this commit). The top is **not signed
+at SS and +2.7 ps of hold at FF (`bank_start_order`, commit `a4b9825`, and
+again `bank_rule_spacing`, the bank rebuilt from synthesis with the flow of
+commit `f4c73bd`, which is that of this commit: the same cells, area and
+sign-off figures). The top is **not signed
 off**. Its layout `top_start_order` (flow of commit `f327d36`) missed setup by
 11.0 ps and hold by 4.0 ps; run `top_close` takes that layout's routed
 database through the net ECO and threshold-voltage stages again and a new
@@ -43,8 +45,10 @@ ECO and closing stages renames the driver's net of an output port that a
 split moves behind its buffer, and after each of their incremental routes the
 nets routed again are measured against the trunk's wires, and those too close
 are routed again under a 0.072 um rule of their own (record
-`runs/top_rule_spacing.rst`). No top layout made with this flow has reached
-sign-off at this commit.
+`runs/top_rule_spacing.rst`). The top is being laid out again with it (run
+`top_rule_spacing`, 12 threads); its stages up to the global route gave
+`top_start_order`'s figures to the tenth of a picosecond, and it has not
+reached the ECO stages or sign-off at this commit.
 Clocks, DRC, LVS and IR passed in the first call's sign-off (port registers
 within 33.6 ps of their mean at SS, IR drop within 1.56%). Flat over both
 levels, hold is met (+3.5 ps at FF), the `clk` tree spans 392.5 to 537.2 ps
@@ -79,13 +83,13 @@ named in the last column (rows of `runs/runs.csv`, records in `runs/`).
 | Bank outline | 1.6:1 at 54%, die 12,100 um2 at most | 137.8 x 86.9 um (11,981 um2), 1.60:1, 54.0% at floorplan | `hn_bank_stacks` |
 | Top outline | two rows of four banks, channels 12 um or less | 604.4 x 277.0 um, channels 9.94 um, strips 11.66 um, 80 um spine | `top_start_order` |
 | Routing, DRC, LVS | clean, layers to M5 (bank) and M7 (top) | bank: 0 router violations, routing, DRC and LVS pass; top: 0 router violations, DRC (342 of 1,708 windows) and LVS pass; routing FAIL in `top_close`'s first call (2 places on M6 where a rerouted wire runs 0.032 um from the clock trunk, against 0.072 um), mended in the flow and not yet run again; `top_start_order` passed routing | `bank_start_order`, `top_close` first call |
-| Setup at SS | slack 0 or more, every mode | bank +5.3 ps, every mode; top +5.8 ps, every mode (slack check passed; -11.0 ps in `top_start_order`); flat -37.8 ps: see own checks | `bank_start_order`, `top_close` first call |
-| Hold | slack 0 or more, every mode | bank +2.7 ps at FF, +13.3 ps at SS, every mode; top +5.5 ps at FF, every mode (-4.0 ps in `top_start_order`); flat +3.5 ps at FF | `bank_start_order`, `top_close` first call |
+| Setup at SS | slack 0 or more, every mode | bank +5.3 ps, every mode; top +5.8 ps, every mode (slack check passed, on the first call's netlist with six doubly driven outputs; -11.0 ps in `top_start_order`); flat -37.8 ps: see own checks | `bank_start_order`, `top_close` first call |
+| Hold | slack 0 or more, every mode | bank +2.7 ps at FF, +13.3 ps at SS, every mode; top +5.5 ps at FF, every mode, and flat +3.5 ps at FF, on the same netlist (-4.0 ps in `top_start_order`) | `bank_start_order`, `top_close` first call |
 | Clock insertion and skew | 595 ps and 100 ps flat; bank 200 ps, root to bank pin 350 ps | bank: mean arrival 229.7 ps at SS with the port's slope, skew 29.5 ps, port registers within 15.7 ps of the mean, clock-pin slew 34.1 ps; top: banks' first clock cells 297.5 to 303.7 ps (`top_start_order`), home 392.5 to 537.2 ps, skew 76.3 ps, top port registers within 33.6 ps of the mean at SS (limit 55.5 ps), clock-pin slew 55.1 ps at TT (limit 60 ps) | `bank_start_order`, `top_close` first call, own scripts |
 | SLVT share | 28% of cells at most | bank 2.4%, top 9.4%, home 4.0% | `scripts/layout_targets.py`, `top_close` first call |
 | IR drop per rail | 0.6% bank, 1.8% top at storm power | bank 0.29% (`bank_start_order`); top `VDD` 1.41%, `VDD_SW` 1.56%, `VSS` 1.24% | sign-off runs, `top_close` first call |
 | Power at storm activity | recorded | bank 23.2 mW (`bank_start_order`), home 198.5 mW (`top_close` first call, TT, each bank at `bank_start_order`'s 23.22 mW) | sign-off runs |
-| Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF PASS (28 passed); top SIGNOFF FAIL (24 passed; failed: structure, equiv, rtl, routing on the two defects of the closing stage's first call, since mended in the flow; open: electrical), not signed off | `bank_start_order`, `top_close` first call |
+| Sign-off, three modes | SIGNOFF PASS | bank SIGNOFF PASS (28 passed); top SIGNOFF FAIL (24 passed; failed: structure, equiv, rtl, routing on the two defects of the closing stage's first call, since mended in the flow; open: electrical), not signed off | `bank_start_order` and `bank_rule_spacing`, `top_close` first call |
 | Own scripts | pass | see the table under Status | |
 
 The SRAMs have a typical-only, abstract model, so every timing and power figure
