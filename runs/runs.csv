@@ -201,3 +201,4 @@ top_rule_spacing,1_synth,,,,,,,30634,f4c73bd
 top_rule_spacing,3_place,33.7,0.0,-3.0,,,105300.2,53983,f4c73bd
 top_rule_spacing,4_cts,59.5,0.0,-0.9,,,105711.9,57138,f4c73bd
 top_rule_spacing,5_1_grt,-56.5,-90.0,-9.3,0,,106044.1,59099,f4c73bd
+top_rule_spacing,5_2_route,,,,,1,,,f4c73bd

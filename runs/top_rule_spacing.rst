@@ -124,7 +124,7 @@ The top
 -------
 
 ``make route LEVEL=babax_hn`` at 12 threads, with the bank's views of this
-build:
+build (synthesis to the end of the first detailed route, 19:06 to 21:58):
 
 =====================  ==============  ==============  ===============
 Stage (flow, SS)       setup WNS, ps   setup TNS, ps   hold WNS, ps
@@ -139,3 +139,23 @@ The stages up to ``5_1_grt`` give the figures of ``top_start_order`` to the
 tenth of a picosecond and the cell (59,099 cells, no overflow; design repair
 on the first route 2,156 s, on the second 974 s), as the bank's stages give
 those of ``bank_start_order``: the layouts repeat at a fixed thread count.
+
+The first detailed route (``5_2_route``, 24 iterations, 78 minutes) went
+from 44,425 violations after its first iteration to 10 after the 15th and 1
+after the 17th, and kept that one to the end: metal spacing on M3 between
+net ``_14333_`` and ``VDD`` at (272.625, 141.193) um, the violation that
+``top_start_order``'s route kept to its 64th iteration; no antenna violation.
+The ECO stage routes every wire again, so it does not reach the final
+database.
+
+Not done
+--------
+
+The ECO stage (``5_3_eco``, about 93 minutes in ``top_start_order``), the
+net ECO stage, the threshold-voltage stage, the closing stage, the final
+stage and GDS of the top; the top's whole sign-off; the flat-timing script,
+``make power-off``, scan shift, UPF, exceptions, layout targets, bank clock
+pins, IR regions and hand-off views on the new layout. The databases up to
+``5_2_route`` are in the build folder; ``make gds LEVEL=babax_hn`` goes on
+from them while their inputs are unchanged. The spacing measure and its
+second route have not yet run on a top database.

@@ -47,8 +47,10 @@ nets routed again are measured against the trunk's wires, and those too close
 are routed again under a 0.072 um rule of their own (record
 `runs/top_rule_spacing.rst`). The top is being laid out again with it (run
 `top_rule_spacing`, 12 threads); its stages up to the global route gave
-`top_start_order`'s figures to the tenth of a picosecond, and it has not
-reached the ECO stages or sign-off at this commit.
+`top_start_order`'s figures to the tenth of a picosecond, its first detailed
+route ended after 24 iterations with the one M3 violation that the ECO stage's
+whole reroute removes, and it has not reached the ECO stages or sign-off at
+this commit.
 Clocks, DRC, LVS and IR passed in the first call's sign-off (port registers
 within 33.6 ps of their mean at SS, IR drop within 1.56%). Flat over both
 levels, hold is met (+3.5 ps at FF), the `clk` tree spans 392.5 to 537.2 ps
