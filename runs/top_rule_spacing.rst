@@ -148,6 +148,13 @@ net ``_14333_`` and ``VDD`` at (272.625, 141.193) um, the violation that
 The ECO stage routes every wire again, so it does not reach the final
 database.
 
+The spacing measure over every signal net of this ``5_2_route`` database
+(a script in the build folder, not a flow stage; the whole route placed
+every wire with the trunk's rule in force): 18 nets have the trunk's rule,
+which the measure takes as wide; 62,651 other nets measured in 46 s, no
+place closer than asked. So on the top's real wires the measure raises no
+false miss, and its cost is under a minute a call.
+
 Not done
 --------
 
